@@ -1,0 +1,397 @@
+CCP specification
+=================
+
+The block ``ccp`` predicts the Cb and Cr samples of a chroma block from the
+co-located reconstructed luma. For every block it reads a reference area around
+the block, derives up to six luma terms per sample, optionally splits the
+reference samples into two groups at their mean luma, accumulates per-group
+statistics, solves a least-squares system per group by a fixed-point LDL
+factorization, and applies the resulting models to the block in two lanes.
+Video is 4:2:0 with 10-bit samples. The block runs on one clock ``clk`` at
+943 ps and holds 22 single-port SRAMs of 256 x 32 bits.
+
+This document is the specification of the block: its arithmetic, its memory
+maps, its pipeline and schedule, its floorplan and clocking. The ports and the
+registers are specified in :doc:`interface`. The reference model in
+``model/`` implements this document bit for bit.
+
+Block processing
+----------------
+
+A block passes through these steps:
+
+#. Its descriptor is accepted on ``desc_`` and queued. The queue holds two
+   descriptors.
+#. The block waits until the luma of its unit is resident, and, when its
+   above-right reference lies in the next unit, until the next unit's above
+   margins are written.
+#. Classification pass. The front end scans the reference area and the
+   classifier forms the sum and the count of the centre luma term. This pass
+   reads luma only, so it may overlap the previous block's solver phase.
+#. The block waits until every earlier block has returned all of its chroma on
+   ``ret_`` and the return writer has written it. This is the serial
+   dependence on the previous block, and it is not hidden.
+#. Statistics pass. The front end produces the terms of every reference
+   sample, the classifier assigns its group, and the statistics array reads
+   its Cb and Cr and accumulates into the group.
+#. The solver factors each group's matrix and solves for the Cb and Cr
+   coefficients of each group.
+#. Apply. The front end produces the terms of two block samples per cycle, the
+   classifier assigns their groups, and the two lanes form the clipped
+   predictions. The Cb block is sent first, then the Cr block.
+
+Geometry
+--------
+
+A unit is 64 x 64 luma samples and 32 x 32 chroma samples. Units arrive on
+``unit_`` in decode order, and the block counts them from reset (unit 0, 1,
+...). A chroma block has width ``W`` and height ``H`` from {4, 8, 16, 32} and
+its origin ``(x0, y0)`` in chroma samples inside its unit, both multiples of
+four, with ``x0 + W <= 32`` and ``y0 + H <= 32``. Chroma sample ``(x, y)`` of a
+unit is co-located with luma samples ``(2x .. 2x+1, 2y .. 2y+1)`` of the same
+unit. Coordinates may be negative (left of or above the unit) or 32 and more
+(the next unit).
+
+Reference regions
+~~~~~~~~~~~~~~~~~
+
+The descriptor carries four availability flags: above (A), left (L),
+above-right (AR) and below-left (BL). The reference area is the union of these
+regions, each a rectangle in chroma samples:
+
+================  =======================  ======================  ==============
+region            columns                  rows                    present when
+================  =======================  ======================  ==============
+above-left        x0-6 .. x0-1             y0-6 .. y0-1            A and L
+above             x0 .. x0+W-1             y0-6 .. y0-1            A
+above-right       x0+W .. x0+2W-1          y0-6 .. y0-1            A and AR
+left              x0-6 .. x0-1             y0 .. y0+H-1            L
+below-left        x0-6 .. x0-1             y0+H .. y0+2H-1         L and BL
+================  =======================  ======================  ==============
+
+A 16 x 16 block with every flag set has 36 + 96 + 96 + 96 + 96 = 420 reference
+samples; a 32 x 32 block has at most 804. Every region width is even, so the
+front end can always take two samples of one region per cycle.
+
+A descriptor is invalid when its model field is 3, when ``x0 + W > 32`` or
+``y0 + H > 32``, when AR is set without A or BL without L, when BL is set and
+``y0 + 2H > 32``, or when AR is set, ``x0 + 2W > 32`` and ``y0 > 0``. An
+invalid descriptor sets ERROR.DESCRIPTOR and the block is predicted as a block
+without reference (all samples 512). Its return is still expected, and
+returned samples that fall outside the unit are discarded.
+
+Luma taps and padding
+~~~~~~~~~~~~~~~~~~~~~
+
+Every luma sample that a term reads is a tap at luma coordinates ``(lx, ly)``.
+A tap is clamped into the luma rectangle of the region that the sample being
+computed belongs to (for a block sample, the block itself)::
+
+    lx = min(max(lx, 2 * rx0), 2 * (rx0 + rw) - 1)
+    ly = min(max(ly, 2 * ry0), 2 * (ry0 + rh) - 1)
+
+where ``rx0, ry0, rw, rh`` are the region's chroma origin and size. The
+prediction therefore depends only on luma inside the block and its available
+reference regions, never on what an older unit left in the store, and never on
+rows below the unit. All luma inside such a rectangle is resident when the
+block starts: it lies in the current unit, in the rows above it (up to 12), in
+the last 12 columns of the previous unit, or in the next unit's above margin.
+
+Terms
+-----
+
+Let ``Y(lx, ly)`` be the clamped luma tap. The downsampled luma at chroma
+``(x, y)`` is the 6-tap filter::
+
+    ds(x, y) = (2*Y(2x, 2y)   + Y(2x-1, 2y)   + Y(2x+1, 2y)
+              + 2*Y(2x, 2y+1) + Y(2x-1, 2y+1) + Y(2x+1, 2y+1) + 4) >> 3
+
+The terms of a sample at ``(x, y)``, with the clamp rectangle of that sample's
+region in force for every tap, are:
+
+======  ===================================  =================
+term    value                                range
+======  ===================================  =================
+C       ds(x, y)                             0 .. 1023
+N       ds(x, y-1)                           0 .. 1023
+S       ds(x, y+1)                           0 .. 1023
+W       ds(x-1, y)                           0 .. 1023
+E       ds(x+1, y)                           0 .. 1023
+P       (C * C + 512) >> 10                  0 .. 1022
+Gx, Gy  gradient pair chosen by the filter   -4092 .. 4092
+X       x - x0                               -6 .. 63
+Y       y - y0                               -6 .. 63
+B       512 (bias)                           constant
+======  ===================================  =================
+
+The gradient kernels work on the 2 x 3 luma window of the sample, rows
+``2y`` (top) and ``2y+1`` (bottom), columns ``2x-1, 2x, 2x+1``:
+
+======  ===================  =====================
+kernel  top row              bottom row
+======  ===================  =====================
+H       1, 0, -1             1, 0, -1
+V       1, 2, 1              -1, -2, -1
+D       2, 1, -1             1, -1, -2
+A       -1, 1, 2             -2, -1, 1
+======  ===================  =====================
+
+The descriptor's filter field selects the pair ``(Gx, Gy)``: 0 gives (H, V),
+1 gives (D, A), 2 gives (H, D) and 3 gives (A, V).
+
+The model field selects the terms. The six luma slots ``T0 .. T5`` feed the
+statistics array; slots that a model does not use are zero.
+
+=====  ===========================  ==================  ==============
+model  name                         T0 .. T5            solver size n
+=====  ===========================  ==================  ==============
+0      linear                       C, 0, 0, 0, 0, 0    2
+1      convolutional, neighbours    C, N, S, E, W, P    7
+2      convolutional, gradients     C, Gy, Gx, Y, X, P  7
+=====  ===========================  ==================  ==============
+
+Every term fits a 14-bit two's complement value.
+
+Classification
+--------------
+
+The classification pass forms ``count``, the number of reference samples, and
+``sum``, the sum of their C terms (at most 804 x 1023, 20 bits). With two
+groups, a sample (reference or block) is in group 1 when ``C * count > sum``
+and in group 0 otherwise, which is ``C > floor(sum / count)`` without a
+division. With one group every sample is in group 0. A block with
+``count = 0`` has no reference, and every sample of both components is
+predicted as 512.
+
+Statistics
+----------
+
+For each group ``g`` the statistics array accumulates, over the reference
+samples of that group:
+
+* ``M[i][j] = sum Ti * Tj`` for 0 <= i <= j <= 5 (21 products),
+* ``Rb[i] = sum Ti * Cb`` and ``Rr[i] = sum Ti * Cr`` for 0 <= i <= 5
+  (12 products),
+* ``S[i] = sum Ti``, ``Sb = sum Cb``, ``Sr = sum Cr`` and ``K = sum 1`` (9 plain
+  sums).
+
+The 33 products are numbered in that order: ``M`` row by row (M00, M01, ..,
+M05, M11, .., M55), then ``Rb0 .. Rb5``, then ``Rr0 .. Rr5``. With ``N`` MACs
+a sample takes ``ceil(33 / N)`` cycles, and MAC ``m`` computes product
+``p = c * N + m`` in cycle ``c`` of the sample, so each MAC owns a fixed set
+of products and holds their accumulators for both groups. Every accumulator is
+36 bits, two's complement, which holds 804 x 4092 x 4092 without overflow.
+Sums are integer and independent of order.
+
+``STAT_MACS`` may be 6, 7, 9 or 11. At 8, 10 and 12 the 33 products leave a
+slot idle in the last cycle and the throughput limit, which scales as
+2,600 x 9 / N, is missed.
+
+Solver
+------
+
+The solver works on each group separately, in the order B, T0, T1, .. (bias
+first, so that the factorization removes the mean before it meets the luma
+terms). For the linear model ``n = 2`` and the order is B, T0. All arithmetic
+is on integers; ``>>`` is an arithmetic shift (floor), ``sat32`` clamps to
+[-2^31, 2^31 - 1], ``sat20`` to [-2^19, 2^19 - 1], and ``bitlen(v)`` is the
+number of bits of a non-negative ``v`` (``bitlen(0) = 0``).
+
+Assembly. With index 0 for B and index ``i + 1`` for ``Ti``::
+
+    A[0][0]     = K << 18
+    A[0][i+1]   = S[i] << 9
+    A[i+1][j+1] = M[i][j]                 (i <= j, symmetric)
+    bb[0] = Sb << 9,  bb[i+1] = Rb[i]     (Cb right-hand side)
+    br[0] = Sr << 9,  br[i+1] = Rr[i]     (Cr right-hand side)
+
+Regularization. ``A[i][i] += K << 3`` for every ``i < n``.
+
+Normalization. Let ``m`` be the largest magnitude among ``A[i][j]``
+(``i <= j < n``), ``bb[i]`` and ``br[i]`` (``i < n``), and
+``s = max(0, bitlen(m) - 28)``. Every one of these values is shifted right by
+``s``. The results (``A'``, ``bb'``, ``br'``) fit 29 bits.
+
+Reciprocal. For a pivot ``d >= 1`` let ``k = bitlen(d)``, the mantissa
+``u = d >> (k - 16)`` when ``k >= 16`` and ``u = d << (16 - k)`` otherwise
+(so 2^15 <= u < 2^16), and ``r = floor(2^32 / u)`` (18 bits, 2^16 < r <= 2^17).
+Then ``(v * r) >> k`` is ``v * 2^16 / d`` to within the mantissa's precision.
+
+Factorization, for ``i = 0 .. n-1``::
+
+    for j = 0 .. i-1:
+        E[i][j] = sat32(((A'[i][j] << 20) - sum(k < j) E[i][k] * L[j][k]) >> 20)
+        L[i][j] = 0 if zero[j] else sat32(((E[i][j] * r[j]) << 4) >> k[j])
+    d[i]    = sat32(((A'[i][i] << 20) - sum(k < i) E[i][k] * L[i][k]) >> 20)
+    zero[i] = d[i] <= (A'[i][i] >> 12)
+    k[i], r[i] from d[i] as above, when not zero[i]
+
+``L`` is in Q20. With 16 fraction bits the rounding of ``L`` against the
+large bias row cost the gradient model up to 18 LSB of prediction against a
+floating-point solution of the same system; with 20 the model's self-test
+reads at most 4 LSB. A pivot whose remaining energy is at most 1/4096 of its
+diagonal is treated as zero: its column of ``L`` and its coefficient's share
+are zero. Products are exact (32 x 32 bits) and the sums are formed on at
+least 72 bits before the single shift.
+
+Solution, for each right-hand side ``b`` (``bb'`` and ``br'``)::
+
+    for i = 0 .. n-1:       y[i] = sat32(((b[i] << 20) - sum(k < i) L[i][k] * y[k]) >> 20)
+    for i = 0 .. n-1:       w[i] = 0 if zero[i] else sat32((y[i] * r[i]) >> k[i])
+    for i = n-1 .. 0:       x[i] = sat32(((w[i] << 20) - sum(k > i) L[k][i] * x[k]) >> 20)
+    a[i] = sat20(x[i] >> 4)
+
+``x`` is in Q16 and the apply coefficients ``a`` are in Q12. A group with
+``K = 0`` takes the other group's coefficients. Coefficients beyond ``n`` are
+zero.
+
+Apply
+-----
+
+Each lane forms, for its sample's group ``g`` and the component being sent::
+
+    pred = clip(0, 1023, (a[0] * 512 + a[1] * T0 + .. + a[6] * T5 + 2048) >> 12)
+
+The sum is 36 bits. The Cb block is produced in raster order, two horizontally
+adjacent samples per cycle, then the Cr block.
+
+Memory maps
+-----------
+
+Every bank is a ``fakeram7_256x32``. A word holds three 10-bit samples in bits
+29:0, lane 0 in bits 9:0; bits 31:30 are written 0. The SRAM has no write mask,
+so a partial word is written by read-modify-write. Banks 0 to 15 hold luma,
+16 to 18 Cb and 19 to 21 Cr.
+
+Luma ring
+~~~~~~~~~
+
+Luma is stored in a ring of 80 rows by 51 word columns. Ring row ``q`` holds
+luma row ``ly = q - 16``; rows 0 to 3 are unused, 4 to 15 hold the 12 rows
+above the unit, and 16 to 79 the unit's 64 rows. Each unit occupies 22 word
+columns (66 sample positions) with its 64 columns at positions 2 to 65, so
+positions 0 and 1 of each unit are written 0. Luma column ``lx`` of unit ``u``
+(``lx`` may be -12 .. 127; ``lx < 0`` belongs to unit ``u - 1`` and
+``lx >= 64`` to ``u + 1``) lies at::
+
+    u'   = u + floor(lx / 64)
+    p    = (lx mod 64) + 2                 position in the unit, 2 .. 65
+    g    = 22 * u' + p div 3               image word column
+    lane = p mod 3
+    bank = (q + 6 * (g mod 8)) mod 16
+    addr = 5 * (g mod 51) + q div 16       at most 254
+
+The bank follows the image word column ``g`` and not the ring column
+``g mod 51``: since 6 x 51 is 2 mod 16, a skew on the ring column would put two
+words of one read in the same bank wherever a read crosses the wrap. With this
+map six consecutive rows of two adjacent word columns lie in 12 different
+banks, which is one front-end read, and three adjacent words of one row lie in
+three different banks, so the unit writer keeps pace with eight samples a
+beat.
+
+The ring holds the last four word columns of the previous unit (its luma
+columns 52 to 63, the left reference with its taps), the current unit and the
+next unit: 4 + 22 + 22 of 51 columns. The current and the next unit alternate,
+which is the double buffering of the store: the next unit is written while
+the current one is read, so the transfer is hidden behind the computation, as
+with the double-buffered scan-line buffers of "Development of a 3D-FFT Logic
+for Car-Parrinello Calculation", sections 3.2 and 3.6. Unit
+``u + 2`` can only be written once unit ``u`` is released, because its columns
+wrap onto those of unit ``u``.
+
+Chroma store
+~~~~~~~~~~~~
+
+Each component has 768 words in three banks and uses 592 of them. Chroma
+column ``cx`` of unit ``u`` (``cx`` may be -6 .. 63) has the image column
+``c = 32 * u + cx``; its lane is ``c mod 3``. Unit rows ``cy = 0 .. 31`` and
+the six rows above the unit, ``cy = -6 .. -1``, are mapped as::
+
+    unit rows:   a = 14 * cy + (c mod 42) div 3               0 .. 447
+    above rows:  a = 448 + 24 * (cy + 6) + (c mod 72) div 3   448 .. 591
+    bank = 16 + 3 * component + a div 256,  addr = a mod 256
+
+with component 0 for Cb and 1 for Cr. The 42 columns of a unit row hold the
+current unit and its six left columns (38 columns). The 72 columns of an above
+row hold the six columns to the left, the unit and the next unit's 32 columns,
+which are the above-right reference (70 columns). Both widths are multiples of
+three, so the lane of a sample never changes with the ring position.
+
+Unit transfer order
+~~~~~~~~~~~~~~~~~~~
+
+A unit arrives as 656 beats of eight samples: 12 luma rows above the unit
+(rows -12 .. -1, 96 beats), six Cb rows above (24 beats), six Cr rows above
+(24 beats) and the 64 luma rows of the unit (512 beats). The above margins come
+first because the line memory has them ready, and because the previous unit's
+above-right reference waits for them. :doc:`interface` gives the beat layout.
+
+Crossbar and access latency
+---------------------------
+
+The operands sit in fixed banks behind a crossbar, as in the datapath of
+"Design of an FFT Circuit Using a State-Machine Description Generated Directly
+from C" (Design Wave Design Contest 2007), section 3, where one multiplier and
+its adders reach ten RAM banks through a crossbar switch. Each bank has its own
+arbiter in the crossbar. A requester presents, per lane,
+a bank, an address, a write enable and data, and receives a grant in the same
+cycle. Priority is fixed: front end, statistics, return writer, unit writer,
+register window. A grant is final and a loser keeps its request, so nothing is
+dropped and the latency of a granted access never varies.
+
+=====  ====  ================  ====================================================
+stage  edge  place             work
+=====  ====  ================  ====================================================
+RQ     0     crossbar centre   the grant is taken; address, data and enables registered
+SRAM   1     bank              the SRAM captures the RQ register
+RT     2     crossbar centre   every bank's read data is registered, with no mux
+OP     3     requester         selection and unpacking into the operand register
+=====  ====  ================  ====================================================
+
+Access latency is three cycles for every bank and every requester, from the
+edge that loads the request register to the edge that loads the operand
+register. The specification allows four; the fourth is kept in reserve for a
+bank-side register, which would be added to every bank alike. The return from
+the farthest bank to the RT registers is the single-cycle path that the
+floorplan is built around.
+
+Clock, reset and gating
+-----------------------
+
+There is one clock, ``clk``, at 943 ps in functional mode and 10 ns in scan
+shift. ``rst_n`` is synchronous and active low. It is registered once near its
+pin (the port reset) and once more (the core reset). The flops of the port
+handshakes (every ready, every valid, ``reg_ack``) are reset by the port
+reset, and everything else by the core reset one cycle later. So every ready
+is low from the second edge after ``rst_n`` falls, while the logic behind it
+still takes the beat of that edge and is then cleared, and no port accepts a
+transfer while the logic behind it is in reset. After ``rst_n`` rises the
+readies rise at the second edge, when the core is already out of reset.
+
+Clock gates (``ccp_clkgate`` around ``ICGx1_ASAP7_75t_R``) cover the
+statistics accumulators, the front-end window, the solver's matrix and the
+lane coefficients. The core reset is ORed into every gate's enable, so gated
+registers see a synchronous reset, and valid, last and buffer-state flags stay
+on the free-running clock. ``scan_en`` drives every gate's test enable.
+
+Throughput
+----------
+
+The figure runs from the acceptance of the last ``ret_`` beat of the block
+that this block waits on (its predecessor in decode order) to the acceptance
+of its own last ``pred_`` beat. For a 16 x 16 pair in two-group convolutional
+mode (420 reference samples, 512 predictions):
+
+=======================================  ======  ======  ======  ======
+phase (cycles)                           N = 6   N = 7   N = 9   N = 11
+=======================================  ======  ======  ======  ======
+last return written, fill                30      30      30      30
+statistics, 420 x ceil(33 / N)           2,520   2,100   1,680   1,260
+solver, two groups                       500     500     500     500
+apply, 512 samples in two lanes          256     256     256     256
+total                                    3,306   2,886   2,466   2,046
+limit, 2,600 x 9 / N                     3,900   3,343   2,600   2,127
+=======================================  ======  ======  ======  ======
+
+The classification pass of a block runs during the previous block's solver
+phase and is not in the figure.

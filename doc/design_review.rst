@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+reviewed again later by reading it alone. Each reviewer worked concrete cases
+through the plan (bank maps, budgets, resets, handshakes) and reported only
+faults with a failing case. Every fault below changed the plan or the
+specification, and each row names the test or run that covers it. The bench
+runs are those of ``tb/ccp_tb.sv`` (``+test=NAME``); "flow" means the
+placement and timing runs recorded in ``runs/``.
+
+First review
+------------
+
+===  =====================================================  ========  ==========================================================  ===================================
+id   failing case                                           severity  fix                                                         test or run
+===  =====================================================  ========  ==========================================================  ===================================
+R1   A luma bank skew on the ring column puts two words of  serious   The skew follows the image word column ``g`` (mod 8); the   ``workload`` (four units, the third
+     one six-row read in one bank where the read crosses              address follows the ring column ``g mod 51``.               wraps the ring); bank-distinctness
+     the ring's wrap (6 x 51 is 2 mod 16), from the third                                                                         assertion in the bench
+     unit after reset on.
+R2   With ``ceil(33/N)`` cycles a sample, ``STAT_MACS`` of  serious   ``STAT_MACS`` takes 6, 7, 9 or 11; the solver budget is     ``workload`` with the goal on
+     8, 10 and 12 miss the scaled throughput limit.                   500 cycles. The specification tabulates each value.         ``block_cycles * stat_macs / 9``
+R3   Flat luma gives a zero LDL pivot, and a block without  serious   Regularization by the count, a relative pivot threshold    ``degenerate``
+     reference divides 0 by 0, so model and RTL disagree.             that zeroes the coefficient, empty group takes the other
+                                                                      group's model, no reference predicts 512.
+R4   Counted from the left neighbour, a left-hand block of  moderate  The figure counts from the predecessor in decode order,    ``workload`` prints every block's
+     a z-ordered unit reads at least three block times.               which is the left neighbour of right-hand blocks.           figure
+R5   Above margins after the unit rows make a unit's        moderate  Above margins of luma, Cb and Cr come first on ``unit_``.   ``throttle``
+     second block wait about 700 cycles for its
+     above-right reference at one beat in five.
+R6   A gated register misses the synchronous reset while    moderate  Reset ORed into every gate's enable; valid, last and        ``reset``; four-state run from all X
+     its gate is closed, so stale lane flags send old                 buffer-state flags on the free clock.
+     samples after reset.
+R7   With the south row in R0 and MY, ``rd_out`` faces the  moderate  South row MX and R180, so every ``rd_out`` faces the       per-bank return slack report;
+     die edge and the farthest return grows to 144 um.                centre band.                                                global-route overflow (flow)
+R8   A window write to a word granted while the return      minor     A window access to a word with a merge in flight waits      ``merge``
+     writer's read-modify-write of it is in flight is                 until the merge is written.
+     acknowledged and then overwritten.
+R9   North port registers cannot sit within 40 um of pins  minor     The north port registers sit in the channels of the north   floorplan check; port budgets at
+     that lie 42 um above the centre band.                            bank row.                                                   sign-off
+===  =====================================================  ========  ==========================================================  ===================================
+
+Second review
+-------------
+
+===  =====================================================  ========  ==========================================================  ===================================
+id   failing case                                           severity  fix                                                         test or run
+===  =====================================================  ========  ==========================================================  ===================================
+S1   A corner sample's east or south neighbour reads luma   serious   Every luma tap is clamped into the luma rectangle of the    ``models`` and ``edges``; the same
+     of the next unit's rows or below the unit, which may             sample's own region, so the result depends on defined       vectors with the next unit early
+     be stale or unstored, so the prediction depends on               picture data only.                                          and late (``throttle``)
+     when the next unit arrives.
+S2   A block waiting for the next unit's above margin       serious   The interface requires a source to send a unit's transfer  ``edges`` with ``desc_`` stalled
+     holds the descriptor queue; a parser that sends the              without waiting for ``desc_`` or ``pred_``.
+     next unit only after more descriptors deadlocks.
+S3   An undefined register handshake loses a one-cycle      moderate  Four-phase handshake: fields held until ``reg_ack``,        ``registers``
+     request at the end of reset, or repeats an access                ``reg_ack`` held until ``reg_req`` falls.
+     whose request is still high when ``reg_ack`` is seen.
+S4   Readies reset by the single reset flop stay high for   moderate  Two reset flops: handshake flops take the first, the rest  ``reset`` (handshakes sampled at
+     the first cycle of internal reset, so a beat is                  the second, one cycle later.                               reset entry and exit)
+     accepted and then discarded.
+===  =====================================================  ========  ==========================================================  ===================================
+
+Found while writing the specification
+-------------------------------------
+
+===  =====================================================  ========  ==========================================================  ===================================
+id   failing case                                           severity  fix                                                         test or run
+===  =====================================================  ========  ==========================================================  ===================================
+P1   The classification pass of block n + 1 runs during     moderate  The classifier keeps two threshold sets, the current       ``workload`` (classification of the
+     block n's solver phase and would overwrite the                   block's and the next block's.                               next block overlaps every solve)
+     threshold that block n's apply still uses.
+P2   The first unit after reset has no stored left          minor     Its blocks at ``x0 = 0`` must not mark the left reference  ``reset`` (restart at unit 0)
+     neighbour, yet a restarted source could mark the left            available; the clamp rule then keeps every tap inside
+     reference available.                                             written data.
+===  =====================================================  ========  ==========================================================  ===================================
