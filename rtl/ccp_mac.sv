@@ -1,0 +1,228 @@
+// Multiply-accumulate unit of the statistics array, owning a fixed set of products for both groups.
+module ccp_mac
+  import ccp_pkg::*;
+#(
+  parameter int INDEX = 0,                                      // m, product c * STAT_MACS + m in cycle c
+  parameter int SLOTS = (33 - INDEX + STAT_MACS - 1) / STAT_MACS
+)(
+  input  logic                                clk,
+  input  logic                                rst_core,
+  input  logic                                scan_en,
+  input  logic                                clear,
+  input  logic                                valid,
+  input  logic [2:0]                          cycle,
+  input  logic                                group,
+  input  logic [5:0][TERM_BITS-1:0]           terms,
+  input  logic [SAMPLE_BITS-1:0]              cb,
+  input  logic [SAMPLE_BITS-1:0]              cr,
+  output logic [1:0][SLOTS-1:0][ACC_BITS-1:0] sums
+);
+
+  localparam logic [ACC_BITS-1:0] BOOTH_CONSTANT = 36'hf_f555_8000;  // sign extension of 7 Booth rows
+
+  // Products 0 to 20 are M row by row, 21 to 26 Rb and 27 to 32 Rr. Column
+  // 6 stands for Cb and 7 for Cr.
+  function automatic int product_row(input int product);
+    int remaining;
+    remaining = product;
+    if (product >= 27) begin
+      return product - 27;
+    end
+    if (product >= 21) begin
+      return product - 21;
+    end
+    for (int row = 0; row < 6; row++) begin
+      if (remaining < 6 - row) begin
+        return row;
+      end
+      remaining = remaining - (6 - row);
+    end
+    return 0;
+  endfunction
+
+  function automatic int product_column(input int product);
+    int remaining;
+    remaining = product;
+    if (product >= 27) begin
+      return 7;
+    end
+    if (product >= 21) begin
+      return 6;
+    end
+    for (int row = 0; row < 6; row++) begin
+      if (remaining < 6 - row) begin
+        return row + remaining;
+      end
+      remaining = remaining - (6 - row);
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [1:0][ACC_BITS-1:0] compress(input logic [ACC_BITS-1:0] a, input logic [ACC_BITS-1:0] b,
+                                                        input logic [ACC_BITS-1:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // OPERANDS
+  // The multiplier is recoded into radix-4 Booth digits before its register.
+  logic [TERM_BITS-1:0] multiplicand;
+  logic [TERM_BITS-1:0] multiplier;
+  logic [6:0]           booth_one;
+  logic [6:0]           booth_two;
+  logic [6:0]           booth_negative;
+  logic [TERM_BITS-1:0] operand;
+  logic [6:0]           digit_one;
+  logic [6:0]           digit_two;
+  logic [6:0]           digit_negative;
+  logic                 multiply_valid;
+  logic [2:0]           multiply_slot;
+  logic                 multiply_group;
+
+  always_comb begin
+    multiplicand = '0;
+    multiplier = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int product;
+      int column;
+      logic selected;
+      product = slot * STAT_MACS + INDEX;
+      column = product_column(product);
+      selected = cycle == 3'(slot);
+      multiplicand = multiplicand | (terms[product_row(product)] & {TERM_BITS{selected}});
+      if (column == 6) begin
+        multiplier = multiplier | (TERM_BITS'(cb) & {TERM_BITS{selected}});
+      end else if (column == 7) begin
+        multiplier = multiplier | (TERM_BITS'(cr) & {TERM_BITS{selected}});
+      end else begin
+        multiplier = multiplier | (terms[column] & {TERM_BITS{selected}});
+      end
+    end
+  end
+
+  always_comb begin
+    logic [TERM_BITS:0] extended;
+    extended = {multiplier, 1'b0};
+    for (int digit = 0; digit < 7; digit++) begin
+      logic [2:0] bits;
+      bits = extended[2*digit +: 3];
+      booth_one[digit] = bits[1] ^ bits[0];
+      booth_two[digit] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      booth_negative[digit] = bits[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand <= multiplicand;
+    digit_one <= booth_one;
+    digit_two <= booth_two;
+    digit_negative <= booth_negative;
+    multiply_slot <= cycle;
+    multiply_group <= group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      multiply_valid <= 1'b0;
+    end else begin
+      multiply_valid <= valid;
+    end
+  end
+
+  // PRODUCT
+  // Rows are summed modulo 2^36, so the pair left by the reduction adds to
+  // the sign-extended product.
+  logic [7:0][ACC_BITS-1:0] partial;
+  logic [1:0][ACC_BITS-1:0] pair;
+  logic                     accumulate_valid;
+  logic [2:0]               accumulate_slot;
+  logic                     accumulate_group;
+
+  always_comb begin
+    partial[7] = BOOTH_CONSTANT;
+    for (int digit = 0; digit < 7; digit++) begin
+      logic [TERM_BITS+1:0] multiple;
+      multiple = '0;
+      if (digit_one[digit]) begin
+        multiple = (TERM_BITS + 2)'($signed(operand));
+      end else if (digit_two[digit]) begin
+        multiple = {operand[TERM_BITS-1], operand, 1'b0};
+      end
+      multiple = multiple ^ {(TERM_BITS + 2){digit_negative[digit]}};
+      partial[digit] = ACC_BITS'({~multiple[TERM_BITS+1], multiple[TERM_BITS:0]}) << (2 * digit);
+      partial[7][2*digit] = digit_negative[digit];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [5:0][ACC_BITS-1:0] level1;
+    logic [3:0][ACC_BITS-1:0] level2;
+    logic [2:0][ACC_BITS-1:0] level3;
+    level1[1:0] = compress(partial[0], partial[1], partial[2]);
+    level1[3:2] = compress(partial[3], partial[4], partial[5]);
+    level1[4] = partial[6];
+    level1[5] = partial[7];
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[3:2] = compress(level1[3], level1[4], level1[5]);
+    level3[1:0] = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    pair <= compress(level3[0], level3[1], level3[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    accumulate_slot <= multiply_slot;
+    accumulate_group <= multiply_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      accumulate_valid <= 1'b0;
+    end else begin
+      accumulate_valid <= multiply_valid;
+    end
+  end
+
+  // ACCUMULATORS
+  // Each accumulator has its own clock gate, opened when its product is added.
+  logic [ACC_BITS-1:0]      current;
+  logic [1:0][ACC_BITS-1:0] addends;
+  logic [ACC_BITS-1:0]      total;
+
+  always_comb begin
+    current = '0;
+    for (int side = 0; side < 2; side++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic selected;
+        selected = accumulate_group == 1'(side) && accumulate_slot == 3'(slot);
+        current = current | (sums[side][slot] & {ACC_BITS{selected}});
+      end
+    end
+  end
+
+  assign addends = compress(current, pair[0], pair[1]);
+  assign total = clear || rst_core ? '0 : addends[0] + addends[1];
+
+  for (genvar side = 0; side < 2; side++) begin : g_group
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic                entry_write;
+      logic                entry_clock;
+      logic [ACC_BITS-1:0] entry_value;
+
+      assign entry_write = accumulate_valid && accumulate_group == 1'(side) && accumulate_slot == 3'(slot);
+
+      ccp_clkgate u_gate (
+        .clk         (clk),
+        .enable      (entry_write || clear || rst_core),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_value <= total;
+      end
+
+      assign sums[side][slot] = entry_value;
+    end
+  end
+
+endmodule
