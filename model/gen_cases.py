@@ -83,6 +83,19 @@ class Picture:
         return beats
 
 
+class PatternPicture(Picture):
+    """Luma and chroma given by functions of the picture position, for content at the limits."""
+
+    def __init__(self, units_wide, unit_rows, luma, chroma):
+        self.units_wide = units_wide
+        self.unit_rows = unit_rows
+        self.width = UNIT_LUMA * units_wide
+        self.height = UNIT_LUMA * unit_rows
+        self.luma = [[luma(x, y) for x in range(self.width)] for y in range(self.height)]
+        self.chroma = [[[chroma(component, x, y) for x in range(self.width // 2)] for y in range(self.height // 2)]
+                       for component in range(2)]
+
+
 # PARTITION
 def quadtree(x, y, size, split):
     """Blocks (x, y, size) of a quadtree in z-order; split(x, y, size) decides."""
@@ -261,7 +274,91 @@ def case_degenerate():
 
     build_row(stream, 0, range(2), partition, choose, extra)
     build_row(stream, 1, range(2), partition, choose, extra)
+    limits_row(stream)
     return stream
+
+
+# CONTENT AT THE LIMITS
+def limits_picture(seed):
+    """Four units under a row that only gives their margins.
+
+    Unit 0 has two luma levels in its above rows with Cb and Cr at 0 and 1023, and a luma ramp
+    across them in its blocks, so the fitted slopes are steep and the predictions clip at both
+    ends. Unit 1 is bright, so its statistics need the normalization shift. Unit 2 has ordinary
+    content. Unit 3 has rows and columns of 0 and 1023, which give the largest gradients.
+    """
+    generator = random.Random(seed)
+    noise = [[generator.randrange(-6, 7) for _ in range(4 * UNIT_LUMA)] for _ in range(UNIT_LUMA + 12)]
+    row_bits = [generator.randrange(2) for _ in range(UNIT_LUMA + 12)]
+    column_bits = [generator.randrange(2) for _ in range(UNIT_LUMA // 4)]
+
+    def luma(x, y):
+        unit, lx, ly = x // UNIT_LUMA, x % UNIT_LUMA, y - UNIT_LUMA
+        if ly < -12:
+            return 0
+        if unit == 0:
+            if ly < 0:
+                return 510 if (ly // 2) % 2 else 490
+            return 460 + 80 * (lx % 32) // 31 + ly // 16
+        if unit == 1:
+            return min(930 + int(60 * math.sin(lx / 5 + ly / 9)) + noise[ly + 12][x], 1023)
+        if unit == 2:
+            value = 480 + 220 * math.sin(lx / 11 + 0.4) * math.cos(ly / 13) + 0.8 * lx - 0.5 * ly
+            return min(max(int(value) + noise[ly + 12][x], 0), 1023)
+        return 1023 * (row_bits[ly + 12] ^ column_bits[lx // 4])
+
+    def chroma(component, x, y):
+        unit, cx, cy = x // UNIT_CHROMA, x % UNIT_CHROMA, y - UNIT_CHROMA
+        if cy < -6:
+            return 0
+        local = luma(2 * x + 1, 2 * y + 1)
+        if unit == 0 and cy < 0:
+            high = 1023 if cy % 2 else 0
+            return high if component == 0 else 1023 - high
+        if unit == 0:
+            return 200 + 20 * cx if component == 0 else 820 - 20 * cx
+        if unit == 1:
+            return min(max(880 + (local - 930) // 2 + noise[cy + 6][x] if component == 0
+                           else 990 - (local - 930) // 3, 0), 1023)
+        if unit == 2:
+            return min(max(512 + (local - 480) // 3 + 40 * component, 0), 1023)
+        return 300 + 400 * (local > 0) if component == 0 else 700 - 250 * (luma(2 * x, 2 * y) > 0)
+
+    return PatternPicture(4, 2, luma, chroma)
+
+
+def limits_row(stream):
+    """A row of four units at the limits, appended to a stream, with three more invalid descriptors."""
+    stream.picture = limits_picture(seed=61)                   # units and returns of this row
+    settings = {
+        (0, 0, 0): (0, 1, 0), (0, 16, 0): (1, 1, 0), (0, 0, 16): (2, 1, 1), (0, 16, 16): (0, 2, 0),
+        (1, 0, 0): (1, 1, 0),
+    }
+
+    # The 4x4 block at x0 = 4 of unit 2 has its left reference, so the front end reads across
+    # the unit's left edge from the last word pair of the previous unit.
+    def partition(ux, uy):
+        if ux == 1:
+            return [(0, 0, 32)]
+        if ux == 2:
+            return quadtree(0, 0, 32, lambda x, y, s: s == 32 or (x, y) == (0, 0))
+        return quadtree(0, 0, 32, lambda x, y, s: s == 32)
+
+    def choose(index, ux, uy, x, y, size):
+        if ux == 3:
+            return 2, 1 + index % 2, index % 4
+        return settings.get((ux, x, y), (index % 3, 1 + index % 2, index % 4))
+
+    def extra(ux, uy, x0, y0):
+        if (ux, x0, y0) == (2, 0, 0):
+            return [Descriptor(0, 0, 8, 8, 1, 2, 0, True, False, False, True)]
+        if (ux, x0, y0) == (2, 16, 0):
+            return [Descriptor(16, 8, 16, 8, 2, 1, 0, True, True, True, False)]
+        if (ux, x0, y0) == (2, 0, 16):
+            return [Descriptor(0, 16, 16, 16, 0, 2, 0, True, True, False, True)]
+        return []
+
+    build_row(stream, 1, range(4), partition, choose, extra)
 
 
 def case_edges():
@@ -288,8 +385,9 @@ CASES = {
     "models": (case_models, "every model, filter and group count, quadtree sizes 4 to 32, "
                "two rows of two units, the top row without a row above"),
     "degenerate": (case_degenerate, "flat luma in unit 0 with two spikes, a block without reference, "
-                   "one-sample and empty groups, four invalid descriptors of different kinds, "
-                   "two rows of two units"),
+                   "one-sample and empty groups, seven invalid descriptors of different kinds, "
+                   "two rows of two units, then a row of four units at the limits: clipped predictions, "
+                   "normalized statistics, the largest gradients and a read across a unit's left edge"),
     "edges": (case_edges, "one row of three units with a row above, 8x8 blocks along every unit top "
               "edge, above-right reference in the next unit"),
     "reset": (case_reset, "two units with a row above and small blocks, for reset in mid-traffic"),

@@ -2,7 +2,7 @@
 package ccp_pkg;
 
   // SIZING
-  parameter int STAT_MACS = 9;                                  // 6, 7, 9 or 11
+  parameter int STAT_MACS = 6;                                  // 6, 7, 9 or 11
   localparam int STAT_CYCLES = (33 + STAT_MACS - 1) / STAT_MACS;  // cycles per reference sample
 
   // MEMORIES

@@ -117,7 +117,7 @@ module ccp_xbar_bank
 
   ccp_clkgate u_return_gate (
     .clk         (clk),
-    .enable      (read_pending),
+    .enable      (read_pending | rst_core),
     .test_enable (scan_en),
     .gated_clk   (return_clk)
   );
