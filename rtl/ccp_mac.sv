@@ -130,13 +130,13 @@ module ccp_mac
   end
 
   // PRODUCT
-  // Rows are summed modulo 2^36, so the pair left by the reduction adds to
-  // the sign-extended product.
+  // Rows are summed modulo 2^36, so they add to the sign-extended product.
+  // The accumulator is read with the operands and joins the reduction. It was
+  // last written one sample, at least three cycles, earlier.
   logic [7:0][ACC_BITS-1:0] partial;
+  logic [ACC_BITS-1:0]      current;
   logic [1:0][ACC_BITS-1:0] pair;
-  logic                     accumulate_valid;
-  logic [2:0]               accumulate_slot;
-  logic                     accumulate_group;
+  logic [1:0][SLOTS-1:0]    accumulate_select;
 
   always_comb begin
     partial[7] = BOOTH_CONSTANT;
@@ -154,65 +154,64 @@ module ccp_mac
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [5:0][ACC_BITS-1:0] level1;
-    logic [3:0][ACC_BITS-1:0] level2;
-    logic [2:0][ACC_BITS-1:0] level3;
-    level1[1:0] = compress(partial[0], partial[1], partial[2]);
-    level1[3:2] = compress(partial[3], partial[4], partial[5]);
-    level1[4] = partial[6];
-    level1[5] = partial[7];
-    level2[1:0] = compress(level1[0], level1[1], level1[2]);
-    level2[3:2] = compress(level1[3], level1[4], level1[5]);
-    level3[1:0] = compress(level2[0], level2[1], level2[2]);
-    level3[2] = level2[3];
-    pair <= compress(level3[0], level3[1], level3[2]);
+  logic [1:0][ACC_BITS-1:0] group_sum;
+  logic [5:0][ACC_BITS-1:0] level1;
+  logic [3:0][ACC_BITS-1:0] level2;
+  logic [2:0][ACC_BITS-1:0] level3;
+  logic [1:0][ACC_BITS-1:0] level4;
+
+  for (genvar side = 0; side < 2; side++) begin : g_read
+    always_comb begin
+      group_sum[side] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        group_sum[side] = group_sum[side] | (sums[side][slot] & {ACC_BITS{cycle == 3'(slot)}});
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    accumulate_slot <= multiply_slot;
-    accumulate_group <= multiply_group;
+    current <= group_sum[group];
   end
 
+  assign level1[1:0] = compress(partial[0], partial[1], partial[2]);
+  assign level1[3:2] = compress(partial[3], partial[4], partial[5]);
+  assign level1[5:4] = partial[7:6];
+  assign level2[1:0] = compress(level1[0], level1[1], level1[2]);
+  assign level2[3:2] = compress(level1[3], level1[4], level1[5]);
+  assign level3[1:0] = compress(level2[0], level2[1], level2[2]);
+  assign level3[2] = level2[3];
+  assign level4 = compress(level3[0], level3[1], level3[2]);
+
   always_ff @(posedge clk) begin
-    if (rst_core) begin
-      accumulate_valid <= 1'b0;
-    end else begin
-      accumulate_valid <= multiply_valid;
+    pair <= compress(current, level4[0], level4[1]);
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        accumulate_select[side] <= '0;
+      end else begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          accumulate_select[side][slot] <= multiply_valid && multiply_group == 1'(side) && multiply_slot == 3'(slot);
+        end
+      end
     end
   end
 
   // ACCUMULATORS
   // Each accumulator has its own clock gate, opened when its product is added.
-  logic [ACC_BITS-1:0]      current;
-  logic [1:0][ACC_BITS-1:0] addends;
-  logic [ACC_BITS-1:0]      total;
+  logic [ACC_BITS-1:0] total;
 
-  always_comb begin
-    current = '0;
-    for (int side = 0; side < 2; side++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        logic selected;
-        selected = accumulate_group == 1'(side) && accumulate_slot == 3'(slot);
-        current = current | (sums[side][slot] & {ACC_BITS{selected}});
-      end
-    end
-  end
-
-  assign addends = compress(current, pair[0], pair[1]);
-  assign total = clear || rst_core ? '0 : addends[0] + addends[1];
+  assign total = clear || rst_core ? '0 : pair[0] + pair[1];
 
   for (genvar side = 0; side < 2; side++) begin : g_group
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      logic                entry_write;
       logic                entry_clock;
       logic [ACC_BITS-1:0] entry_value;
 
-      assign entry_write = accumulate_valid && accumulate_group == 1'(side) && accumulate_slot == 3'(slot);
-
       ccp_clkgate u_gate (
         .clk         (clk),
-        .enable      (entry_write || clear || rst_core),
+        .enable      (accumulate_select[side][slot] || clear || rst_core),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );

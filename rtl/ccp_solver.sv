@@ -106,8 +106,8 @@ module ccp_solver
     endcase
   endfunction
 
-  // Rows 1 to 3 of E die before column 3, so terms 3 to 5 of rows 4 to 6
-  // reuse their entries.
+  // Row i of E is last read by pivot i, so terms 3 to 5 of rows 4 to 6 take
+  // the entries of rows 1 to 3.
   function automatic logic [4:0] elimination_index(input logic [2:0] row, input logic [2:0] term);
     if (term >= 3'd3) begin
       elimination_index = triangle(3'(row - 3'd3)) + 5'(term - 3'd3);
@@ -138,9 +138,12 @@ module ccp_solver
       default: row_base = 6'd0;
     endcase
     regularize = 1'b0;
-    if (row >= 4'd7) begin
-      index = col == 3'd0 ? 6'd39 + 6'(row - 4'd7) : 6'd20 + 6'd6 * 6'(row - 4'd7) + 6'(col);
-      placement = col == 3'd0 ? SHIFT9 : PLAIN;
+    if (row >= 4'd7 && col == 3'd0) begin
+      index = 6'd39 + 6'(row - 4'd7);
+      placement = SHIFT9;
+    end else if (row >= 4'd7) begin
+      index = 6'd20 + 6'd6 * 6'(row - 4'd7) + 6'(col);
+      placement = PLAIN;
     end else if (row == 4'd0) begin
       index = 6'(INDEX_K);
       placement = SHIFT18;
@@ -182,7 +185,6 @@ module ccp_solver
   logic        size7;
   logic [2:0]  last_term;
   logic [1:0]  group_empty;
-  logic [1:0][ACC_BITS-1:0] count;                              // K of each group
   logic        scan_issue;
   logic        scan_selected;
   logic [1:0]  scan_stage;
@@ -243,7 +245,6 @@ module ccp_solver
   always_ff @(posedge clk) begin
     if (start) begin
       size7 <= model7;
-      count <= {sums[1][INDEX_K], sums[0][INDEX_K]};
       group_empty[0] <= sums[0][INDEX_K] == '0;
       group_empty[1] <= sums[1][INDEX_K] == '0;
       scan_row <= '0;
@@ -456,7 +457,7 @@ module ccp_solver
   // HAZARDS
   // Group 1 runs every op one cycle after group 0, so its operands are ready
   // exactly when group 0's were, and only group 0 is checked.
-  control_t [4:1] stage;
+  control_t [5:1] stage;
   logic [6:0]     reciprocal_ready;
 
   always_comb begin
@@ -483,76 +484,75 @@ module ccp_solver
   // normalization shift and then to load the pivots and right-hand sides.
   logic [8:0]                 selection;
   logic [SUMS-1:0]            sum_select;
-  logic [1:0][ACC_BITS-1:0]   selected_sum;
-  logic [1:0][VALUE_BITS-1:0] placed;
-  logic [1:0][ACC_BITS+2:0]   regularization;
   logic [1:0][VALUE_BITS-1:0] value;
+  logic [1:0][4:0]            normal_shift;
 
   assign selection = scan_selected ? scan_selection : op.selection;
 
   always_comb begin
     sum_select = '0;
     sum_select[selection[8:3]] = 1'b1;
-    selected_sum = '0;
-    for (int group = 0; group < 2; group++) begin
-      for (int index = 0; index < SUMS; index++) begin
-        selected_sum[group] = selected_sum[group] | (sums[group][index] & {ACC_BITS{sum_select[index]}});
-      end
-    end
   end
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 2; group++) begin
+  for (genvar group = 0; group < 2; group++) begin : g_load
+    logic [ACC_BITS-1:0]        selected_sum;
+    logic [VALUE_BITS-1:0]      placed;
+    logic [ACC_BITS+2:0]        regularization;
+    logic [VALUE_BITS-1:0]      assembled;
+    logic [VALUE_BITS-1:0]      absolute;
+    logic [VALUE_BITS-1:28]     magnitude;                      // bits below 2^28 need no shift
+    logic [4:0]                 shift;
+
+    always_comb begin
+      selected_sum = '0;
+      for (int index = 0; index < SUMS; index++) begin
+        selected_sum = selected_sum | (sums[group][index] & {ACC_BITS{sum_select[index]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
       case (placement_t'(selection[2:1]))
-        SHIFT9:  placed[group] <= VALUE_BITS'($signed(selected_sum[group])) << 9;
-        SHIFT18: placed[group] <= VALUE_BITS'($signed(selected_sum[group])) << 18;
-        default: placed[group] <= VALUE_BITS'($signed(selected_sum[group]));
+        SHIFT9:  placed <= VALUE_BITS'($signed(selected_sum)) << 9;
+        SHIFT18: placed <= VALUE_BITS'($signed(selected_sum)) << 18;
+        default: placed <= VALUE_BITS'($signed(selected_sum));
       endcase
     end
-  end
 
-  // The addend is registered beside the value, because a select bit with a
-  // fanout of 80 ahead of the adder does not fit the cycle.
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 2; group++) begin
-      regularization[group] <= selection[0] ? {count[group], 3'b000} : '0;
+    // The addend is registered beside the value, because a select bit with a
+    // fanout of 80 ahead of the adder does not fit the cycle.
+    always_ff @(posedge clk) begin
+      regularization <= selection[0] ? {sums[group][INDEX_K], 3'b000} : '0;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 2; group++) begin
-      value[group] <= placed[group] + VALUE_BITS'($signed(regularization[group]));
+    always_ff @(posedge clk) begin
+      assembled <= placed + VALUE_BITS'($signed(regularization));
     end
-  end
 
-  // NORMALIZATION SHIFT
-  // Magnitudes below 2^28 need no shift, so only the bits above are kept.
-  logic [1:0][VALUE_BITS-1:28] magnitude;
-  logic [1:0][4:0]             normal_shift;
+    assign value[group] = assembled;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      magnitude <= '0;
-    end else if (scan_stage[1]) begin
-      for (int group = 0; group < 2; group++) begin
-        logic [VALUE_BITS-1:0] absolute;
-        absolute = value[group][VALUE_BITS-1] ? -value[group] : value[group];
-        magnitude[group] <= magnitude[group] | absolute[VALUE_BITS-1:28];
+    // NORMALIZATION SHIFT
+    assign absolute = assembled[VALUE_BITS-1] ? -assembled : assembled;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        magnitude <= '0;
+      end else if (scan_stage[1]) begin
+        magnitude <= magnitude | absolute[VALUE_BITS-1:28];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (state == NORMALIZE) begin
-      for (int group = 0; group < 2; group++) begin
-        normal_shift[group] <= '0;
+    always_ff @(posedge clk) begin
+      if (state == NORMALIZE) begin
+        shift <= '0;
         for (int bit_index = 28; bit_index < VALUE_BITS; bit_index++) begin
-          if (magnitude[group][bit_index]) begin
-            normal_shift[group] <= 5'(bit_index - 27);
+          if (magnitude[bit_index]) begin
+            shift <= 5'(bit_index - 27);
           end
         end
       end
     end
+
+    assign normal_shift[group] = shift;
   end
 
   // OPERANDS
@@ -567,32 +567,40 @@ module ccp_solver
   logic                                 read_zero;
   logic [31:0]                          operand_a;
   control_t                             issued;
+  logic [1:0][31:0]                     group_a;
+  logic [1:0][31:0]                     group_b;
+  logic [1:0][5:0]                      group_shift;
+  logic [1:0]                           group_zero;
 
-  always_comb begin
-    read_a = '0;
-    read_b = '0;
-    read_shift = '0;
-    read_zero = 1'b0;
-    for (int group = 0; group < 2; group++) begin
+  for (genvar group = 0; group < 2; group++) begin : g_read
+    always_comb begin
+      group_a[group] = '0;
+      group_b[group] = '0;
+      group_shift[group] = '0;
+      group_zero[group] = 1'b0;
       for (int index = 0; index < VECTOR_ENTRIES; index++) begin
-        logic selected;
-        selected = second == 1'(group) && op.a_index == 5'(index);
-        read_a = read_a | (vector[group][index] & {32{selected}});
+        group_a[group] = group_a[group] | (vector[group][index] & {32{op.a_index == 5'(index)}});
       end
       for (int index = 0; index < LOWER_ENTRIES; index++) begin
         logic selected;
-        selected = second == 1'(group) && op.b_kind == OPERAND_LOWER && op.b_index == 5'(index);
-        read_b = read_b | (lower[group][index] & {32{selected}});
+        selected = op.b_kind == OPERAND_LOWER && op.b_index == 5'(index);
+        group_b[group] = group_b[group] | (lower[group][index] & {32{selected}});
       end
       for (int index = 0; index < 7; index++) begin
         logic selected;
-        selected = second == 1'(group) && op.pivot == 3'(index);
-        read_b = read_b | 32'(reciprocal[group][index] & {18{selected && op.b_kind == OPERAND_RECIPROCAL}});
-        read_shift = read_shift | (pivot_shift[group][index] & {6{selected}});
-        read_zero = read_zero | (pivot_zero[group][index] & selected);
+        selected = op.pivot == 3'(index);
+        group_b[group] = group_b[group]
+                       | 32'(reciprocal[group][index] & {18{selected && op.b_kind == OPERAND_RECIPROCAL}});
+        group_shift[group] = group_shift[group] | (pivot_shift[group][index] & {6{selected}});
+        group_zero[group] = group_zero[group] | (pivot_zero[group][index] & selected);
       end
     end
   end
+
+  assign read_a = group_a[second];
+  assign read_b = group_b[second];
+  assign read_shift = group_shift[second];
+  assign read_zero = group_zero[second];
 
   always_comb begin
     issued = '0;
@@ -618,22 +626,16 @@ module ccp_solver
   end
 
   // PIPELINE CONTROL
-  control_t stage5;
-
+  // Stage 1 and 2 multiply, 3 adds, 4 saturates and writes, 5 writes the coefficient.
   always_ff @(posedge clk) begin
     if (rst_core) begin
       stage <= '0;
-      stage5 <= '0;
     end else begin
-      stage[1] <= issued;
-      stage[2] <= stage[1];
-      stage[3] <= stage[2];
-      stage[4] <= stage[3];
-      stage5 <= stage[4];
+      stage <= {stage[4:1], issued};
     end
   end
 
-  assign pipeline_busy = stage[1].valid || stage[2].valid || stage[3].valid || stage[4].valid || stage5.valid;
+  assign pipeline_busy = stage[1].valid || stage[2].valid || stage[3].valid || stage[4].valid || stage[5].valid;
 
   // MULTIPLIER, BOOTH ROWS
   // The multiplier operand is recoded before its register to shorten the
@@ -680,56 +682,58 @@ module ccp_solver
     end
   end
 
-  // MULTIPLIER, FIRST REDUCTION
+  // MULTIPLIER, REDUCTION
   logic [11:0][63:0] level1;
   logic [7:0][63:0]  level2;
   logic [5:0][63:0]  level3;
-  logic [3:0][63:0]  reduced;
+  logic [3:0][63:0]  level4;
+  logic [1:0][63:0]  reduced;
 
-  always_comb begin
-    for (int index = 0; index < 5; index++) begin
-      level1[2*index +: 2] = compress(partial[3*index], partial[3*index+1], partial[3*index+2]);
-    end
-    level1[10] = partial[15];
-    level1[11] = partial[16];
-    for (int index = 0; index < 4; index++) begin
-      level2[2*index +: 2] = compress(level1[3*index], level1[3*index+1], level1[3*index+2]);
-    end
-    for (int index = 0; index < 2; index++) begin
-      level3[2*index +: 2] = compress(level2[3*index], level2[3*index+1], level2[3*index+2]);
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
+  for (genvar index = 0; index < 5; index++) begin : g_level1
+    assign level1[2*index +: 2] = compress(partial[3*index], partial[3*index+1], partial[3*index+2]);
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
-      reduced[2*index +: 2] <= compress(level3[3*index], level3[3*index+1], level3[3*index+2]);
-    end
+  assign level1[11:10] = partial[16:15];
+
+  for (genvar index = 0; index < 4; index++) begin : g_level2
+    assign level2[2*index +: 2] = compress(level1[3*index], level1[3*index+1], level1[3*index+2]);
   end
 
-  // MULTIPLIER, FINAL REDUCTION AND ADDITION
-  logic [1:0][63:0] pair_first;
-  logic [1:0][63:0] pair_second;
-  logic [63:0]      product;
+  for (genvar index = 0; index < 2; index++) begin : g_level3
+    assign level3[2*index +: 2] = compress(level2[3*index], level2[3*index+1], level2[3*index+2]);
+  end
 
-  assign pair_first = compress(reduced[0], reduced[1], reduced[2]);
-  assign pair_second = compress(pair_first[0], pair_first[1], reduced[3]);
+  assign level3[5:4] = level2[7:6];
+
+  for (genvar index = 0; index < 2; index++) begin : g_level4
+    assign level4[2*index +: 2] = compress(level3[3*index], level3[3*index+1], level3[3*index+2]);
+  end
+
+  logic [1:0][63:0] level5;
+  logic [1:0][63:0] level6;
+
+  assign level5 = compress(level4[0], level4[1], level4[2]);
+  assign level6 = compress(level5[0], level5[1], level4[3]);
 
   always_ff @(posedge clk) begin
-    product <= pair_second[0] + pair_second[1];
+    reduced <= level6;
+  end
+
+  // MULTIPLIER, ADDITION
+  logic [63:0] product;
+
+  always_ff @(posedge clk) begin
+    product <= reduced[0] + reduced[1];
   end
 
   // START VALUES
-  // A loaded value takes the normalization shift while its product forms.
-  // The starting sum is chosen here too, one stage ahead of the adder.
-  // Valid ops reach the adder alternately for the two groups, so the sum of
-  // an op's group is the newer accumulator while the other group's op is
-  // in the adder, and the older one otherwise.
+  // The adder's first operand is chosen a stage early. Valid ops reach the
+  // adder alternately for the two groups, so an op's running sum is the newer
+  // accumulator while the other group's op is in the adder.
   logic [1:0][31:0]         held;
   logic [1:0][SUM_BITS-1:0] accumulator;
   logic [31:0]              result;
-  logic [31:0]              result_5;
+  logic [31:0]              coefficient_result;
   logic [31:0]              start_value;
   logic [SUM_BITS-1:0]      base;
   logic [19:0]              threshold;
@@ -776,13 +780,12 @@ module ccp_solver
   end
 
   // RESULT
-
   assign result = stage[4].scale
                 ? saturate32(scaled)
                 : saturate32(52'($signed(accumulator[0][SUM_BITS-1:20])));
 
   always_ff @(posedge clk) begin
-    result_5 <= result;
+    coefficient_result <= result;
   end
 
   always_ff @(posedge clk) begin
@@ -920,8 +923,8 @@ module ccp_solver
   assign source[0] = group_empty[0];
   assign source[1] = !group_empty[1];
   assign clear = start || rst_core;
-  assign write_coefficient = stage5.valid && stage5.last && stage5.coefficient;
-  assign coefficient_value = clear ? '0 : saturate20(28'($signed(result_5) >>> 4));
+  assign write_coefficient = stage[5].valid && stage[5].last && stage[5].coefficient;
+  assign coefficient_value = clear ? '0 : saturate20(28'($signed(coefficient_result) >>> 4));
 
   for (genvar group = 0; group < 2; group++) begin : g_coefficient
     for (genvar side = 0; side < 2; side++) begin : g_component
@@ -930,8 +933,8 @@ module ccp_solver
         logic                 entry_clock;
         logic [COEF_BITS-1:0] entry_value;
 
-        assign entry_write = write_coefficient && stage5.group == source[group]
-                           && stage5.component == 1'(side) && stage5.term == 3'(index);
+        assign entry_write = write_coefficient && stage[5].group == source[group]
+                           && stage[5].component == 1'(side) && stage[5].term == 3'(index);
 
         ccp_clkgate u_gate (
           .clk         (clk),

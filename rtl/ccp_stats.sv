@@ -85,50 +85,50 @@ module ccp_stats
   end
 
   // CHROMA REQUESTS
-  sample_t requesting;
+  sample_t    requesting;
+  logic [1:0] requesting_done;
 
   assign requesting = entry_sample[request_position];
+  assign requesting_done = entry_requested[request_position];
 
   for (genvar lane = 0; lane < STATS_LANES; lane++) begin : g_request
-    assign req_valid[lane] = entry_used[request_position] && !entry_requested[request_position][lane];
+    assign req_valid[lane] = entry_used[request_position] && !requesting_done[lane];
     assign req_bank[lane] = 5'(lane == 0 ? CB_BANK : CR_BANK) + 5'(requesting.chroma_index);
     assign req_addr[lane] = requesting.chroma_addr;
     assign granted[lane] = req_valid[lane] && gnt[lane];
   end
 
-  assign request_complete = granted != '0 && (entry_requested[request_position] | granted) == 2'b11;
+  assign request_complete = granted != '0 && (requesting_done | granted) == 2'b11;
 
   // RETURNED WORDS
   // Each lane carries the entry of its granted read down a delay line that
   // matches the crossbar latency.
-  logic [STATS_LANES-1:0][ACCESS_LATENCY-1:0]      tag_valid;
-  logic [STATS_LANES-1:0][ACCESS_LATENCY-1:0][1:0] tag_position;
-  logic [STATS_LANES-1:0]                          arriving;
-  logic [STATS_LANES-1:0][1:0]                     arriving_position;
-
-  always_ff @(posedge clk) begin
-    if (rst_core) begin
-      tag_valid <= '0;
-    end else begin
-      for (int lane = 0; lane < STATS_LANES; lane++) begin
-        tag_valid[lane] <= {tag_valid[lane][ACCESS_LATENCY-2:0], granted[lane]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < STATS_LANES; lane++) begin
-      tag_position[lane] <= {tag_position[lane][ACCESS_LATENCY-2:0], request_position};
-    end
-  end
+  logic [STATS_LANES-1:0]      arriving;
+  logic [STATS_LANES-1:0][1:0] arriving_position;
 
   for (genvar lane = 0; lane < STATS_LANES; lane++) begin : g_return
+    logic [ACCESS_LATENCY-1:0]         tag_valid;
+    logic [ACCESS_LATENCY-1:0][1:0]    tag_position;
     logic [QUEUE-1:0][SAMPLE_BITS-1:0] lane_chroma;
+    logic [1:0]                        word_lane;
     logic [SAMPLE_BITS-1:0]            unpacked;
 
-    assign arriving[lane] = rd_valid[lane] && tag_valid[lane][ACCESS_LATENCY-1];
-    assign arriving_position[lane] = tag_position[lane][ACCESS_LATENCY-1];
-    assign unpacked = rd_data[lane][SAMPLE_BITS * entry_sample[arriving_position[lane]].chroma_lane +: SAMPLE_BITS];
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        tag_valid <= '0;
+      end else begin
+        tag_valid <= {tag_valid[ACCESS_LATENCY-2:0], granted[lane]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tag_position <= {tag_position[ACCESS_LATENCY-2:0], request_position};
+    end
+
+    assign arriving[lane] = rd_valid[lane] && tag_valid[ACCESS_LATENCY-1];
+    assign arriving_position[lane] = tag_position[ACCESS_LATENCY-1];
+    assign word_lane = entry_sample[arriving_position[lane]].chroma_lane;
+    assign unpacked = rd_data[lane][SAMPLE_BITS * word_lane +: SAMPLE_BITS];
 
     always_ff @(posedge clk) begin
       for (int position = 0; position < QUEUE; position++) begin
@@ -147,34 +147,43 @@ module ccp_stats
   assign head_ready = entry_used[head_position] && entry_arrived[head_position] == 2'b11;
   assign pop = head_ready && slot == 3'(STAT_CYCLES - 1);
 
+  for (genvar position = 0; position < QUEUE; position++) begin : g_state
+    logic       used;
+    logic [1:0] requested;
+    logic [1:0] arrived;
+
+    always_ff @(posedge clk) begin
+      if (rst_core || (pop && head_position == 2'(position))) begin
+        used <= 1'b0;
+        requested <= '0;
+        arrived <= '0;
+      end else begin
+        if (accept && fill_position == 2'(position)) begin
+          used <= 1'b1;
+        end
+        if (request_position == 2'(position)) begin
+          requested <= requested | granted;
+        end
+        for (int lane = 0; lane < STATS_LANES; lane++) begin
+          if (arriving[lane] && arriving_position[lane] == 2'(position)) begin
+            arrived[lane] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    assign entry_used[position] = used;
+    assign entry_requested[position] = requested;
+    assign entry_arrived[position] = arrived;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      entry_used <= '0;
-      entry_requested <= '0;
-      entry_arrived <= '0;
       fill_position <= '0;
       request_position <= '0;
       head_position <= '0;
       slot <= '0;
     end else begin
-      for (int position = 0; position < QUEUE; position++) begin
-        if (request_position == 2'(position)) begin
-          entry_requested[position] <= entry_requested[position] | granted;
-        end
-        for (int lane = 0; lane < STATS_LANES; lane++) begin
-          if (arriving[lane] && arriving_position[lane] == 2'(position)) begin
-            entry_arrived[position][lane] <= 1'b1;
-          end
-        end
-        if (accept && fill_position == 2'(position)) begin
-          entry_used[position] <= 1'b1;
-        end
-        if (pop && head_position == 2'(position)) begin
-          entry_used[position] <= 1'b0;
-          entry_requested[position] <= '0;
-          entry_arrived[position] <= '0;
-        end
-      end
       if (accept) begin
         fill_position <= following(fill_position);
       end
@@ -257,12 +266,8 @@ module ccp_stats
     plain_addend[8] = ACC_BITS'(1);
   end
 
+  // Each sum has an adder per group, so the group bit drives only the gates.
   for (genvar sum = 0; sum < 9; sum++) begin : g_plain
-    logic [1:0][ACC_BITS-1:0] plain_value;
-    logic [ACC_BITS-1:0]      plain_total;
-
-    assign plain_total = clear || rst_core ? '0 : plain_value[plain_group] + plain_addend[sum];
-
     for (genvar side = 0; side < 2; side++) begin : g_group
       logic                entry_clock;
       logic [ACC_BITS-1:0] entry_value;
@@ -275,12 +280,10 @@ module ccp_stats
       );
 
       always_ff @(posedge entry_clock) begin
-        entry_value <= plain_total;
+        entry_value <= clear || rst_core ? '0 : entry_value + plain_addend[sum];
       end
 
-      assign plain_value[side] = entry_value;
-
-      assign sums[side][PRODUCTS + sum] = plain_value[side];
+      assign sums[side][PRODUCTS + sum] = entry_value;
     end
   end
 
