@@ -199,7 +199,16 @@ module ccp_apply
   end
 
   // BLOCK EVENTS
-  assign first_beat = pred_accept & first_pending;
-  assign done = pred_accept & pred_data[21] & pred_data[20];
+  // Both events are registered, so that pred_ready, which arrives late from
+  // the residual adder, drives no counter in the sequencer.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      first_beat <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      first_beat <= pred_accept & first_pending;
+      done <= pred_accept & pred_data[21] & pred_data[20];
+    end
+  end
 
 endmodule

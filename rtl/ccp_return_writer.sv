@@ -89,9 +89,27 @@ module ccp_return_writer
     end
   end
 
+  // ret_valid arrives late, so every next-state term is formed for both
+  // outcomes first and the beat's acceptance only selects between them.
+  logic [9:0] remaining_less;
+  logic       remaining_some;
+  logic       remaining_more;
+  logic [1:0] count_kept;
+  logic [1:0] count_taken;
+  logic       ready_kept;
+  logic       ready_taken;
+
+  assign remaining_less = remaining - 10'd1;
+  assign remaining_some = remaining != 10'd0;
+  assign remaining_more = remaining > 10'd1;
+  assign count_kept = buffer_count - 2'(pop);
+  assign count_taken = buffer_count + 2'd1 - 2'(pop);
+  assign ready_kept = block_push ? (count_kept != 2'd2) : (remaining_some && count_kept != 2'd2);
+  assign ready_taken = remaining_more && count_taken != 2'd2;
+
   always_comb begin
-    buffer_count_next = buffer_count + 2'(accept) - 2'(pop);
-    remaining_next = remaining - 10'(accept);
+    buffer_count_next = accept ? count_taken : count_kept;
+    remaining_next = accept ? remaining_less : remaining;
     if (block_push) begin
       remaining_next = 10'd8 << (3'(block_desc.log2w) + 3'(block_desc.log2h));
     end
@@ -110,7 +128,7 @@ module ccp_return_writer
       read_pointer <= read_pointer ^ pop;
       buffer_count <= buffer_count_next;
       remaining <= remaining_next;
-      return_awaited <= remaining_next != 10'd0;
+      return_awaited <= block_push | (accept ? remaining_more : remaining_some);
       last_beat <= accept && remaining == 10'd1;
     end
   end
@@ -119,7 +137,7 @@ module ccp_return_writer
     if (rst_port) begin
       ret_ready <= 1'b0;
     end else begin
-      ret_ready <= remaining_next != 10'd0 && buffer_count_next != 2'd2;
+      ret_ready <= accept ? ready_taken : ready_kept;
     end
   end
 

@@ -471,13 +471,14 @@ module ccp_sequencer
       return_stamp <= '0;
     end else begin
       now <= now + 32'd1;
+      // The return writer and the lanes flag their beats one cycle after
+      // accepting them, so a descriptor's own acceptance counts one later.
       if (desc_accept & ~first_accepted) begin
         first_accepted <= 1'b1;
-        return_stamp <= now;
+        return_stamp <= now + 32'd1;
       end
-      // The return writer flags its last beat one cycle after accepting it.
       if (rw_last_beat) begin
-        return_stamp <= now - 32'd1;
+        return_stamp <= now;
       end
     end
   end

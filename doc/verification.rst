@@ -1,0 +1,104 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model. The model
+(``model/ccp_model.py``) implements :doc:`ccp` and :doc:`interface` on
+integers, stores every word in 22 simulated banks through the specified maps,
+and remembers which sample wrote each lane, so a map error or a read of stale
+luma stops it. ``model/gen_cases.py`` generates the bench's vectors into
+``tests/cases/``, and ``model/selftest.py`` compares the fixed-point solver with
+a floating-point least-squares solution of the same regularized system.
+
+The top-level bench (``tb/ccp_tb.sv`` with ``tb/ccp_tb_monitor.sv``) was
+written from the specification, not from the RTL. It drives the unit,
+descriptor and return streams independently, returns each block's chroma a few
+cycles after its last prediction, compares every ``pred_`` beat with the
+model's, and measures the throughput figure at the ports.
+
+Bench runs
+----------
+
+============================  ==============================================================
+run                           what it shows
+============================  ==============================================================
+``test=workload``             16 blocks of 16 x 16 over four units (the third unit wraps the
+                              luma ring); prints every block's figure, ``FIGURE
+                              block_cycles`` and ``FIGURE stat_macs``; fails over the scaled
+                              limit; reads words across the ring wrap through the window
+``test=throttle``             the same vectors with the unit source at one beat in five;
+                              every block held to the limit
+``test=models``               every model, filter, group mode and size, picture edges
+``test=degenerate``           flat luma, empty and one-sample groups, no reference, zero
+                              gradients, predictions clipped at 0 and 1023, normalization
+                              shifts, all seven kinds of invalid descriptor, ERROR W1C
+``test=edges``                above-right references in the next unit with the descriptor
+                              stream stalled for long stretches
+``test=edges +luma=late``     the next unit's luma held back; predictions must not change
+``test=backpressure +seed=N`` random gaps on all four streams, background register reads
+                              (seeds 1 and 2)
+``test=registers``            register map, four-phase handshake, HOLD, STATUS, a window
+                              word in each of the 22 banks, a request held across reset
+``test=merge``                window writes at 0 to 15 cycles after a partial-word return
+``test=reset``                resets during a transfer, an apply, a prediction stall and a
+                              statistics pass; handshakes low from the second edge after
+                              ``rst_n`` falls to the second edge after it rises; restart
+                              with a beat in the first cycle after reset
+============================  ==============================================================
+
+The monitor checks on every run that no ready, ``pred_valid`` or ``reg_ack`` is
+high while the block is in reset, that ``pred_data`` is stable under a stall,
+and the register handshake.
+
+Mutants and coverage
+--------------------
+
+``signoff`` draws the mutants and measures coverage. Four mutants survive and
+no stimulus that the specification allows reaches them. We list them as known
+weaknesses of the bench rather than change the design:
+
+==========================================  ==========================================================
+mutant                                      why no legal stimulus shows it
+==========================================  ==========================================================
+``ccp_classifier``: ``divide_start``        a spurious division after reset fills a threshold set that
+resets to 1                                 every classification clears before it is read
+``ccp_lane``: one Booth recoding bit of     changes the row only for a term of magnitude 4096 or more;
+lane 1, term T1                             T1 is N, Gy or 0, at most 4092
+``ccp_apply``: ``pred_valid`` stuck at 1    needs a port reset of one edge; the interface requires two
+in the skid reload
+``ccp_return_writer``: ``kept_rows``        the geometry it reloads changes only after the previous
+reloaded every cycle                        block's return is complete, when it is no longer read
+==========================================  ==========================================================
+
+Three branches are not covered, for the same reason: the sequencer's stall of
+a statistics command behind a busy front end (the next block is classified
+only while the current block is idle or solving), the clamp of the resident
+unit count above two, and the negative saturation of ``sat32`` in the solver,
+which the regularization keeps out of reach for every statistics that 804
+ten-bit samples can give.
+
+Own checks
+----------
+
+These cover what ``signoff`` does not measure. Each was shown to fail once on
+a damaged input, kept as a ``-fails`` target beside it in
+``scripts/checks.mk``.
+
+=================  ==========================================================  ===============================
+target             check                                                       shown to fail on
+=================  ==========================================================  ===============================
+``xstate``         Icarus four-state run from all X: no control output, and    ``reg_ack`` without its reset
+                   no ``pred_data`` while valid, is unknown after reset
+``scan-flush``     a pattern through each of the 16 chains on the netlist,     a scan flop's SE tied low
+                   inverted once per flop
+``bank-latency``   netlist simulation: for each bank, the RQ register, the     a bank with one extra output
+                   RT register and the operand register, equal for all 22      register
+                   banks and at most four cycles
+``return-slack``   worst setup slack from each bank's ``rd_out`` to its RT     a 200 ps clock
+                   registers, slow corner
+``slvt-share``     SLVT cells as a share of standard cells, at most 35%        a netlist with 4 of 7 SLVT cells
+``clock-report``   utilization, insertion delay and skew by our definitions    a database without a tree
+=================  ==========================================================  ===============================
+
+The four-state run uses a behavioural ``fakeram7_256x32`` of our own in
+``tests/sim/``, because the kit's model ORs each write into the old word. The
+kit's Verilog cell models are read in place.

@@ -1,0 +1,74 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = ccp
+export DESIGN_NICKNAME = ccp
+export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export SDC_FILE = constraints/ccp_flow.sdc
+export CCP_SDC = constraints/ccp_flow.sdc
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# SYNTHESIS
+# LVT comes first, so flops, ties and clock buffers are LVT. Logic is mapped
+# and repaired over all three flavours; the RTL's clock gate cell is RVT.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export SYNTH_HDL_FRONTEND = slang
+export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH
+# after the floorplan. The platform assigns this list after reading the
+# design's config, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# FLOORPLAN
+# Core 197.1 um square (730 rows of 3650 sites): the banks and the
+# synthesized netlist with scan flops, 21,737 um2, fill 56% of it. The
+# 1.35 um margin keeps the pins outside the supply straps.
+export DIE_AREA = 0 0 199.8 199.8
+export CORE_AREA = 1.35 1.35 198.45 198.45
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/place.tcl
+export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = flow/supplies.tcl
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# CI VARIANT
+# CI judges constraints, floorplan, scan and supplies on the placed design,
+# not slack, so it reads the slow corner only and places without the
+# floorplan's setup repair and with plain wirelength-driven global placement.
+ifeq ($(FLOW_VARIANT),ci)
+export CORNERS = slow
+export REMOVE_ABC_BUFFERS = 1
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+endif

@@ -1,0 +1,140 @@
+# PROJECT CHECKS
+# The checks that signoff does not make. Each has a twin that runs it on a
+# damaged input and passes only when the check fails there.
+CHECKS = build/checks
+CHECK_RESULTS = build/ccp/results/asap7/ccp/$(or $(VARIANT),base)
+CHECK_OPENROAD = openroad -no_splash -threads 4 -exit
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(foreach file,$(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v) $(KIT_CELLS)/empty.v,-l $(file))
+
+# The latest database and netlist of the flow.
+CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+LATENCY_NETLIST ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,1_2_yosys.v 6_final.v)))
+VT_DESIGN ?= $(or $(CHECK_ODB),$(CHECK_RESULTS)/1_2_yosys.v)
+
+.PHONY: checks checks-fail xstate xstate-fails scan-flush scan-flush-fails bank-latency bank-latency-fails \
+	return-slack return-slack-fails slvt-share slvt-share-fails clock-report clock-report-fails
+
+checks: xstate scan-flush bank-latency return-slack slvt-share clock-report
+
+checks-fail: xstate-fails scan-flush-fails bank-latency-fails return-slack-fails slvt-share-fails clock-report-fails
+
+# FOUR-STATE RTL RUN
+# The kit's clock gate model is read in place. Icarus compiles the RTL as
+# design.json lists it, or as XSTATE_FILES gives it.
+XSTATE_FILES ?= $(RTL_FILES)
+XSTATE_DIR ?= $(CHECKS)/xstate
+
+xstate:
+	mkdir -p $(XSTATE_DIR)
+	iverilog -g2012 -o $(XSTATE_DIR)/xstate.vvp -s ccp_xstate_tb tests/sim/ccp_xstate_tb.sv tests/sim/fakeram7_256x32.v \
+		-l $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(XSTATE_FILES) > $(XSTATE_DIR)/compile.log 2>&1 \
+		|| { grep -v 'constant selects\|ifnone' $(XSTATE_DIR)/compile.log | head -20; echo "FAIL xstate: Icarus cannot compile the RTL"; exit 1; }
+	vvp -n $(XSTATE_DIR)/xstate.vvp +cases=tests/cases/reset/ +cycles=4000 | tee $(XSTATE_DIR)/xstate.log
+	tail -n 2 $(XSTATE_DIR)/xstate.log | grep -q '^XSTATE PASS'
+
+# reg_ack loses its reset in a copy of the RTL.
+xstate-fails:
+	rm -rf $(CHECKS)/xstate_damaged && mkdir -p $(CHECKS)/xstate_damaged/rtl
+	cp $(RTL_FILES) $(CHECKS)/xstate_damaged/rtl/
+	perl -0pi -e 's/if \(rst_port\) begin\s*reg_ack <= 1.b0;\s*end else if/if/' $(CHECKS)/xstate_damaged/rtl/ccp_regs.sv
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xstate XSTATE_DIR=$(CHECKS)/xstate_damaged \
+		XSTATE_FILES="$(addprefix $(CHECKS)/xstate_damaged/rtl/,$(notdir $(RTL_FILES)))"
+	grep -q 'reg_ack x' $(CHECKS)/xstate_damaged/xstate.log
+	@echo "xstate failed on the RTL without the reset of reg_ack, as it must"
+
+# SCAN FLUSH
+# The chains are traced in a netlist written from the database, or in the
+# netlist that SCAN_SOURCE names. Cells of every flavour take the kit's RVT
+# models, read in place.
+SCAN_SOURCE ?= $(CHECK_ODB)
+SCAN_DIR ?= $(CHECKS)/scan
+
+scan-flush:
+	@test -n "$(SCAN_SOURCE)" -a -f "$(SCAN_SOURCE)" || { echo "FAIL scan flush: no placed database in $(CHECK_RESULTS)"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	$(if $(filter %.odb,$(SCAN_SOURCE)),CHECK_ODB=$(SCAN_SOURCE) CHECK_NETLIST=$(SCAN_DIR)/netlist.v \
+		$(CHECK_OPENROAD) scripts/write_netlist.tcl,cp $(SCAN_SOURCE) $(SCAN_DIR)/netlist.v)
+	python3 scripts/scan_chains.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.txt $(SCAN_DIR)/chains.hex
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/simulated.v
+	iverilog -g2012 -o $(SCAN_DIR)/scan.vvp -s ccp_scan_tb tests/sim/ccp_scan_tb.sv $(SCAN_DIR)/simulated.v \
+		tests/sim/fakeram7_256x32.v $(CELL_MODELS) > $(SCAN_DIR)/compile.log 2>&1 \
+		|| { grep -v ifnone $(SCAN_DIR)/compile.log | head -20; echo "FAIL scan flush: Icarus cannot compile the netlist"; exit 1; }
+	vvp -n $(SCAN_DIR)/scan.vvp +chains=$(SCAN_DIR)/chains.hex | tee $(SCAN_DIR)/scan.log
+	tail -n 2 $(SCAN_DIR)/scan.log | grep -q '^PASS scan flush'
+
+# The first scan flop of the netlist has its scan enable tied low.
+scan-flush-fails:
+	@test -n "$(SCAN_SOURCE)" -a -f "$(SCAN_SOURCE)" || { echo "FAIL scan flush: no placed database in $(CHECK_RESULTS)"; exit 1; }
+	mkdir -p $(CHECKS)/scan_damaged
+	$(if $(filter %.odb,$(SCAN_SOURCE)),CHECK_ODB=$(SCAN_SOURCE) CHECK_NETLIST=$(CHECKS)/scan_damaged/intact.v \
+		$(CHECK_OPENROAD) scripts/write_netlist.tcl,cp $(SCAN_SOURCE) $(CHECKS)/scan_damaged/intact.v)
+	perl -0pe "s/\.SE\([^)]*\)/.SE(1'b0)/" $(CHECKS)/scan_damaged/intact.v > $(CHECKS)/scan_damaged/damaged.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-flush SCAN_DIR=$(CHECKS)/scan_damaged SCAN_SOURCE=$(CHECKS)/scan_damaged/damaged.v
+	grep -q '^FAIL scan flush: 15 of 16 chains' $(CHECKS)/scan_damaged/scan.log
+	@echo "scan-flush failed on the chain with an open scan enable, as it must"
+
+# BANK LATENCY
+# Window writes and reads of every bank on a netlist, timed at the request,
+# return and operand registers, which are found by name.
+LATENCY_DIR ?= $(CHECKS)/latency
+LATENCY_MODELS ?= tests/sim/fakeram7_256x32.v
+
+bank-latency:
+	@test -n "$(LATENCY_NETLIST)" -a -f "$(LATENCY_NETLIST)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
+	mkdir -p $(LATENCY_DIR)
+	python3 scripts/latency_probes.py $(LATENCY_NETLIST) $(LATENCY_DIR)/probes.svh
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(LATENCY_NETLIST) > $(LATENCY_DIR)/simulated.v
+	iverilog -g2012 -I $(LATENCY_DIR) -o $(LATENCY_DIR)/latency.vvp -s ccp_latency_tb tests/sim/ccp_latency_tb.sv \
+		$(LATENCY_DIR)/simulated.v $(LATENCY_MODELS) $(CELL_MODELS) > $(LATENCY_DIR)/compile.log 2>&1 \
+		|| { grep -v ifnone $(LATENCY_DIR)/compile.log | head -20; echo "FAIL bank latency: Icarus cannot compile the netlist"; exit 1; }
+	vvp -n $(LATENCY_DIR)/latency.vvp | tee $(LATENCY_DIR)/latency.log
+	tail -n 2 $(LATENCY_DIR)/latency.log | grep -q '^PASS bank latency'
+
+# Bank 7's SRAM delivers its read data a cycle late.
+bank-latency-fails:
+	@test -n "$(LATENCY_NETLIST)" -a -f "$(LATENCY_NETLIST)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
+	mkdir -p $(CHECKS)/latency_damaged
+	sed 's/^\( *\)fakeram7_256x32 \(\\g_bank\[7\]\.\)/\1fakeram7_256x32_late \2/' $(LATENCY_NETLIST) > $(CHECKS)/latency_damaged/netlist.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-latency LATENCY_DIR=$(CHECKS)/latency_damaged LATENCY_NETLIST=$(CHECKS)/latency_damaged/netlist.v \
+		LATENCY_MODELS="tests/sim/fakeram7_256x32.v tests/cases/late_bank/fakeram7_256x32_late.v"
+	grep -q '^FAIL bank latency' $(CHECKS)/latency_damaged/latency.log
+	@echo "bank-latency failed on the netlist with a late bank 7, as it must"
+
+# RETURN SLACK
+return-slack:
+	@test -n "$(CHECK_ODB)" || { echo "FAIL return slack: no placed database in $(CHECK_RESULTS)"; exit 1; }
+	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/return_slack.tcl
+
+# A copy of the func constraints with a 200 ps clock.
+return-slack-fails:
+	@test -n "$(CHECK_ODB)" || { echo "FAIL return slack: no placed database in $(CHECK_RESULTS)"; exit 1; }
+	mkdir -p $(CHECKS)/return_damaged
+	sed 's/-period 943/-period 200/' constraints/ccp_func.sdc > $(CHECKS)/return_damaged/ccp_func.sdc
+	! CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECKS)/return_damaged/ccp_func.sdc $(CHECK_OPENROAD) scripts/return_slack.tcl \
+		> $(CHECKS)/return_damaged/return_slack.log
+	grep '^FAIL return slack' $(CHECKS)/return_damaged/return_slack.log
+	@echo "return-slack failed at a 200 ps clock, as it must"
+
+# SLVT SHARE
+slvt-share:
+	CHECK_DESIGN=$(VT_DESIGN) $(CHECK_OPENROAD) scripts/vt_share.tcl
+
+slvt-share-fails:
+	mkdir -p $(CHECKS)
+	! CHECK_DESIGN=tests/cases/slvt_heavy/ccp.v $(CHECK_OPENROAD) scripts/vt_share.tcl > $(CHECKS)/slvt_heavy.log
+	grep '^FAIL slvt share' $(CHECKS)/slvt_heavy.log
+	@echo "slvt-share failed on a netlist of four SLVT cells in seven, as it must"
+
+# UTILIZATION, SKEW AND INSERTION DELAY
+clock-report:
+	@test -n "$(CHECK_ODB)" || { echo "FAIL clock report: no database in $(CHECK_RESULTS)"; exit 1; }
+	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/clock_report.tcl
+
+# The floorplan has no clock tree.
+clock-report-fails:
+	mkdir -p $(CHECKS)
+	! CHECK_ODB=$(CHECK_RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_floorplan.log
+	grep '^FAIL clock report: clock tree not built' $(CHECKS)/clock_floorplan.log
+	@echo "clock-report failed on the floorplan, as it must"

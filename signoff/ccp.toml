@@ -1,0 +1,70 @@
+include = "signoff/ccp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ccp/results/asap7/ccp/base/1_2_yosys.v"
+odb = "build/ccp/results/asap7/ccp/base/6_final.odb"
+gds = "build/ccp/results/asap7/ccp/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ccp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccp_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become SDFHx1 after the floorplan and are stitched into 16 chains after global placement"
+
+[power]
+mode = "func"
+
+# PORTS OUTSIDE THEIR OWN MODE
+# Every port keeps a delay in both modes. In shift the functional interfaces
+# keep their outside delays, and in func the scan ports keep those of the
+# reset pin beside them.
+[[timing.port]]
+name = "unit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "pred_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
