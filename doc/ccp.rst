@@ -395,3 +395,40 @@ limit, 2,600 x 9 / N                     3,900   3,343   2,600   2,127
 
 The classification pass of a block runs during the previous block's solver
 phase and is not in the figure.
+
+Size
+----
+
+The first synthesis of the whole block (run r02, nine MACs) gave 95,541 cells
+against the estimate of about 52,000. The storage that this specification
+fixes dominates: 3,024 accumulator bits in the statistics array, two groups of
+matrix and vector storage in the solver, and twelve products of 20 x 14 bits a
+cycle in the lanes. Every allowed ``STAT_MACS`` leaves the block above the
+estimate, so it is set to 6, the value that comes nearest. At 6 the block
+synthesizes to 94,853 cells and 20,559 um2 with the banks (run r03).
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at 56% utilization: 20,559 um2
+of cells and banks, plus taps, need a core of about 38,800 um2. The core is
+197.10 x 197.10 um inside a die of 198.99 x 198.99 um (aspect 1.00), which
+reads 56.2% after the taps are placed.
+
+* The banks stand in two rows of eleven, flush with the north and south core
+  edges: luma banks 0 to 7 and Cb banks 16 to 18 in the north row, luma banks
+  8 to 15 and Cr banks 19 to 21 in the south row, chroma to the east near the
+  ``ret_`` and ``pred_`` pins. Each bank is 8.36 x 42 um.
+* Banks stand in back-to-back pairs, so the pins of two banks face each
+  channel; the twelve channels are 17.52 um wide. The north row is placed R0
+  and MY, the south row MX and R180, so every ``rd_out`` (the lowest 16 um of
+  a bank) faces the centre band, which is 113 um tall.
+* Pins: ``unit_`` on the west edge and ``ret_``, ``pred_`` on the east edge on
+  M4; ``desc_`` and ``reg_`` on the north edge and ``clk``, ``rst_n``,
+  ``scan_`` on the south edge on M5. The clock enters at the south centre.
+* Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps every 21.6 um
+  so that M7 stays mostly for signals, M8 and M9 straps at 10.8 um with the
+  supply pins on M9. The M5 straps cross every bank and drop onto its M4
+  supply pins. Signals route on M2 to M7.
+* Scan: every flop becomes an ``SDFHx1`` after the floorplan; 16 chains of
+  966 to 967 flops are stitched by location after global placement.

@@ -13,23 +13,25 @@ chip places one copy in each of its two decoder pipes.
 
 The block is **not signed off**. The trial netlist has been taken through
 global and detailed placement; clock tree, routing and the full `signoff run`
-are the next work (see Status).
+are the next work (see Status). The picture is the placement of run r03:
+banks blue, registers coloured by unit, other cells grey.
 
 ## Targets
 
-Figures are from commit `COMMIT` unless a run says otherwise; each run is
-recorded in [runs/](runs/README.rst).
+Each figure names the run that gave it; the runs are recorded in
+[runs/](runs/README.rst). Placement figures are from run r03 (commit
+`080a1c9`); bench, coverage and mutant figures from commit `f8a466a`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | PLACE_WNS | r03 placement |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -314.9 ps WNS, -8,968 ps TNS, ideal clocks (open) | r03 placement |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,263 at 6 MACs, 2,175 scaled | bench `test=workload` |
-| size | about 52,000 cells (estimate) | 94,853 cells at `STAT_MACS` = 6 | r02 synthesis |
-| memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | floorplan |
+| size | about 52,000 cells (estimate) | 94,853 cells at `STAT_MACS` = 6 (open, see below) | r03 synthesis |
+| memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r03 |
 | bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency`, synthesized netlist |
-| SLVT share | at most 35% of cells | SLVT_SHARE | `make slvt-share`, placed |
-| utilization at the start | 56% | UTIL | floorplan |
-| outline aspect | within 1.25 | 1.00 | floorplan |
+| SLVT share | at most 35% of cells | 13.6% of 93,811 cells | r03, `make slvt-share` |
+| utilization at the start | 56% | 56.2% of a 197.10 um square core | r03, `make check-floorplan` |
+| outline aspect | within 1.25 | 1.00 | r03, `make check-floorplan` |
 | signal layers | M1 to M7, M8 and M9 power only | set in the flow, not yet routed | flow settings |
 | static IR drop | at most 3% per rail | not run yet | |
 | hold at FF | no violation | not run yet (needs the clock tree) | |
@@ -71,4 +73,21 @@ KLayout.
 
 ## Status
 
-STATUS_TEXT
+RTL, specification, model and bench are complete at full size, and every
+bench run passes on the RTL. The throughput target is met with margin. These
+items are open, each with a row in `signoff/pending`:
+
+- Placed setup timing (r03) misses by 315 ps. The two worst path classes ran
+  from late port inputs (`pred_ready`, `ret_valid`) into counters; the RTL
+  was changed at their cause after r03 and has not been placed again yet.
+- The size is about 1.8 times the estimate of 52,000 cells at the smallest
+  allowed `STAT_MACS` (see [doc/ccp.rst](doc/ccp.rst), Size). The locked
+  `cells` limit states 104,000, twice the specification's estimate, so the
+  size check there does not hold the block to the specification.
+- No clock tree, routing, extraction, IR drop, DRC or LVS has been run, and
+  the RTL is not frozen.
+- Four mutants survive that no stimulus allowed by the specification reaches
+  (listed in [doc/verification.rst](doc/verification.rst)).
+- The handshake inputs `desc_valid`, `pred_ready`, `ret_valid` and
+  `unit_valid` pass more than three levels of logic before their first
+  register, which the floorplan check reports as open.
