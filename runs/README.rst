@@ -12,10 +12,11 @@ run    commit    stage reached           WNS ps      TNS ps       hold    overfl
 r01    18de102   model self-test         n/a         n/a          n/a     n/a       n/a    n/a         :doc:`r01_solver_precision`
 r02    c95724c   synthesis, 9 MACs       not timed   not timed    n/a     n/a       n/a    20,742      :doc:`r02_first_synthesis`
 r03    080a1c9   detailed placement      -314.9      -8,968       ideal   0.39%     n/a    20,559      :doc:`r03_first_placement`
+r04    f8a466a   detailed placement      -124.1      -24,910      ideal   0.28%     n/a    20,501      :doc:`r04_port_paths_fixed`
 =====  ========  ======================  ==========  ===========  ======  ========  =====  ==========  =====================================
 
 Hold is not judged before the clock tree. No run has reached routing, so there
-is no DRC count yet. ``layout_place.png`` is the placement of r03 (banks
+is no DRC count yet. ``layout_place.png`` is the placement of r04 (banks
 blue; registers coloured by unit: solver purple, statistics green, front end
 orange, apply red, crossbar cyan, return writer pink, unit writer brown; other
 cells grey), drawn by ``openroad -python scripts/layout_picture.py``.

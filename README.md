@@ -13,23 +13,24 @@ chip places one copy in each of its two decoder pipes.
 
 The block is **not signed off**. The trial netlist has been taken through
 global and detailed placement; clock tree, routing and the full `signoff run`
-are the next work (see Status). The picture is the placement of run r03:
+are the next work (see Status). The picture is the placement of run r04:
 banks blue, registers coloured by unit, other cells grey.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in
-[runs/](runs/README.rst). Placement figures are from run r03 (commit
-`080a1c9`); bench, coverage and mutant figures from commit `f8a466a`.
+[runs/](runs/README.rst). Timing and SLVT figures are from run r04 (commit
+`f8a466a`), outline figures from run r03 (commit `080a1c9`, same outline);
+bench, coverage and mutant figures from commit `f8a466a`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -314.9 ps WNS, -8,968 ps TNS, ideal clocks (open) | r03 placement |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -124.1 ps WNS, -24,910 ps TNS, ideal clocks (open) | r04 placement |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,263 at 6 MACs, 2,175 scaled | bench `test=workload` |
 | size | about 52,000 cells (estimate) | 94,853 cells at `STAT_MACS` = 6 (open, see below) | r03 synthesis |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r03 |
 | bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency`, synthesized netlist |
-| SLVT share | at most 35% of cells | 13.6% of 93,811 cells | r03, `make slvt-share` |
+| SLVT share | at most 35% of cells | 9.1% of 96,971 cells | r04, `make slvt-share` |
 | utilization at the start | 56% | 56.2% of a 197.10 um square core | r03, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00 | r03, `make check-floorplan` |
 | signal layers | M1 to M7, M8 and M9 power only | set in the flow, not yet routed | flow settings |
@@ -77,9 +78,10 @@ RTL, specification, model and bench are complete at full size, and every
 bench run passes on the RTL. The throughput target is met with margin. These
 items are open, each with a row in `signoff/pending`:
 
-- Placed setup timing (r03) misses by 315 ps. The two worst path classes ran
-  from late port inputs (`pred_ready`, `ret_valid`) into counters; the RTL
-  was changed at their cause after r03 and has not been placed again yet.
+- Placed setup timing misses by 124 ps (r04). The port-to-counter paths of
+  r03 were fixed in the RTL; the remaining class is the lanes' first stage,
+  where the group's coefficient is selected and recoded in front of the
+  carry-save tree.
 - The size is about 1.8 times the estimate of 52,000 cells at the smallest
   allowed `STAT_MACS` (see [doc/ccp.rst](doc/ccp.rst), Size). The locked
   `cells` limit states 104,000, twice the specification's estimate, so the
