@@ -49,7 +49,8 @@ It runs `signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants`
 the flow through placement in its own variant, a check of the placed design
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database and the floorplan
-check with its failing case.
+check with its failing case. It takes about 40 minutes on this machine, over
+the 20-minute aim; synthesis and the mutants are most of it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (the flow stage by stage, results in `build/ccp/`), `make checks` (the
