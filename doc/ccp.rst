@@ -183,6 +183,13 @@ of products and holds their accumulators for both groups. Every accumulator is
 36 bits, two's complement, which holds 804 x 4092 x 4092 without overflow.
 Sums are integer and independent of order.
 
+A MAC adds each product to its accumulator in two halves of 18 bits. The
+upper half is added one cycle after the lower half, with the carry
+registered between them, and its old value is read only in that later
+cycle. This keeps the carry chain of one cycle at 18 bits while the loop
+from one sample to the next stays at three cycles, as eleven MACs need. The
+sums of a pass are complete four cycles after its last product cycle.
+
 ``STAT_MACS`` may be 6, 7, 9 or 11. At 8, 10 and 12 the 33 products leave a
 slot idle in the last cycle and the throughput limit, which scales as
 2,600 x 9 / N, is missed.
@@ -350,8 +357,10 @@ OP     3     requester         selection and unpacking into the operand register
 
 Access latency is three cycles for every bank and every requester, from the
 edge that loads the request register to the edge that loads the operand
-register. The specification allows four; the fourth is kept in reserve for a
-bank-side register, which would be added to every bank alike. The return from
+register. A front-end lane's bank is decoded to a one-hot select during the
+SRAM stage, so its 16 to 1 selection in OP starts from flops. The
+specification allows four; the fourth is kept in reserve for a bank-side
+register, which would be added to every bank alike. The return from
 the farthest bank to the RT registers is the single-cycle path that the
 floorplan is built around.
 

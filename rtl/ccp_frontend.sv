@@ -408,8 +408,14 @@ module ccp_frontend
   assign arrived_enable = arrived.enable;
 
   // Vertical sums of the six read rows, with the rectangle's top and bottom
-  // rows repeated where the north or south taps fall outside it.
+  // rows repeated where the north or south taps fall outside it. The addends
+  // are chosen before the adders, because the returned words arrive late in
+  // the cycle; the row difference of model 2 adds the inverted row with a
+  // carry in the extra low bit.
   column_t [5:0] arriving;
+  logic          gradients;
+
+  assign gradients = model == MODEL_GRADIENTS;
 
   for (genvar position = 0; position < 6; position++) begin : g_arriving
     logic [5:0][SAMPLE_BITS-1:0] luma;
@@ -421,19 +427,25 @@ module ccp_frontend
     end
 
     always_comb begin
+      logic [SUM_BITS-1:0]    north_first;
+      logic [SUM_BITS-1:0]    north_second;
+      logic [SUM_BITS:0]      north_total;
+      logic [SAMPLE_BITS-1:0] south_first;
+      logic [SAMPLE_BITS-1:0] south_second;
+
+      north_first = {1'b0, (gradients | arrived.top) ? luma[2] : luma[0]};
+      if (gradients) begin
+        north_second = ~{1'b0, luma[3]};
+      end else begin
+        north_second = {1'b0, arrived.top ? luma[2] : luma[1]};
+      end
+      north_total = {north_first, gradients} + {north_second, gradients};
+      south_first = arrived.bottom ? luma[3] : luma[4];
+      south_second = arrived.bottom ? luma[3] : luma[5];
+
       arriving[position].centre = {1'b0, luma[2]} + {1'b0, luma[3]};
-      if (model == MODEL_GRADIENTS) begin
-        arriving[position].north = {1'b0, luma[2]} - {1'b0, luma[3]};
-      end else if (arrived.top) begin
-        arriving[position].north = {luma[2], 1'b0};
-      end else begin
-        arriving[position].north = {1'b0, luma[0]} + {1'b0, luma[1]};
-      end
-      if (arrived.bottom) begin
-        arriving[position].south = {luma[3], 1'b0};
-      end else begin
-        arriving[position].south = {1'b0, luma[4]} + {1'b0, luma[5]};
-      end
+      arriving[position].north = north_total[SUM_BITS:1];
+      arriving[position].south = {1'b0, south_first} + {1'b0, south_second};
     end
   end
 

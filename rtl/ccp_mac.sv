@@ -19,6 +19,8 @@ module ccp_mac
 );
 
   localparam logic [ACC_BITS-1:0] BOOTH_CONSTANT = 36'hf_f555_8000;  // sign extension of 7 Booth rows
+  localparam int LOW_BITS = 18;
+  localparam int HIGH_BITS = ACC_BITS - LOW_BITS;
 
   // Products 0 to 20 are M row by row, 21 to 26 Rb and 27 to 32 Rr. Column
   // 6 stands for Cb and 7 for Cr.
@@ -131,10 +133,10 @@ module ccp_mac
 
   // PRODUCT
   // Rows are summed modulo 2^36, so they add to the sign-extended product.
-  // The accumulator is read with the operands and joins the reduction. It was
-  // last written one sample, at least three cycles, earlier.
+  // The low half of the accumulator is read with the operands and joins the
+  // reduction. It was last written one sample, at least three cycles, earlier.
   logic [7:0][ACC_BITS-1:0] partial;
-  logic [ACC_BITS-1:0]      current;
+  logic [LOW_BITS-1:0]      current_low;
   logic [1:0][ACC_BITS-1:0] pair;
   logic [1:0][SLOTS-1:0]    accumulate_select;
 
@@ -154,7 +156,7 @@ module ccp_mac
     end
   end
 
-  logic [1:0][ACC_BITS-1:0] group_sum;
+  logic [1:0][LOW_BITS-1:0] group_low;
   logic [5:0][ACC_BITS-1:0] level1;
   logic [3:0][ACC_BITS-1:0] level2;
   logic [2:0][ACC_BITS-1:0] level3;
@@ -162,15 +164,17 @@ module ccp_mac
 
   for (genvar side = 0; side < 2; side++) begin : g_read
     always_comb begin
-      group_sum[side] = '0;
+      group_low[side] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        group_sum[side] = group_sum[side] | (sums[side][slot] & {ACC_BITS{cycle == 3'(slot)}});
+        logic [ACC_BITS-1:0] entry;
+        entry = sums[side][slot];
+        group_low[side] = group_low[side] | (entry[LOW_BITS-1:0] & {LOW_BITS{cycle == 3'(slot)}});
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    current <= group_sum[group];
+    current_low <= group_low[group];
   end
 
   assign level1[1:0] = compress(partial[0], partial[1], partial[2]);
@@ -183,7 +187,7 @@ module ccp_mac
   assign level4 = compress(level3[0], level3[1], level3[2]);
 
   always_ff @(posedge clk) begin
-    pair <= compress(current, level4[0], level4[1]);
+    pair <= compress(ACC_BITS'(current_low), level4[0], level4[1]);
   end
 
   for (genvar side = 0; side < 2; side++) begin : g_select
@@ -198,29 +202,92 @@ module ccp_mac
     end
   end
 
+  // LOW HALF
+  // The 36-bit sum is split at bit 18 with a registered carry, so the high
+  // half is written one cycle after the low half. Its accumulator is read
+  // only then, which keeps the three-cycle loop of eleven MACs.
+  logic [LOW_BITS:0]            low_total;
+  logic                         high_carry;
+  logic [1:0][HIGH_BITS-1:0]    high_pair;
+  logic [HIGH_BITS-1:0]         current_high;
+  logic [1:0][SLOTS-1:0]        high_select;
+  logic [HIGH_BITS-1:0]         high_read;
+
+  assign low_total = clear || rst_core ? '0 : (LOW_BITS + 1)'(pair[0][LOW_BITS-1:0]) + (LOW_BITS + 1)'(pair[1][LOW_BITS-1:0]);
+
+  logic [1:0][HIGH_BITS-1:0]    group_high;
+
+  for (genvar side = 0; side < 2; side++) begin : g_read_high
+    always_comb begin
+      group_high[side] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic [ACC_BITS-1:0] entry;
+        entry = sums[side][slot];
+        group_high[side] = group_high[side] | (entry[ACC_BITS-1:LOW_BITS] & {HIGH_BITS{accumulate_select[side][slot]}});
+      end
+    end
+  end
+
+  assign high_read = group_high[0] | group_high[1];
+
+  always_ff @(posedge clk) begin
+    current_high <= high_read;
+    high_carry <= low_total[LOW_BITS];
+    high_pair[0] <= pair[0][ACC_BITS-1:LOW_BITS];
+    high_pair[1] <= pair[1][ACC_BITS-1:LOW_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      high_select <= '0;
+    end else begin
+      high_select <= accumulate_select;
+    end
+  end
+
+  // HIGH HALF
+  logic [1:0][HIGH_BITS-1:0] high_sum;
+  logic [HIGH_BITS-1:0]      high_majority;
+  logic [HIGH_BITS-1:0]      high_total;
+
+  assign high_sum[0] = high_pair[0] ^ high_pair[1] ^ current_high;
+  assign high_majority = (high_pair[0] & high_pair[1]) | (high_pair[0] & current_high) | (high_pair[1] & current_high);
+  assign high_sum[1] = {high_majority[HIGH_BITS-2:0], high_carry};
+  assign high_total = clear || rst_core ? '0 : high_sum[0] + high_sum[1];
+
   // ACCUMULATORS
-  // Each accumulator has its own clock gate, opened when its product is added.
-  logic [ACC_BITS-1:0] total;
-
-  assign total = clear || rst_core ? '0 : pair[0] + pair[1];
-
+  // Each half of an accumulator has its own clock gate, opened when its part
+  // of the product is added.
   for (genvar side = 0; side < 2; side++) begin : g_group
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      logic                entry_clock;
-      logic [ACC_BITS-1:0] entry_value;
+      logic                 low_clock;
+      logic                 high_clock;
+      logic [LOW_BITS-1:0]  low_value;
+      logic [HIGH_BITS-1:0] high_value;
 
-      ccp_clkgate u_gate (
+      ccp_clkgate u_low_gate (
         .clk         (clk),
         .enable      (accumulate_select[side][slot] || clear || rst_core),
         .test_enable (scan_en),
-        .gated_clk   (entry_clock)
+        .gated_clk   (low_clock)
       );
 
-      always_ff @(posedge entry_clock) begin
-        entry_value <= total;
+      ccp_clkgate u_high_gate (
+        .clk         (clk),
+        .enable      (high_select[side][slot] || clear || rst_core),
+        .test_enable (scan_en),
+        .gated_clk   (high_clock)
+      );
+
+      always_ff @(posedge low_clock) begin
+        low_value <= low_total[LOW_BITS-1:0];
       end
 
-      assign sums[side][slot] = entry_value;
+      always_ff @(posedge high_clock) begin
+        high_value <= high_total;
+      end
+
+      assign sums[side][slot] = {high_value, low_value};
     end
   end
 

@@ -72,6 +72,7 @@ module ccp_regs
   logic         window_bank_valid;
   logic         unmapped;
   logic         register_access;
+  logic         window_granted;
   logic         window_done;
   logic         release_ack;
 
@@ -86,7 +87,7 @@ module ccp_regs
   assign window_bank_valid = bank_select < 5'(BANKS);
   assign unmapped = window ? !window_bank_valid : request_addr > 12'h006;
   assign register_access = start && !(window && window_bank_valid);
-  assign window_done = (state == STATE_WINDOW && win_gnt && request_we) || (state == STATE_READ && win_rd_valid);
+  assign window_done = (state == STATE_WINDOW && window_granted && request_we) || (state == STATE_READ && win_rd_valid);
   assign release_ack = state == STATE_HOLD && !request;
 
   always_ff @(posedge clk) begin
@@ -102,9 +103,9 @@ module ccp_regs
           end
         end
         STATE_WINDOW: begin
-          if (win_gnt && request_we) begin
+          if (window_granted && request_we) begin
             state <= STATE_HOLD;
-          end else if (win_gnt) begin
+          end else if (window_granted) begin
             state <= STATE_READ;
           end
         end
@@ -133,9 +134,22 @@ module ccp_regs
   end
 
   // BANK WINDOW
+  // The grant comes back late from the bank arbiters, so it is registered
+  // before the state and the acknowledge see it, and the request is dropped
+  // for that one cycle. A read still loads reg_rdata three cycles after its
+  // request register.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      window_granted <= 1'b0;
+    end else begin
+      window_granted <= win_gnt;
+    end
+  end
+
   // A window access to the word under a return-writer merge waits until the
   // merge is written, so the window write lands after it.
-  assign win_req_valid = state == STATE_WINDOW && !(merge_valid && merge_bank == bank_select && merge_addr == request_addr[7:0]);
+  assign win_req_valid = state == STATE_WINDOW && !window_granted &&
+                         !(merge_valid && merge_bank == bank_select && merge_addr == request_addr[7:0]);
   assign win_req_bank = bank_select;
   assign win_req_addr = request_addr[7:0];
   assign win_req_we = request_we;

@@ -288,17 +288,17 @@ module ccp_stats
   end
 
   // DONE
-  // The last sample's products reach the accumulators two cycles after its
-  // final cycle.
-  logic [1:0] finishing;
+  // The last sample's products reach the high halves of the accumulators
+  // three cycles after its final cycle.
+  logic [2:0] finishing;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       finishing <= '0;
       done <= 1'b0;
     end else begin
-      finishing <= {finishing[0], pop && head.last};
-      done <= finishing[1];
+      finishing <= {finishing[1:0], pop && head.last};
+      done <= finishing[2];
     end
   end
 

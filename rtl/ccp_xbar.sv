@@ -139,14 +139,15 @@ module ccp_xbar
   // GRANTED BANK PER LANE
   // Each read lane carries the bank it was granted through RQ, SRAM and RT,
   // so the OP stage knows which return register holds its word.
-  logic [2:0][FE_LANES-1:0]         fe_track_valid;
-  logic [2:0][FE_LANES-1:0][3:0]    fe_track_bank;
-  logic [2:0][STATS_LANES-1:0]      st_track_valid;
-  logic [2:0][STATS_LANES-1:0][2:0] st_track_bank;
-  logic [2:0]                       rw_track_valid;
-  logic [2:0][2:0]                  rw_track_bank;
-  logic [2:0]                       win_track_valid;
-  logic [2:0][4:0]                  win_track_bank;
+  logic [2:0][FE_LANES-1:0]            fe_track_valid;
+  logic [1:0][FE_LANES-1:0][3:0]       fe_track_bank;
+  logic [FE_LANES-1:0][LUMA_BANKS-1:0] fe_track_select;   // one-hot, RT stage
+  logic [2:0][STATS_LANES-1:0]         st_track_valid;
+  logic [2:0][STATS_LANES-1:0][2:0]    st_track_bank;
+  logic [2:0]                          rw_track_valid;
+  logic [2:0][2:0]                     rw_track_bank;
+  logic [2:0]                          win_track_valid;
+  logic [2:0][4:0]                     win_track_bank;
 
   logic [FE_LANES-1:0][3:0]         fe_granted_bank;
   logic [STATS_LANES-1:0][2:0]      st_granted_bank;
@@ -173,8 +174,13 @@ module ccp_xbar
     end
   end
 
+  // The front-end bank is decoded to one-hot during SRAM, so the 16 to 1
+  // selection in OP starts from flops instead of a compare.
   always_ff @(posedge clk) begin
-    fe_track_bank <= {fe_track_bank[1:0], fe_granted_bank};
+    fe_track_bank <= {fe_track_bank[0], fe_granted_bank};
+    for (int lane = 0; lane < FE_LANES; lane++) begin
+      fe_track_select[lane] <= LUMA_BANKS'(1) << fe_track_bank[1][lane];
+    end
     st_track_bank <= {st_track_bank[1:0], st_granted_bank};
     rw_track_bank <= {rw_track_bank[1:0], 3'(rw_req_bank - 5'(CB_BANK))};
     win_track_bank <= {win_track_bank[1:0], win_req_bank};
@@ -190,9 +196,11 @@ module ccp_xbar
 
   always_comb begin
     for (int lane = 0; lane < FE_LANES; lane++) begin
+      logic [LUMA_BANKS-1:0] select;
+      select = fe_track_select[lane];
       fe_rd_data[lane] = '0;
       for (int bank = 0; bank < LUMA_BANKS; bank++) begin
-        fe_rd_data[lane] = fe_rd_data[lane] | ({32{fe_track_bank[2][lane] == 4'(bank)}} & luma_return[bank]);
+        fe_rd_data[lane] = fe_rd_data[lane] | ({32{select[bank]}} & luma_return[bank]);
       end
     end
     for (int lane = 0; lane < STATS_LANES; lane++) begin
