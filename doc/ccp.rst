@@ -255,6 +255,29 @@ Each lane forms, for its sample's group ``g`` and the component being sent::
 The sum is 36 bits. The Cb block is produced in raster order, two horizontally
 adjacent samples per cycle, then the Cr block.
 
+The lanes take a pair from the classifier's output register and pass it
+through four stages, which all move on the same advance:
+
+=======  =====================================================================
+stage    work
+=======  =====================================================================
+digit    the group's coefficient set is selected, and the one, two and
+         negative controls of every Booth digit are formed from the terms
+product  the partial products are selected and reduced to a sum and a carry
+sample   sum and carry are added and rounded
+output   the sample is clipped into the ``pred_`` register, with a one-beat
+         skid buffer beside it
+=======  =====================================================================
+
+A pair reaches ``pred_`` three edges after the lanes take it. ``pred_ready``
+only opens the output register, which loads when ``pred_valid`` is low or
+``pred_ready`` is high. The beat it loads comes from the skid buffer when that
+holds one and from the sample stage otherwise, so it is chosen from flops. The
+skid buffer takes the beat that leaves the sample stage while the output is
+held, and the lanes stop one cycle later, once the skid buffer is full. The
+first-beat and last-beat events that the sequencer counts are registered from
+the output register.
+
 Memory maps
 -----------
 

@@ -8,6 +8,18 @@ valid and its data stable until the beat transfers. Every input is registered
 at the boundary, and every ready and valid that the block drives is a flop
 output, so there is no combinational path from one port to another.
 
+On ``desc_``, ``unit_`` and ``ret_`` the pins are sampled into a boundary
+register, and the unit behind it takes a beat from there one cycle after its
+transfer. Behind the boundary register the descriptor queue holds two
+descriptors, the unit writer three beats and the return writer two beats.
+Each ready counts the beat held in the boundary register, and while it is
+high it counts the beat offered as taken, so no valid reaches a ready and no
+pattern of valid and ready loses a beat or takes one twice. A source that
+holds back a beat while ready is high can therefore see ready fall for one
+cycle when only one beat of room is left. The return writer's ready does not
+count the beat that its packer takes in the same cycle, so ``ret_`` takes at
+most two beats in any four cycles.
+
 Ports
 -----
 
@@ -95,8 +107,8 @@ bits     field       meaning
 =======  ==========  =====================================================
 
 The validity rules and the meaning of each field are in :doc:`ccp`. A
-descriptor is accepted whenever the two-entry queue has room, and blocks start
-in order.
+descriptor is accepted when the two-entry queue has room, as described for
+the boundary registers above, and blocks start in order.
 
 Chroma return (``ret_``)
 ------------------------

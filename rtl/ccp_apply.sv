@@ -39,7 +39,6 @@ module ccp_apply
   logic                                       block_flat;
   logic [1:0]                                 block_tag;
   logic                                       component;       // of the next accepted pair
-  logic                                       first_pending;
 
   ccp_clkgate u_coefficient_gate (
     .clk         (clk),
@@ -58,24 +57,30 @@ module ccp_apply
   end
 
   // PIPELINE CONTROL
+  // All four stages move together on advance. The skid buffer takes the beat
+  // that leaves the sample stage while the output is held, and a full skid
+  // buffer stops the pipeline a cycle later.
   logic advance;
   logic accept;
+  logic skid_valid;
+  logic first_open;                                             // no beat of the block taken yet
+  logic digit_valid;
+  logic digit_last;
+  logic digit_component;
+  logic digit_first;
   logic product_valid;
   logic product_last;
   logic product_component;
+  logic product_first;
   logic sample_valid;
   logic sample_last;
   logic sample_component;
-  logic skid_valid;
-  logic [23:0] skid_data;
-  logic [23:0] sample_beat;
+  logic sample_first;
   logic [1:0][SAMPLE_BITS-1:0] lane_sample;
-  logic pred_accept;
 
   assign advance = ~skid_valid;
   assign in_ready = advance;
   assign accept = in_valid[0] & advance;
-  assign pred_accept = pred_valid & pred_ready;
   assign component_switch = accept & in_last & ~component;
 
   always_ff @(posedge clk) begin
@@ -83,40 +88,43 @@ module ccp_apply
       block_flat <= 1'b0;
       block_tag <= '0;
       component <= 1'b0;
-      first_pending <= 1'b0;
-    end else begin
-      if (start) begin
-        block_flat <= flat;
-        block_tag <= tag;
-        component <= 1'b0;
-        first_pending <= 1'b1;
-      end else begin
-        if (accept & in_last) begin
-          component <= ~component;
-        end
-        if (pred_accept) begin
-          first_pending <= 1'b0;
-        end
+      first_open <= 1'b0;
+    end else if (start) begin
+      block_flat <= flat;
+      block_tag <= tag;
+      component <= 1'b0;
+      first_open <= 1'b1;
+    end else if (accept) begin
+      first_open <= 1'b0;
+      if (in_last) begin
+        component <= ~component;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
+      digit_valid <= 1'b0;
       product_valid <= 1'b0;
       sample_valid <= 1'b0;
     end else if (advance) begin
-      product_valid <= in_valid[0];
+      digit_valid <= in_valid[0];
+      product_valid <= digit_valid;
       sample_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_last <= in_last;
-      product_component <= component;
+      digit_last <= in_last;
+      digit_component <= component;
+      digit_first <= first_open;
+      product_last <= digit_last;
+      product_component <= digit_component;
+      product_first <= digit_first;
       sample_last <= product_last;
       sample_component <= product_component;
+      sample_first <= product_first;
     end
   end
 
@@ -132,6 +140,7 @@ module ccp_apply
       .scan_en         (scan_en),
       .advance         (advance),
       .in_valid        (in_valid[0]),
+      .digit_valid     (digit_valid),
       .product_valid   (product_valid),
       .in_terms        (in_terms[lane]),
       .in_coefficients (selected),
@@ -140,6 +149,15 @@ module ccp_apply
   end
 
   // OUTPUT REGISTER AND SKID BUFFER
+  // pred_ready arrives late, so it only opens the output register. The beat
+  // to load is chosen from flops, the skid buffer ahead of the sample stage.
+  logic [23:0] sample_beat;
+  logic [23:0] skid_data;
+  logic        skid_first;
+  logic        pred_first;
+  logic        load;
+  logic        next_valid;
+
   // A flat block sends the mid value, whatever its terms were.
   always_comb begin
     sample_beat[23:22] = block_tag;
@@ -154,47 +172,36 @@ module ccp_apply
     end
   end
 
+  assign load = ~pred_valid | pred_ready;
+  assign next_valid = skid_valid | sample_valid;
+
   always_ff @(posedge clk) begin
     if (rst_port) begin
       pred_valid <= 1'b0;
-    end else if (skid_valid) begin
-      if (pred_accept) begin
-        pred_valid <= 1'b1;
-      end
-    end else if (sample_valid) begin
-      if (~pred_valid | pred_ready) begin
-        pred_valid <= 1'b1;
-      end
-    end else if (pred_ready) begin
-      pred_valid <= 1'b0;
+    end else begin
+      pred_valid <= next_valid | (pred_valid & ~pred_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_valid) begin
-      if (pred_accept) begin
-        pred_data <= skid_data;
-      end
-    end else if (sample_valid & (~pred_valid | pred_ready)) begin
-      pred_data <= sample_beat;
+    if (load) begin
+      pred_data <= skid_valid ? skid_data : sample_beat;
+      pred_first <= skid_valid ? skid_first : sample_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       skid_valid <= 1'b0;
-    end else if (skid_valid) begin
-      if (pred_accept) begin
-        skid_valid <= 1'b0;
-      end
-    end else if (sample_valid & pred_valid & ~pred_ready) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= next_valid & pred_valid & ~pred_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~skid_valid & sample_valid & pred_valid & ~pred_ready) begin
+    if (~skid_valid) begin
       skid_data <= sample_beat;
+      skid_first <= sample_first;
     end
   end
 
@@ -206,8 +213,8 @@ module ccp_apply
       first_beat <= 1'b0;
       done <= 1'b0;
     end else begin
-      first_beat <= pred_accept & first_pending;
-      done <= pred_accept & pred_data[21] & pred_data[20];
+      first_beat <= pred_valid & pred_ready & pred_first;
+      done <= pred_valid & pred_ready & pred_data[21] & pred_data[20];
     end
   end
 

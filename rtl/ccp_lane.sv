@@ -7,6 +7,7 @@ module ccp_lane
   input  logic                            scan_en,
   input  logic                            advance,
   input  logic                            in_valid,
+  input  logic                            digit_valid,
   input  logic                            product_valid,
   input  logic [5:0][TERM_BITS-1:0]       in_terms,
   input  logic [6:0][COEF_BITS-1:0]       in_coefficients,
@@ -14,8 +15,8 @@ module ccp_lane
 );
 
   // The six products and the bias go into one carry-save tree of radix-4
-  // Booth rows, so the first stage ends in two vectors and the second adds
-  // them. C and P (terms 0 and 5) are unsigned 10-bit and E, W, X and Y
+  // Booth rows, so the product stage ends in two vectors and the sample
+  // stage adds them. C and P (terms 0 and 5) are unsigned 10-bit and E, W, X and Y
   // (terms 3 and 4) fit 11 bits signed, so they take six digits, not seven.
   localparam int PRODUCT_ROWS = 38;
   localparam int ROWS = PRODUCT_ROWS + 4;
@@ -47,22 +48,19 @@ module ccp_lane
     return value;
   endfunction
 
-  // BOOTH ROWS
-  logic [ROWS-1:0][ACC_BITS-1:0] rows;
+  // BOOTH DIGITS
+  // The group's coefficients and the digit controls of the terms are
+  // registered, so that the next stage holds only the row select and the
+  // tree.
+  logic [PRODUCT_ROWS-1:0] digit_one;
+  logic [PRODUCT_ROWS-1:0] digit_two;
+  logic [PRODUCT_ROWS-1:0] digit_negative;
 
   always_comb begin
-    logic [13:0]         term;
-    logic [13:0]         term_word;
-    logic [ROW_BITS-1:0] multiplicand;
-    logic [ROW_BITS-1:0] partial;
-    logic [ACC_BITS-1:0] row;
-    logic                one;
-    logic                two;
-    logic                negative;
-    logic                below;
-    logic                previous_negative;
+    logic [13:0] term;
+    logic [13:0] term_word;
+    logic        below;
 
-    rows = '0;
     for (int i = 0; i < 6; i++) begin
       term_word = in_terms[i];
       case (i)
@@ -70,28 +68,69 @@ module ccp_lane
         3, 4:    term = {{3{term_word[10]}}, term_word[10:0]};
         default: term = term_word;
       endcase
-      multiplicand = ROW_BITS'($signed(in_coefficients[i + 1]));
-      previous_negative = 1'b0;
       for (int j = 0; j < 7; j++) begin
         if (j < digits(i)) begin
           below = (j == 0) ? 1'b0 : term[2 * j - 1];
-          one = term[2 * j] ^ below;
-          two = (term[2 * j + 1] ^ term[2 * j]) & ~(term[2 * j] ^ below);
-          negative = term[2 * j + 1];
-          if (one) begin
+          digit_one[first_row(i) + j] = term[2 * j] ^ below;
+          digit_two[first_row(i) + j] = (term[2 * j + 1] ^ term[2 * j]) & ~(term[2 * j] ^ below);
+          digit_negative[first_row(i) + j] = term[2 * j + 1];
+        end
+      end
+    end
+  end
+
+  // DIGIT STAGE
+  logic                      digit_clk;
+  logic [6:0][COEF_BITS-1:0] coefficients;
+  logic [PRODUCT_ROWS-1:0]   one;
+  logic [PRODUCT_ROWS-1:0]   two;
+  logic [PRODUCT_ROWS-1:0]   negative;
+
+  ccp_clkgate u_digit_gate (
+    .clk         (clk),
+    .enable      ((advance & in_valid) | rst_core),
+    .test_enable (scan_en),
+    .gated_clk   (digit_clk)
+  );
+
+  always_ff @(posedge digit_clk) begin
+    coefficients <= in_coefficients;
+    one <= digit_one;
+    two <= digit_two;
+    negative <= digit_negative;
+  end
+
+  // BOOTH ROWS
+  logic [ROWS-1:0][ACC_BITS-1:0] rows;
+
+  always_comb begin
+    logic [ROW_BITS-1:0] multiplicand;
+    logic [ROW_BITS-1:0] partial;
+    logic [ACC_BITS-1:0] row;
+    logic                previous_negative;
+    int                  index;
+
+    rows = '0;
+    for (int i = 0; i < 6; i++) begin
+      multiplicand = ROW_BITS'($signed(coefficients[i + 1]));
+      previous_negative = 1'b0;
+      for (int j = 0; j < 7; j++) begin
+        if (j < digits(i)) begin
+          index = first_row(i) + j;
+          if (one[index]) begin
             partial = multiplicand;
-          end else if (two) begin
+          end else if (two[index]) begin
             partial = multiplicand << 1;
           end else begin
             partial = '0;
           end
-          partial = partial ^ {ROW_BITS{negative}};
+          partial = partial ^ {ROW_BITS{negative[index]}};
           row = ACC_BITS'({~partial[ROW_BITS-1], partial[ROW_BITS-2:0]}) << (2 * j);
           if (j > 0) begin
             row[2 * j - 2] = previous_negative;
           end
-          rows[first_row(i) + j] = row;
-          previous_negative = negative;
+          rows[index] = row;
+          previous_negative = negative[index];
         end
       end
 
@@ -105,7 +144,7 @@ module ccp_lane
         end
       endcase
     end
-    rows[PRODUCT_ROWS + 2] = ACC_BITS'({~in_coefficients[0][COEF_BITS-1], in_coefficients[0][COEF_BITS-2:0]}) << 9;
+    rows[PRODUCT_ROWS + 2] = ACC_BITS'({~coefficients[0][COEF_BITS-1], coefficients[0][COEF_BITS-2:0]}) << 9;
     rows[PRODUCT_ROWS + 3] = constant_row();
   end
 
@@ -127,7 +166,7 @@ module ccp_lane
 
   ccp_clkgate u_product_gate (
     .clk         (clk),
-    .enable      ((advance & in_valid) | rst_core),
+    .enable      ((advance & digit_valid) | rst_core),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -137,23 +176,12 @@ module ccp_lane
     partial_carry <= tree_carry;
   end
 
-  // SUM, ROUNDING AND CLIP
+  // SUM AND ROUNDING
   logic [ACC_BITS-1:0]         total;
   logic signed [ACC_BITS-13:0] scaled;
-  logic [SAMPLE_BITS-1:0]      clipped;
   logic                        sample_clk;
 
-  always_comb begin
-    total = partial_sum + partial_carry;
-    scaled = total[ACC_BITS-1:12];
-    if (scaled < 0) begin
-      clipped = '0;
-    end else if (scaled > 1023) begin
-      clipped = 10'd1023;
-    end else begin
-      clipped = scaled[SAMPLE_BITS-1:0];
-    end
-  end
+  assign total = partial_sum + partial_carry;
 
   ccp_clkgate u_sample_gate (
     .clk         (clk),
@@ -163,7 +191,21 @@ module ccp_lane
   );
 
   always_ff @(posedge sample_clk) begin
-    out_sample <= clipped;
+    scaled <= total[ACC_BITS-1:12];
+  end
+
+  // CLIP
+  // The clip follows the sample register, because the carry of the 36-bit
+  // sum leaves no room for it in the same cycle. It feeds only the output
+  // register and the skid buffer.
+  always_comb begin
+    if (scaled < 0) begin
+      out_sample = '0;
+    end else if (scaled > 1023) begin
+      out_sample = 10'd1023;
+    end else begin
+      out_sample = scaled[SAMPLE_BITS-1:0];
+    end
   end
 
 endmodule

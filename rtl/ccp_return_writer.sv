@@ -70,66 +70,71 @@ module ccp_return_writer
     end
   end
 
-  // BOUNDARY BUFFER
-  logic [1:0][39:0] buffer_data;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [1:0]       buffer_count;
-  logic [1:0]       buffer_count_next;
-  logic [9:0]       remaining;                                  // beats still to be accepted
-  logic [9:0]       remaining_next;
-  logic             accept;
-  logic             pop;
+  // BOUNDARY REGISTER AND BUFFER
+  // The pins are sampled every cycle, and a beat that was taken moves from
+  // the boundary register into the buffer at the next edge. While ret_ready
+  // is high it is formed as if the beat offered were taken, so ret_valid does
+  // not reach it. The ready also leaves out the packer's pop, which waits on
+  // this cycle's crossbar grant. Two entries keep the drain after a block's
+  // last beat, which BLOCK_CYCLES counts, short.
+  localparam int DEPTH = 2;
+
+  logic                   boundary_valid;
+  logic [39:0]            boundary_data;
+  logic [DEPTH-1:0][39:0] buffer_data;
+  logic [$clog2(DEPTH)-1:0] write_pointer;
+  logic [$clog2(DEPTH)-1:0] read_pointer;
+  logic [2:0]             buffer_count;
+  logic [2:0]             held;                               // beats in the buffer and the boundary register
+  logic [9:0]             remaining;                          // beats of the block still to enter the buffer
+  logic [9:0]             open;                               // beats still to be offered
+  logic [9:0]             remaining_next;
+  logic                   remaining_one;
+  logic                   remaining_two;
+  logic                   accept;
+  logic                   pop;
+  logic                   ready_kept;
+  logic                   ready_taken;
 
   assign accept = ret_valid & ret_ready;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer_data[write_pointer] <= ret_data;
-    end
-  end
-
-  // ret_valid arrives late, so every next-state term is formed for both
-  // outcomes first and the beat's acceptance only selects between them.
-  logic [9:0] remaining_less;
-  logic       remaining_some;
-  logic       remaining_more;
-  logic [1:0] count_kept;
-  logic [1:0] count_taken;
-  logic       ready_kept;
-  logic       ready_taken;
-
-  assign remaining_less = remaining - 10'd1;
-  assign remaining_some = remaining != 10'd0;
-  assign remaining_more = remaining > 10'd1;
-  assign count_kept = buffer_count - 2'(pop);
-  assign count_taken = buffer_count + 2'd1 - 2'(pop);
-  assign ready_kept = block_push ? (count_kept != 2'd2) : (remaining_some && count_kept != 2'd2);
-  assign ready_taken = remaining_more && count_taken != 2'd2;
-
-  always_comb begin
-    buffer_count_next = accept ? count_taken : count_kept;
-    remaining_next = accept ? remaining_less : remaining;
-    if (block_push) begin
-      remaining_next = 10'd8 << (3'(block_desc.log2w) + 3'(block_desc.log2h));
-    end
+    boundary_data <= ret_data;
   end
 
   always_ff @(posedge clk) begin
+    if (boundary_valid) begin
+      buffer_data[write_pointer] <= boundary_data;
+    end
+  end
+
+  assign held = buffer_count + 3'(boundary_valid);
+  assign open = remaining - 10'(boundary_valid);
+  assign remaining_next = block_push ? 10'd8 << (3'(block_desc.log2w) + 3'(block_desc.log2h)) : open;
+  assign ready_kept = (block_push || open != 10'd0) && held < 3'(DEPTH);
+  assign ready_taken = open > 10'd1 && held < 3'(DEPTH - 1);
+
+  always_ff @(posedge clk) begin
     if (rst_core) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      boundary_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       buffer_count <= '0;
       remaining <= '0;
+      remaining_one <= 1'b0;
+      remaining_two <= 1'b0;
       return_awaited <= 1'b0;
       last_beat <= 1'b0;
     end else begin
-      write_pointer <= write_pointer ^ accept;
-      read_pointer <= read_pointer ^ pop;
-      buffer_count <= buffer_count_next;
+      boundary_valid <= accept;
+      write_pointer <= write_pointer + $bits(write_pointer)'(boundary_valid);
+      read_pointer <= read_pointer + $bits(read_pointer)'(pop);
+      buffer_count <= held - 3'(pop);
       remaining <= remaining_next;
-      return_awaited <= block_push | (accept ? remaining_more : remaining_some);
-      last_beat <= accept && remaining == 10'd1;
+      remaining_one <= remaining_next == 10'd1;
+      remaining_two <= remaining_next == 10'd2;
+      return_awaited <= block_push | (open != 10'd0);
+      last_beat <= accept && (boundary_valid ? remaining_two : remaining_one);
     end
   end
 
@@ -137,7 +142,7 @@ module ccp_return_writer
     if (rst_port) begin
       ret_ready <= 1'b0;
     end else begin
-      ret_ready <= accept ? ready_taken : ready_kept;
+      ret_ready <= ret_ready ? ready_taken : ready_kept;
     end
   end
 
@@ -226,12 +231,13 @@ module ccp_return_writer
   end
 
   // WORD SLOTS
-  logic [1:0]        slot_pending;
+  // Slot 0 is always the head. When it is granted, slot 1 moves into it, so
+  // the request to the crossbar comes straight from slot 0's flops.
+  logic [1:0]        slot_pending;                              // 00, 01 or 11
   logic [1:0][2:0]   slot_mask;
   logic [1:0][4:0]   slot_bank;
   logic [1:0][7:0]   slot_addr;
   logic [1:0][29:0]  slot_data;
-  logic              head;                                      // first pending slot
   logic              head_full;
   logic              head_blocked;
   logic              merge_ready;                               // merged word waits for its write
@@ -239,34 +245,33 @@ module ccp_return_writer
   logic [29:0]       merge_data;
   logic              issue_merge;
   logic              issue_slot;
-  logic [1:0]        slot_granted;
+  logic              head_granted;
   logic              slots_free;
 
-  assign head = ~slot_pending[0];
-  assign head_full = &slot_mask[head];
-  assign head_blocked = merge_valid && (!head_full || (slot_bank[head] == merge_bank && slot_addr[head] == merge_addr));
+  assign head_full = &slot_mask[0];
+  assign head_blocked = merge_valid && (!head_full || (slot_bank[0] == merge_bank && slot_addr[0] == merge_addr));
   assign issue_merge = merge_ready;
-  assign issue_slot = !merge_ready && |slot_pending && !head_blocked;
+  assign issue_slot = !merge_ready && slot_pending[0] && !head_blocked;
 
   always_comb begin
     req_valid = issue_merge | issue_slot;
-    req_bank = issue_merge ? merge_bank : slot_bank[head];
-    req_addr = issue_merge ? merge_addr : slot_addr[head];
+    req_bank = issue_merge ? merge_bank : slot_bank[0];
+    req_addr = issue_merge ? merge_addr : slot_addr[0];
     req_we = issue_merge | (issue_slot & head_full);
-    req_wdata = {2'b00, issue_merge ? merge_data : slot_data[head]};
-    slot_granted = {head, ~head} & {2{issue_slot & gnt}};
+    req_wdata = {2'b00, issue_merge ? merge_data : slot_data[0]};
   end
 
-  assign slots_free = ~|(slot_pending & ~slot_granted);
-  assign pop = slots_free && buffer_count != 2'd0;
+  assign head_granted = issue_slot & gnt;
+  assign slots_free = ~slot_pending[0] | (head_granted & ~slot_pending[1]);
+  assign pop = slots_free && buffer_count != 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       slot_pending <= '0;
     end else if (pop && kept) begin
       slot_pending <= beat_words;
-    end else begin
-      slot_pending <= slot_pending & ~slot_granted;
+    end else if (head_granted) begin
+      slot_pending <= {1'b0, slot_pending[1]};
     end
   end
 
@@ -276,6 +281,11 @@ module ccp_return_writer
       slot_bank <= word_bank;
       slot_addr <= word_addr;
       slot_data <= word_data;
+    end else if (head_granted) begin
+      slot_mask[0] <= slot_mask[1];
+      slot_bank[0] <= slot_bank[1];
+      slot_addr[0] <= slot_addr[1];
+      slot_data[0] <= slot_data[1];
     end
   end
 
@@ -298,10 +308,10 @@ module ccp_return_writer
 
   always_ff @(posedge clk) begin
     if (issue_slot && gnt && !head_full) begin
-      merge_bank <= slot_bank[head];
-      merge_addr <= slot_addr[head];
-      merge_mask <= slot_mask[head];
-      merge_data <= slot_data[head];
+      merge_bank <= slot_bank[0];
+      merge_addr <= slot_addr[0];
+      merge_mask <= slot_mask[0];
+      merge_data <= slot_data[0];
     end else if (rd_valid) begin
       for (int lane = 0; lane < 3; lane++) begin
         merge_data[10 * lane +: 10] <= merge_mask[lane] ? merge_data[10 * lane +: 10] : rd_data[10 * lane +: 10];

@@ -91,10 +91,9 @@ module ccp_sequencer
     end
   end
 
+  // The pins are sampled every cycle, and boundary_valid marks a beat.
   always_ff @(posedge clk) begin
-    if (desc_accept) begin
-      boundary_desc <= desc_data[$bits(descriptor_t)-1:0];
-    end
+    boundary_desc <= desc_data[$bits(descriptor_t)-1:0];
   end
 
   // DESCRIPTOR CHECK
@@ -162,7 +161,7 @@ module ccp_sequencer
   logic [1:0] queue_count;
   logic       queue_pop;
   logic [1:0] occupancy;
-  logic [1:0] occupancy_next;
+  logic [1:0] queue_next;                 // queued after this edge, without the beat in flight
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -186,13 +185,17 @@ module ccp_sequencer
   end
 
   assign occupancy = queue_count + 2'(boundary_valid);
-  assign occupancy_next = occupancy + 2'(desc_accept) - 2'(queue_pop);
+  assign queue_next = occupancy - 2'(queue_pop);
 
+  // While desc_ready is high the room is counted as if the descriptor offered
+  // were taken, so desc_valid does not reach the ready.
   always_ff @(posedge clk) begin
     if (rst_port) begin
       desc_ready <= 1'b0;
+    end else if (desc_ready) begin
+      desc_ready <= queue_next == 2'd0;
     end else begin
-      desc_ready <= occupancy_next < 2'd2;
+      desc_ready <= queue_next < 2'd2;
     end
   end
 
@@ -471,11 +474,11 @@ module ccp_sequencer
       return_stamp <= '0;
     end else begin
       now <= now + 32'd1;
-      // The return writer and the lanes flag their beats one cycle after
-      // accepting them, so a descriptor's own acceptance counts one later.
-      if (desc_accept & ~first_accepted) begin
+      // The return writer, the lanes and the boundary register all flag a
+      // beat one cycle after its acceptance, so every stamp is one late.
+      if (boundary_valid & ~first_accepted) begin
         first_accepted <= 1'b1;
-        return_stamp <= now + 32'd1;
+        return_stamp <= now;
       end
       if (rw_last_beat) begin
         return_stamp <= now;

@@ -33,51 +33,70 @@ module ccp_unit_writer
     PART_LUMA = 2'd3
   } part_t;
 
-  // BOUNDARY BUFFER
-  // Both entries load straight from the pins, so a beat needs no path
-  // through the packer to be taken, and unit_ready is a flop.
-  logic [1:0][79:0] buffer_data;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [1:0]       buffer_count;
-  logic [1:0]       buffer_count_next;
-  logic [9:0]       input_beat;
-  logic [9:0]       input_beat_next;
-  logic [1:0]       resident;                                   // units started and not released
-  logic [1:0]       resident_next;
-  logic             accept;
-  logic             pop;
-  logic             unit_ready_next;
+  // BOUNDARY REGISTER AND BUFFER
+  // The pins are sampled every cycle, and a beat that was taken moves from
+  // the boundary register into the buffer at the next edge. unit_ready counts
+  // the beat in the boundary register, and while it is high it is formed for
+  // both outcomes of the beat being offered, so unit_valid does not reach it.
+  // Three entries keep one beat a cycle flowing.
+  localparam int DEPTH = 3;
+
+  logic                   boundary_valid;
+  logic [79:0]            boundary_data;
+  logic [DEPTH-1:0][79:0] buffer_data;
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [1:0]             buffer_count;
+  logic [1:0]             count_next;                         // without the beat being offered
+  logic [9:0]             input_beat;                         // unit beat in the boundary register
+  logic [9:0]             input_beat_next;
+  logic [1:0]             resident;                           // units started and not released
+  logic [1:0]             resident_next;
+  logic                   accept;
+  logic                   pop;
+  logic                   ready_kept;
+  logic                   ready_taken;
 
   assign accept = unit_valid & unit_ready;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer_data[write_pointer] <= unit_data;
+    boundary_data <= unit_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (boundary_valid) begin
+      buffer_data[write_pointer] <= boundary_data;
     end
   end
 
   always_comb begin
-    buffer_count_next = buffer_count + 2'(accept) - 2'(pop);
+    count_next = buffer_count + 2'(boundary_valid) - 2'(pop);
     input_beat_next = input_beat;
-    if (accept) begin
+    if (boundary_valid) begin
       input_beat_next = (input_beat == 10'(UNIT_BEATS - 1)) ? 10'd0 : input_beat + 10'd1;
     end
-    resident_next = resident + 2'(accept && input_beat == 10'd0) - 2'(unit_release);
-    unit_ready_next = buffer_count_next != 2'd2 && !(input_beat_next == 10'd0 && resident_next == 2'd2);
+    resident_next = resident + 2'(boundary_valid && input_beat == 10'd0) - 2'(unit_release);
+    ready_kept = count_next != 2'd3 && !(input_beat_next == 10'd0 && resident_next == 2'd2);
+    ready_taken = count_next < 2'd2 && !(input_beat_next == 10'(UNIT_BEATS - 1) && resident_next == 2'd2);
   end
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      boundary_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       buffer_count <= '0;
       input_beat <= '0;
       resident <= '0;
     end else begin
-      write_pointer <= write_pointer ^ accept;
-      read_pointer <= read_pointer ^ pop;
-      buffer_count <= buffer_count_next;
+      boundary_valid <= accept;
+      if (boundary_valid) begin
+        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+      buffer_count <= count_next;
       input_beat <= input_beat_next;
       resident <= resident_next;
     end
@@ -87,7 +106,7 @@ module ccp_unit_writer
     if (rst_port) begin
       unit_ready <= 1'b0;
     end else begin
-      unit_ready <= unit_ready_next;
+      unit_ready <= ready_kept & (ready_taken | ~unit_ready);
     end
   end
 
@@ -191,6 +210,72 @@ module ccp_unit_writer
     assign word_addr[k] = chroma ? above_index[7:0] : luma_addr;
   end
 
+  // WORD GROUP OF THE PACKER
+  // A flush sends the partial word that ends a chroma row.
+  logic                         produce_flush;
+  logic                         produce;
+  logic [UNIT_LANES-1:0]        group_pending;
+  logic                         group_chroma;
+  logic                         group_last_above;
+  logic                         group_last_unit;
+  logic [UNIT_LANES-1:0][29:0]  group_data;
+
+  always_comb begin
+    for (int k = 0; k < UNIT_LANES; k++) begin
+      group_data[k] = {sequence_samples[3 * k + 2], sequence_samples[3 * k + 1], sequence_samples[3 * k]};
+    end
+    if (flush) begin
+      group_pending = 3'b001;
+      group_chroma = 1'b1;
+      group_last_above = component && above_row == 3'd5;
+      group_last_unit = 1'b0;
+      group_data[0] = {10'd0, carry_count[1] ? carry[1] : 10'd0, carry[0]};
+    end else begin
+      group_pending = beat_words;
+      group_chroma = chroma;
+      group_last_above = component && above_row == 3'd5 && row_end && !leftover;
+      group_last_unit = part == PART_LUMA && ring_row == 7'd79 && row_end;
+    end
+  end
+
+  // HOLD REGISTER
+  // The packer moves on only while the hold register is empty. A group that
+  // meets a write stage still waiting for its grants is parked here, so the
+  // crossbar grants reach the write stage and never the packer state.
+  logic                         hold_valid;
+  logic [UNIT_LANES-1:0]        hold_pending;
+  logic                         hold_chroma;
+  logic                         hold_last_above;
+  logic                         hold_last_unit;
+  logic [UNIT_LANES-1:0][4:0]   hold_bank;
+  logic [UNIT_LANES-1:0][7:0]   hold_addr;
+  logic [UNIT_LANES-1:0][29:0]  hold_data;
+  logic                         stage_free;
+
+  assign produce_flush = ~hold_valid & flush;
+  assign pop = ~hold_valid & ~flush & (buffer_count != 2'd0);
+  assign produce = produce_flush | pop;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid | produce) & ~stage_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~hold_valid) begin
+      hold_pending <= group_pending;
+      hold_chroma <= group_chroma;
+      hold_last_above <= group_last_above;
+      hold_last_unit <= group_last_unit;
+      hold_bank <= word_bank;
+      hold_addr <= word_addr;
+      hold_data <= group_data;
+    end
+  end
+
   // WRITE STAGE
   logic [UNIT_LANES-1:0]        stage_pending;
   logic                         stage_chroma;
@@ -199,13 +284,9 @@ module ccp_unit_writer
   logic [UNIT_LANES-1:0][4:0]   stage_bank;
   logic [UNIT_LANES-1:0][7:0]   stage_addr;
   logic [UNIT_LANES-1:0][29:0]  stage_data;
-  logic                         stage_free;
-  logic                         load_flush;
   logic [UNIT_LANES-1:0]        first_pending;
 
   assign stage_free = ~|(stage_pending & ~gnt);
-  assign load_flush = stage_free & flush;
-  assign pop = stage_free & ~flush & (buffer_count != 2'd0);
 
   // Chroma words of one row mostly share a bank, so they go one at a time.
   assign first_pending = stage_pending & ~{stage_pending[1:0], 1'b0} & ~{stage_pending[0], 2'b0};
@@ -225,36 +306,30 @@ module ccp_unit_writer
       stage_chroma <= 1'b0;
       stage_last_above <= 1'b0;
       stage_last_unit <= 1'b0;
-    end else if (load_flush) begin
-      stage_pending <= 3'b001;
-      stage_chroma <= 1'b1;
-      stage_last_above <= component && above_row == 3'd5;
-      stage_last_unit <= 1'b0;
-    end else if (pop) begin
-      stage_pending <= beat_words;
-      stage_chroma <= chroma;
-      stage_last_above <= component && above_row == 3'd5 && row_end && !leftover;
-      stage_last_unit <= part == PART_LUMA && ring_row == 7'd79 && row_end;
-    end else begin
+    end else if (~stage_free) begin
       stage_pending <= stage_pending & ~gnt;
-      if (stage_free) begin
-        stage_last_above <= 1'b0;
-        stage_last_unit <= 1'b0;
-      end
+    end else if (hold_valid) begin
+      stage_pending <= hold_pending;
+      stage_chroma <= hold_chroma;
+      stage_last_above <= hold_last_above;
+      stage_last_unit <= hold_last_unit;
+    end else if (produce) begin
+      stage_pending <= group_pending;
+      stage_chroma <= group_chroma;
+      stage_last_above <= group_last_above;
+      stage_last_unit <= group_last_unit;
+    end else begin
+      stage_pending <= '0;
+      stage_last_above <= 1'b0;
+      stage_last_unit <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_flush) begin
-      stage_bank[0] <= word_bank[0];
-      stage_addr[0] <= word_addr[0];
-      stage_data[0] <= {10'd0, carry_count[1] ? carry[1] : 10'd0, carry[0]};
-    end else if (pop) begin
-      stage_bank <= word_bank;
-      stage_addr <= word_addr;
-      for (int k = 0; k < UNIT_LANES; k++) begin
-        stage_data[k] <= {sequence_samples[3 * k + 2], sequence_samples[3 * k + 1], sequence_samples[3 * k]};
-      end
+    if (stage_free) begin
+      stage_bank <= hold_valid ? hold_bank : word_bank;
+      stage_addr <= hold_valid ? hold_addr : word_addr;
+      stage_data <= hold_valid ? hold_data : group_data;
     end
   end
 
@@ -265,7 +340,7 @@ module ccp_unit_writer
   logic [1:0][9:0]  prefill_tail;
   logic [1:0][9:0]  prefill;
 
-  assign next_row = load_flush || (pop && chroma && row_end && !leftover);
+  assign next_row = produce_flush || (pop && chroma && row_end && !leftover);
 
   always_comb begin
     next_component = component;
@@ -345,7 +420,7 @@ module ccp_unit_writer
       if (pop && chroma && row_end && leftover) begin
         flush <= 1'b1;
       end
-      if (load_flush) begin
+      if (produce_flush) begin
         flush <= 1'b0;
       end
       if (next_row) begin
@@ -367,14 +442,29 @@ module ccp_unit_writer
   end
 
   // UNIT PROGRESS
+  // The grant that completes a part arrives late from the crossbar, so it is
+  // registered before it counts.
+  logic unit_written;
+  logic above_written;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      unit_written <= 1'b0;
+      above_written <= 1'b0;
+    end else begin
+      unit_written <= stage_free & stage_last_unit;
+      above_written <= stage_free & stage_last_above;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_core) begin
       units_complete <= '0;
       next_above_complete <= 1'b0;
-    end else if (stage_free && stage_last_unit) begin
+    end else if (unit_written) begin
       units_complete <= units_complete + 3'd1;
       next_above_complete <= 1'b0;
-    end else if (stage_free && stage_last_above) begin
+    end else if (above_written) begin
       next_above_complete <= 1'b1;
     end
   end
