@@ -207,14 +207,20 @@ module ccp_apply
 
   // BLOCK EVENTS
   // Both events are registered, so that pred_ready, which arrives late from
-  // the residual adder, drives no counter in the sequencer.
+  // the residual adder, drives no counter in the sequencer. The end of the
+  // block is registered twice, so that its first flop stays by the pin while
+  // done travels to the sequencer's counters.
+  logic last_taken;
+
   always_ff @(posedge clk) begin
     if (rst_core) begin
       first_beat <= 1'b0;
+      last_taken <= 1'b0;
       done <= 1'b0;
     end else begin
       first_beat <= pred_valid & pred_ready & pred_first;
-      done <= pred_valid & pred_ready & pred_data[21] & pred_data[20];
+      last_taken <= pred_valid & pred_ready & pred_data[21] & pred_data[20];
+      done <= last_taken;
     end
   end
 

@@ -459,7 +459,7 @@ module ccp_sequencer
       end
       if (apply_done) begin
         block_count <= block_count + 32'd1;
-        block_cycles <= now - apply_stamp;
+        block_cycles <= now - apply_stamp - 32'd1;
       end
     end
   end
@@ -474,8 +474,9 @@ module ccp_sequencer
       return_stamp <= '0;
     end else begin
       now <= now + 32'd1;
-      // The return writer, the lanes and the boundary register all flag a
-      // beat one cycle after its acceptance, so every stamp is one late.
+      // The return writer and the boundary register flag a beat one cycle
+      // after its acceptance, so every stamp is one late. The lanes flag the
+      // last beat two cycles after it, so the figure takes one off.
       if (boundary_valid & ~first_accepted) begin
         first_accepted <= 1'b1;
         return_stamp <= now;
