@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final \
+.PHONY: all synth floorplan place cts route final eco eco-check \
 	check-flow check-floorplan check-floorplan-fails early ci clean
 
 all: final
@@ -30,6 +30,60 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# RESTARTS BY CONTENT
+# A fresh checkout dates every file anew, so the targets above start again
+# from synthesis. resume-STAGE runs one stage on the saved database of the
+# stage before it, and only when the content of the stage's inputs differs
+# from the stamp that its last resume left (FORCE=1 runs it regardless).
+STAMPS = build/ccp/stamps/$(VARIANT)
+STAGE_INPUTS_floorplan = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/scan_swap.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
+STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.tcl flow/scan_stitch.tcl \
+	flow/supplies.tcl
+STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/pre_cts.tcl flow/post_cts.tcl \
+	constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc
+STAGE_INPUTS_route = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/supplies.tcl
+STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_report.tcl
+STAGE_OUTPUT_floorplan = $(RESULTS)/2_floorplan.odb
+STAGE_OUTPUT_place = $(RESULTS)/3_place.odb
+STAGE_OUTPUT_cts = $(RESULTS)/4_cts.odb
+STAGE_OUTPUT_route = $(RESULTS)/5_route.odb
+STAGE_OUTPUT_final = $(RESULTS)/6_final.gds
+STAGE_STEPS_floorplan = do-floorplan
+STAGE_STEPS_place = do-place
+STAGE_STEPS_cts = do-cts
+STAGE_STEPS_route = do-route
+STAGE_STEPS_final = do-finish do-gds
+
+resume-%:
+	@test -n "$(STAGE_STEPS_$*)" || { echo "no stage $*: resume one of floorplan place cts route final"; exit 1; }
+	mkdir -p $(STAMPS)
+	{ sha256sum flow/config.mk $(STAGE_INPUTS_$*) && openroad -version; } > $(STAMPS)/$*.new
+	@if [ -z "$(FORCE)" ] && [ -f $(STAGE_OUTPUT_$*) ] && cmp -s $(STAMPS)/$*.new $(STAMPS)/$*.sha256; then \
+		echo "$*: inputs unchanged since the stage's last run, so it is not run again"; \
+		rm $(STAMPS)/$*.new; \
+	else \
+		$(ORFS) $(STAGE_STEPS_$*) && mv $(STAMPS)/$*.new $(STAMPS)/$*.sha256; \
+	fi
+
+# ECO
+# A round of timing repair on the final database of VARIANT. It is written
+# as the variant VARIANT_eco, whose report and GDS the flow's last steps
+# make. The thread count is fixed, so that a second run routes alike.
+ECO_VARIANT = $(VARIANT)_eco
+ECO_SOURCE ?= $(RESULTS)/6_final.odb
+ECO_THREADS = 4
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=build/ccp FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
+
+eco: $(ECO_SOURCE)
+	ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) do-6_report do-gds
+
+# The same round up to the repair, reported without a database written.
+eco-check: $(ECO_SOURCE)
+	ECO_SOURCE=$(ECO_SOURCE) ECO_REPORT_ONLY=1 $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check
 
 # CHECKS ON THE PLACED DESIGN
 check-flow: place
@@ -64,3 +118,4 @@ clean:
 	rm -rf build/ccp
 
 include scripts/checks.mk
+include scripts/views.mk

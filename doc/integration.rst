@@ -1,0 +1,119 @@
+Integration notes
+=================
+
+The chip receives ``ccp`` as one hardened block, placed once in each decoder
+pipe. Its outline is 199.8 um square, with the signal pins on M4 (west and
+east edges) and M5 (north and south edges) and the supply pins ``VDD`` and
+``VSS`` on M9 straps. The ports and their budgets are given in
+:doc:`interface`, the floorplan and clocking in :doc:`ccp`.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database of the flow
+(``build/ccp/results/asap7/ccp/$(VARIANT)/6_final.odb``, variant ``base``
+unless ``VARIANT`` names another) into ``build/views/``. Each file is a make
+target of its own, so one view can be rebuilt alone, for example ``make
+build/views/ccp_fast.lib``. ``VIEW_ODB`` names another database of the same
+design. Every view except the GDS comes from an OpenROAD session of its own,
+with its log in ``build/ccp/logs/asap7/ccp/$(VARIANT)/view_*.log``.
+
+==================  ==============================  ===========================================
+file                script                          content
+==================  ==============================  ===========================================
+``ccp.gds``         (copy)                          the flow's ``6_final.gds``, banks merged
+``ccp.lef``         ``scripts/view_lef.tcl``        abstract: pins, and every occupied layer
+                                                    blocked over the whole outline
+``ccp.v``           ``scripts/view_netlist.tcl``    netlist without taps, fillers and decaps
+``ccp_pg.v``        ``scripts/view_netlist.tcl``    netlist with ``VDD`` and ``VSS`` on every
+                                                    cell, all cells kept, for comparison with
+                                                    the layout
+``ccp_slow.spef``   ``scripts/view_spef.tcl``       extracted parasitics, slow corner
+``ccp_fast.spef``   ``scripts/view_spef.tcl``       extracted parasitics, fast corner
+``ccp_slow.lib``    ``scripts/view_liberty.tcl``    timing model at SS, 0.63 V, 100 C
+``ccp_fast.lib``    ``scripts/view_liberty.tcl``    timing model at FF
+``ccp_func.sdc``    ``scripts/view_sdc.tcl``        functional mode, written by ``write_sdc``
+``ccp_shift.sdc``   ``scripts/view_sdc.tcl``        scan shift mode, written by ``write_sdc``
+==================  ==============================  ===========================================
+
+Parasitics
+~~~~~~~~~~
+
+Both SPEF files are extracted by OpenRCX with the platform's rules, each in
+its own session. The rules hold one process corner, so the two files carry
+the same wire parasitics. An unrouted database fails the SPEF target, because
+the extractor finds no wires.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written by ``write_timing_model`` in a session that
+loads only its own corner's libraries and its own SPEF. With both corners in
+one session, the fast model would take the slow corner's clock-to-output and
+hide hold misses at the top. The clocks are propagated and their source
+latency is set to 0, so the arcs contain the block's own tree.
+
+The models are written from ``constraints/ccp_views.sdc``. It reads the
+flow's constraints (``constraints/ccp_flow.sdc``) with ``set_driving_cell``
+skipped, because ``write_timing_model`` would otherwise count the BUFx2
+driver of the clock port into every arc, and the top then counts its own
+driver a second time. The flow's constraints leave ``scan_en`` free, so the
+models carry the arcs of both modes, scan ports included. The arcs contain the
+block's 5% derates (10% on the banks, which have only a typical view).
+
+The bank model ``fakeram7_256x32`` has only a typical view, and both models
+use it, so every figure that rests on a bank's arcs is an estimate.
+
+Constraints
+~~~~~~~~~~~
+
+The mode files are written by ``write_sdc`` from the committed constraints
+(``constraints/ccp_func.sdc`` and ``constraints/ccp_shift.sdc``, each with
+``constraints/ccp_ports.sdc``), read on the final database with both corners
+and their SPEF loaded. The committed files count the port budgets from the
+register nearest the mean clock arrival, which a helper of the sign-off
+command finds on the built tree. The written files name that register's
+clock pin as ``-reference_pin`` and need nothing outside themselves. With
+both corners loaded, the register chosen is the one nearest the mean at both,
+which can differ from the one that a session of one corner picks.
+
+ECO on the routed block
+-----------------------
+
+``make eco`` makes one round of timing repair on ``6_final.odb`` of
+``VARIANT`` (``flow/eco.tcl``) and writes it as ``6_1_fill.odb`` with its
+``6_1_fill.sdc`` in the variant ``$(VARIANT)_eco``. The flow's own final
+report and GDS steps (``do-6_report do-gds``) then run on it, so the variant
+holds a ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` like any other,
+and ``make views VARIANT=base_eco`` writes its views. The round is:
+
+- read both corners' libraries and the database, extract the wires (or read
+  the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``, such as
+  sign-off's own), and read the flow's constraints with the tree built;
+- remove the fillers, start an incremental global route, repair hold and
+  then setup with the flow's margins (20 ps and 10 ps);
+- legalize with every unchanged cell locked, so that only new and resized
+  cells move;
+- destroy the detailed wiring of every net whose pins changed or moved,
+  finish the incremental global route and route in detail;
+- repair antennas, place the fillers again and connect the supplies.
+
+The run uses four threads whatever ``NUM_CORES`` is, so that a second run on
+the same database routes alike. ``make eco-check`` runs the same round up to
+the repair and reports the slack before and after it without writing a
+database. The ECO variant has no sign-off configuration of its own yet.
+
+Restarting a stage
+------------------
+
+The flow's targets follow file dates, and a fresh checkout gives every file a
+new date, so ``make cts`` there starts again from synthesis. ``make
+resume-STAGE`` (``floorplan``, ``place``, ``cts``, ``route`` or ``final``)
+runs one stage on the saved database of the stage before it, through the
+flow's ``do-`` targets, and runs no earlier stage. It records the SHA-256 of
+the stage's inputs (the previous stage's database and SDC, the stage's own
+scripts, ``flow/config.mk`` and the tool version) in
+``build/ccp/stamps/$(VARIANT)/STAGE.sha256``. A later ``resume-STAGE`` with
+the same inputs, whose output still exists, does not run again; ``FORCE=1``
+runs it regardless. ``make`` (``all``) still builds everything from the
+committed files.

@@ -1,0 +1,140 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Signal nets by name, each with its pins and the master, place and
+# orientation of every cell on them. A net whose entry changes across the
+# repair lost or gained a pin, or has a pin that moved.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend entry [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+
+# VIEWS
+suppress_message STA 1212
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# Sign-off's own extraction can be named by ECO_SLOW_SPEF and ECO_FAST_SPEF.
+# Without them the routed wires are extracted here by the platform's rules,
+# which hold one process corner for both.
+if {[info exists ::env(ECO_SLOW_SPEF)] && [info exists ::env(ECO_FAST_SPEF)]} {
+  set slow_spef $::env(ECO_SLOW_SPEF)
+  set fast_spef $::env(ECO_FAST_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+  set slow_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  set fast_spef $::env(RESULTS_DIR)/6_0_eco.spef
+}
+
+# CONSTRAINTS
+# The SPEF is read after the SDC, because a load set after it is timed
+# wrongly until the parasitics are read again.
+set ::clock_tree_built 1
+read_sdc $::env(CCP_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+
+puts "ECO: timing of $::env(ECO_SOURCE) before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+remove_fillers
+set before [net_pins]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# With the parasitics read from SPEF, the nets that the repair makes are
+# timed without wire (EST-0027) until the flow's final report extracts the
+# routed result.
+global_route -start_incremental
+repair_timing_helper -hold
+repair_timing_helper -setup
+
+puts "ECO: timing after repair, before routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  exit
+}
+
+# PLACEMENT
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] cells new, resized or fixed"
+
+# ROUTING
+# A net whose pins changed or moved loses its detailed wiring, so that the
+# router builds it again from the incremental global route.
+set after [net_pins]
+set rerouted 0
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "ECO: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rules again.
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -53,9 +53,14 @@ check with its failing case. It takes about 40 minutes on this machine, over
 the 20-minute aim; synthesis and the mutants are most of it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(the flow stage by stage, results in `build/ccp/`), `make checks` (the
+(the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
+the like (one stage on the saved database of the stage before, when its
+inputs changed), `make views` (the hand-off views in `build/views/`), `make
+eco` (a round of timing repair on the routed block), `make checks` (the
 project's own checks in [doc/verification.rst](doc/verification.rst)), and
 `python3 model/gen_cases.py` (regenerates the bench vectors in `tests/cases/`).
+Views, ECO and restarts are described in
+[doc/integration.rst](doc/integration.rst).
 
 Tools that the project needs, all on the machine: `signoff` (the sign-off
 command; only its SIGNOFF PASS is a sign-off), OpenROAD-flow-scripts with
@@ -72,6 +77,8 @@ KLayout.
   test or run that covers each.
 - [doc/verification.rst](doc/verification.rst): model, bench, mutants,
   coverage and the project's own checks.
+- [doc/integration.rst](doc/integration.rst): hand-off views and how they
+  are rebuilt, the ECO round and stage restarts.
 
 ## Status
 
