@@ -32,8 +32,9 @@ file                script                          content
 ``ccp_fast.spef``   ``scripts/view_spef.tcl``       extracted parasitics, fast corner
 ``ccp_slow.lib``    ``scripts/view_liberty.tcl``    timing model at SS, 0.63 V, 100 C
 ``ccp_fast.lib``    ``scripts/view_liberty.tcl``    timing model at FF
-``ccp_func.sdc``    ``scripts/view_sdc.tcl``        functional mode, written by ``write_sdc``
-``ccp_shift.sdc``   ``scripts/view_sdc.tcl``        scan shift mode, written by ``write_sdc``
+``ccp_func_*.sdc``  ``scripts/view_sdc.tcl``        functional mode at the slow and the fast
+                                                    corner, written by ``write_sdc``
+``ccp_shift_*.sdc`` ``scripts/view_sdc.tcl``        scan shift mode at both corners
 ==================  ==============================  ===========================================
 
 Parasitics
@@ -69,13 +70,16 @@ Constraints
 
 The mode files are written by ``write_sdc`` from the committed constraints
 (``constraints/ccp_func.sdc`` and ``constraints/ccp_shift.sdc``, each with
-``constraints/ccp_ports.sdc``), read on the final database with both corners
-and their SPEF loaded. The committed files count the port budgets from the
-register nearest the mean clock arrival, which a helper of the sign-off
-command finds on the built tree. The written files name that register's
-clock pin as ``-reference_pin`` and need nothing outside themselves. With
-both corners loaded, the register chosen is the one nearest the mean at both,
-which can differ from the one that a session of one corner picks.
+``constraints/ccp_ports.sdc``). The committed files count the port budgets
+from the register nearest the mean clock arrival, which a helper of the
+sign-off command finds on the built tree at each corner. Each written file
+comes from a session of one corner, with that corner's SPEF read before the
+constraints, and names the chosen register's clock pin as ``-reference_pin``.
+It needs nothing outside itself, and it gives the same timing as the
+committed file read in the same way. Note that the choice depends on the
+parasitics: read before the SPEF, the committed file picks another register,
+and on the trial clock-tree database the worst hold slack at the slow corner
+then moved by 12 ps (a chain's first flop behind ``scan_in``).
 
 ECO on the routed block
 -----------------------
@@ -87,11 +91,14 @@ report and GDS steps (``do-6_report do-gds``) then run on it, so the variant
 holds a ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` like any other,
 and ``make views VARIANT=base_eco`` writes its views. The round is:
 
-- read both corners' libraries and the database, extract the wires (or read
+- read both corners' libraries and the database, extract the wires (or take
   the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``, such as
-  sign-off's own), and read the flow's constraints with the tree built;
+  sign-off's own), read them for each corner, then the flow's constraints
+  with the tree built, and the SPEF once more;
 - remove the fillers, start an incremental global route, repair hold and
-  then setup with the flow's margins (20 ps and 10 ps);
+  then setup with the flow's margins (20 ps and 10 ps). The nets that the
+  repair makes are timed without wire (EST-0027) until the final report
+  extracts the routed result;
 - legalize with every unchanged cell locked, so that only new and resized
   cells move;
 - destroy the detailed wiring of every net whose pins changed or moved,

@@ -51,8 +51,12 @@ if {[info exists ::env(ECO_SLOW_SPEF)] && [info exists ::env(ECO_FAST_SPEF)]} {
 }
 
 # CONSTRAINTS
-# The SPEF is read after the SDC, because a load set after it is timed
-# wrongly until the parasitics are read again.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC finds from the parasitics already read. They are read once
+# more after it, because a load that the SDC sets is timed wrongly until
+# then.
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
 set ::clock_tree_built 1
 read_sdc $::env(CCP_SDC)
 set_propagated_clock [all_clocks]

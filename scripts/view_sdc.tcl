@@ -1,19 +1,17 @@
 set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 
-# BOTH CORNERS
-# The port delays refer to the register nearest the mean clock arrival.
-# With both corners and their parasitics loaded, the register chosen is the
-# nearest at both, and write_sdc keeps it by name.
+# ONE CORNER
+# The port delays count from the register nearest the mean clock arrival,
+# which sign-off finds at each corner on its own. Each file is written in a
+# session of one corner with its parasitics, so write_sdc names the register
+# that sign-off takes at that corner.
 suppress_message STA 1212
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-read_spef -corner slow $::env(VIEW_SLOW_SPEF)
-read_spef -corner fast $::env(VIEW_FAST_SPEF)
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
 set ::clock_tree_built 1

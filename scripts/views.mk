@@ -6,7 +6,7 @@ VIEW_ODB ?= $(RESULTS)/6_final.odb
 VIEW_GDS ?= $(RESULTS)/6_final.gds
 VIEW_RUN = VIEW_ODB=$(VIEW_ODB) $(ORFS) run RUN_SCRIPT=$<
 VIEW_FILES = $(addprefix $(VIEWS)/,ccp.gds ccp.lef ccp.v ccp_pg.v ccp_slow.spef ccp_fast.spef \
-	ccp_slow.lib ccp_fast.lib ccp_func.sdc ccp_shift.sdc)
+	ccp_slow.lib ccp_fast.lib ccp_func_slow.sdc ccp_func_fast.sdc ccp_shift_slow.sdc ccp_shift_fast.sdc)
 
 .PHONY: views clean-views
 .NOTINTERMEDIATE: $(VIEW_FILES)
@@ -38,10 +38,13 @@ $(VIEWS)/ccp_%.lib: scripts/view_liberty.tcl $(VIEWS)/ccp_%.spef constraints/ccp
 		constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc $(VIEW_ODB)
 	VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/ccp_$*.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_liberty_$*
 
-$(VIEWS)/ccp_%.sdc: scripts/view_sdc.tcl $(VIEWS)/ccp_slow.spef $(VIEWS)/ccp_fast.spef \
-		constraints/ccp_%.sdc constraints/ccp_ports.sdc $(VIEW_ODB)
-	VIEW_FILE=$@ VIEW_MODE=$* VIEW_SLOW_SPEF=$(VIEWS)/ccp_slow.spef VIEW_FAST_SPEF=$(VIEWS)/ccp_fast.spef \
-		$(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_$*
+$(VIEWS)/ccp_func_%.sdc: scripts/view_sdc.tcl $(VIEWS)/ccp_%.spef constraints/ccp_func.sdc \
+		constraints/ccp_ports.sdc $(VIEW_ODB)
+	VIEW_FILE=$@ VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/ccp_$*.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_func_$*
+
+$(VIEWS)/ccp_shift_%.sdc: scripts/view_sdc.tcl $(VIEWS)/ccp_%.spef constraints/ccp_shift.sdc \
+		constraints/ccp_ports.sdc $(VIEW_ODB)
+	VIEW_FILE=$@ VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/ccp_$*.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_shift_$*
 
 clean-views:
 	rm -rf $(VIEWS)
