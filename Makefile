@@ -79,6 +79,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 eco: $(ECO_SOURCE)
 	ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	$(ORFS_ECO) do-6_report do-gds
 
 # The same round up to the repair, reported without a database written.

@@ -85,29 +85,42 @@ ECO on the routed block
 -----------------------
 
 ``make eco`` makes one round of timing repair on ``6_final.odb`` of
-``VARIANT`` (``flow/eco.tcl``) and writes it as ``6_1_fill.odb`` with its
-``6_1_fill.sdc`` in the variant ``$(VARIANT)_eco``. The flow's own final
-report and GDS steps (``do-6_report do-gds``) then run on it, so the variant
-holds a ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` like any other,
-and ``make views VARIANT=base_eco`` writes its views. The round is:
+``VARIANT`` and writes it as ``6_1_fill.odb`` with its ``6_1_fill.sdc`` in
+the variant ``$(VARIANT)_eco``. The flow's own final report and GDS steps
+(``do-6_report do-gds``) then run on it, so the variant holds a
+``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` like any other, and
+``make views VARIANT=base_eco`` writes its views. The round has two sessions.
+``flow/eco.tcl`` repairs:
 
-- read both corners' libraries and the database, extract the wires (or take
-  the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``, such as
-  sign-off's own), read them for each corner, then the flow's constraints
-  with the tree built, and the SPEF once more;
-- remove the fillers, start an incremental global route, repair hold and
-  then setup with the flow's margins (20 ps and 10 ps). The nets that the
-  repair makes are timed without wire (EST-0027) until the final report
-  extracts the routed result;
+- read both corners' libraries and the database, and extract the wires (or
+  take the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``, such
+  as sign-off's own);
+- read the SPEF for each corner, the flow's constraints with the tree built,
+  and the SPEF once more, because the port budgets count from the register
+  nearest the mean clock arrival and a load that the SDC sets is timed
+  wrongly until the parasitics are read again;
+- remove the fillers and every signal and clock wire, and repair hold and then
+  setup with the flow's margins (20 ps and 10 ps). Unchanged nets keep their
+  extracted parasitics, and the nets that the repair changes are estimated
+  from placement;
 - legalize with every unchanged cell locked, so that only new and resized
-  cells move;
-- destroy the detailed wiring of every net whose pins changed or moved,
-  finish the incremental global route and route in detail;
-- repair antennas, place the fillers again and connect the supplies.
+  cells move, and write ``6_0_eco.odb``.
+
+``flow/eco_route.tcl`` then routes the block again in a session of its own
+(pin access, global and detailed routing, antenna repair, fillers and supply
+connections).
+
+The wires are removed because the resizer builds its trees from the detailed
+wiring where there is any, and on this kit it stops on nets whose wire it
+cannot map onto their pins (RSZ-0074). Keeping the wiring of the unchanged
+nets and routing only the changed ones failed detailed routing (DRT-0206,
+with pins reported unvisited on nets far from any change), while the full
+route of the same legalized database was clean. A round therefore costs one
+global and one detailed route of the whole block.
 
 The run uses four threads whatever ``NUM_CORES`` is, so that a second run on
-the same database routes alike. ``make eco-check`` runs the same round up to
-the repair and reports the slack before and after it without writing a
+the same database routes alike. ``make eco-check`` runs ``flow/eco.tcl`` up
+to the repair and reports the slack before and after it without writing a
 database. The ECO variant has no sign-off configuration of its own yet.
 
 Restarting a stage

@@ -1,17 +1,19 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# Signal nets by name, each with its pins and the master, place and
+# Signal and clock nets by name, each with its pins and the master, place and
 # orientation of every cell on them. A net whose entry changes across the
-# repair lost or gained a pin, or has a pin that moved.
+# repair lost or gained a pin, or has a pin that moved. The pin's own id
+# counts too: a wire refers to its pins by id, and a cell that the resizer
+# changed and then restored comes back with new ones.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set entry {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
+      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [$iterm getId] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
       lappend entry [$bterm getName]
@@ -76,10 +78,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# With the parasitics read from SPEF, the nets that the repair makes are
-# timed without wire (EST-0027) until the flow's final report extracts the
-# routed result.
-global_route -start_incremental
+# The resizer builds its trees from the detailed wiring where there is any,
+# and stops on a net whose wire it cannot map onto the pins (RSZ-0074).
+# Wiring that was put back on the unchanged nets after the repair then
+# failed detailed routing on nets far from any change (DRT-0206), so every
+# wire is removed here and flow/eco_route.tcl routes the block again from the
+# legalized cells. The timer keeps the extracted parasitics of the nets that
+# the repair leaves alone, and estimates the others from placement.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+est::set_parasitics_src placement
+report_worst_slack -max
+report_worst_slack -min
+
 repair_timing_helper -hold
 repair_timing_helper -setup
 
@@ -109,36 +123,13 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] cells new, resized or fixed"
 
-# ROUTING
-# A net whose pins changed or moved loses its detailed wiring, so that the
-# router builds it again from the incremental global route.
+# RESULT
 set after [net_pins]
-set rerouted 0
+set changed 0
 dict for {name entry} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
-  set net [[ord::get_db_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  if {![dict exists $before $name] || [dict get $before $name] ne $entry} { incr changed }
 }
-puts "ECO: $rerouted nets to route again"
+puts "ECO: $changed nets with new, lost or moved pins"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rules again.
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
