@@ -111,12 +111,13 @@ the variant ``$(VARIANT)_eco``. The flow's own final report and GDS steps
 connections).
 
 The wires are removed because the resizer builds its trees from the detailed
-wiring where there is any, and on this kit it stops on nets whose wire it
-cannot map onto their pins (RSZ-0074). Keeping the wiring of the unchanged
-nets and routing only the changed ones failed detailed routing (DRT-0206,
-with pins reported unvisited on nets far from any change), while the full
-route of the same legalized database was clean. A round therefore costs one
-global and one detailed route of the whole block.
+wiring where there is any, and stops on nets whose wire it cannot map onto
+their pins (RSZ-0074). On a small routed block of the same kit, keeping the
+wiring of the unchanged nets and routing only the 32 changed ones failed
+detailed routing (DRT-0206, with pins reported unvisited on 36 nets, most of
+them away from any change), while the full route of the same legalized
+database ended with no violation. A round therefore costs one global and one
+detailed route of the whole block.
 
 The run uses four threads whatever ``NUM_CORES`` is, so that a second run on
 the same database routes alike. ``make eco-check`` runs ``flow/eco.tcl`` up
@@ -137,3 +138,20 @@ scripts, ``flow/config.mk`` and the tool version) in
 the same inputs, whose output still exists, does not run again; ``FORCE=1``
 runs it regardless. ``make`` (``all``) still builds everything from the
 committed files.
+
+What has been run
+-----------------
+
+- ``make views`` on a copy of the trial run's placed database and on its
+  clock-tree database (``4_cts.odb``). Neither has routed wires, so the SPEF
+  target failed there, as it must, and the Liberty and SDC sessions read a
+  SPEF estimated from placement instead. The GDS target was not run, and no
+  view has been written from a final database yet.
+- ``make eco-check`` on the trial's clock-tree database with the same
+  estimated SPEF (the repair takes about 45 minutes there). The whole round,
+  routing and the flow's report and GDS included, has been run only on the
+  small routed block mentioned above, not on ``ccp``.
+- ``make resume-floorplan`` on a copy of the trial's synthesized database. Its
+  ``2_floorplan.odb`` was identical to the trial's, and a second call with
+  the files touched but unchanged did not run the stage.
+

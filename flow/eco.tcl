@@ -2,9 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 # Signal and clock nets by name, each with its pins and the master, place and
 # orientation of every cell on them. A net whose entry changes across the
-# repair lost or gained a pin, or has a pin that moved. The pin's own id
-# counts too: a wire refers to its pins by id, and a cell that the resizer
-# changed and then restored comes back with new ones.
+# repair lost or gained a pin, or has a pin that moved.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -12,8 +10,8 @@ proc net_pins {} {
     set entry {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [$iterm getId] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
       lappend entry [$bterm getName]
@@ -91,6 +89,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 est::set_parasitics_src placement
+puts "ECO: timing without the wires"
 report_worst_slack -max
 report_worst_slack -min
 
