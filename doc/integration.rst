@@ -21,7 +21,9 @@ with its log in ``build/ccp/logs/asap7/ccp/$(VARIANT)/view_*.log``.
 ==================  ==============================  ===========================================
 file                script                          content
 ==================  ==============================  ===========================================
-``ccp.gds``         (copy)                          the flow's ``6_final.gds``, banks merged
+``ccp.gds``         (copy)                          the flow's ``6_final.gds``; the banks are
+                                                    empty cells, because the kit has no
+                                                    layout for them
 ``ccp.lef``         ``scripts/view_lef.tcl``        abstract: pins, and every occupied layer
                                                     blocked over the whole outline
 ``ccp.v``           ``scripts/view_netlist.tcl``    netlist without taps, fillers and decaps
@@ -58,7 +60,10 @@ The models are written from ``constraints/ccp_views.sdc``. It reads the
 flow's constraints (``constraints/ccp_flow.sdc``) with ``set_driving_cell``
 skipped, because ``write_timing_model`` would otherwise count the BUFx2
 driver of the clock port into every arc, and the top then counts its own
-driver a second time. The flow's constraints leave ``scan_en`` free, so the
+driver a second time. On the trial clock-tree database the driver added
+58 ps to the slow model's clock-to-output of ``pred_data[0]`` (582.5 against
+524.8 ps at 1.44 fF) and 40 ps to the hold arc of ``reg_wdata[0]``. The fast
+model gave 318.4 ps for the same arc. The flow's constraints leave ``scan_en`` free, so the
 models carry the arcs of both modes, scan ports included. The arcs contain the
 block's 5% derates (10% on the banks, which have only a typical view).
 
@@ -148,9 +153,15 @@ What has been run
   SPEF estimated from placement instead. The GDS target was not run, and no
   view has been written from a final database yet.
 - ``make eco-check`` on the trial's clock-tree database with the same
-  estimated SPEF (the repair takes about 45 minutes there). The whole round,
-  routing and the flow's report and GDS included, has been run only on the
-  small routed block mentioned above, not on ``ccp``.
+  estimated SPEF. The repair took about 45 minutes there and left setup at
+  -29.8 ps and hold at +10.9 ps, from -91.8 and -105.2 ps (slow corner, wires
+  estimated, not a routed result).
+- The whole round, routing and the flow's report and GDS included, has been
+  run only on the small routed block mentioned above, not on ``ccp``. Two
+  runs at four threads gave byte-identical ``6_0_eco.odb`` and
+  ``6_1_fill.odb``, and detailed routing ended with no violation. Its setup
+  slack did not improve there (-217.1 ps before, -218.4 ps after), so the
+  benefit of a round on ``ccp`` is still to be shown.
 - ``make resume-floorplan`` on a copy of the trial's synthesized database. Its
   ``2_floorplan.odb`` was identical to the trial's, and a second call with
   the files touched but unchanged did not run the stage.
