@@ -21,9 +21,9 @@ with its log in ``build/ccp/logs/asap7/ccp/$(VARIANT)/view_*.log``.
 ==================  ==============================  ===========================================
 file                script                          content
 ==================  ==============================  ===========================================
-``ccp.gds``         (copy)                          the flow's ``6_final.gds``; the banks are
-                                                    empty cells, because the kit has no
-                                                    layout for them
+``ccp.gds``         (copy)                          the flow's ``6_final.gds``, in which the
+                                                    banks are empty cells, because the kit
+                                                    has no layout for them
 ``ccp.lef``         ``scripts/view_lef.tcl``        abstract: pins, and every occupied layer
                                                     blocked over the whole outline
 ``ccp.v``           ``scripts/view_netlist.tcl``    netlist without taps, fillers and decaps
@@ -95,21 +95,21 @@ the variant ``$(VARIANT)_eco``. The flow's own final report and GDS steps
 (``do-6_report do-gds``) then run on it, so the variant holds a
 ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` like any other, and
 ``make views VARIANT=base_eco`` writes its views. The round has two sessions.
-``flow/eco.tcl`` repairs:
+``flow/eco.tcl`` makes the repair:
 
-- read both corners' libraries and the database, and extract the wires (or
-  take the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``, such
-  as sign-off's own);
-- read the SPEF for each corner, the flow's constraints with the tree built,
-  and the SPEF once more, because the port budgets count from the register
-  nearest the mean clock arrival and a load that the SDC sets is timed
-  wrongly until the parasitics are read again;
-- remove the fillers and every signal and clock wire, and repair hold and then
-  setup with the flow's margins (20 ps and 10 ps). Unchanged nets keep their
-  extracted parasitics, and the nets that the repair changes are estimated
-  from placement;
-- legalize with every unchanged cell locked, so that only new and resized
-  cells move, and write ``6_0_eco.odb``.
+- It reads both corners' libraries and the database, and extracts the wires
+  (or takes the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``,
+  such as sign-off's own).
+- It reads the SPEF for each corner, the flow's constraints with the tree
+  built, and the SPEF once more. The port budgets count from the register
+  nearest the mean clock arrival, and a load that the SDC sets is timed
+  wrongly until the parasitics are read again.
+- It removes the fillers and every signal and clock wire, and repairs hold
+  and then setup with the flow's margins (20 ps and 10 ps). Unchanged nets
+  keep their extracted parasitics, and the nets that the repair changes are
+  estimated from placement.
+- It legalizes with every unchanged cell locked, so that only new and
+  resized cells move, and writes ``6_0_eco.odb``.
 
 ``flow/eco_route.tcl`` then routes the block again in a session of its own
 (pin access, global and detailed routing, antenna repair, fillers and supply
@@ -140,8 +140,8 @@ flow's ``do-`` targets, and runs no earlier stage. It records the SHA-256 of
 the stage's inputs (the previous stage's database and SDC, the stage's own
 scripts, ``flow/config.mk`` and the tool version) in
 ``build/ccp/stamps/$(VARIANT)/STAGE.sha256``. A later ``resume-STAGE`` with
-the same inputs, whose output still exists, does not run again; ``FORCE=1``
-runs it regardless. ``make`` (``all``) still builds everything from the
+the same inputs, whose output still exists, does not run again, and
+``FORCE=1`` runs it regardless. ``make`` (``all``) still builds everything from the
 committed files.
 
 What has been run

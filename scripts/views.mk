@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Each view is written from the final database of VARIANT in a session of
-# its own; VIEW_ODB can name another database of the same design.
+# its own. VIEW_ODB can name another database of the same design.
 VIEWS = build/views
 VIEW_ODB ?= $(RESULTS)/6_final.odb
 VIEW_GDS ?= $(RESULTS)/6_final.gds
