@@ -1,5 +1,5 @@
 read_db $::env(VIEW_ODB)
 
-# Every layer that carries wiring inside the block is blocked whole, so the
-# top routes over the block only on M8 and M9 outside the supply straps.
+# Every layer that holds a shape inside the block, M1 to M9 included, is
+# blocked over the whole outline, so the top routes no signal across it.
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
