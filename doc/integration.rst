@@ -153,9 +153,13 @@ What has been run
   SPEF estimated from placement instead. The GDS target was not run, and no
   view has been written from a final database yet.
 - ``make eco-check`` on the trial's clock-tree database with the same
-  estimated SPEF. The repair took about 45 minutes there and left setup at
-  -29.8 ps and hold at +10.9 ps, from -91.8 and -105.2 ps (slow corner, wires
-  estimated, not a routed result).
+  estimated SPEF, twice. An earlier form of ``flow/eco.tcl``, which timed the
+  repair's new nets without wire, ended after 45 minutes at -29.8 ps setup
+  and +10.9 ps hold, from -91.8 and -105.2 ps. The present form, which
+  estimates them from placement, fixed hold with 12,432 buffers in 8
+  minutes (from -95.7 ps) and was stopped after 43 minutes of setup repair
+  at -107.5 ps, from -91.8 ps. Neither is a routed result, and the setup
+  figures during the repair rest on placement estimates.
 - The whole round, routing and the flow's report and GDS included, has been
   run only on the small routed block mentioned above, not on ``ccp``. Two
   runs at four threads gave byte-identical ``6_0_eco.odb`` and
