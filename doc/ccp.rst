@@ -406,6 +406,20 @@ lane coefficients. The core reset is ORed into every gate's enable, so gated
 registers see a synchronous reset, and valid, last and buffer-state flags stay
 on the free-running clock. ``scan_en`` drives every gate's test enable.
 
+The clock enters at the south centre. The tree is built with ``BUFx12``
+buffers, with clock wires estimated on M5, where they run. The banks' clock
+pins are taken off the net before the tree is built and joined to the nearest
+leaf buffer that clocks registers afterwards, so the banks see the registers'
+insertion delay and not that of a tree of their own. The tree builder gives
+the 248 clock gates a tree of their own and a small tree behind each gate. In
+run r05 the gated and the free registers arrived at 424.4 and 425.3 ps on the
+mean at the slow corner, and all registers within 82 ps, while the gates' own
+clock pins arrived about 100 ps earlier, which the gates' enable paths can
+afford.
+
+The block is one flat level with no hardened partition inside, so its timing
+at sign-off is already flat timing of the whole block.
+
 Throughput
 ----------
 
@@ -437,15 +451,27 @@ fixes dominates: 3,024 accumulator bits in the statistics array, two groups of
 matrix and vector storage in the solver, and twelve products of 20 x 14 bits a
 cycle in the lanes. Every allowed ``STAT_MACS`` leaves the block above the
 estimate, so it is set to 6, the value that comes nearest. At 6 the block
-synthesizes to 94,853 cells and 20,559 um2 with the banks (run r03).
+synthesized to 94,853 cells and 20,559 um2 with the banks (run r03). The
+frozen RTL synthesizes to 90,064 cells and 20,357 um2 with the banks (run
+r06).
 
 Floorplan
 ---------
 
-The outline follows from the synthesized area at 56% utilization: 20,559 um2
-of cells and banks, plus taps, need a core of about 38,800 um2. The core is
-197.10 x 197.10 um inside a die of 198.99 x 198.99 um (aspect 1.00), which
-reads 56.2% after the taps are placed.
+The outline follows from the synthesized area at 56% utilization. After the
+swap to scan flops and with the taps, the frozen RTL places 21,891 um2 of
+cells and banks (run r06), which at 56% needs a core of 38,800 um2.
+
+==========  ===========  ===========  ==============
+outline     width um     height um    area um2
+==========  ===========  ===========  ==============
+die         199.80       199.80       39,920
+core        197.10       197.10       38,848
+==========  ===========  ===========  ==============
+
+The aspect is 1.00. The 1.35 um margin between die and core keeps the pins
+clear of the supply straps. The outline and the pins are fixed from RTL freeze
+on.
 
 * The banks stand in two rows of eleven, flush with the north and south core
   edges: luma banks 0 to 7 and Cb banks 16 to 18 in the north row, luma banks
@@ -463,4 +489,16 @@ reads 56.2% after the taps are placed.
   supply pins on M9. The M5 straps cross every bank and drop onto its M4
   supply pins. Signals route on M2 to M7.
 * Scan: every flop becomes an ``SDFHx1`` after the floorplan; 16 chains of
-  966 to 967 flops are stitched by location after global placement.
+  1,026 to 1,027 flops (run r06) are stitched by location after global
+  placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``42de184``. Runs r04 and r05 called for its last
+changes (the lanes' digit stage, the boundary registers of the ports, the
+front end's one-hot bank select, the split accumulate and the registered
+window grant), and run r06 placed it within 10.6 ps of the clock with ideal
+clocks. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, and the outline above and the pin placement stay
+as they are.

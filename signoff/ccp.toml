@@ -1,6 +1,9 @@
 include = "signoff/ccp.limits.toml"
 design = "design.json"
 
+# About 90,000 cells and 22 banks, flat: every tool gets four times its usual time.
+patience = 4
+
 [vars]
 variant = "base"
 
