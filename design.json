@@ -52,6 +52,7 @@
       "+test=degenerate",
       "+test=edges",
       "+test=edges +luma=late",
+      "+test=edges +above=slow",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=registers",

@@ -18,32 +18,37 @@ model's, and measures the throughput figure at the ports.
 Bench runs
 ----------
 
-============================  ==============================================================
-run                           what it shows
-============================  ==============================================================
-``test=workload``             16 blocks of 16 x 16 over four units (the third unit wraps the
-                              luma ring); prints every block's figure, ``FIGURE
-                              block_cycles`` and ``FIGURE stat_macs``; fails over the scaled
-                              limit; reads words across the ring wrap through the window
-``test=throttle``             the same vectors with the unit source at one beat in five;
-                              every block held to the limit
-``test=models``               every model, filter, group mode and size, picture edges
-``test=degenerate``           flat luma, empty and one-sample groups, no reference, zero
-                              gradients, predictions clipped at 0 and 1023, normalization
-                              shifts, all seven kinds of invalid descriptor, ERROR W1C
-``test=edges``                above-right references in the next unit with the descriptor
-                              stream stalled for long stretches
-``test=edges +luma=late``     the next unit's luma held back; predictions must not change
-``test=backpressure +seed=N`` random gaps on all four streams, background register reads
-                              (seeds 1 and 2)
-``test=registers``            register map, four-phase handshake, HOLD, STATUS, a window
-                              word in each of the 22 banks, a request held across reset
-``test=merge``                window writes at 0 to 15 cycles after a partial-word return
-``test=reset``                resets during a transfer, an apply, a prediction stall and a
-                              statistics pass; handshakes low from the second edge after
-                              ``rst_n`` falls to the second edge after it rises; restart
-                              with a beat in the first cycle after reset
-============================  ==============================================================
+=============================  ==============================================================
+run                            what it shows
+=============================  ==============================================================
+``test=workload``              16 blocks of 16 x 16 over four units (the third unit wraps the
+                               luma ring); prints every block's figure, ``FIGURE
+                               block_cycles`` and ``FIGURE stat_macs``; fails over the scaled
+                               limit; reads words across the ring wrap through the window
+``test=throttle``              the same vectors with the unit source at one beat in five;
+                               every block held to the limit
+``test=models``                every model, filter, group mode and size, picture edges
+``test=degenerate``            flat luma, empty and one-sample groups, no reference, zero
+                               gradients, predictions clipped at 0 and 1023, normalization
+                               shifts, all seven kinds of invalid descriptor, ERROR W1C
+``test=edges``                 above-right references in the next unit with the descriptor
+                               stream stalled for long stretches
+``test=edges +luma=late``      the next unit's luma held back; predictions must not change
+``test=edges +above=slow``     the above margins of every unit after the first sent one row of
+                               eight beats at a time, 1,200 cycles apart, so a block whose
+                               above-right reference lies in that unit waits through the gaps
+                               while the rows already sent meet other traffic in the crossbar
+``test=backpressure +seed=N``  random gaps on all four streams, background register reads
+                               (seeds 1 and 2)
+``test=registers``             register map, four-phase handshake, HOLD, STATUS, a window
+                               word in each of the 22 banks, a request held across reset
+``test=merge``                 window writes at 0 to 15 cycles after a partial-word return
+``test=reset``                 resets during a transfer, an apply (three edges low, then the
+                               minimum of two), a prediction stall and a statistics pass;
+                               handshakes low from the second edge after ``rst_n`` falls to
+                               the second edge after it rises; restart with a beat in the
+                               first cycle after reset
+=============================  ==============================================================
 
 The monitor checks on every run that no ready, ``pred_valid`` or ``reg_ack`` is
 high while the block is in reset, that ``pred_data`` is stable under a stall,
@@ -52,22 +57,37 @@ and the register handshake.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants and measures coverage. Four mutants survive and
-no stimulus that the specification allows reaches them. We list them as known
-weaknesses of the bench rather than change the design:
+``signoff`` draws the mutants and measures coverage. Three mutants survive,
+and no stimulus that the specification allows reaches them. We list them as
+known weaknesses of the bench rather than change the design:
 
 ==========================================  ==========================================================
 mutant                                      why no legal stimulus shows it
 ==========================================  ==========================================================
 ``ccp_classifier``: ``divide_start``        a spurious division after reset fills a threshold set that
 resets to 1                                 every classification clears before it is read
-``ccp_lane``: one Booth recoding bit of     changes the row only for a term of magnitude 4096 or more;
-lane 1, term T1                             T1 is N, Gy or 0, at most 4092
-``ccp_apply``: ``pred_valid`` stuck at 1    needs a port reset of one edge; the interface requires two
-in the skid reload
+``ccp_return_writer``: ``gnt`` stuck at 1   the return writer is never denied a bank. It writes only
+in ``head_granted``                         chroma unit rows, which the front end never reads, and a
+                                            statistics pass starts only once every earlier block's
+                                            return is written and ends before its own block's first
+                                            prediction opens ``ret_``. The unit writer and the
+                                            window rank below it
 ``ccp_return_writer``: ``kept_rows``        the geometry it reloads changes only after the previous
 reloaded every cycle                        block's return is complete, when it is no longer read
 ==========================================  ==========================================================
+
+A copy of the RTL that counts the return writer's requests agrees: over all
+bench runs none of about 41,600 requests was refused.
+
+Two mutants of this draw are caught only by stimulus aimed at them. The reset of ``sample_valid``
+in the apply lanes shows only after a reset of exactly two edges during an
+apply, when the sample stage still holds the last beat from before the reset,
+so the reset run also resets one apply that way. The inverted
+``hold_last_above`` in the unit writer marks the next unit's above margins as
+written as soon as any of their words is parked behind a denied grant, so a
+block with its above-right reference in that unit starts too early. It shows
+only while the rest of those margins is held back, which the
+``test=edges +above=slow`` run does.
 
 Three branches are not covered, for the same reason: the sequencer's stall of
 a statistics command behind a busy front end (the next block is classified
