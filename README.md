@@ -11,33 +11,35 @@ chip places one copy in each of its two decoder pipes.
 
 ![placed layout](runs/layout_place.png)
 
-The block is **not signed off**. The trial netlist has been taken through
-global and detailed placement; clock tree, routing and the full `signoff run`
-are the next work (see Status). The picture is the placement of run r04:
-banks blue, registers coloured by unit, other cells grey.
+The block is **not signed off**. The RTL is frozen at commit `42de184` with
+the outline below. Its placement (run r06) is within 10.6 ps of the clock with
+ideal clocks, and its clock tree and routing are the next work. Run r05 took
+the previous netlist through the clock tree and global routing to find the
+costs of the later stages. The picture is the placement of run r06: banks
+blue, registers coloured by unit, other cells grey.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in
-[runs/](runs/README.rst). Timing and SLVT figures are from run r04 (commit
-`f8a466a`), outline figures from run r03 (commit `080a1c9`, same outline);
-bench, coverage and mutant figures from commit `f8a466a`.
+[runs/](runs/README.rst). Run r06 is commit `42de184` (the frozen RTL), run
+r05 commit `4fc859d` on the r04 netlist. Bench, coverage and mutant figures
+are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -124.1 ps WNS, -24,910 ps TNS, ideal clocks (open) | r04 placement |
-| throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,263 at 6 MACs, 2,175 scaled | bench `test=workload` |
-| size | about 52,000 cells (estimate) | 94,853 cells at `STAT_MACS` = 6 (open, see below) | r03 synthesis |
-| memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r03 |
-| bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency`, synthesized netlist |
-| SLVT share | at most 35% of cells | 9.1% of 96,971 cells | r04, `make slvt-share` |
-| utilization at the start | 56% | 56.2% of a 197.10 um square core | r03, `make check-floorplan` |
-| outline aspect | within 1.25 | 1.00 | r03, `make check-floorplan` |
-| signal layers | M1 to M7, M8 and M9 power only | set in the flow, not yet routed | flow settings |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -10.6 ps WNS, -298 ps TNS with ideal clocks, placed (open until routed) | r06 placement |
+| hold at FF, 10 ps | no violation | not judged on the frozen RTL; r05 left the banks' inputs 34 ps and the scan inputs 52 ps short after the tree (open) | r05 clock tree |
+| throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
+| size | about 52,000 cells (estimate) | 90,064 cells at `STAT_MACS` = 6 (open, see below) | r06 synthesis |
+| memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
+| bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency`, synthesized netlist of `0ecba2c` |
+| SLVT share | at most 35% of cells | 10.9% of 87,949 cells | r06 placement, `make slvt-share` |
+| utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
+| outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route | r05 global route |
 | static IR drop | at most 3% per rail | not run yet | |
-| hold at FF | no violation | not run yet (needs the clock tree) | |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants` |
 
 ## Using it
 
@@ -49,8 +51,8 @@ It runs `signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants`
 the flow through placement in its own variant, a check of the placed design
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database and the floorplan
-check with its failing case. It takes about 40 minutes on this machine, over
-the 20-minute aim; synthesis and the mutants are most of it.
+check with its failing case. The last CI run took 28 minutes, over the
+20-minute aim; synthesis and the mutants are most of it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
