@@ -76,7 +76,7 @@ Constraints
 The mode files are written by ``write_sdc`` from the committed constraints
 (``constraints/ccp_func.sdc`` and ``constraints/ccp_shift.sdc``, each with
 ``constraints/ccp_ports.sdc``). The committed files count the port budgets
-from the register nearest the mean clock arrival, which a helper of the
+from the register nearest the mean clock arrival, which a procedure of the
 sign-off command finds on the built tree at each corner. Each written file
 comes from a session of one corner, with that corner's SPEF read before the
 constraints, and names the chosen register's clock pin as ``-reference_pin``.

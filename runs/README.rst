@@ -6,22 +6,23 @@ slow corner with the specification's derates and 30 ps of uncertainty; "ideal"
 means ideal clocks and wires estimated from placement. Area is the
 synthesized cell area including the 22 banks (7,725 um2).
 
-=====  ========  ======================  ==========  ===========  ======  ========  =====  ==========  =====================================
-run    commit    stage reached           WNS ps      TNS ps       hold    overflow  DRC    area um2    record
-=====  ========  ======================  ==========  ===========  ======  ========  =====  ==========  =====================================
-r01    18de102   model self-test         n/a         n/a          n/a     n/a       n/a    n/a         :doc:`r01_solver_precision`
-r02    c95724c   synthesis, 9 MACs       not timed   not timed    n/a     n/a       n/a    20,742      :doc:`r02_first_synthesis`
-r03    080a1c9   detailed placement      -314.9      -8,968       ideal   0.39%     n/a    20,559      :doc:`r03_first_placement`
-r04    f8a466a   detailed placement      -124.1      -24,910      ideal   0.28%     n/a    20,501      :doc:`r04_port_paths_fixed`
-r05    4fc859d   global route (r04)      -84.3       -43,369      -81.6   0         n/a    23,930      :doc:`r05_trial_clock_tree`
-r06    42de184   detailed placement      -10.6       -298         ideal   0.15%     n/a    20,357      :doc:`r06_rtl_freeze`
-=====  ========  ======================  ==========  ===========  ======  ========  =====  ==========  =====================================
+=====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
+run    commit    stage reached           WNS ps      TNS ps       hold    overflow  DRC       area um2    record
+=====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
+r01    18de102   model self-test         n/a         n/a          n/a     n/a       n/a       n/a         :doc:`r01_solver_precision`
+r02    c95724c   synthesis, 9 MACs       not timed   not timed    n/a     n/a       n/a       20,742      :doc:`r02_first_synthesis`
+r03    080a1c9   detailed placement      -314.9      -8,968       ideal   0.39%     n/a       20,559      :doc:`r03_first_placement`
+r04    f8a466a   detailed placement      -124.1      -24,910      ideal   0.28%     n/a       20,501      :doc:`r04_port_paths_fixed`
+r05    4fc859d   detailed route, 1 pass  -84.3       -43,369      -81.6   0         41,373    23,930      :doc:`r05_trial_clock_tree`
+r06    42de184   detailed placement      -10.6       -298         ideal   0.15%     n/a       20,357      :doc:`r06_rtl_freeze`
+=====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 figures are the flow's own
-after the clock tree and its repair (both corners, wires estimated from
-placement); its area is that of the
-database after the tree, scan flops and 16,729 hold buffers included. No run
-has finished detailed routing, so there is no DRC count yet. ``layout_place.png`` is the placement of r04 (banks
-blue; registers coloured by unit: solver purple, statistics green, front end
+after the clock tree and its repair, at both corners with wires estimated from
+placement. Its area is that of the database after the tree, with the scan
+flops and 16,729 hold buffers, and its DRC figure is the router's marker count
+after its first pass, when the run was stopped. No run has finished detailed
+routing yet. ``layout_place.png`` is the placement of r06 (banks blue;
+registers coloured by unit: solver purple, statistics green, front end
 orange, apply red, crossbar cyan, return writer pink, unit writer brown; other
 cells grey), drawn by ``openroad -python scripts/layout_picture.py``.

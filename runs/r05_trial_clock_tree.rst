@@ -74,8 +74,27 @@ Routing
 -------
 
 Global routing on M2 to M7 ended with no overflow (26% of the derated
-resources used, 951 mm of wire). The detailed router held 34 GB at eight
-threads; its first iteration was still running after 75 minutes.
+resources used, 951 mm of wire; M2 43%, M3 42%, M4 27%, M5 19%, M6 13%,
+M7 2%). The detailed router's first pass took 1 h 51 min at eight threads
+(13 h 27 min of processor time) and held up to 36 GB. It left 41,373
+markers, most of them on M2 and M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0   2066      0    526      0    273      0     25
+    Metal Spacing      404      0    989      0   2733      0    776      0    379
+    Recheck             36      0   6380      0   4254      0    998      0    130
+    Short                0      2   3639    153   1151     34    566     45    213
+    eolKeepOut           0      0  11259      0   1735      0   1327      0    144
+    Total wire length = 759684 um.
+    Total number of vias = 1269281.
+
+The second pass ran at about ten minutes for each tenth of the die, so the
+router would have needed well over two more hours. We stopped it at 16:45,
+after 20% of the second pass, because it could not end in time to be judged,
+and because the netlist it routed had been replaced by the frozen RTL. The
+markers on M2 are end-of-line and short faults between cell pins and the
+first wires above them, which point at pin access in dense rows rather than
+at a lack of tracks, since global routing found room everywhere.
 
 ======================  ===========  ===========
 figure                  r04 placed   r05 tree
@@ -84,7 +103,10 @@ WNS ps, slow corner     -124.1       -84.3
 TNS ps, slow corner     -24,910      -43,369
 hold buffers            none         16,729
 overflow                0.28%        0 (global route)
+router markers          n/a          41,373 after the first pass
 ======================  ===========  ===========
 
 Not judged in this run: extracted timing, DRC, IR drop and the sign-off
-checks, which need the routed database.
+checks, which need the routed database. The run told us that detailed
+routing of the block needs about three hours at eight threads and 36 GB, so
+it must start early in a working session.

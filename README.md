@@ -51,7 +51,7 @@ It runs `signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants`
 the flow through placement in its own variant, a check of the placed design
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database and the floorplan
-check with its failing case. The last CI run took 28 minutes, over the
+check with its failing case. It took 26 minutes on a clean checkout, over the
 20-minute aim; synthesis and the mutants are most of it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
@@ -85,21 +85,25 @@ KLayout.
 ## Status
 
 RTL, specification, model and bench are complete at full size, and every
-bench run passes on the RTL. The throughput target is met with margin. These
-items are open, each with a row in `signoff/pending`:
+bench run passes on the RTL. The RTL is frozen at `42de184` (see
+[doc/ccp.rst](doc/ccp.rst), RTL freeze). These items are open, each with a
+row in `signoff/pending`:
 
-- Placed setup timing misses by 124 ps (r04). The port-to-counter paths of
-  r03 were fixed in the RTL; the remaining class is the lanes' first stage,
-  where the group's coefficient is selected and recoded in front of the
-  carry-save tree.
-- The size is about 1.8 times the estimate of 52,000 cells at the smallest
+- No run has finished detailed routing, so there is no GDS, extracted timing,
+  IR drop, DRC, LVS or full `signoff run` yet. Run r05 showed that the
+  router's first pass over this block takes about two hours at eight threads
+  and 36 GB, and left 41,373 markers, mostly pin-access faults on M2. The
+  frozen RTL (run r06) has its clock tree and global route.
+- After the tree, hold at the fast corner was short at the banks' inputs
+  (34 ps, against the SRAM's 50 ps hold time) and at the first flop of each
+  scan chain (52 ps) in run r05; these are left to the ECO after routing.
+  `make eco` routes the whole block again in each round, and has not yet run
+  on a routed database of this block.
+- The size is about 1.7 times the estimate of 52,000 cells at the smallest
   allowed `STAT_MACS` (see [doc/ccp.rst](doc/ccp.rst), Size). The locked
   `cells` limit states 104,000, twice the specification's estimate, so the
   size check there does not hold the block to the specification.
-- No clock tree, routing, extraction, IR drop, DRC or LVS has been run, and
-  the RTL is not frozen.
-- Four mutants survive that no stimulus allowed by the specification reaches
+- Three mutants survive that no stimulus allowed by the specification reaches
   (listed in [doc/verification.rst](doc/verification.rst)).
-- The handshake inputs `desc_valid`, `pred_ready`, `ret_valid` and
-  `unit_valid` pass more than three levels of logic before their first
-  register, which the floorplan check reports as open.
+- The hand-off views (`make views`) have been made only from the clock-tree
+  database of run r05, since there is no final database yet.
