@@ -484,10 +484,19 @@ on.
 * Pins: ``unit_`` on the west edge and ``ret_``, ``pred_`` on the east edge on
   M4; ``desc_`` and ``reg_`` on the north edge and ``clk``, ``rst_n``,
   ``scan_`` on the south edge on M5. The clock enters at the south centre.
-* Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps every 21.6 um
-  so that M7 stays mostly for signals, M8 and M9 straps at 10.8 um with the
-  supply pins on M9. The M5 straps cross every bank and drop onto its M4
-  supply pins. Signals route on M2 to M7.
+* Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um,
+  M8 and M9 straps at 10.8 um with the supply pins on M9. Over the banks the
+  M5 straps come every 1.08 um and drop onto each bank's M4 supply pins and
+  up onto M6. Signals route on M2 to M7; global routing used 2% of M7 (run
+  r05), so the M7 straps cost little.
+* Static drop: each bank is counted at 2 mW on top of its own figure. With
+  the first grid (M7 straps every 21.6 um, M5 straps only at 5.4 um) the
+  estimate on the clock-tree database of run r06 read 37.1 mV (5.3%) on VDD
+  at the easternmost banks; with the grid above it read 12.3 mV (1.8%) on VDD
+  and 15.0 mV (2.1%) on VSS. These estimates use OpenROAD's analysis with
+  every net at an activity of 0.2, the typical corner, wires estimated from
+  placement, and 5 mW for each bank; sign-off's own figure needs the routed
+  block.
 * Scan: every flop becomes an ``SDFHx1`` after the floorplan; 16 chains of
   1,026 to 1,027 flops (run r06) are stitched by location after global
   placement.

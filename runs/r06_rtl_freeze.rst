@@ -74,3 +74,61 @@ core        197.10       197.10       38,848
 
 Aspect 1.00. The core is what 56% utilization gives for the 21,891 um2 of
 cells, scan flops, taps and banks that the placed design holds.
+
+Clock tree
+----------
+
+The same flow then built the tree and repaired after it (both corners, wires
+estimated from placement)::
+
+    [INFO RSZ-0032] Inserted 12015 hold buffers.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max 9.32
+    worst slack min -94.14
+    tns max 0.00
+
+Setup met after the tree. The hold miss that is left is the path from
+``scan_in`` to the first flop of a chain, as in r05. The project's own checks
+on ``4_cts.odb`` and the synthesized netlist:
+
+======================  ==========================================================
+check                   result
+======================  ==========================================================
+``clock-report``        registers 398.4 to 500.7 ps (mean 445.7, skew 102.3 ps),
+                        banks 465.0 to 518.4 ps, 42.5 ps after the registers on
+                        the mean; utilization 61.1% with the hold buffers
+``return-slack``        481.3 to 580.7 ps over the 22 banks, every bank with its
+                        32 paths
+``scan-flush``          PASS, 16 of 16 chains of 1,026 to 1,027 flops
+``bank-latency``        PASS, 3 cycles for all 22 banks (synthesized netlist)
+``xstate``              PASS
+======================  ==========================================================
+
+Power grid
+----------
+
+We estimated the static drop on ``4_cts.odb`` with OpenROAD's analysis (every
+net at an activity of 0.2, the typical corner, wires estimated from
+placement, the M9 straps as sources, 5 mW for each bank: about 3 mW of its
+own at that activity plus the 2 mW that the specification adds)::
+
+    Worstcase IR drop: 3.74e-02 V     (VDD)
+    Worstcase IR drop: 4.06e-02 V     (VSS)
+
+That is 5.3% and 5.8% of 0.7 V, over the 3% limit, and the worst nodes are
+the banks' supply pins, the easternmost first. Each bank draws its current
+through its M4 rails and the one or two core M5 straps that cross it, and
+M6 reaches M8 only through M7 straps every 21.6 um. With the grid rebuilt in
+the same session (the same estimate each time):
+
+============================================  ===========  ===========
+grid                                          VDD mV       VSS mV
+============================================  ===========  ===========
+as built (M7 every 21.6 um)                   37.1         not run
+M7 every 10.8 um                              18.0         19.3
+M7 every 10.8 um, bank M5 every 1.08 um       12.3         15.0
+============================================  ===========  ===========
+
+The last grid went into ``flow/pdn.tcl`` for run r07. The detailed routing of
+r06 was not started, and its global routing was stopped in its hold repair,
+since the grid changes the floorplan stage.

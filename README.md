@@ -13,10 +13,11 @@ chip places one copy in each of its two decoder pipes.
 
 The block is **not signed off**. The RTL is frozen at commit `42de184` with
 the outline below. Its placement (run r06) is within 10.6 ps of the clock with
-ideal clocks, and its clock tree and routing are the next work. Run r05 took
-the previous netlist through the clock tree and global routing to find the
-costs of the later stages. The picture is the placement of run r06: banks
-blue, registers coloured by unit, other cells grey.
+ideal clocks and meets setup after the clock tree; detailed routing and the
+full `signoff run` are the next work. Run r05 took the previous netlist
+through the clock tree and one pass of the detailed router to find the costs
+of the later stages. The picture is the placement of run r06: banks blue,
+registers coloured by unit, other cells grey.
 
 ## Targets
 
@@ -27,8 +28,8 @@ are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -10.6 ps WNS, -298 ps TNS with ideal clocks, placed (open until routed) | r06 placement |
-| hold at FF, 10 ps | no violation | not judged on the frozen RTL; r05 left the banks' inputs 34 ps and the scan inputs 52 ps short after the tree (open) | r05 clock tree |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | +9.3 ps WNS after the clock tree and its repair (-10.6 ps placed, ideal clocks); open until routed and extracted | r06 clock tree |
+| hold at FF, 10 ps | no violation | -94.1 ps after the tree, on the paths from `scan_in` to each chain's first flop (open); r05 also left the banks' inputs 34 ps short | r06, r05 clock tree |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
 | size | about 52,000 cells (estimate) | 90,064 cells at `STAT_MACS` = 6 (open, see below) | r06 synthesis |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
@@ -37,7 +38,7 @@ are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
 | signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route | r05 global route |
-| static IR drop | at most 3% per rail | not run yet | |
+| static IR drop | at most 3% per rail | estimate 1.8% on VDD, 2.1% on VSS with the current grid (5.3% with the first); sign-off's figure needs the routed block | r06 clock-tree database, OpenROAD estimate |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants` |
 
