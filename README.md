@@ -12,9 +12,9 @@ chip places one copy in each of its two decoder pipes.
 ![placed layout](runs/layout_place.png)
 
 The block is **not signed off**. The RTL is frozen at commit `42de184` with
-the outline below. Its placement (run r06) is within 10.6 ps of the clock with
-ideal clocks and meets setup after the clock tree; detailed routing and the
-full `signoff run` are the next work. Run r05 took the previous netlist
+the outline below. Its placement (runs r06 and r07) is within 11 ps of the
+clock with ideal clocks and meets setup after the clock tree; detailed
+routing and the full `signoff run` are the next work. Run r05 took the previous netlist
 through the clock tree and one pass of the detailed router to find the costs
 of the later stages. The picture is the placement of run r06: banks blue,
 registers coloured by unit, other cells grey.
@@ -22,18 +22,19 @@ registers coloured by unit, other cells grey.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in
-[runs/](runs/README.rst). Run r06 is commit `42de184` (the frozen RTL), run
-r05 commit `4fc859d` on the r04 netlist. Bench, coverage and mutant figures
+[runs/](runs/README.rst). Run r06 is commit `42de184` (the frozen RTL), r07
+commit `bcef089` (the same RTL on the current power grid), r05 commit
+`4fc859d` on the r04 netlist. Bench, coverage and mutant figures
 are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | +9.3 ps WNS after the clock tree and its repair (-10.6 ps placed, ideal clocks); open until routed and extracted | r06 clock tree |
-| hold at FF, 10 ps | no violation | -94.1 ps after the tree, on the paths from `scan_in` to each chain's first flop (open); r05 also left the banks' inputs 34 ps short | r06, r05 clock tree |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | +10.0 ps WNS after the clock tree and its repair (-8.8 ps placed, ideal clocks); open until routed and extracted | r07 clock tree |
+| hold at FF, 10 ps | no violation | -85.7 ps after the tree, on the paths from `scan_in` to each chain's first flop (open); r05 also left the banks' inputs 34 ps short | r07, r05 clock tree |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
 | size | about 52,000 cells (estimate) | 90,064 cells at `STAT_MACS` = 6 (open, see below) | r06 synthesis |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
-| bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency`, synthesized netlist of `0ecba2c` |
+| bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency` on the synthesized netlist of r06 |
 | SLVT share | at most 35% of cells | 10.9% of 87,949 cells | r06 placement, `make slvt-share` |
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
