@@ -35,11 +35,11 @@ are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 | size | about 52,000 cells (estimate) | 90,064 cells at `STAT_MACS` = 6 (open, see below) | r06 synthesis |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
 | bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency` on the synthesized netlist of r06 |
-| SLVT share | at most 35% of cells | 10.9% of 87,949 cells | r06 placement, `make slvt-share` |
+| SLVT share | at most 35% of cells | 10.9% of 87,949 cells placed; 9.5% of 108,760 after the tree | r06 placement, r07 clock tree, `make slvt-share` |
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
 | signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route | r05 global route |
-| static IR drop | at most 3% per rail | estimate 1.8% on VDD, 2.1% on VSS with the current grid (5.3% with the first); sign-off's figure needs the routed block | r06 clock-tree database, OpenROAD estimate |
+| static IR drop | at most 3% per rail | estimate 1.8% on VDD, 2.2% on VSS with the current grid (5.3% and 5.8% with the first, r06); sign-off's figure needs the routed block | r07 clock-tree database, OpenROAD estimate |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants` |
 
@@ -95,10 +95,12 @@ row in `signoff/pending`:
   IR drop, DRC, LVS or full `signoff run` yet. Run r05 showed that the
   router's first pass over this block takes about two hours at eight threads
   and 36 GB, and left 41,373 markers, mostly pin-access faults on M2. The
-  frozen RTL (run r06) has its clock tree and global route.
+  frozen RTL on the current power grid (run r07) has its clock tree, and
+  its global routing was under way when this was written.
 - After the tree, hold at the fast corner was short at the banks' inputs
-  (34 ps, against the SRAM's 50 ps hold time) and at the first flop of each
-  scan chain (52 ps) in run r05; these are left to the ECO after routing.
+  (34 ps, against the SRAM's 50 ps hold time, run r05) and from `scan_in` to
+  the first flop of each chain (85.7 ps in the flow's view, run r07); these
+  are left to the ECO after routing.
   `make eco` routes the whole block again in each round, and has not yet run
   on a routed database of this block.
 - The size is about 1.7 times the estimate of 52,000 cells at the smallest
