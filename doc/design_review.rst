@@ -12,9 +12,9 @@ placement and timing runs recorded in ``runs/``.
 First review
 ------------
 
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 id   failing case                                           severity  fix                                                         test or run
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 R1   A luma bank skew on the ring column puts two words of  serious   The skew follows the image word column ``g`` (mod 8); the   ``workload`` (four units, the third
      one six-row read in one bank where the read crosses              address follows the ring column ``g mod 51``.               wraps the ring); bank-distinctness
      the ring's wrap (6 x 51 is 2 mod 16), from the third                                                                         assertion in the bench
@@ -37,16 +37,16 @@ R7   With the south row in R0 and MY, ``rd_out`` faces the  moderate  South row 
 R8   A window write to a word granted while the return      minor     A window access to a word with a merge in flight waits      ``merge``
      writer's read-modify-write of it is in flight is                 until the merge is written.
      acknowledged and then overwritten.
-R9   North port registers cannot sit within 40 um of pins  minor     The north port registers sit in the channels of the north   floorplan check; port budgets at
+R9   North port registers cannot sit within 40 um of pins   minor     The north port registers sit in the channels of the north   floorplan check; port budgets at
      that lie 42 um above the centre band.                            bank row.                                                   sign-off
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 
 Second review
 -------------
 
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 id   failing case                                           severity  fix                                                         test or run
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 S1   A corner sample's east or south neighbour reads luma   serious   Every luma tap is clamped into the luma rectangle of the    ``models`` and ``edges``; the same
      of the next unit's rows or below the unit, which may             sample's own region, so the result depends on defined       vectors with the next unit early
      be stale or unstored, so the prediction depends on               picture data only.                                          and late (``throttle``)
@@ -60,18 +60,37 @@ S3   An undefined register handshake loses a one-cycle      moderate  Four-phase
 S4   Readies reset by the single reset flop stay high for   moderate  Two reset flops: handshake flops take the first, the rest  ``reset`` (handshakes sampled at
      the first cycle of internal reset, so a beat is                  the second, one cycle later.                               reset entry and exit)
      accepted and then discarded.
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 
 Found while writing the specification
 -------------------------------------
 
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 id   failing case                                           severity  fix                                                         test or run
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
 P1   The classification pass of block n + 1 runs during     moderate  The classifier keeps two threshold sets, the current       ``workload`` (classification of the
      block n's solver phase and would overwrite the                   block's and the next block's.                               next block overlaps every solve)
      threshold that block n's apply still uses.
 P2   The first unit after reset has no stored left          minor     Its blocks at ``x0 = 0`` must not mark the left reference  ``reset`` (restart at unit 0)
      neighbour, yet a restarted source could mark the left            available; the clamp rule then keeps every tap inside
      reference available.                                             written data.
-===  =====================================================  ========  ==========================================================  ===================================
+===  =====================================================  ========  =========================================================  ====================================
+
+Found in the implementation runs
+--------------------------------
+
+===  =====================================================  ========  =========================================================  ====================================
+id   failing case                                           severity  fix                                                         test or run
+===  =====================================================  ========  =========================================================  ====================================
+I1   Each bank draws its current through one or two core    major     M7 straps every 10.8 um, and a bank grid of M5 straps      r06 drop estimate (5.3% and 5.8%),
+     M5 straps, and M6 reaches M8 only every 21.6 um, so              every 1.08 um tied to the bank's M4 rails and to M6.       r07 estimate (1.8% and 2.2%)
+     with 2 mW per bank added the static drop at the
+     banks exceeds 3%.
+I2   Handshake valids and ``pred_ready`` passed four or     minor     Boundary registers on ``desc_``, ``unit_`` and ``ret_``;   ``make check-floorplan``
+     five gates before their first register, so the port              ``pred_ready`` only opens the output register.             (``port_registered``, r06 and r07)
+     was not registered at the boundary.
+I3   At the fast corner the clock-to-output of ``SDFHx1``   moderate  None in the design: the flow puts a hold buffer on each    r05 (16,729 hold buffers),
+     is shorter than its scan input's hold time plus the              hop that needs one, about 5% of the cell area.             r07 (17,226)
+     10 ps of uncertainty, so a scan hop between two flops
+     on one leaf buffer misses hold.
+===  =====================================================  ========  =========================================================  ====================================

@@ -18,9 +18,9 @@ build/views/ccp_fast.lib``. ``VIEW_ODB`` names another database of the same
 design. Every view except the GDS comes from an OpenROAD session of its own,
 with its log in ``build/ccp/logs/asap7/ccp/$(VARIANT)/view_*.log``.
 
-==================  ==============================  ===========================================
+=================== ==============================  ===========================================
 file                script                          content
-==================  ==============================  ===========================================
+=================== ==============================  ===========================================
 ``ccp.gds``         (copy)                          the flow's ``6_final.gds``, in which the
                                                     banks are empty cells, because the kit
                                                     has no layout for them
@@ -37,7 +37,7 @@ file                script                          content
 ``ccp_func_*.sdc``  ``scripts/view_sdc.tcl``        functional mode at the slow and the fast
                                                     corner, written by ``write_sdc``
 ``ccp_shift_*.sdc`` ``scripts/view_sdc.tcl``        scan shift mode at both corners
-==================  ==============================  ===========================================
+=================== ==============================  ===========================================
 
 Parasitics
 ~~~~~~~~~~

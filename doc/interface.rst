@@ -59,15 +59,15 @@ Unit transfer (``unit_``)
 
 A unit is 656 beats of eight samples each, sent in this order:
 
-=========  ===============================  ==========  =====
+=========  ================================ ==========  =====
 part       rows                             beats/row   beats
-=========  ===============================  ==========  =====
+=========  ================================ ==========  =====
 luma       12 rows above the unit, top one  8           96
            first (rows -12 .. -1)
 Cb         6 rows above the unit (-6 .. -1)  4           24
 Cr         6 rows above the unit (-6 .. -1)  4           24
 luma       64 unit rows (0 .. 63)           8           512
-=========  ===============================  ==========  =====
+=========  ================================ ==========  =====
 
 Within a row the beats run from left to right, and sample ``i`` of beat ``j``
 is column ``8j + i`` of the unit (luma 0 .. 63, chroma 0 .. 31). Above rows
@@ -87,9 +87,9 @@ Descriptor (``desc_``)
 One beat per block, in decode order. Blocks of a unit follow that unit's
 blocks of the previous unit, and the last block of a unit is flagged.
 
-=======  ==========  =====================================================
+=======  =========== =====================================================
 bits     field       meaning
-=======  ==========  =====================================================
+=======  =========== =====================================================
 2:0      x0          block column in the unit, in chroma samples / 4
 5:3      y0          block row in the unit, in chroma samples / 4
 7:6      log2w       log2(width) - 2, width 4 .. 32
@@ -104,7 +104,7 @@ bits     field       meaning
 18       below_left  below-left reference available
 19       last        last block of its unit
 63:20    reserved    ignored
-=======  ==========  =====================================================
+=======  =========== =====================================================
 
 The validity rules and the meaning of each field are in :doc:`ccp`. A
 descriptor is accepted when the two-entry queue has room, as described for

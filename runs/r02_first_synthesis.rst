@@ -12,9 +12,9 @@ own (Yosys with the flow's ABC speed script, ASAP7 SS) gave the split below;
 these counts come from separate runs and add up only roughly to the flow's
 figure.
 
-======================  ========  ==========  =====================================
+======================= ========  ==========  =====================================
 unit                    cells     plan        main contents
-======================  ========  ==========  =====================================
+======================= ========  ==========  =====================================
 front end               12,930    8,000       1,056-bit window, downsampling, terms
 classifier              2,167     1,000       two threshold sets, divider
 sequencer               2,305     2,000
@@ -25,7 +25,7 @@ crossbar                11,161    6,000       1,650 RQ/RT flops, 16:1 lane selec
 unit writer             3,249     1,500
 return writer           1,690     1,500
 register port           330       1,000
-======================  ========  ==========  =====================================
+======================= ========  ==========  =====================================
 
 The statistics array at 6, 7 and 11 MACs came to about 16,200, 17,300 and
 22,200 cells (plain ABC). Every allowed value leaves the block well above the
