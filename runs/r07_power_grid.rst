@@ -42,6 +42,7 @@ GPL overflowed tiles   0.15%        0.40%
 WNS after tree ps      +9.3         +10.0
 hold buffers           12,015       17,226
 worst hold ps          -94.1        -85.7
+WNS at global route    not run      +0.9
 =====================  ===========  ===========
 
 Checks on the clock-tree database
@@ -63,7 +64,24 @@ activity of 0.2, the typical corner, wires estimated from placement, 5 mW
 for each bank), now on the grid as the flow built it; it agrees with the
 rebuilt grid of r06's trial (12.3 and 15.0 mV).
 
-Global routing of r07 was running with its incremental repair when this
-record was written (setup 21.4 ps short on 391 endpoints at its start, with
-global-route parasitics). Detailed routing was not started: it takes about
-three hours at eight threads (run r05) and could not end in this session.
+Global routing
+--------------
+
+::
+
+    M2   790472   320933   40.60%   0 / 0 / 0
+    M3  1109651   434609   39.17%   0 / 0 / 0
+    M5   869118   160996   18.52%   0 / 0 / 0
+    M7   691701    15960    2.31%   0 / 0 / 0
+    [INFO GRT-0018] Total wirelength: 900158 um
+    final | 0 | 119 | 114 | 0 | 17 | +0.0% | 0.915 | -38460.6 | 0.0 | 2 | ...
+    [INFO RSZ-0046] Found 6781 endpoints with hold violations.
+
+Global routing found no overflow on any layer with the denser straps. With
+global-route parasitics, setup started 21.4 ps short on 391 endpoints, and
+the flow's repair brought it to +0.9 ps with no failing endpoint (short of its
+own 10 ps margin). Hold then missed on 6,781 endpoints, by up to 91.1 ps at
+the chain inputs, and the hold repair was still running when the session
+ended, so no ``5_1_grt.odb`` was written. Detailed routing was not started:
+it takes about three hours at eight threads (run r05) and could not end in
+this session. The restart point is r07's ``4_cts.odb``.

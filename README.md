@@ -29,7 +29,7 @@ are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | +10.0 ps WNS after the clock tree and its repair (-8.8 ps placed, ideal clocks); open until routed and extracted | r07 clock tree |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | +0.9 ps WNS at global route after the flow's repair (+10.0 ps after the tree, -8.8 ps placed with ideal clocks); open until routed and extracted | r07 global route |
 | hold at FF, 10 ps | no violation | -85.7 ps after the tree, on the paths from `scan_in` to each chain's first flop (open); r05 also left the banks' inputs 34 ps short | r07, r05 clock tree |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
 | size | about 52,000 cells (estimate) | 90,064 cells at `STAT_MACS` = 6 (open, see below) | r06 synthesis |
@@ -38,7 +38,7 @@ are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 | SLVT share | at most 35% of cells | 10.9% of 87,949 cells placed; 9.5% of 108,760 after the tree | r06 placement, r07 clock tree, `make slvt-share` |
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route | r05 global route |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 40.6%, M7 2.3%) | r07 global route |
 | static IR drop | at most 3% per rail | estimate 1.8% on VDD, 2.2% on VSS with the current grid (5.3% and 5.8% with the first, r06); sign-off's figure needs the routed block | r07 clock-tree database, OpenROAD estimate |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants` |
@@ -95,8 +95,10 @@ row in `signoff/pending`:
   IR drop, DRC, LVS or full `signoff run` yet. Run r05 showed that the
   router's first pass over this block takes about two hours at eight threads
   and 36 GB, and left 41,373 markers, mostly pin-access faults on M2. The
-  frozen RTL on the current power grid (run r07) has its clock tree, and
-  its global routing was under way when this was written.
+  frozen RTL on the current power grid (run r07) was globally routed with no
+  overflow and met setup there (+0.9 ps); its hold repair at global routing
+  did not finish in the session, so the restart point is its clock-tree
+  database.
 - After the tree, hold at the fast corner was short at the banks' inputs
   (34 ps, against the SRAM's 50 ps hold time, run r05) and from `scan_in` to
   the first flop of each chain (85.7 ps in the flow's view, run r07); these
