@@ -56,6 +56,7 @@ export SETUP_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/supplies.tcl
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
 
