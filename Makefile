@@ -73,13 +73,12 @@ resume-%:
 # make. The thread count is fixed, so that a second run routes alike.
 ECO_VARIANT = $(VARIANT)_eco
 ECO_SOURCE ?= $(RESULTS)/6_final.odb
-ECO_THREADS = 4
+ECO_THREADS = 8
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=build/ccp FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
 eco: $(ECO_SOURCE)
 	ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	$(ORFS_ECO) do-6_report do-gds
 
 # The same round up to the repair, reported without a database written.

@@ -37,17 +37,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # PARASITICS
 # Sign-off's own extraction can be named by ECO_SLOW_SPEF and ECO_FAST_SPEF.
 # Without them the routed wires are extracted here by the platform's rules,
-# which hold one process corner for both.
+# which hold one process corner for both. A database without detailed wires
+# (make eco-check before routing) is timed on placement estimates.
+set ::estimated 0
 if {[info exists ::env(ECO_SLOW_SPEF)] && [info exists ::env(ECO_FAST_SPEF)]} {
-  set slow_spef $::env(ECO_SLOW_SPEF)
-  set fast_spef $::env(ECO_FAST_SPEF)
+  set ::slow_spef $::env(ECO_SLOW_SPEF)
+  set ::fast_spef $::env(ECO_FAST_SPEF)
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_eco.spef
   file delete $::env(DESIGN_NAME).totCap
-  set slow_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  set fast_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  set ::slow_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  set ::fast_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  set ::estimated [expr {![file exists $::slow_spef]}]
 }
 
 # CONSTRAINTS
@@ -55,46 +58,63 @@ if {[info exists ::env(ECO_SLOW_SPEF)] && [info exists ::env(ECO_FAST_SPEF)]} {
 # which the SDC finds from the parasitics already read. They are read once
 # more after it, because a load that the SDC sets is timed wrongly until
 # then.
-read_spef -corner slow $slow_spef
-read_spef -corner fast $fast_spef
+proc read_parasitics {} {
+  if {$::estimated} {
+    estimate_parasitics -placement
+  } else {
+    read_spef -corner slow $::slow_spef
+    read_spef -corner fast $::fast_spef
+  }
+}
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(CCP_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $slow_spef
-read_spef -corner fast $fast_spef
+read_parasitics
 
 puts "ECO: timing of $::env(ECO_SOURCE) before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# REPAIR
+# The wiring stays. Only nets whose pins change lose their wires further
+# down, and the router takes them from the saved guides.
 remove_fillers
+global_route -start_incremental
 set before [net_pins]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The resizer builds its trees from the detailed wiring where there is any,
-# and stops on a net whose wire it cannot map onto the pins (RSZ-0074).
-# Wiring that was put back on the unchanged nets after the repair then
-# failed detailed routing on nets far from any change (DRT-0206), so every
-# wire is removed here and flow/eco_route.tcl routes the block again from the
-# legalized cells. The timer keeps the extracted parasitics of the nets that
-# the repair leaves alone, and estimates the others from placement.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# SETUP
+# Flavour swaps keep each cell's footprint and pins, so no wire moves.
+repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
+
+# HOLD
+# Each endpoint inside 5 ps gets delay buffers just ahead of its pin, one for
+# each 20 ps missing. The parasitics are extracted here, so the margin only
+# covers the step to sign-off's own extraction. The resizer's own hold repair rebuilds its
+# trees from the detailed wiring and stops on nets it cannot map
+# (RSZ-0074), so the buffers go in by hand. A new net has no parasitics
+# until the block is extracted again, which makes its delay look smaller.
+set margin 5
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  if {![llength $paths]} break
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set count [expr {int(ceil(($margin - [get_property $path slack]) / 20.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint \
+        -buffer_name eco_hold_$added -net_name eco_hold_$added
+      incr added
+    }
   }
 }
-est::set_parasitics_src placement
-puts "ECO: timing without the wires"
-report_worst_slack -max
-report_worst_slack -min
-
-repair_timing_helper -hold
-repair_timing_helper -setup
+puts "ECO: $added hold buffers"
 
 puts "ECO: timing after repair, before routing"
 report_worst_slack -max
@@ -105,8 +125,7 @@ if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
 }
 
 # PLACEMENT
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
+# Cells that the repair left alone are locked, so that only new cells move.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -120,15 +139,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] cells new, resized or fixed"
 
-# RESULT
+# ROUTING
 set after [net_pins]
 set changed 0
 dict for {name entry} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $entry} { incr changed }
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
 }
-puts "ECO: $changed nets with new, lost or moved pins"
+puts "ECO: $changed nets with new, lost or moved pins lose their wires"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-write_db $::env(RESULTS_DIR)/6_0_eco.odb
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
