@@ -93,4 +93,8 @@ I3   At the fast corner the clock-to-output of ``SDFHx1``   moderate  None in th
      is shorter than its scan input's hold time plus the              hop that needs one, about 5% of the cell area.             r07 (17,226)
      10 ps of uncertainty, so a scan hop between two flops
      on one leaf buffer misses hold.
+I4   The first flop of some scan chains hangs on a leaf     moderate  Delay buffers ahead of each chain's first flop, one for    r08 global route (worst scan input
+     buffer that also clocks a bank, and its clock arrives            each 20 ps missing, added before global routing;           hold slack +15.7 ps)
+     up to 90 ps after the register that the scan-in                  the resizer stops on these port-driven paths.
+     budget counts from, so ``scan_in`` misses hold.
 ===  =====================================================  ========  =========================================================  ====================================

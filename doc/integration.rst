@@ -94,8 +94,8 @@ ECO on the routed block
 the variant ``$(VARIANT)_eco``. The flow's own final report and GDS steps
 (``do-6_report do-gds``) then run on it, so the variant holds a
 ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` like any other, and
-``make views VARIANT=base_eco`` writes its views. The round has two sessions.
-``flow/eco.tcl`` makes the repair:
+``make views VARIANT=base_eco`` writes its views. ``flow/eco.tcl`` makes the
+round in one session:
 
 - It reads both corners' libraries and the database, and extracts the wires
   (or takes the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``,
@@ -104,30 +104,29 @@ the variant ``$(VARIANT)_eco``. The flow's own final report and GDS steps
   built, and the SPEF once more. The port budgets count from the register
   nearest the mean clock arrival, and a load that the SDC sets is timed
   wrongly until the parasitics are read again.
-- It removes the fillers and every signal and clock wire, and repairs hold
-  and then setup with the flow's margins (20 ps and 10 ps). Unchanged nets
-  keep their extracted parasitics, and the nets that the repair changes are
-  estimated from placement.
-- It legalizes with every unchanged cell locked, so that only new and
-  resized cells move, and writes ``6_0_eco.odb``.
+- It removes the fillers and keeps every wire. Setup is repaired by flavour
+  swaps only, which keep each cell's footprint and pins. Each hold endpoint
+  within 5 ps gets BUFx2 delay buffers (``eco_hold_N``) inserted just ahead
+  of its pin, one for each 20 ps missing.
+- It legalizes with every unchanged cell locked, removes the wires of the
+  nets whose pins changed or moved, routes those nets from the saved guides
+  (incremental global routing, then detailed routing of the block), and puts
+  the fillers and supply connections back.
 
-``flow/eco_route.tcl`` then routes the block again in a session of its own
-(pin access, global and detailed routing, antenna repair, fillers and supply
-connections).
+The resizer's own hold repair is not used on the routed block, because it
+builds its trees from the detailed wiring and stops on nets whose wire it
+cannot map onto their pins (RSZ-0074). An earlier form of the round removed
+every wire and routed the whole block again, which costs about three hours
+at this size. On a small routed block of the same kit, routing only the
+changed nets of that form failed detailed routing (DRT-0206, on nets away
+from any change), so the incremental route is still to be shown on ``ccp``;
+the router's message then names the nets whose wires must also be removed.
 
-The wires are removed because the resizer builds its trees from the detailed
-wiring where there is any, and stops on nets whose wire it cannot map onto
-their pins (RSZ-0074). On a small routed block of the same kit, keeping the
-wiring of the unchanged nets and routing only the 32 changed ones failed
-detailed routing (DRT-0206, with pins reported unvisited on 36 nets, most of
-them away from any change), while the full route of the same legalized
-database ended with no violation. A round therefore costs one global and one
-detailed route of the whole block.
-
-The run uses four threads whatever ``NUM_CORES`` is, so that a second run on
-the same database routes alike. ``make eco-check`` runs ``flow/eco.tcl`` up
-to the repair and reports the slack before and after it without writing a
-database. The ECO variant has no sign-off configuration of its own yet.
+The run uses eight threads whatever ``NUM_CORES`` is, so that a second run
+on the same database routes alike. ``make eco-check`` runs ``flow/eco.tcl``
+up to the repair and reports the slack before and after it without writing a
+database; on a database without detailed wires it times on placement
+estimates. The ECO variant has no sign-off configuration of its own yet.
 
 Restarting a stage
 ------------------
@@ -152,20 +151,10 @@ What has been run
   target failed there, as it must, and the Liberty and SDC sessions read a
   SPEF estimated from placement instead. The GDS target was not run, and no
   view has been written from a final database yet.
-- ``make eco-check`` on the trial's clock-tree database with the same
-  estimated SPEF, twice. An earlier form of ``flow/eco.tcl``, which timed the
-  repair's new nets without wire, ended after 45 minutes at -29.8 ps setup
-  and +10.9 ps hold, from -91.8 and -105.2 ps. The present form, which
-  estimates them from placement, fixed hold with 12,432 buffers in 8
-  minutes (from -95.7 ps) and was stopped after 43 minutes of setup repair
-  at -107.5 ps, from -91.8 ps. Neither is a routed result, and the setup
-  figures during the repair rest on placement estimates.
-- The whole round, routing and the flow's report and GDS included, has been
-  run only on the small routed block mentioned above, not on ``ccp``. Two
-  runs at four threads gave byte-identical ``6_0_eco.odb`` and
-  ``6_1_fill.odb``, and detailed routing ended with no violation. Its setup
-  slack did not improve there (-217.1 ps before, -218.4 ps after), so the
-  benefit of a round on ``ccp`` is still to be shown.
+- ``make eco-check`` on the global-route database of run r08 (placement
+  estimates): setup +16.9 ps and hold +5.4 ps before the round, so neither
+  repair had anything to do. The round's routing half has not been run on
+  ``ccp``.
 - ``make resume-floorplan`` on a copy of the trial's synthesized database. Its
   ``2_floorplan.odb`` was identical to the trial's, and a second call with
   the files touched but unchanged did not run the stage.

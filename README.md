@@ -13,24 +13,27 @@ chip places one copy in each of its two decoder pipes.
 
 The block is **not signed off**. The RTL is frozen at commit `42de184` with
 the outline below. Its placement (runs r06 and r07) is within 11 ps of the
-clock with ideal clocks and meets setup after the clock tree; detailed
-routing and the full `signoff run` are the next work. Run r05 took the previous netlist
-through the clock tree and one pass of the detailed router to find the costs
-of the later stages. The picture is the placement of run r06: banks blue,
+clock with ideal clocks and meets setup after the clock tree. Run r08 took it
+through global routing with hold met at both corners and setup 0.4 ps short,
+and through the detailed router's first pass; a finished route and the full
+`signoff run` are the next work. Run r05 took the previous netlist through
+the clock tree and one pass of the detailed router to find the costs of the
+later stages. The picture is the placement of run r06: banks blue,
 registers coloured by unit, other cells grey.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in
 [runs/](runs/README.rst). Run r06 is commit `42de184` (the frozen RTL), r07
-commit `bcef089` (the same RTL on the current power grid), r05 commit
+commit `bcef089` (the same RTL on the current power grid), r08 commit
+`2336375` (r07's clock-tree database with the routing hook), r05 commit
 `4fc859d` on the r04 netlist. Bench, coverage and mutant figures
 are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | +0.9 ps WNS at global route after the flow's repair (+10.0 ps after the tree, -8.8 ps placed with ideal clocks); open until routed and extracted | r07 global route |
-| hold at FF, 10 ps | no violation | -85.7 ps after the tree, on the paths from `scan_in` to each chain's first flop (open); r05 also left the banks' inputs 34 ps short | r07, r05 clock tree |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -0.4 ps WNS at global route after the flow's repair (+10.0 ps after the tree, -8.8 ps placed with ideal clocks, r07); open until routed and extracted | r08 global route |
+| hold at FF, 10 ps | no violation | +10.0 ps worst at both corners at global route after the flow's repair (its margin 10 ps); open until routed and extracted | r08 global route |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
 | size | about 52,000 cells (estimate) | 90,064 cells at `STAT_MACS` = 6 (open, see below) | r06 synthesis |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
@@ -38,7 +41,7 @@ are from `signoff run` on the bench of commit `c528da4` with the frozen RTL.
 | SLVT share | at most 35% of cells | 10.9% of 87,949 cells placed; 9.5% of 108,760 after the tree | r06 placement, r07 clock tree, `make slvt-share` |
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 40.6%, M7 2.3%) | r07 global route |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 47.9% of its derated capacity, M7 3.6%) | r08 global route |
 | static IR drop | at most 3% per rail | estimate 1.8% on VDD, 2.2% on VSS with the current grid (5.3% and 5.8% with the first, r06); sign-off's figure needs the routed block | r07 clock-tree database, OpenROAD estimate |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants` |
@@ -54,7 +57,8 @@ the flow through placement in its own variant, a check of the placed design
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database and the floorplan
 check with its failing case. It took 26 minutes on a clean checkout, over the
-20-minute aim; synthesis and the mutants are most of it.
+20-minute aim (commit `44a8cbe`; 31 minutes at four threads on commit
+`0bcd9c8`, beside the router); synthesis and the mutants are most of it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
@@ -92,19 +96,21 @@ bench run passes on the RTL. The RTL is frozen at `42de184` (see
 row in `signoff/pending`:
 
 - No run has finished detailed routing, so there is no GDS, extracted timing,
-  IR drop, DRC, LVS or full `signoff run` yet. Run r05 showed that the
-  router's first pass over this block takes about two hours at eight threads
-  and 36 GB, and left 41,373 markers, mostly pin-access faults on M2. The
-  frozen RTL on the current power grid (run r07) was globally routed with no
-  overflow and met setup there (+0.9 ps); its hold repair at global routing
-  did not finish in the session, so the restart point is its clock-tree
-  database.
-- After the tree, hold at the fast corner was short at the banks' inputs
-  (34 ps, against the SRAM's 50 ps hold time, run r05) and from `scan_in` to
-  the first flop of each chain (85.7 ps in the flow's view, run r07); these
-  are left to the ECO after routing.
-  `make eco` routes the whole block again in each round, and has not yet run
-  on a routed database of this block.
+  IR drop, DRC, LVS or full `signoff run` yet. Run r08 met hold at global
+  routing after a second hold pass and delay buffers on the scan inputs, and
+  steered global routing off M2 and M3; the router's first pass then took
+  1 h 37 min at eight threads and 37 GB and left 30,696 markers (41,373 in
+  r05). Its second pass was still running when this work landed, and the
+  router needs the start of a session (see [runs/r08_routed.rst](runs/r08_routed.rst)).
+- `signoff run --only rtl` fails on r08's global-route netlist and on the
+  synthesized netlist alone: 4,618 of 17,102 registers are not proved equal
+  to the RTL, while every output, bank input, clock and reset is. The MAC
+  accumulate selects that synthesis merged and the front end's request
+  registers have no partner in the netlist.
+- `make eco` now keeps the wiring: setup by flavour swaps, hold by delay
+  buffers at the endpoints, and only the changed nets routed again. It has
+  been run up to the repair on r08's global-route database, not yet on a
+  routed one.
 - The size is about 1.7 times the estimate of 52,000 cells at the smallest
   allowed `STAT_MACS` (see [doc/ccp.rst](doc/ccp.rst), Size). The locked
   `cells` limit states 104,000, twice the specification's estimate, so the
