@@ -89,10 +89,12 @@ I1   Each bank draws its current through one or two core    major     M7 straps 
 I2   Handshake valids and ``pred_ready`` passed four or     minor     Boundary registers on ``desc_``, ``unit_`` and ``ret_``;   ``make check-floorplan``
      five gates before their first register, so the port              ``pred_ready`` only opens the output register.             (``port_registered``, r06 and r07)
      was not registered at the boundary.
-I3   At the fast corner the clock-to-output of ``SDFHx1``   moderate  None in the design: the flow puts a hold buffer on each    r05 (16,729 hold buffers),
-     is shorter than its scan input's hold time plus the              hop that needs one, about 5% of the cell area.             r07 (17,226)
-     10 ps of uncertainty, so a scan hop between two flops
-     on one leaf buffer misses hold.
+I3   A scan hop's own hold margin at FF is about 15 ps      moderate  None in the design: the flow buffers the hops that miss.   r05 (16,729 hold buffers),
+     (``SDFHx1`` clock-to-QN about 30 ps, SI hold under               With a 20 ps repair margin nearly every hop was            r07 (17,226 at 20 ps), clock-tree
+     5 ps at sharp edges, 10 ps of uncertainty). Hops                 buffered, so the flow's margin is now 5 ps.                trial at 5 ps (12,677, worst
+     between flops on different branches of the tree lose                                                                        +2.7 ps)
+     more than that to skew and to the 5% derate on the
+     clock paths that the two flops do not share.
 I4   The first flop of some scan chains hangs on a leaf     moderate  Delay buffers ahead of each chain's first flop, one for    r08 global route (worst scan input
      buffer that also clocks a bank, and its clock arrives            each 20 ps missing, added before global routing;           hold slack +15.7 ps)
      up to 90 ps after the register that the scan-in                  the resizer stops on these port-driven paths.

@@ -50,7 +50,14 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 20
+# A scan hop between flops on one leaf meets hold at FF by about 15 ps
+# (clock-to-QN about 30 ps, SI hold under 5 ps at sharp edges, 10 ps of
+# uncertainty), so a 20 ps margin buffered nearly every hop: 17,226 buffers
+# after the tree in run r07, where the repair stopped with 7,044 endpoints
+# left. At 5 ps it took 12,677 and left the worst at +2.7 ps. The step from
+# placement to global-route parasitics moved no endpoint by more than 15 ps
+# in run r08, and the repairs at global routing and in the ECO catch those.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING

@@ -9,14 +9,9 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # HOLD
-# One pass of hold repair after the tree leaves endpoints inside the margin
-# (run r07: 7,044 endpoints below 20 ps, 2,831 below 10 ps, 1,263 below
-# zero), so a second pass runs here on placement parasitics, where it is
-# quick. Its margin is 10 ps: a second pass at 20 ps added 10,321 buffers to
-# the 17,226 of the first, and the fast corner's hold already carries 10 ps
-# of uncertainty. Repair on global-route parasitics, slow at this size, then
-# uses the same margin.
-set ::env(HOLD_SLACK_MARGIN) 10
+# The pass after the tree can stop early (RSZ-0064, run r07), so a second
+# pass runs here on placement parasitics, where it is quick, with the same
+# margin as the repair on global-route parasitics that follows.
 estimate_parasitics -placement
 repair_timing_helper -hold
 

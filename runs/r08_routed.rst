@@ -143,3 +143,37 @@ of r08's global-route database taken as the final one (``signoff run
   registers was not traced.
 - gatesim: the bench's runs on this netlist and on the synthesized one,
   from three random starts and from all ones (result below).
+
+Hold margin
+-----------
+
+The hold buffers (18,073 in r08: 17,226 after the tree, 657 in the second
+pass, 5 on the scan inputs, 185 at global routing) are 16% of the cells and
+crowd the router. The library gives a scan hop between flops on one leaf a
+margin of about 15 ps at FF (``SDFHx1`` clock-to-QN about 30 ps, SI hold
+under 5 ps at sharp edges, 10 ps of uncertainty), so the flow's 20 ps margin
+buffered nearly every hop. The clock-tree stage was run again on r08's
+placement with a 5 ps margin (four threads, a scratch variant, not routed):
+
+::
+
+    [INFO RSZ-0046] Found 7194 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12677 hold buffers.
+    worst slack max 9.50
+    worst slack min 2.71
+
+=============================  ===========  ===========
+clock-tree stage               20 ps        5 ps
+=============================  ===========  ===========
+endpoints inside the margin    15,696       7,194
+hold buffers                   17,226       12,677
+worst hold slack ps            -85.7        +2.7
+worst setup slack ps           +10.0        +9.5
+=============================  ===========  ===========
+
+At 5 ps the single pass ended without RSZ-0064 and with every endpoint met,
+the scan inputs included. The flow's margin is 5 ps from the next run on.
+A trial that also delayed the early clock-gate branches (20 buffers ahead of
+the gates) and hung the banks one level up the tree still found 16,171
+endpoints inside a 20 ps margin, so skew is not what sets the count; it was
+stopped before its repair ended.
