@@ -43,7 +43,7 @@ STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/
 	flow/supplies.tcl
 STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/pre_cts.tcl flow/post_cts.tcl \
 	constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc
-STAGE_INPUTS_route = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/pre_route.tcl flow/supplies.tcl
+STAGE_INPUTS_route = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/pre_route.tcl flow/hold_buffers.tcl flow/supplies.tcl
 STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_report.tcl
 STAGE_OUTPUT_floorplan = $(RESULTS)/2_floorplan.odb
 STAGE_OUTPUT_place = $(RESULTS)/3_place.odb

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source flow/hold_buffers.tcl
 
 # Signal and clock nets by name, each with its pins and the master, place and
 # orientation of every cell on them. A net whose entry changes across the
@@ -104,15 +105,7 @@ for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
     -endpoint_path_count 1]
   if {![llength $paths]} break
-  foreach path $paths {
-    set endpoint [get_property $path endpoint]
-    set count [expr {int(ceil(($margin - [get_property $path slack]) / 20.0))}]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint \
-        -buffer_name eco_hold_$added -net_name eco_hold_$added
-      incr added
-    }
-  }
+  set added [add_hold_buffers $paths $margin eco_hold $added]
 }
 puts "ECO: $added hold buffers"
 

@@ -15,6 +15,8 @@ set_global_routing_layer_adjustment M5-M7 0.15
 estimate_parasitics -placement
 repair_timing_helper -hold
 
+source flow/hold_buffers.tcl
+
 # SCAN INPUTS
 # The first flop of some chains hangs on a leaf that also clocks a bank and
 # arrives up to 90 ps after the registers' mean, to which the scan inputs'
@@ -28,15 +30,7 @@ for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay min -from [get_ports scan_in*] \
     -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
   if {![llength $paths]} break
-  foreach path $paths {
-    set endpoint [get_property $path endpoint]
-    set count [expr {int(ceil(($margin - [get_property $path slack]) / 20.0))}]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint \
-        -buffer_name scan_hold_$added -net_name scan_hold_$added
-      incr added
-    }
-  }
+  set added [add_hold_buffers $paths $margin scan_hold $added]
   estimate_parasitics -placement
 }
 foreach path [find_timing_paths -path_delay min -from [get_ports scan_in*] \
