@@ -417,6 +417,15 @@ mean at the slow corner, and all registers within 82 ps, while the gates' own
 clock pins arrived about 100 ps earlier, which the gates' enable paths can
 afford.
 
+Hold is repaired after the tree, again before global routing and on its
+parasitics, with a 5 ps margin over the 10 ps of uncertainty. A scan hop
+between flops on one leaf meets hold at the fast corner by about 15 ps on
+its own, so the margin decides how many hops get a buffer: 20 ps gave
+17,226 hold buffers in run r07, 5 ps gave 12,677 in the trial of the r08
+record. Each chain's first flop gets delay buffers behind ``scan_in`` where
+its clock arrives late against the register that the port budgets count
+from.
+
 The block is one flat level with no hardened partition inside, so its timing
 at sign-off is already flat timing of the whole block.
 

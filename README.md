@@ -102,6 +102,9 @@ row in `signoff/pending`:
   1 h 37 min at eight threads and 37 GB and left 30,696 markers (41,373 in
   r05). Its second pass was still running when this work landed, and the
   router needs the start of a session (see [runs/r08_routed.rst](runs/r08_routed.rst)).
+  The flow's hold margin is now 5 ps instead of 20, which in a trial of the
+  clock-tree stage cut its hold buffers from 17,226 to 12,677 with every
+  endpoint met; the next run starts there.
 - `signoff run --only rtl` fails on r08's global-route netlist and on the
   synthesized netlist alone: 4,618 of 17,102 registers are not proved equal
   to the RTL, while every output, bank input, clock and reset is. The MAC
