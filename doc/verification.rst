@@ -122,3 +122,21 @@ target             check                                                       s
 The four-state run uses a behavioural ``fakeram7_256x32`` of our own in
 ``tests/sim/``, because the kit's model ORs each write into the old word. The
 kit's Verilog cell models are read in place.
+
+Netlists
+--------
+
+Sign-off's netlist checks were run ahead of routing, on a copy of run r08's
+global-route database taken as the final layout. ``gatesim`` passed all 24
+items: every bench run on the synthesized and on that netlist, from three
+random starts and from all ones (44 minutes at one job). ``equiv`` proves
+that netlist equal to the synthesized one, and ``size``, ``structure`` and
+``crossings`` pass. ``rtl`` fails: every output, bank input, register clock
+and reset is proved equal to the RTL, but 4,618 of 17,102 registers are not
+(4,222 without a partner in the netlist, 396 whose next state differs, 11
+undecided), and the synthesized netlist alone gives the same count. Synthesis
+merged the equal accumulate selects of the six MACs and names the front
+end's request registers after the front end, not after the top-level nets
+that carry them, and the check finds no partner for those. The failure is
+listed in ``signoff/pending``; the gate-level runs of the whole bench are
+the evidence so far that the netlist does what the RTL does.
