@@ -54,9 +54,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # (clock-to-QN about 30 ps, SI hold under 5 ps at sharp edges, 10 ps of
 # uncertainty), so a 20 ps margin buffered nearly every hop: 17,226 buffers
 # after the tree in run r07, where the repair stopped with 7,044 endpoints
-# left. At 5 ps it took 12,677 and left the worst at +2.7 ps. The step from
-# placement to global-route parasitics moved no endpoint by more than 15 ps
-# in run r08, and the repairs at global routing and in the ECO catch those.
+# left. At 5 ps it took 12,677 and left the worst at +2.7 ps. In run r08
+# global-route parasitics took the worst endpoint from at least +7.4 ps on
+# placement to -4.7 ps, which the repairs at global routing and in the ECO
+# are there to catch.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 10
 
