@@ -93,13 +93,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
 
 # HOLD
-# Each endpoint inside 5 ps gets delay buffers just ahead of its pin, one for
-# each 20 ps missing. The parasitics are extracted here, so the margin only
-# covers the step to sign-off's own extraction. The resizer's own hold repair rebuilds its
-# trees from the detailed wiring and stops on nets it cannot map
-# (RSZ-0074), so the buffers go in by hand. A new net has no parasitics
-# until the block is extracted again, which makes its delay look smaller.
-set margin 5
+# Each endpoint inside the flow's margin gets delay buffers just ahead of its
+# pin, one for each 20 ps missing. The resizer's own hold repair rebuilds its
+# trees from the detailed wiring and stops on nets it cannot map (RSZ-0074),
+# so the buffers go in by hand. A new net has no parasitics until the block
+# is extracted again, which makes its delay look smaller.
+set margin $::env(HOLD_SLACK_MARGIN)
 set added 0
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
