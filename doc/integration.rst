@@ -106,8 +106,8 @@ round in one session:
   wrongly until the parasitics are read again.
 - It removes the fillers and keeps every wire. Setup is repaired by flavour
   swaps only, which keep each cell's footprint and pins. Each hold endpoint
-  within the flow's 5 ps margin gets BUFx2 delay buffers (``eco_hold_N``) inserted just ahead
-  of its pin, one for each 20 ps missing.
+  within the flow's 5 ps margin gets BUFx2 delay buffers (``eco_hold_N``)
+  just ahead of its pin, one for each 20 ps missing.
 - It legalizes with every unchanged cell locked, removes the wires of the
   nets whose pins changed or moved, routes those nets from the saved guides
   (incremental global routing, then detailed routing of the block), and puts
