@@ -16,7 +16,7 @@ r04    f8a466a   detailed placement      -124.1      -24,910      ideal   0.28% 
 r05    4fc859d   detailed route, 1 pass  -84.3       -43,369      -81.6   0         41,373    23,930      :doc:`r05_trial_clock_tree`
 r06    42de184   clock tree              9.3         0            -94.1   0.15%     n/a       20,357      :doc:`r06_rtl_freeze`
 r07    bcef089   global route            0.9         0            -91.1   0         n/a       20,357      :doc:`r07_power_grid`
-r08    2336375   detailed route, 1 pass  -0.4        n/a          +7.4    0         30,696    20,357      :doc:`r08_routed`
+r08    2336375   detailed route, pass 2  -0.4        n/a          +7.4    0         5,036     20,357      :doc:`r08_routed`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -26,8 +26,8 @@ parasitics; r06 and r07 placed at -10.6 and -8.8 ps WNS with ideal clocks.
 For r08 the setup figure is the flow's at global routing after its repair,
 and hold the worst after the second hold pass on placement parasitics (the
 global-route repair then met its 10 ps margin at both corners). Its DRC
-figure is the router's marker count after the first pass; the second pass
-was still running when the work landed.
+figure is the router's marker count after the second pass (30,696 after the
+first); the third pass was running when the work landed.
 The r06 overflow is that of global placement, the r07 one of global routing. Its area is that of the database after the tree, with the scan
 flops and 16,729 hold buffers, and its DRC figure is the router's marker count
 after its first pass, when the run was stopped. No run has finished detailed

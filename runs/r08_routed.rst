@@ -111,10 +111,23 @@ peak memory GB                 36.2         36.8
 
 The steering moved 40% more wire onto M5 to M7 and took a quarter of the
 markers off the first pass. Its time fell less than the markers did because
-a clean checkout of CI ran beside it for half an hour. The second pass went
-slower than r05's (10% of the die in 12 min 56 s, against 9 min 22 s), so
-the router was still in its second pass when the session's work had to
-land; the run was left going.
+a clean checkout of CI ran beside it for half an hour.
+
+The second pass took 2 h 29 min and left 5,036 markers, with a peak of
+44.0 GB of the machine's 47:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 5036.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      213     95      0    836      0    226      0     76      0     24      0      4
+    eolKeepOut           0   1095      0    217      0    364      0     57      0     12      0      6
+    [INFO DRT-0267] cpu time = 17:31:57, elapsed time = 02:29:13, memory = 41773.40 (MB), peak = 44042.68 (MB)
+
+The third pass had just started when the work landed, so this run has no
+finished route, GDS or sign-off figures. Its two passes took 4 h 6 min at
+eight threads, so a route of this block must start a session, and its
+memory leaves no room for a second large job beside it.
 
 Checks on the global-route netlist
 ----------------------------------

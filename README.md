@@ -15,7 +15,7 @@ The block is **not signed off**. The RTL is frozen at commit `42de184` with
 the outline below. Its placement (runs r06 and r07) is within 11 ps of the
 clock with ideal clocks and meets setup after the clock tree. Run r08 took it
 through global routing with hold met at both corners and setup 0.4 ps short,
-and through the detailed router's first pass; a finished route and the full
+and through two passes of the detailed router; a finished route and the full
 `signoff run` are the next work. Run r05 took the previous netlist through
 the clock tree and one pass of the detailed router to find the costs of the
 later stages. The picture is the placement of run r06: banks blue,
@@ -99,9 +99,9 @@ row in `signoff/pending`:
   IR drop, DRC, LVS or full `signoff run` yet. Run r08 met hold at global
   routing after a second hold pass and delay buffers on the scan inputs, and
   steered global routing off M2 and M3; the router's first pass then took
-  1 h 37 min at eight threads and 37 GB and left 30,696 markers (41,373 in
-  r05). Its second pass was still running when this work landed, and the
-  router needs the start of a session (see [runs/r08_routed.rst](runs/r08_routed.rst)).
+  1 h 37 min at eight threads and left 30,696 markers (41,373 in r05), its
+  second 2 h 29 min (peak 44 GB) and left 5,036. Its third pass was running
+  when this work landed, and the router needs the start of a session (see [runs/r08_routed.rst](runs/r08_routed.rst)).
   The flow's hold margin is now 5 ps instead of 20, which in a trial of the
   clock-tree stage cut its hold buffers from 17,226 to 12,677 with every
   endpoint met; the next run starts there.
