@@ -92,8 +92,9 @@ KLayout.
 
 RTL, specification, model and bench are complete at full size, and every
 bench run passes on the RTL. The RTL is frozen at `42de184` (see
-[doc/ccp.rst](doc/ccp.rst), RTL freeze). These items are open, each with a
-row in `signoff/pending`:
+[doc/ccp.rst](doc/ccp.rst), RTL freeze). These items are open; the
+unfinished route, the `rtl` check and the size have rows in
+`signoff/pending`:
 
 - No run has finished detailed routing, so there is no GDS, extracted timing,
   IR drop, DRC, LVS or full `signoff run` yet. Run r08 met hold at global
@@ -101,7 +102,8 @@ row in `signoff/pending`:
   steered global routing off M2 and M3; the router's first pass then took
   1 h 37 min at eight threads and left 30,696 markers (41,373 in r05), its
   second 2 h 29 min (peak 44 GB) and left 5,036. Its third pass was running
-  when this work landed, and the router needs the start of a session (see [runs/r08_routed.rst](runs/r08_routed.rst)).
+  when this work landed, and the router needs the start of a session (see
+  [runs/r08_routed.rst](runs/r08_routed.rst)).
   The flow's hold margin is now 5 ps instead of 20, which in a trial of the
   clock-tree stage cut its hold buffers from 17,226 to 12,677 with every
   endpoint met; the next run starts there.
@@ -109,7 +111,8 @@ row in `signoff/pending`:
   synthesized netlist alone: 4,618 of 17,102 registers are not proved equal
   to the RTL, while every output, bank input, clock and reset is. The MAC
   accumulate selects that synthesis merged and the front end's request
-  registers have no partner in the netlist.
+  registers have no partner in the netlist. `gatesim` passes every bench
+  run on both netlists.
 - `make eco` now keeps the wiring: setup by flavour swaps, hold by delay
   buffers at the endpoints, and only the changed nets routed again. It has
   been run up to the repair on r08's global-route database, not yet on a
