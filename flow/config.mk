@@ -24,6 +24,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Each MAC stays a module of its own. Flat, synthesis merged the equal
+# accumulate and high selects of the six MACs into one set of twelve flops,
+# and the rtl check could then not prove 4,618 registers (run r08's netlist);
+# with the MACs kept, 2,566 were left, all behind registers that synthesis
+# merged or removed, at 93,932 cells against 90,064.
+STAT_MACS := $(shell sed -n 's/.*parameter int STAT_MACS = \([0-9]*\);.*/\1/p' rtl/ccp_pkg.sv)
+export SYNTH_KEEP_MODULES = $(foreach mac,$(shell seq 0 $$(($(STAT_MACS) - 1))),ccp_mac$$ccp.u_stats.g_mac[$(mac)].u_mac)
+
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH
 # after the floorplan. The platform assigns this list after reading the
 # design's config, hence the override.
@@ -42,6 +50,13 @@ export POST_PDN_TCL = flow/pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# One site of padding on each side of every cell. Run r08's global-route
+# database had 111 tiles of 5 um with over 80% of their area in cells and 40
+# over 90%, most of them filled by the hold buffers of the clock-tree stage,
+# and the router's first pass left 30,696 markers, 16,538 of them on M2.
+# Padded, a trial from the same floorplan had 18 and 1 at global routing.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = flow/place.tcl
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 

@@ -126,6 +126,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+set_placement_padding -global -left $pad -right $pad
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -40,6 +40,9 @@ foreach path [find_timing_paths -path_delay min -from [get_ports scan_in*] \
 }
 puts "SCAN: $added delay buffers on the scan inputs"
 
+# The flow's own legalizations pad each cell; this one does the same.
+set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+set_placement_padding -global -left $pad -right $pad
 detailed_placement
 check_placement -verbose
 global_connect
