@@ -131,12 +131,32 @@ global-route database taken as the final layout. ``gatesim`` passed all 24
 items: every bench run on the synthesized and on that netlist, from three
 random starts and from all ones (44 minutes at one job). ``equiv`` proves
 that netlist equal to the synthesized one, and ``size``, ``structure`` and
-``crossings`` pass. ``rtl`` fails: every output, bank input, register clock
-and reset is proved equal to the RTL, but 4,618 of 17,102 registers are not
-(4,222 without a partner in the netlist, 396 whose next state differs, 11
-undecided), and the synthesized netlist alone gives the same count. Synthesis
-merged the equal accumulate selects of the six MACs and names the front
-end's request registers after the front end, not after the top-level nets
-that carry them, and the check finds no partner for those. The failure is
-listed in ``signoff/pending``; the gate-level runs of the whole bench are
-the evidence so far that the netlist does what the RTL does.
+``crossings`` pass. ``rtl`` failed there: every output, bank input, register
+clock and reset is proved equal to the RTL, but 4,618 of 17,102 registers
+were not (4,222 unmatched, 396 whose next state differs, 11 undecided), and
+the flat synthesized netlist alone gives the same count.
+
+Two causes were found by running ``signoff run --only rtl`` on synthesized
+netlists taken as final (scratch variants, not routed):
+
+- Flat synthesis merged the equal accumulate and high selects of the six
+  MACs into one set of twelve flops, named after MACs 0 and 3, and every
+  MAC's accumulators then differ from the RTL's. Synthesized with each MAC
+  kept as a module (``SYNTH_KEEP_MODULES`` in ``flow/config.mk``, 93,932
+  cells against 90,064), 2,566 of 17,172 registers were left, and the check
+  noted that every difference comes through the 223 RTL registers without
+  a partner. Fully hierarchical synthesis left 1,489 at 107,284 cells.
+- Those 223 registers are bits that synthesis kept once for several equal
+  ones or removed as constant, and the front end's request registers, which
+  the check names after the top-level nets that they drive
+  (``fe_req_addr``, ``fe_req_bank``). ``scripts/retimed_list.py`` turns the
+  check's list into ``signoff/ccp_retimed.toml``, which ``signoff/ccp.toml``
+  includes, so that what these registers feed is compared over the check's
+  random cycles. With it the check passed on the MAC-kept netlist (7 of 7
+  items, 1,162 s); 2,581 of its 51,577 compare points rest on 20,000 random
+  cycles rather than a proof, and 44 registers behind the list never
+  changed in those cycles (``u_return_writer.buffer_count[2]`` and bits 30
+  and 31 of the banks' write data among them).
+
+The list is generated from the synthesized netlist of the flow as committed;
+a change to synthesis or the RTL needs it generated again.

@@ -1,4 +1,4 @@
-include = "signoff/ccp.limits.toml"
+include = ["signoff/ccp.limits.toml", "signoff/ccp_retimed.toml"]
 design = "design.json"
 
 # About 90,000 cells and 22 banks, flat: every tool gets four times its usual time.
