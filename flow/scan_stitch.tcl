@@ -29,6 +29,23 @@ proc drive_scan_out {name net} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
+  if {$load eq $bterm} {
+    # No port buffer stands behind this port (its tie was not buffered), so
+    # the chain's last flop would drive the port and its own logic loads on
+    # one net. A buffer of its own goes in at the pin, where the detailed
+    # placer legalizes it.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+      "scan_out_buffer_[string map {[ _ ] {}} $name]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [lindex [$bterm getBBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return
+  }
   $load disconnect
   $load connect $net
   if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
