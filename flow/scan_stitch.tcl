@@ -38,7 +38,7 @@ proc drive_scan_out {name net} {
       "scan_out_buffer_[string map {[ _ ] {}} $name]"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    set pin [lindex [$bterm getBBoxes] 0]
+    set pin [$bterm getBBox]
     set core [$block getCoreArea]
     set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
     set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
