@@ -99,4 +99,13 @@ I4   The first flop of some scan chains hangs on a leaf     moderate  Delay buff
      buffer that also clocks a bank, and its clock arrives            each 20 ps missing, added before global routing;           hold slack +15.7 ps)
      up to 90 ps after the register that the scan-in                  the resizer stops on these port-driven paths.
      budget counts from, so ``scan_in`` misses hold.
+I5   The clock-tree stage's hold and repair buffers are     moderate  A site of padding on each side of every cell in global     r10 global route (23 tiles over
+     legalized next to their endpoints: after global                  placement and in every legalization after it.              80%, 1 over 90%); the router's
+     routing 111 tiles of 5 um are over 80% cells and 40                                                                         first pass on it is still to run
+     over 90%, and the router's first pass leaves 30,696
+     markers, 16,538 of them on M2.
+I6   Flat synthesis merges the equal accumulate selects     minor     Each MAC is kept as a module in synthesis; the registers   ``signoff run --only rtl`` on the
+     of the six MACs, and the ``rtl`` check then cannot               that synthesis merges or removes are listed for the        synthesized netlist of commit
+     prove 4,618 registers equal to the RTL.                          check (``signoff/ccp_retimed.toml``).                      ``f909331`` (pass); routed netlist
+                                                                                                                                 still to run
 ===  =====================================================  ========  =========================================================  ====================================
