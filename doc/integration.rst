@@ -146,11 +146,12 @@ committed files.
 What has been run
 -----------------
 
-- ``make views`` on a copy of the trial run's placed database and on its
-  clock-tree database (``4_cts.odb``). Neither has routed wires, so the SPEF
-  target failed there, as it must, and the Liberty and SDC sessions read a
-  SPEF estimated from placement instead. The GDS target was not run, and no
-  view has been written from a final database yet.
+- ``make views`` on the final database of run r09 (router's first pass
+  only): all twelve views were written, each from a session of its own, the
+  SPEFs from that database's wires. They show that the targets run on a
+  final database; with its shorts and DRC markers none of them is a view
+  to hand off. Earlier, on the trial run's placed and clock-tree databases,
+  the SPEF target failed as it must on a database without routed wires.
 - ``make eco-check`` on the global-route database of run r08 (placement
   estimates): setup +16.9 ps and hold +5.4 ps before the round, so neither
   repair had anything to do. The round's routing half has not been run on

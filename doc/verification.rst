@@ -119,6 +119,16 @@ target             check                                                       s
 ``clock-report``   utilization, insertion delay and skew by our definitions    a database without a tree
 =================  ==========================================================  ===============================
 
+``make checks`` on the final database of run r09 (its GDS has the
+router's first pass only; the parasitics are the flow's own extraction,
+``6_final.spef``) passed every check: all 16 chains flush; every bank's
+word arrives 3 cycles after its request; return slack 479.2 to 585.5 ps
+over the 22 banks at the slow corner; SLVT 9.2% of 113,313 cells;
+utilization 62.2% of the core (cells and taps 16,455 um2, banks 7,725 um2);
+register clock insertion 348.5 to 447.4 ps (skew 98.9 ps over 16,428
+clock pins), bank clock insertion 414.4 to 480.7 ps, the banks 37.7 ps
+later than the registers on average.
+
 The four-state run uses a behavioural ``fakeram7_256x32`` of our own in
 ``tests/sim/``, because the kit's model ORs each write into the old word. The
 kit's Verilog cell models are read in place.

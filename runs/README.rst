@@ -17,6 +17,8 @@ r05    4fc859d   detailed route, 1 pass  -84.3       -43,369      -81.6   0     
 r06    42de184   clock tree              9.3         0            -94.1   0.15%     n/a       20,357      :doc:`r06_rtl_freeze`
 r07    bcef089   global route            0.9         0            -91.1   0         n/a       20,357      :doc:`r07_power_grid`
 r08    2336375   detailed route, pass 2  -0.4        n/a          +7.4    0         5,036     20,357      :doc:`r08_routed`
+r09    2336375   GDS, full sign-off      -14.2       -31.9        +2.7    0         30,696    20,357      :doc:`r09_first_full_pass`
+r10    f909331   global route            -13.9       n/a          +4.7    0         n/a       20,609      :doc:`r10_padding`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -28,10 +30,17 @@ and hold the worst after the second hold pass on placement parasitics (the
 global-route repair then met its 10 ps margin at both corners). Its DRC
 figure is the router's marker count after the second pass (30,696 after the
 first); the third pass was running when the work landed.
+For r09 the slack figures are sign-off's on its extraction (setup at SS,
+hold the worst of every corner, at FF), and its DRC figure the router's
+marker count after the one pass that the run allowed; ``signoff.csv`` holds
+the figures that ``signoff run --record`` wrote from it.
+For r10 the setup figure is the flow's at global routing after its repair,
+and hold the worst after the second hold pass on placement parasitics; its
+area is that of the synthesized netlist with each MAC kept as a module.
 The r06 overflow is that of global placement, the r07 one of global routing. Its area is that of the database after the tree, with the scan
 flops and 16,729 hold buffers, and its DRC figure is the router's marker count
-after its first pass, when the run was stopped. No run has finished detailed
-routing yet. ``layout_place.png`` is the placement of r06 (banks blue;
+after its first pass, when the run was stopped. No run has a clean detailed
+route yet. ``layout_place.png`` is the placement of r06 (banks blue;
 registers coloured by unit: solver purple, statistics green, front end
 orange, apply red, crossbar cyan, return writer pink, unit writer brown; other
 cells grey), drawn by ``openroad -python scripts/layout_picture.py``.
