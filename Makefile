@@ -109,10 +109,26 @@ early: place
 	signoff run signoff/ccp.toml --early $(RESULTS)/3_place.odb
 
 # CI
-# CI places the full design in its own variant (see flow/config.mk).
+# CI places the full design in its own variant (see flow/config.mk). The
+# signoff run and the flow share no files, so they run side by side, 7 and 8
+# threads on the 15 cores. Each writes its own log, which is printed once it
+# has ended, and CI fails when either fails. The early run is called here
+# rather than through its target, so that it keeps to the flow's threads.
+CI_SIGNOFF_JOBS = 7
+CI_LOGS = build/ci
+
 ci:
-	signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
-	$(MAKE) VARIANT=ci check-flow early check-floorplan check-floorplan-fails
+	mkdir -p $(CI_LOGS)
+	signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+		> $(CI_LOGS)/signoff.log 2>&1 & signoff=$$!; \
+	{ $(MAKE) VARIANT=ci check-flow check-floorplan check-floorplan-fails && \
+		signoff run signoff/ccp.toml --early build/ccp/results/asap7/ccp/ci/3_place.odb -j $(NUM_CORES); } \
+		> $(CI_LOGS)/flow.log 2>&1 & flow=$$!; \
+	wait $$signoff; signoff=$$?; \
+	echo "SIGNOFF RUN (exit $$signoff)"; cat $(CI_LOGS)/signoff.log; \
+	wait $$flow; flow=$$?; \
+	echo "FLOW AND EARLY RUN (exit $$flow)"; cat $(CI_LOGS)/flow.log; \
+	[ $$signoff -eq 0 ] && [ $$flow -eq 0 ]
 
 clean:
 	rm -rf build/ccp

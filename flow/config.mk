@@ -32,6 +32,12 @@ export SYNTH_ARGS = -noabc
 STAT_MACS := $(shell sed -n 's/.*parameter int STAT_MACS = \([0-9]*\);.*/\1/p' rtl/ccp_pkg.sv)
 export SYNTH_KEEP_MODULES = $(foreach mac,$(shell seq 0 $$(($(STAT_MACS) - 1))),ccp_mac$$ccp.u_stats.g_mac[$(mac)].u_mac)
 
+# The file list and the kept modules are expanded once here. Exported as
+# recursive variables, they were expanded again at each shell call of the
+# flow's makefile, some sixty Python starts and 11 s for every make run.
+export VERILOG_FILES := $(VERILOG_FILES)
+export SYNTH_KEEP_MODULES := $(SYNTH_KEEP_MODULES)
+
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH
 # after the floorplan. The platform assigns this list after reading the
 # design's config, hence the override.
