@@ -110,11 +110,12 @@ target             check                                                       s
                    no ``pred_data`` while valid, is unknown after reset
 ``scan-flush``     a pattern through each of the 16 chains on the netlist,     a scan flop's SE tied low
                    inverted once per flop
-``bank-latency``   netlist simulation: for each bank, the RQ register, the     a bank with one extra output
-                   RT register and the operand register, equal for all 22      register
-                   banks and at most four cycles
+``bank-latency``   netlist simulation: reads of every bank by each requester,  a bank with one extra output
+                   timed from the bank's RQ register to the requester's        register
+                   operand register, one count for all and at most four
 ``return-slack``   worst setup slack from each bank's ``rd_out`` to its RT     a 200 ps clock
-                   registers, slow corner
+                   registers at the slow corner, with the positions of the
+                   bank and of that register
 ``slvt-share``     SLVT cells as a share of standard cells, at most 35%        a netlist with 4 of 7 SLVT cells
 ``clock-report``   utilization, insertion delay and skew by our definitions    a database without a tree
 =================  ==========================================================  ===============================
@@ -122,7 +123,8 @@ target             check                                                       s
 ``make checks`` on the final database of run r09 (its GDS has the
 router's first pass only; the parasitics are the flow's own extraction,
 ``6_final.spef``) passed every check: all 16 chains flush; every bank's
-word arrives 3 cycles after its request; return slack 479.2 to 585.5 ps
+window read arrives 3 cycles after its request (the latency check then
+timed the register window only); return slack 479.2 to 585.5 ps
 over the 22 banks at the slow corner; SLVT 9.2% of 113,313 cells;
 utilization 62.2% of the core (cells and taps 16,455 um2, banks 7,725 um2);
 register clock insertion 348.5 to 447.4 ps (skew 98.9 ps over 16,428
@@ -132,6 +134,116 @@ later than the registers on average.
 The four-state run uses a behavioural ``fakeram7_256x32`` of our own in
 ``tests/sim/``, because the kit's model ORs each write into the old word. The
 kit's Verilog cell models are read in place.
+
+Bank latency
+~~~~~~~~~~~~
+
+``make bank-latency`` simulates the variant's latest netlist (``1_2_yosys.v``,
+or ``6_final.v`` once there is one) in Icarus with the kit's cell models, read
+as RVT, and our SRAM model. Each bank first gets a word of its own through the
+register window and reads it back. Then the workload case drives ``unit_``,
+``desc_`` and ``ret_`` with its descriptors and beat counts, and each block's
+chroma goes back from its first prediction on. The samples are pseudo-random
+rather than the case's, so that a word read can be told apart from what its
+operand register held before.
+
+The testbench reads every bank's RQ register (enable, write enable, address
+and write data), keeps a copy of every word written, and follows each read
+from its RQ edge to the first edge at which the requester's operand register
+takes the word. It finds the registers by name, as synthesis keeps them:
+
+================  ==============  =================================  ================================
+requester         banks           a read is the requester's when     operand register, value compared
+================  ==============  =================================  ================================
+front end         0 to 15         it reads luma outside a window     ``g_slot[].stored``, the centre
+                                  access                             sums of rows 2 and 3
+statistics        16 to 21        the entry at ``request_position``  that entry's ``entry_chroma``, the
+                                  asked for that bank and address    sample at its word lane
+return writer     16, 17, 19, 20  it is any other chroma read        ``merge_data``, the word merged
+                                                                     under ``merge_mask``
+register window   0 to 21         a window read is under way         ``reg_rdata``, the word
+================  ==============  =================================  ================================
+
+The return writer merges only into unit rows, which lie in banks 16, 17, 19
+and 20. Banks 18 and 21 hold above rows only, and the check lists them as
+never read by it. The return writer reaches banks 17 and 20 only with rows
+18 to 31 of a block, which the workload's third block returns, so the run
+takes about 7,800 cycles (three minutes on the synthesized netlist). It ends
+once every requester has a checked read of each of its banks.
+
+The check prints a line for each requester and bank: its reads, the reads
+timed, those whose operand register held an equal value already (not timed),
+the reads lost, and the cycles from RQ to RT and from RQ to the operand
+register. It passes when every requester has timed reads of each of its
+banks, no read is lost, and every timed read took the same number of cycles,
+at most four. A front-end read is timed in the banks of its rows 2 and 3
+only. Their centre sum adds an even bank and the odd bank after it, so a
+late bank also fails the reads of its partner.
+
+The simulation is zero-delay. Routed delays are not used, because Icarus 13
+does not evaluate the ``$setuphold`` checks of the kit's flop models or the
+TIMINGCHECK entries of an SDF file (it warns that both are not supported),
+and our SRAM model has no timing arcs to annotate. An SDF run could shift
+edges but would never flag a late arrival. The timing of these paths is
+covered by ``return-slack`` and by the STA of sign-off.
+
+Run r12's synthesized netlist (``make bank-latency VARIANT=r12``) passed
+with 3 cycles from RQ to the operand register and 2 from RQ to RT for all 48
+pairs of requester and bank, over 7,808 cycles with 6 descriptors and 3
+blocks predicted:
+
+================  ==============  ====================  ========  ========
+requester         banks           timed reads per bank  RQ to RT  RQ to OP
+================  ==============  ====================  ========  ========
+front end         0 to 15         271 to 283            2         3
+statistics        16 to 21        210 to 288            2         3
+return writer     16, 17, 19, 20  50, 14, 50, 2         2         3
+register window   0 to 21         1                     2         3
+================  ==============  ====================  ========  ========
+
+With bank 7's SRAM output a cycle late (``make bank-latency-fails``), every
+front-end read of banks 6 and 7 and the window read of bank 7 was lost
+before the operand register, and the check failed. Bank 6's RT still loaded
+in 2 cycles, which shows that it failed only as bank 7's partner.
+
+Return slack
+~~~~~~~~~~~~
+
+``make return-slack`` reads the variant's latest database, or the one that
+``CHECK_ODB`` names, with the functional constraints and the slow-corner
+libraries. For each bank it times the paths from the SRAM's 32 ``rd_out``
+pins to the D pins of its 32 RT registers. It lists the bank's orientation
+and origin, the ``rd_out`` pin and the register D pin of the worst path, the
+Manhattan distance between the two pins, and the worst setup slack. The last
+line names the worst bank and its slack. The check fails on a negative slack
+or on a bank without a path.
+
+The slacks carry the derates of the constraints (5% OCV on cells and nets,
+10% on the SRAM's typical-only arcs) and the 30 ps setup uncertainty. The
+first line of the report quotes the late derates as STA holds them, and says
+where the parasitics come from. A placed database gets the platform's wire
+estimate from the placement (``estimate_parasitics -placement``), a routed
+one is extracted, and the flow's SPEF is read where there is one beside the
+database. Clocks are ideal until the tree is built, so the figures of a
+placed database leave out clock skew.
+
+Run r12's placed database (``make return-slack VARIANT=r12
+CHECK_ODB=build/ccp/results/asap7/ccp/r12/3_place.odb``) passed, with
+parasitics estimated from placement and ideal clocks. The four farthest
+banks are the four worst:
+
+====  ======  =============  =============  ===========  ========
+bank  orient  rd_out pin um  register D um  distance um  slack ps
+====  ======  =============  =============  ===========  ========
+8     MX      18.9, 26.9     50.8, 129.5    134.4        587.5
+14    MX      121.6, 32.2    85.3, 120.6    124.7        595.4
+15    R180    138.3, 28.5    77.6, 91.1     123.4        596.4
+7     MY      138.3, 171.3   82.3, 106.0    121.3        598.0
+1     MY      35.6, 169.2    37.2, 147.3    23.5         643.0
+====  ======  =============  =============  ===========  ========
+
+With a 200 ps clock (``make return-slack-fails``) every bank had a negative
+slack, the worst bank 8 at -155.5 ps, and the check failed.
 
 Netlists
 --------

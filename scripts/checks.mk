@@ -76,8 +76,10 @@ scan-flush-fails:
 	@echo "scan-flush failed on the chain with an open scan enable, as it must"
 
 # BANK LATENCY
-# Window writes and reads of every bank on a netlist, timed at the request,
-# return and operand registers, which are found by name.
+# Reads of every bank by the front end, the statistics, the return writer and
+# the register window, on a netlist, timed from the bank's request register
+# to the requester's operand register. Registers are found by name, and the
+# traffic is the workload case's first blocks.
 LATENCY_DIR ?= $(CHECKS)/latency
 LATENCY_MODELS ?= tests/sim/fakeram7_256x32.v
 
@@ -100,19 +102,23 @@ bank-latency-fails:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-latency LATENCY_DIR=$(CHECKS)/latency_damaged LATENCY_NETLIST=$(CHECKS)/latency_damaged/netlist.v \
 		LATENCY_MODELS="tests/sim/fakeram7_256x32.v tests/cases/late_bank/fakeram7_256x32_late.v"
 	grep -q '^FAIL bank latency' $(CHECKS)/latency_damaged/latency.log
+	grep -E '^(front end|register window) +7 .*never reached' $(CHECKS)/latency_damaged/latency.log
 	@echo "bank-latency failed on the netlist with a late bank 7, as it must"
 
 # RETURN SLACK
+# Setup at the slow corner from each bank's rd_out pins to its RT registers,
+# with the positions of the bank and of its worst register.
 return-slack:
 	@test -n "$(CHECK_ODB)" || { echo "FAIL return slack: no placed database in $(CHECK_RESULTS)"; exit 1; }
-	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/return_slack.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=SS $(CHECK_OPENROAD) scripts/return_slack.tcl
 
 # A copy of the func constraints with a 200 ps clock.
 return-slack-fails:
 	@test -n "$(CHECK_ODB)" || { echo "FAIL return slack: no placed database in $(CHECK_RESULTS)"; exit 1; }
 	mkdir -p $(CHECKS)/return_damaged
 	sed 's/-period 943/-period 200/' constraints/ccp_func.sdc > $(CHECKS)/return_damaged/ccp_func.sdc
-	! CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECKS)/return_damaged/ccp_func.sdc $(CHECK_OPENROAD) scripts/return_slack.tcl \
+	! CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=SS CHECK_SDC=$(CHECKS)/return_damaged/ccp_func.sdc \
+		CHECK_REPORT=$(CHECKS)/return_damaged/return_slack.txt $(CHECK_OPENROAD) scripts/return_slack.tcl \
 		> $(CHECKS)/return_damaged/return_slack.log
 	grep '^FAIL return slack' $(CHECKS)/return_damaged/return_slack.log
 	@echo "return-slack failed at a 200 ps clock, as it must"

@@ -9,8 +9,9 @@ if {![file exists $database]} {
 # The cell libraries load with many STA-1212 warnings about their own
 # tables, which say nothing about the design.
 suppress_message STA 1212
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach lib [lsort [glob $libraries/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib*]] {
+foreach lib [lsort [glob $libraries/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*]] {
   read_liberty $lib
 }
 read_liberty $libraries/fakeram7_256x32.lib
@@ -32,7 +33,8 @@ if {$tree_built} {
 
 # PARASITICS
 # A routed database is extracted, or read from the flow's SPEF where there
-# is one; a placed one gets the platform's wire estimate.
+# is one; a placed one gets the platform's wire estimate, with clock wires
+# on M5 as the flow's tree stage estimates them.
 set spef [file rootname $database].spef
 set routed 0
 foreach net [$block getNets] {
@@ -53,7 +55,8 @@ if {[file exists $spef]} {
   set parasitics "extracted from the routed wires"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts "database $database, $sdc, slow corner, clocks [expr {$tree_built ? "propagated" : "ideal"}], parasitics $parasitics"
+puts "database $database, $sdc, $corner corner, clocks [expr {$tree_built ? "propagated" : "ideal"}], parasitics $parasitics"
