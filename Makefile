@@ -40,8 +40,9 @@ STAMPS = build/ccp/stamps/$(VARIANT)
 STAGE_INPUTS_floorplan = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/scan_swap.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
 STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.tcl flow/scan_stitch.tcl \
-	flow/supplies.tcl
+	flow/scan_nets.tcl flow/supplies.tcl
 STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/pre_cts.tcl flow/post_cts.tcl \
+	flow/bank_clocks.tcl flow/clock_nets.tcl flow/scan_nets.tcl flow/scan_order.tcl flow/hold_classes.tcl \
 	constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc
 STAGE_INPUTS_route = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/pre_route.tcl flow/hold_buffers.tcl flow/supplies.tcl
 STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_report.tcl

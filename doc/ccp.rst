@@ -406,25 +406,75 @@ lane coefficients. The core reset is ORed into every gate's enable, so gated
 registers see a synchronous reset, and valid, last and buffer-state flags stay
 on the free-running clock. ``scan_en`` drives every gate's test enable.
 
-The clock enters at the south centre. The tree is built with ``BUFx12``
-buffers, with clock wires estimated on M5, where they run. The banks' clock
-pins are taken off the net before the tree is built and joined to the nearest
-leaf buffer that clocks registers afterwards, so the banks see the registers'
-insertion delay and not that of a tree of their own. The tree builder gives
-the 248 clock gates a tree of their own and a small tree behind each gate. In
-run r05 the gated and the free registers arrived at 424.4 and 425.3 ps on the
-mean at the slow corner, and all registers within 82 ps, while the gates' own
-clock pins arrived about 100 ps earlier, which the gates' enable paths can
-afford.
+The clock enters at the south centre. The tree is built by the flow's tree
+builder with LVT ``BUFx12`` buffers and clock wires estimated on M5, where
+they run. The 316 clock gates are set to the LVT ``ICGx5`` before the tree
+is built (the RTL instantiates ``ICGx1`` in RVT). The builder puts the gates
+on a tree of their own and builds a small tree behind each gate, and it
+balances the registers behind the gates against the free-running ones by
+delaying the free-running tree at its root. Registers are gathered into leaf
+groups of up to 40 within 50 um. Hold is repaired after the tree, again
+before global routing and on its parasitics, with a 5 ps margin over the
+10 ps of uncertainty. The repairs after the tree and in the ECO may size a
+scan flop up to ``SDFHx4``, which has the pins of ``SDFHx1``; synthesis
+still maps to plain flops only.
 
-Hold is repaired after the tree, again before global routing and on its
-parasitics, with a 5 ps margin over the 10 ps of uncertainty. A scan hop
-between flops on one leaf meets hold at the fast corner by about 15 ps on
-its own, so the margin decides how many hops get a buffer: 20 ps gave
-17,226 hold buffers in run r07, 5 ps gave 12,677 in the trial of the r08
-record. Each chain's first flop gets delay buffers behind ``scan_in`` where
-its clock arrives late against the register that the port budgets count
-from.
+Clock tree
+----------
+
+The tree is planned for hold at the fast corner, where 5% OCV on the
+unshared part of two clock paths costs a tenth of that part, and for a
+one-cycle return from the banks at the slow corner.
+
+A scan hop from one ``SDFHx1`` to the next has a clock-to-QN of about 30 ps
+at the fast corner (28 ps after the early derate), a scan-input hold time of
+1 to 5 ps at the clock slews of the tree, and 10 ps of hold uncertainty. A
+hop between two flops of one leaf group therefore meets hold by about 15 ps,
+and a hop between sibling groups, whose paths split only at their leaf
+buffers (about 20 ps at the fast corner, 2 ps of OCV), meets the 5 ps repair
+margin when the siblings arrive within about 8 ps of each other. A hop
+between branches that split near the root leaves about 250 ps unshared at
+the fast corner and 25 ps of OCV, so it misses even at zero skew and is
+given a hold buffer. The chains are therefore ordered along the built tree:
+
+* After the tree is built, a depth-first walk of the clock nets lists the
+  leaf groups with siblings in turn, nearest first, and each group's flops
+  in a row, nearest first. The list is cut into 16 chains of 1,035 or 1,036
+  flops, which go to the scan port pairs by their mean position from west to
+  east. A hop leaves a leaf group only where the walk does.
+* The buffer of each ``scan_out`` port moves next to its chain's last flop,
+  so that the wire to the south pin hangs on the buffer and not on the
+  flop's functional net.
+* The remaining hops that miss hold (between groups that split higher up,
+  and out of gated groups) are given hold buffers by the repair after the
+  tree, and are counted in its log by class.
+* Each chain's first flop gets delay buffers behind ``scan_in`` where its
+  clock arrives late against the register that the port budgets count from.
+
+The banks' clock pins are taken off the net before the tree is built. Each
+bank then gets a ``BUFx4`` beside its clock pin, fed from the gates' tree by
+a ``BUFx6f`` that stands at the tapped net's driver, so that the tapped net
+carries one pin more and no long wire. The tap starts at the clock net of
+the gate nearest the bank and climbs the tree until the bank's inputs meet
+hold at the fast corner by 12 ps, which makes the bank lead its request
+registers. The lead is set by the SRAM input hold at the fast corner:
+
+=========================================  ============
+SRAM input hold, fast corner               ps
+=========================================  ============
+SRAM hold time (typical-only view)         50
+hold uncertainty                           10
+OCV on the unshared clock paths            about 10
+request register clock-to-Q, early         -28
+tap margin                                 12
+lead needed                                about 55
+=========================================  ============
+
+The same lead is about 1.8 times larger at the slow corner, because buffer
+delay scales with the corner while the wire to the bank's 25 fF clock pin
+does not. A lead set at the slow corner would therefore fall short at the
+fast one. At the slow corner the lead comes out of the request-to-bank
+setup, which has over 400 ps to spare, and adds to the return path.
 
 The block is one flat level with no hardened partition inside, so its timing
 at sign-off is already flat timing of the whole block.

@@ -109,3 +109,27 @@ I6   Flat synthesis merges the equal accumulate selects     minor     Each MAC i
      prove 4,618 registers equal to the RTL.                          check (``signoff/ccp_retimed.toml``).                      ``f909331`` (pass); routed netlist
                                                                                                                                  still to run
 ===  =====================================================  ========  =========================================================  ====================================
+
+Closure plan review
+-------------------
+
+===  =====================================================  ========  =========================================================  ====================================
+id   failing case                                           severity  fix                                                         test or run
+===  =====================================================  ========  =========================================================  ====================================
+C1   A bank lead set at SS shrinks at FF, since buffer      serious   Each bank's clock pin has a ``BUFx4`` beside it, fed by a  ``make clock-report`` at SS and FF
+     delay falls about 1.8 times while the wire to the                ``BUFx6f`` at a tap on the clock gates' tree that climbs   (bank lead and input hold per
+     bank's 25 fF clock pin does not. The SRAM input hold             until the bank's inputs meet hold at FF by 12 ps; the      bank), the tree stage's hold
+     needs a lead of about 45 ps at FF, short of which up             lead is derived at FF in the specification (Clock tree).   buffers by class (r12: none on bank
+     to 924 SRAM input pins fail and take 900 to 2,800                                                                           inputs, against 829 in the flow of
+     hold buffers.                                                                                                               ``478f08d``), hold at FF in the
+                                                                                                                                 sign-off run
+C2   16,428 register clock pins against 16 chains of        none      None needed: the chains hold every scan flop.              ``make scan-flush`` through every
+     about 850 flops would leave flops unscanned.                                                                                chain on the final netlist
+C3   Ordering the chains by leaf group leaves hops between  moderate  The chains follow a depth-first walk of the built tree,    hold misses and hold buffers by class
+     branches that split near the root, and out of gated              siblings in turn; the hops that still miss get hold        at the tree stage (r12: 36 scan
+     groups, which fail at FF even at zero skew through               buffers from the repair, counted in the stage log.         hops under the margin and 47 hold
+     OCV on the unshared insertion.                                                                                              buffers on scan paths, against
+                                                                                                                                 5,535 and 8,187); scan flush and
+                                                                                                                                 shift-mode hold at FF in the
+                                                                                                                                 sign-off run
+===  =====================================================  ========  =========================================================  ====================================

@@ -71,6 +71,12 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf groups of up to 40 registers within 50 um. The builder's own choice
+# (10 to 30) took 4,684 buffers in the clock-tree trial of run r12, this one
+# 3,306, with fewer hold misses (432 against 584) and 1,193 leaf groups for
+# the scan order against 1,814.
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 50
 # A scan hop between flops on one leaf meets hold at FF by about 15 ps
 # (clock-to-QN about 30 ps, SI hold under 5 ps at sharp edges, 10 ps of
 # uncertainty), so a 20 ps margin buffered nearly every hop: 17,226 buffers

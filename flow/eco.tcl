@@ -34,6 +34,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(ECO_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
 
 # PARASITICS
 # Sign-off's own extraction can be named by ECO_SLOW_SPEF and ECO_FAST_SPEF.

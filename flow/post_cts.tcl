@@ -1,50 +1,29 @@
-# BANK CLOCKS
-# Each bank's clock pin joins the net of the nearest leaf buffer that clocks
-# flops, so the banks see the flops' insertion delay.
-global bank_clocks
-set block [ord::get_db_block]
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set clocks_flops 0
-  foreach sink [$net getITerms] {
-    if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} { set clocks_flops 1; break }
-  }
-  if {!$clocks_flops} continue
-  lassign [$inst getLocation] x y
-  lappend leaves [list $net $x $y]
-}
-if {![llength $leaves]} {
-  utl::error FLW 920 "the clock tree has no leaf buffer that clocks flops"
-}
-
-foreach iterm $bank_clocks {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "CTS: %s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
-}
-
-# TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which only the
-# built tree gives, so the constraints are read again before repair.
+# built tree gives, so the constraints are read again here.
 set ::clock_tree_built 1
 read_sdc $::env(CCP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+report_clock_skew
+
+# BANK CLOCKS
+source flow/bank_clocks.tcl
+
+# SCAN ORDER
+source flow/scan_nets.tcl
+source flow/scan_order.tcl
+
+# TIMING REPAIR
+# Scan flops stay off the cells that synthesis may map to, not off repair.
+# SDFHx1 drives its fanout slowly (104 ps clock-to-QN into 7 fF at SS on
+# the statistics unit's worst path), and its larger twins share its pins.
+unset_dont_use [get_lib_cells */SDFH*]
+source flow/hold_classes.tcl
+estimate_parasitics -placement
+report_hold_misses "before repair" $::env(HOLD_SLACK_MARGIN)
+repair_timing_helper -setup
+set buffers_before_hold [buffer_names]
+repair_timing_helper -hold
+report_hold_buffers "clock-tree stage" $buffers_before_hold $::env(RESULTS_DIR)/hold_buffers_cts.txt
 detailed_placement
 check_placement -verbose
 global_connect

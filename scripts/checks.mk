@@ -136,7 +136,8 @@ slvt-share-fails:
 # UTILIZATION, SKEW AND INSERTION DELAY
 clock-report:
 	@test -n "$(CHECK_ODB)" || { echo "FAIL clock report: no database in $(CHECK_RESULTS)"; exit 1; }
-	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/clock_report.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=SS $(CHECK_OPENROAD) scripts/clock_report.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=FF $(CHECK_OPENROAD) scripts/clock_report.tcl
 
 # The floorplan has no clock tree.
 clock-report-fails:

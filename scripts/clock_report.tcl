@@ -27,15 +27,22 @@ lappend lines [format "utilization  %.1f%%: standard cells and taps %.0f um2, ma
 
 # INSERTION DELAY
 # Late arrival of the rising clock edge at each clock pin, from the clk
-# port, with the SDC's derates.
+# port, with the SDC's derates. Registers behind a clock gate are counted
+# apart from the free-running ones.
+source flow/clock_nets.tcl
 sta::find_timing -full_update
-set arrivals(registers) {}
+set arrivals(free) {}
+set arrivals(gated) {}
 set arrivals(banks) {}
 set unclocked {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(SDF|DFF)} $master]} {
-    set kind registers
+    set kind free
+    foreach net [tree_path [[$inst findITerm CLK] getNet]] {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} { set kind gated }
+    }
     set pin_name CLK
   } elseif {$master eq "fakeram7_256x32"} {
     set kind banks
@@ -43,16 +50,17 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set pin [sta::find_pin "[$inst getName]/$pin_name"]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
+  set arrival [clock_arrival [sta::find_pin "[$inst getName]/$pin_name"] ""]
+  if {$arrival eq ""} {
     lappend unclocked [$inst getName]
     continue
   }
-  lappend arrivals($kind) [expr {[$path arrival] * 1e12}]
+  lappend arrivals($kind) $arrival
+  set arrival_of([$inst getName]) $arrival
 }
+set arrivals(registers) [concat $arrivals(free) $arrivals(gated)]
 
-foreach kind {registers banks} {
+foreach kind {registers free gated banks} {
   set values [lsort -real $arrivals($kind)]
   if {![llength $values]} {
     lappend lines "$kind: no clock pin with an arrival"
@@ -70,6 +78,42 @@ if {[info exists mean(registers)] && [info exists mean(banks)]} {
   lappend lines [format "banks minus registers, mean insertion: %.1f ps" [expr {$mean(banks) - $mean(registers)}]]
 }
 
+# BANK LEAD
+# Mean arrival at the registers that drive a bank's inputs, less the bank's.
+set leads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x32" || ![info exists arrival_of([$inst getName])]} continue
+  regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+  set sum 0.0
+  set count 0
+  foreach register [request_registers $inst] {
+    if {![info exists arrival_of([$register getName])]} continue
+    set sum [expr {$sum + $arrival_of([$register getName])}]
+    incr count
+  }
+  if {!$count} {
+    lappend unclocked "request registers of bank $index"
+    continue
+  }
+  set lead [expr {$sum / $count - $arrival_of([$inst getName])}]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set hold [lindex [find_timing_paths -path_delay min -to $inputs -group_path_count 1] 0]
+  lappend leads [list $index $lead $count [expr {$hold eq "" ? "none" : [format %.1f [get_property $hold slack]]}]]
+}
+foreach entry [lsort -integer -index 0 $leads] {
+  lappend lines [format "bank %2d  lead %6.1f ps over %d request registers, input hold slack %s ps" {*}$entry]
+}
+if {[llength $leads]} {
+  set sorted [lsort -real -index 1 $leads]
+  lappend lines [format "bank lead min %.1f ps (bank %d), max %.1f ps (bank %d)" \
+    [lindex $sorted 0 1] [lindex $sorted 0 0] [lindex $sorted end 1] [lindex $sorted end 0]]
+}
+
 # REPORT
 set faults [expr {[llength $unclocked] + ![llength $arrivals(registers)] + ![llength $arrivals(banks)]}]
 foreach name [lrange $unclocked 0 9] {
@@ -77,7 +121,7 @@ foreach name [lrange $unclocked 0 9] {
 }
 lappend lines [expr {$faults ? "FAIL clock report: [llength $unclocked] clock pins without arrival" : "PASS clock report: every register and bank clock pin measured"}]
 file mkdir build/checks
-set report [open build/checks/clock_report.txt w]
+set report [open build/checks/clock_report_$corner.txt w]
 foreach line $lines {
   puts $line
   puts $report $line
