@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final eco eco-check \
+.PHONY: all synth floorplan place cts route final eco eco-check route-start route-finish \
 	check-flow check-floorplan check-floorplan-fails early ci clean
 
 all: final
@@ -67,6 +67,22 @@ resume-%:
 	else \
 		$(ORFS) $(STAGE_STEPS_$*) && mv $(STAMPS)/$*.new $(STAMPS)/$*.sha256; \
 	fi
+
+# DETAILED ROUTE
+# The global-route database routed on its own, ROUTE_PASSES router passes
+# at most (the router's own limit by default), for a first look after one
+# pass. The router keeps no checkpoint and cannot go on from a saved route
+# (DRT-1231 on pins left without access, run r13), so a route that stops
+# early is only a measure. The kit has no antenna diode (GRT-0246), so the
+# antenna loop after the router is left out. route-finish adds the fill and
+# writes 5_route.odb.
+ROUTE_PASSES ?= 64
+
+route-start:
+	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$$(($(ROUTE_PASSES) - 1)) SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+route-finish:
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO
 # A round of timing repair on the final database of VARIANT. It is written

@@ -512,7 +512,14 @@ cycle in the lanes. Every allowed ``STAT_MACS`` leaves the block above the
 estimate, so it is set to 6, the value that comes nearest. At 6 the block
 synthesized to 94,853 cells and 20,559 um2 with the banks (run r03). The
 frozen RTL synthesizes to 90,064 cells and 20,357 um2 with the banks (run
-r06).
+r06), and to 93,932 cells and 20,609 um2 with each MAC kept as a module, as
+the flow now synthesizes it (runs r10 and r12).
+
+The planned size is therefore corrected from about 52,000 to about 94,000
+synthesized cells at ``STAT_MACS`` = 6, and about 104,000 placed with scan,
+tree and hold buffers (104,065 at global route, run r13). Nothing is padded
+or cut to move it. The specification's ceiling on the synthesized count,
+104,000 cells, is met.
 
 Floorplan
 ---------

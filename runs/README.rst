@@ -19,6 +19,8 @@ r07    bcef089   global route            0.9         0            -91.1   0     
 r08    2336375   detailed route, pass 2  -0.4        n/a          +7.4    0         5,036     20,357      :doc:`r08_routed`
 r09    2336375   GDS, full sign-off      -14.2       -31.9        +2.7    0         30,696    20,357      :doc:`r09_first_full_pass`
 r10    f909331   global route            -13.9       n/a          +4.7    0         n/a       20,609      :doc:`r10_padding`
+r12    4608f20   global route            -18.6       n/a          +5.0    0         n/a       20,609      :doc:`r12_clock_plan`
+r13    4608f20   detailed route, pass 1  -0.3        n/a          +5.0    0         31,736    20,609      :doc:`r12_clock_plan`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -37,6 +39,11 @@ the figures that ``signoff run --record`` wrote from it.
 For r10 the setup figure is the flow's at global routing after its repair,
 and hold the worst after the second hold pass on placement parasitics; its
 area is that of the synthesized netlist with each MAC kept as a module.
+r12 ran the clock-plan scripts as first written (tap buffers named like their
+nets, scan flops not sized by repair), fixed in commit ``4608f20`` and run
+again as r13 from r12's placement; both figures are the flow's at global
+routing after its repair. r13's DRC figure is the router's marker count
+after its first pass, which ``make route-start ROUTE_PASSES=1`` ran.
 The r06 overflow is that of global placement, the r07 one of global routing. Its area is that of the database after the tree, with the scan
 flops and 16,729 hold buffers, and its DRC figure is the router's marker count
 after its first pass, when the run was stopped. No run has a clean detailed

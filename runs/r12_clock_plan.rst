@@ -176,6 +176,62 @@ stage's log file away, so the stage ended with an error after writing
 ``4_1_cts.odb``. The database was copied to ``4_cts.odb`` by hand, as the
 flow would have, and the figures above are from the stage's output.
 
+r13: global route and the router's first pass
+---------------------------------------------
+
+::
+
+    M2              523088        285077           54.50%             0 /  0 /  0
+    M3              849563        433548           51.03%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1037945 um
+    [INFO RSZ-0032] Inserted 51 hold buffers.
+    [INFO FLW-0009] Clock clk slack -0.318
+    [INFO DRT-0199]   Number of violations = 31736.
+    [INFO DRT-0267] cpu time = 04:03:12, elapsed time = 00:31:48, memory = 33757.55 (MB), peak = 35203.93 (MB)
+
+=============================  ============  ============
+figure                         r10           r13
+=============================  ============  ============
+hold buffers, tree stage       11,650        870
+hold buffers, before routing   2,185         44
+hold buffers, global route     294           51
+cells at global route          117,942       104,065
+tiles of 5 um >= 80% / 90%     23 / 1        6 / 0
+M2 demand                      291,194       285,077
+wirelength um                  1,029,177     1,037,945
+setup after repair ps          -13.9         -0.3
+global-route stage             38 min 35 s   10 min 53 s
+router's first pass            not run       31 min 48 s
+markers after the first pass   not run       31,736
+=============================  ============  ============
+
+The tile counts of r13 come from a new count (cell area per 5 um tile of the
+core, tiles touching a bank left out) that was not run on r10's database,
+which is gone; its median is 0.509 and its 99th percentile 0.769. The first
+pass took a third of r09's time (1 h 46 min), yet left about as many
+markers (r09: 30,696), most of them M2 end-of-line keep-outs (8,892), the
+pass's rechecks (5,931 on M2) and M2 shorts (1,898), which later passes
+clear.
+
+The router keeps no checkpoint, and its passes over the whole block took
+longer than a session in run r08, so we tried to route in steps:
+``make route-start ROUTE_PASSES=1`` ran the first pass and saved
+``5_2_route.odb``, and a second session loaded that database and ran the
+router on it again. It skipped track assignment and the initial route, took
+7 minutes to reach a fifth of its first pass, and then stopped::
+
+    [ERROR DRT-1231] Pin u_solver.g_storage\[1\].g_lower\[12\].entry_value\[16\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_sequencer.current_state\[1\]$_SDFFE_PP0P_/D does not have access point
+    Error: route_step.tcl, 10 DRT-1231
+
+Eight pins had lost their access to the wires already there. Clearing
+those nets' wires and running again may get past it, but every try costs a
+load and part of a pass, and it was not tried. The installed router does
+not go on from a saved route as it stands, so the step script was not kept,
+and the route was started again from the global route with the router's
+full schedule (``make route-start``, ROUTE_PASSES at its default of 64).
+ROUTE_FULL_RESULT
+
 Not checked
 -----------
 
@@ -185,3 +241,9 @@ Not checked
   runs the tree stage again with that name.
 - Clock wires are estimated on M5. Global routing does not hold clock nets
   to M5 and above, so the extracted insertion will differ.
+- The hold pass before global routing (``flow/pre_route.tcl``) runs in a
+  session of its own, which estimates clock wires at the platform's
+  51 ohm/um rather than on M5; some of its 44 buffers went to bank inputs
+  (bank 10's ``addr_in`` and ``wd_in``) that the tree stage's estimate did
+  not need. It was left as it is for r13.
+- The tile count of r10 and r13 is not the same script, see above.

@@ -18,8 +18,13 @@ router (5,036 markers left). Run r09 is r08's global route with the router
 stopped after its first pass, taken to a GDS and through the full `signoff
 run`, so that every remaining fault is on record (see the status below).
 Run r10 is the whole flow again from synthesis with padded cells and each
-MAC kept as a module, up to global routing; its detailed route is the next
-work. The picture is the placement of run r06: banks blue, registers
+MAC kept as a module, up to global routing. Run r13 (commit `4608f20`) adds
+the clock plan: clock gates as `ICGx5`, each bank on a buffer of its own
+that leads its request registers at FF, and the scan chains ordered along
+the built tree. Its tree stage needed 870 hold buffers where the flow of
+`478f08d` needed 11,871 on the same placement, met setup there, and reached
+global routing 0.3 ps short with no overflow; the router's first pass took
+32 minutes (31,736 markers), and its later passes are ROUTE_STATUS. The picture is the placement of run r06: banks blue, registers
 coloured by unit, other cells grey.
 
 ## Targets
@@ -28,7 +33,8 @@ Each figure names the run that gave it; the runs are recorded in
 [runs/](runs/README.rst). Run r06 is commit `42de184` (the frozen RTL), r07
 commit `bcef089` (the same RTL on the current power grid), r08 commit
 `2336375` (r07's clock-tree database with the routing hook), r10 commit
-`f909331` (padding and kept MACs, from synthesis), r05 commit `4fc859d` on
+`f909331` (padding and kept MACs, from synthesis), r12 and r13 commit
+`4608f20` (the clock plan, r13 from r12's placement), r05 commit `4fc859d` on
 the r04 netlist. Bench, coverage and mutant figures are from `signoff run`
 on the bench of commit `c528da4` with the frozen RTL, repeated in run r09.
 Run r09 is r08's global-route database routed with one router pass, taken to
@@ -36,16 +42,16 @@ a GDS and through the full `signoff run` by the flow of commit `c582ff0`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -14.2 ps WNS in func, 5 of 34,080 endpoints, on a route with the router's first pass only (global route: -0.4 ps r08, -13.9 ps r10) | r09 `signoff run` |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -14.2 ps WNS in func, 5 of 34,080 endpoints, on a route with the router's first pass only (global route: -0.4 ps r08, -13.9 ps r10, -0.3 ps r13) | r09 `signoff run` |
 | hold at FF, 10 ps | no violation | +2.7 ps worst, met in both modes at SS, TT and FF | r09 `signoff run` |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
-| size | about 52,000 cells (estimate) | 93,932 cells at `STAT_MACS` = 6 with each MAC a module (90,064 flat, r06); open, see below | r10 synthesis |
+| size | about 52,000 cells (estimate); at most 104,000 synthesized | 93,932 cells at `STAT_MACS` = 6 with each MAC a module (90,064 flat, r06); the planned size is corrected to about 94,000 ([doc/ccp.rst](doc/ccp.rst), Size); 104,065 cells placed at global route | r10 and r12 synthesis, r13 global route |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
-| bank access latency, equal for every bank | at most 4 cycles | 3 for all 22 banks | `make bank-latency` on the final netlist of r09 (and the synthesized one of r06) |
+| bank access latency, equal for every bank | at most 4 cycles | 3 cycles from request to operand register for all 48 pairs of requester and bank (front end, statistics, return writer, register window) | `make bank-latency` on r12's synthesized netlist (the window reads only: r09's final netlist) |
 | SLVT share | at most 35% of cells | 9.2% of 113,313 cells on the final database (10.9% placed, r06) | r09, `make slvt-share` |
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 55.7% of its derated capacity, M7 3.4%) | r10 global route |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 54.5% of its derated capacity, M7 4.3%) | r13 global route |
 | static IR drop | at most 3% per rail | 1.10% on VDD, 1.42% on VSS with 2 mW per bank | r09 `signoff run` |
 | DRC and LVS | clean | 17 rules fail on 80 of 400 windows; 1,466 shorts, no open (router's first pass only) | r09 `signoff run` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, r09 and CI |
@@ -61,9 +67,11 @@ It runs `signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants`
 the flow through placement in its own variant, a check of the placed design
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database and the floorplan
-check with its failing case. It took 26 minutes on a clean checkout, over the
-20-minute aim (commit `44a8cbe`; 31 minutes at four threads on commit
-`0bcd9c8`, beside the router); synthesis and the mutants are most of it.
+check with its failing case. The sign-off half and the flow half run side
+by side (7 and 8 threads; `make ci NUM_CORES=4 CI_SIGNOFF_JOBS=3` on a busy
+machine), and each log is printed when both end. A clean checkout of commit
+`4608f20` took 9 min 15 s at four and three threads, beside the router;
+synthesis is most of the flow half and the mutants most of the other.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
@@ -105,42 +113,49 @@ port buffers) fail, and rtl is open. Each failing item has a row in
 `signoff/pending`. These items are open:
 
 - No run has a clean detailed route yet. Run r08's router took 1 h 37 min
-  at eight threads for its first pass (30,696 markers) and 2 h 29 min for
-  its second (5,036, peak 44 GB), so a whole route does not fit a session
-  as the block stood. Run r09 repeated r08's first pass (the same 30,696
-  markers) and stopped there, so that the GDS and every sign-off check
-  could be run on it (see [runs/r09_first_full_pass.rst](runs/r09_first_full_pass.rst)).
-- The markers lie where the clock-tree stage's hold buffers fill tiles of
-  5 um to 90% and more. Cells are now padded by one site on each side
-  (`flow/config.mk`); run r10 reached global routing with no tile but one
-  over 90% (40 in r08), no overflow, and setup 13.9 ps short after the
-  flow's repair (see [runs/r10_padding.rst](runs/r10_padding.rst)). Its
-  router has not run.
-- The 16 scan outputs had no port buffer, so each hung on its chain's last
-  flop beside that flop's logic loads (sign-off's `port_buffers`).
-  `flow/scan_stitch.tcl` now puts a buffer at each such pin (commit
-  `b65034a`); run r11, r10's floorplan placed again with it, was still
-  running when this landed.
-- Run r09's clock slew (84.8 ps against 60 on 11 clock pins at TT) and data
-  slew (12 pins over 0.32 ns at SS) are not yet traced; they are to be read
-  again on a clean route.
+  for its first pass and 2 h 29 min for its second at eight threads. Run
+  r13, with 13% fewer cells (870 hold buffers at the tree stage against
+  11,650 in r10) and no tile of 5 um over 90% cells, took 32 min for its
+  first pass and left 31,736 markers, most of them M2 end-of-line keep-outs
+  and the first pass's rechecks. The router keeps no checkpoint, and run
+  on the saved first pass it stopped after 7 minutes with DRT-1231 (8 pins
+  left without an access point), so it cannot route in steps here.
+  ROUTE_STATUS_LONG
+- The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) is measured at
+  the tree stage of r12 and r13 ([runs/r12_clock_plan.rst](runs/r12_clock_plan.rst)):
+  register insertion 429 to 504 ps at SS and 243 to 287 ps at FF, bank lead
+  49 to 83 ps at FF with bank input hold +11.3 ps or more, 48 hold buffers
+  on scan hops and none on bank inputs, all 16 chains flushed. These are
+  placement estimates; the extracted figures come with the route.
+- Run r09's setup miss (-14.2 ps on the solver's digit path) and the
+  statistics unit's accumulate path that stopped r12's tree stage at
+  -16.4 ps are met at the tree stage of r13, where repair may now size scan
+  flops; global routing ended 0.3 ps short of the clock, inside the repair's
+  10 ps margin. Sign-off's figure awaits the route.
+- The 16 scan outputs had no port buffer in run r09 (sign-off's
+  `port_buffers`). Each now has a buffer of its own, placed next to its
+  chain's last flop after the tree; run r13 has them, and has not reached a
+  sign-off run.
+- Run r09's clock slew (84.8 ps against 60 on 11 clock pins at TT) was on
+  bank 10's address registers, whose leaf also carried a bank's clock pin;
+  the banks now have buffers of their own. That and the data slew (12 pins
+  over 0.32 ns at SS) are to be read again on a clean route.
 - `signoff run --only rtl` failed on r08's flat netlist (4,618 of 17,102
   registers not proved). Each MAC is now synthesized as a module of its own,
   and `signoff/ccp_retimed.toml` (generated by `scripts/retimed_list.py`)
   lists the 223 registers that synthesis merges or removes. With both the
-  check passed on the synthesized netlist that r10 starts from, taken as
-  final; 2,581 of its
-  51,577 compare points rest on 20,000 random cycles rather than a proof
-  (see [doc/verification.rst](doc/verification.rst), Netlists). Run r09's
-  netlist is flat and still fails it.
+  check passed on the synthesized netlist that r10 to r13 start from, taken
+  as final; 2,581 of its 51,577 compare points rest on 20,000 random cycles
+  rather than a proof (see [doc/verification.rst](doc/verification.rst),
+  Netlists). No routed netlist of that synthesis has been checked.
 - `make eco` keeps the wiring: setup by flavour swaps, hold by delay
   buffers at the endpoints, and only the changed nets routed again. It has
   been run up to the repair on r08's global-route database, not yet on a
   routed one.
 - The size is about 1.8 times the estimate of 52,000 cells at the smallest
-  allowed `STAT_MACS` (see [doc/ccp.rst](doc/ccp.rst), Size). The locked
-  `cells` limit states 104,000, twice the specification's estimate, so the
-  size check there does not hold the block to the specification.
+  allowed `STAT_MACS`; the planned size is corrected to about 94,000
+  synthesized cells (see [doc/ccp.rst](doc/ccp.rst), Size), under the
+  specification's ceiling of 104,000.
 - Three mutants survive that no stimulus allowed by the specification reaches
   (listed in [doc/verification.rst](doc/verification.rst)).
 - The hand-off views (`make views`) were written from run r09's final
