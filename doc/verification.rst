@@ -112,7 +112,8 @@ target             check                                                       s
                    inverted once per flop
 ``bank-latency``   netlist simulation: reads of every bank by each requester,  a bank with one extra output
                    timed from the bank's RQ register to the requester's        register
-                   operand register, one count for all and at most four
+                   operand register, one count for all and at most four,
+                   with the slow-corner delays of a routed database
 ``return-slack``   worst setup slack from each bank's ``rd_out`` to its RT     a 200 ps clock
                    registers at the slow corner, with the positions of the
                    bank and of that register
@@ -138,12 +139,12 @@ kit's Verilog cell models are read in place.
 Bank latency
 ~~~~~~~~~~~~
 
-``make bank-latency`` simulates the variant's latest netlist (``1_2_yosys.v``,
-or ``6_final.v`` once there is one) in Icarus with the kit's cell models, read
-as RVT, and our SRAM model. Each bank first gets a word of its own through the
-register window and reads it back. Then the workload case drives ``unit_``,
-``desc_`` and ``ret_`` with its descriptors and beat counts, and each block's
-chroma goes back from its first prediction on. The samples are pseudo-random
+``make bank-latency`` simulates a netlist of the block in Icarus with the
+kit's cell models, read as RVT, and our SRAM model, with the clock at 943 ps.
+Each bank first gets a word of its own through the register window and reads
+it back. Then the workload case drives ``unit_``, ``desc_`` and ``ret_`` with
+its descriptors and beat counts, and each block's chroma goes back from its
+first prediction on. The samples are pseudo-random
 rather than the case's, so that a word read can be told apart from what its
 operand register held before.
 
@@ -168,24 +169,84 @@ The return writer merges only into unit rows, which lie in banks 16, 17, 19
 and 20. Banks 18 and 21 hold above rows only, and the check lists them as
 never read by it. The return writer reaches banks 17 and 20 only with rows
 18 to 31 of a block, which the workload's third block returns, so the run
-takes about 7,800 cycles (three minutes on the synthesized netlist). It ends
-once every requester has a checked read of each of its banks.
+takes about 7,800 cycles (ten minutes on the synthesized netlist beside a flow
+run). It ends once every requester has a checked read of each of its banks.
 
 The check prints a line for each requester and bank: its reads, the reads
 timed, those whose operand register held an equal value already (not timed),
 the reads lost, and the cycles from RQ to RT and from RQ to the operand
-register. It passes when every requester has timed reads of each of its
-banks, no read is lost, and every timed read took the same number of cycles,
-at most four. A front-end read is timed in the banks of its rows 2 and 3
+register. It then prints a line for each bank, with the cycles from RQ to RT
+and from RQ to the operand register over all of the bank's requesters, and
+the times after the rising edge at the ``clk`` port at which the bank's RQ
+registers, SRAM output and RT registers changed. It passes when every
+requester has timed reads of each of its banks, no read is lost, every timed
+read took the same number of cycles, at most four, and no register that the
+testbench reads, and no output port, changes at or after the strobe at which
+it reads them. A front-end read is timed in the banks of its rows 2 and 3
 only. Their centre sum adds an even bank and the odd bank after it, so a
 late bank also fails the reads of its partner.
 
-The simulation is zero-delay. Routed delays are not used, because Icarus 13
-does not evaluate the ``$setuphold`` checks of the kit's flop models or the
-TIMINGCHECK entries of an SDF file (it warns that both are not supported),
-and our SRAM model has no timing arcs to annotate. An SDF run could shift
-edges but would never flag a late arrival. The timing of these paths is
-covered by ``return-slack`` and by the STA of sign-off.
+Without an SDF the run is zero-delay. It takes the variant's latest netlist
+(``1_2_yosys.v``, or ``6_final.v`` once there is one), and the testbench
+drives its inputs and reads the registers at the falling edge of the clock.
+
+When the checked database (``CHECK_ODB``) is ``5_route.odb`` or
+``6_final.odb``, the run takes its delays at the slow corner.
+``scripts/write_sdf.tcl`` reads the database with the SS libraries and the
+functional constraints, propagates the clocks, reads the flow's SPEF beside
+the database or extracts the routed wires with OpenRCX and the platform's
+rules, and writes an SDF (``build/checks/latency_sdf/ccp.sdf``) and a netlist
+of the same database beside it. ``LATENCY_SDF`` names another SDF. A
+database without routes is refused unless ``LATENCY_SDF_ESTIMATE=1`` is
+given, which takes the placement estimate and serves only to try the delay
+run before there is a route. The testbench then drives its inputs and reads
+the registers 800 ps after each rising edge at the ``clk`` port
+(``LATENCY_STROBE``), after the last register has changed.
+
+Icarus 13 cannot take that SDF as written. We tried each kind of entry on
+small netlists and on the placed netlist of run r14:
+
+=====================  ==========================================================
+SDF entry              Icarus 13
+=====================  ==========================================================
+IOPATH                 annotated on the specify paths of the kit's models with
+                       ``-gspecify``, the flops' ``posedge CLK`` paths included
+values                 read in the models' unit (ns) whatever TIMESCALE says,
+                       and rounded to the models' 10 ps
+COND                   the writer's expressions are a syntax error that ends
+                       the annotation, and Icarus has no conditional delays
+TIMINGCHECK            not supported, and the kit's ``$setuphold`` turns into
+                       plain copies of D and CLK
+INTERCONNECT           needs ``-ginterconnect``, and took about 8 s for each
+                       load of a net with 6,766 loads
+IOPATH to a bus bit    a syntax error (the SRAM's ``rd_out[5]``)
+escaped instance name  split at each dot, so the instance is not found
+=====================  ==========================================================
+
+Its search for an instance also runs over the whole top level. The first 8%
+of the IOPATH entries of the placed netlist took 4.5 minutes, so all of them
+would take about 55 minutes.
+The SDF is therefore not annotated. ``scripts/latency_probes.py`` writes its
+delays into the netlist instead. Every cell output drives its net through a
+continuous assignment with a rise and a fall delay: the largest arc into
+that pin (the slow value of each, conditional arcs and the bits of a bus
+included), plus the wire delay of the net to its farthest load. This keeps
+the clock insertion of every register and bank, the clock-to-output of every
+flop and of the SRAM, and every data path, at 1 ps. It leaves out:
+
+- the differences between the arcs from the inputs of a cell, because the
+  slowest is used for all of them
+- the differences between the loads of a net
+- the wires from the input ports
+- the OCV derates, and the SRAM's 10% for its typical-only view (its read arc
+  is the view's 218 ps)
+- every setup, hold and width check
+
+A flop takes its D input at the instant its clock edge arrives. A late path
+therefore shows only once its data arrives after that edge, as a read one
+cycle late, and a hold race only once the data changes before the edge
+arrives. Setup and hold margins are left to ``return-slack`` and to the STA
+of sign-off.
 
 Run r12's synthesized netlist (``make bank-latency VARIANT=r12``) passed
 with 3 cycles from RQ to the operand register and 2 from RQ to RT for all 48
@@ -205,6 +266,46 @@ With bank 7's SRAM output a cycle late (``make bank-latency-fails``), every
 front-end read of banks 6 and 7 and the window read of bank 7 was lost
 before the operand register, and the check failed. Bank 6's RT still loaded
 in 2 cycles, which shows that it failed only as bank 7's partner.
+
+Run r14's synthesized netlist gave the same figures at zero delay, in 10
+minutes, and with bank 7 late it failed in the same way.
+
+The delay run has been tried on run r14's tree database (``4_cts.odb``,
+copied, with ``LATENCY_SDF_ESTIMATE=1``), so its wire delays are placement
+estimates and its clock tree is the built one. Writing the SDF and the
+netlist took about a minute. The 490,767 IOPATH entries (302,517 of them
+conditional) gave the delays of 95,857 cell outputs. The 637,218 timing checks
+and the wires of 209 input ports were left out. The wire delays of one net
+differed by up to 69.3 ps between its loads, and by over 5 ps on 3,223 of
+95,913 nets. The run passed with 3 cycles from RQ to the operand register
+and 2 from RQ to RT for all 48 pairs, with the same timed reads as the
+zero-delay run, in 12 minutes. The delays moved every change off the clock
+edge (ps after the rising edge at the ``clk`` port, over the 22 banks):
+
+=====================  ==========
+changed                ps
+=====================  ==========
+RQ registers           424 to 545
+SRAM outputs           468 to 549
+RT registers           413 to 577
+operand registers      415 to 493
+output ports           522 to 683
+=====================  ==========
+
+Every change came before the 800 ps strobe. A run of 300 cycles with the
+strobe at 300 ps reported an output port changing at 683 ps, after the
+strobe, and failed.
+
+With bank 7's SRAM output a cycle late, the delay run failed as the
+zero-delay run does (567 reads lost, on front end 6 and 7 and register
+window 7). In a copy of the SDF with bank 7's read arc set to 1,200 ps,
+longer than the clock period, that bank's SRAM output never settled, because
+the delays are inertial and the output changes every cycle. No read of bank
+7 reached its RT register, and the run failed on the same reads.
+
+The delay run has not been made on a routed database, because none existed
+yet, so the extraction in ``scripts/write_sdf.tcl`` has not run and the
+figures above rest on placement estimates.
 
 Return slack
 ~~~~~~~~~~~~

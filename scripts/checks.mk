@@ -80,26 +80,54 @@ scan-flush-fails:
 # the register window, on a netlist, timed from the bank's request register
 # to the requester's operand register. Registers are found by name, and the
 # traffic is the workload case's first blocks.
+#
+# With an SDF (LATENCY_SDF) the run takes the slow-corner delays of the
+# database that CHECK_ODB names, on the netlist written beside the SDF from
+# that database, and the testbench moves its strobe to LATENCY_STROBE ps
+# after the clock edge. A routed database gets its SDF by default. Icarus
+# annotates an SDF of this size far too slowly, so the delays are written
+# into the netlist instead, and no setup or hold window is checked.
 LATENCY_DIR ?= $(CHECKS)/latency
 LATENCY_MODELS ?= tests/sim/fakeram7_256x32.v
+LATENCY_SDF ?= $(if $(filter %5_route.odb %6_final.odb,$(CHECK_ODB)),$(CHECKS)/latency_sdf/ccp.sdf)
+LATENCY_SIMULATED ?= $(if $(LATENCY_SDF),$(basename $(LATENCY_SDF)).v,$(LATENCY_NETLIST))
+LATENCY_STROBE ?= 800
+LATENCY_SDF_ESTIMATE ?= 0
+LATENCY_CYCLES ?= 20000
 
-bank-latency:
-	@test -n "$(LATENCY_NETLIST)" -a -f "$(LATENCY_NETLIST)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
+ifneq ($(LATENCY_SDF),)
+$(LATENCY_SDF): $(CHECK_ODB)
+	@test -n "$(CHECK_ODB)" || { echo "FAIL bank latency: no database in $(CHECK_RESULTS) for the SDF"; exit 1; }
+	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=SS LATENCY_SDF=$@ LATENCY_SDF_ESTIMATE=$(LATENCY_SDF_ESTIMATE) \
+		$(CHECK_OPENROAD) scripts/write_sdf.tcl
+endif
+
+bank-latency: $(LATENCY_SDF)
+	@test -n "$(LATENCY_SIMULATED)" -a -f "$(LATENCY_SIMULATED)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
 	mkdir -p $(LATENCY_DIR)
-	python3 scripts/latency_probes.py $(LATENCY_NETLIST) $(LATENCY_DIR)/probes.svh
-	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(LATENCY_NETLIST) > $(LATENCY_DIR)/simulated.v
-	iverilog -g2012 -I $(LATENCY_DIR) -o $(LATENCY_DIR)/latency.vvp -s ccp_latency_tb tests/sim/ccp_latency_tb.sv \
-		$(LATENCY_DIR)/simulated.v $(LATENCY_MODELS) $(CELL_MODELS) > $(LATENCY_DIR)/compile.log 2>&1 \
-		|| { grep -v ifnone $(LATENCY_DIR)/compile.log | head -20; echo "FAIL bank latency: Icarus cannot compile the netlist"; exit 1; }
-	vvp -n $(LATENCY_DIR)/latency.vvp | tee $(LATENCY_DIR)/latency.log
+	python3 scripts/latency_probes.py $(LATENCY_SIMULATED) $(LATENCY_DIR) $(LATENCY_SDF)
+	iverilog -g2012 -I $(LATENCY_DIR) -o $(LATENCY_DIR)/latency.vvp \
+		-s ccp_latency_tb tests/sim/ccp_latency_tb.sv $(LATENCY_DIR)/simulated.v $(LATENCY_MODELS) $(CELL_MODELS) \
+		> $(LATENCY_DIR)/compile.log 2>&1 \
+		|| { grep -v 'ifnone\|Timing checks' $(LATENCY_DIR)/compile.log | head -20; echo "FAIL bank latency: Icarus cannot compile the netlist"; exit 1; }
+ifeq ($(LATENCY_SDF),)
+	@echo "bank latency at zero delay: no SDF, so no cell or wire delay is simulated"
+	vvp -n $(LATENCY_DIR)/latency.vvp +cycles=$(LATENCY_CYCLES) | tee $(LATENCY_DIR)/latency.log
+else
+	@echo "bank latency with the delays of $(LATENCY_SDF): $$(cat $(basename $(LATENCY_SDF)).txt)"
+	@echo "delays in the netlist: each cell output takes its slowest arc and its net's wire to the farthest load; no setup or hold window is checked"
+	vvp -n $(LATENCY_DIR)/latency.vvp +delays=$(LATENCY_SDF) +strobe=$(LATENCY_STROBE) +cycles=$(LATENCY_CYCLES) | tee $(LATENCY_DIR)/latency.log
+endif
 	tail -n 2 $(LATENCY_DIR)/latency.log | grep -q '^PASS bank latency'
 
 # Bank 7's SRAM delivers its read data a cycle late.
-bank-latency-fails:
-	@test -n "$(LATENCY_NETLIST)" -a -f "$(LATENCY_NETLIST)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
+bank-latency-fails: $(LATENCY_SDF)
+	@test -n "$(LATENCY_SIMULATED)" -a -f "$(LATENCY_SIMULATED)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
 	mkdir -p $(CHECKS)/latency_damaged
-	sed 's/^\( *\)fakeram7_256x32 \(\\g_bank\[7\]\.\)/\1fakeram7_256x32_late \2/' $(LATENCY_NETLIST) > $(CHECKS)/latency_damaged/netlist.v
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-latency LATENCY_DIR=$(CHECKS)/latency_damaged LATENCY_NETLIST=$(CHECKS)/latency_damaged/netlist.v \
+	sed 's/^\( *\)fakeram7_256x32 \(\\g_bank\[7\]\.\)/\1fakeram7_256x32_late \2/' $(LATENCY_SIMULATED) > $(CHECKS)/latency_damaged/netlist.v
+	grep -q '^ *fakeram7_256x32_late ' $(CHECKS)/latency_damaged/netlist.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-latency LATENCY_DIR=$(CHECKS)/latency_damaged \
+		LATENCY_SIMULATED=$(CHECKS)/latency_damaged/netlist.v LATENCY_SDF=$(LATENCY_SDF) \
 		LATENCY_MODELS="tests/sim/fakeram7_256x32.v tests/cases/late_bank/fakeram7_256x32_late.v"
 	grep -q '^FAIL bank latency' $(CHECKS)/latency_damaged/latency.log
 	grep -E '^(front end|register window) +7 .*never reached' $(CHECKS)/latency_damaged/latency.log

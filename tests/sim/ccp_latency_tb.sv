@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 module ccp_latency_tb;
 
   localparam int BANKS = 22;
@@ -25,7 +25,29 @@ module ccp_latency_tb;
   wire        pred_valid;
   wire [15:0] scan_out;
 
-  always #0.5 clk = ~clk;
+  localparam realtime PERIOD = 0.943;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  // STROBE
+  // The bench drives its inputs and reads every register at the strobe,
+  // +strobe ps after each rising edge at the clk port (the falling edge if
+  // none is given). With the netlist's delays it must come after the last
+  // register has changed, which the report checks. +delays names their SDF.
+  realtime strobe_delay = PERIOD / 2;
+  logic    strobe = 1'b0;
+  int      strobe_ps;
+  string   sdf_file = "";
+
+  initial begin
+    if ($value$plusargs("strobe=%d", strobe_ps)) strobe_delay = strobe_ps / 1000.0;
+    void'($value$plusargs("delays=%s", sdf_file));
+  end
+
+  always @(posedge clk) begin
+    strobe <= #(strobe_delay) 1'b1;
+    strobe <= #(strobe_delay + 0.1) 1'b0;
+  end
 
   ccp dut (
     .clk        (clk),
@@ -56,7 +78,7 @@ module ccp_latency_tb;
   // REGISTER PORT
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
-    @(negedge clk);
+    @(posedge strobe);
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = address;
@@ -66,21 +88,23 @@ module ccp_latency_tb;
         $display("FAIL bank latency: no acknowledge for 0x%03h", address);
         $finish;
       end
-      @(negedge clk);
+      @(posedge strobe);
     end
     read_data = reg_rdata;
     reg_req = 1'b0;
-    while (reg_ack !== 1'b0) @(negedge clk);
+    while (reg_ack !== 1'b0) @(posedge strobe);
   endtask
 
   // PROBES
   // RQ is each bank's request register and RT its return register. The
   // operand registers are the front end's window slots, the statistics
   // queue's chroma samples, the return writer's merge word and reg_rdata.
+  // The SRAM outputs are read for their change times only.
   wire [BANKS-1:0]    request_ce;
   wire [BANKS-1:0]    request_we;
   wire [8*BANKS-1:0]  request_addr;
   wire [32*BANKS-1:0] request_wdata;
+  wire [32*BANKS-1:0] sram_word;
   wire [32*BANKS-1:0] return_word;
   wire [32*11-1:0]    slot_centre;
   wire [2:0]          slot_enable;
@@ -156,7 +180,7 @@ module ccp_latency_tb;
     end
   end
 
-  always @(negedge clk) begin
+  always @(posedge strobe) begin
     unit_valid <= traffic && unit_sent < sizes[0];
     for (int lane = 0; lane < 8; lane++) begin
       unit_data[10 * lane +: 10] <= sample(8 * unit_sent + lane);
@@ -535,7 +559,7 @@ module ccp_latency_tb;
     end
   endtask
 
-  always @(negedge clk) begin
+  always @(posedge strobe) begin
     if (monitor_on) begin
       check_flights();
       new_reads();
@@ -562,6 +586,51 @@ module ccp_latency_tb;
     return result;
   endfunction
 
+  // CHANGE TIMES
+  // Each change is timed in ps after the last rising edge at the clk port.
+  // At zero delay every register changes at the edge itself.
+  localparam int RQ = 0;
+  localparam int SRAM = 1;
+  localparam int RT = 2;
+  localparam int OPERANDS = 3;
+  localparam int PORTS = 4;
+
+  real change_early [5][BANKS];
+  real change_late [5][BANKS];
+
+  initial begin
+    for (int group = 0; group < 5; group++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        change_early[group][bank] = 1.0e6;
+        change_late[group][bank] = -1.0;
+      end
+    end
+  end
+
+  task automatic note_change(input int group, input int bank);
+    longint ticks;
+    real    offset;
+    if (monitor_on) begin
+      ticks = longint'($realtime * 10000.0) - longint'(PERIOD * 5000.0);
+      offset = (ticks % longint'(PERIOD * 10000.0)) / 10.0;
+      if (offset < change_early[group][bank]) change_early[group][bank] = offset;
+      if (offset > change_late[group][bank]) change_late[group][bank] = offset;
+    end
+  endtask
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_change
+    always @(request_ce[bank], request_we[bank], request_addr[8 * bank +: 8], request_wdata[32 * bank +: 32]) note_change(RQ, bank);
+    always @(sram_word[32 * bank +: 32]) note_change(SRAM, bank);
+    always @(return_word[32 * bank +: 32]) note_change(RT, bank);
+  end
+
+  always @(slot_centre, slot_enable, stats_position, stats_used, stats_requested, stats_entry, stats_chroma, merge_data,
+           merge_mask, window_data) begin
+    note_change(OPERANDS, 0);
+  end
+
+  always @(reg_ack, reg_rdata, unit_ready, desc_ready, ret_ready, pred_valid, pred_data) note_change(PORTS, 0);
+
   // SEQUENCE
   // Each bank first gets a word of its own through the window and reads it
   // back. The case's traffic follows until a read of every planned bank and
@@ -569,13 +638,13 @@ module ccp_latency_tb;
   initial begin
     logic [31:0] data;
 
-    repeat (4) @(negedge clk);
+    repeat (4) @(posedge strobe);
     if (^sizes[1] === 1'bx || sizes[1] == 0 || sizes[1] > 64) begin
       $display("FAIL bank latency: no case of at most 64 descriptors in %s", folder);
       $finish;
     end
     rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (4) @(posedge strobe);
     monitor_on = 1'b1;
 
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -589,9 +658,9 @@ module ccp_latency_tb;
     end
 
     traffic = 1'b1;
-    while (!all_checked() && edges < cycles) @(negedge clk);
+    while (!all_checked() && edges < cycles) @(posedge strobe);
     traffic = 1'b0;
-    repeat (DEADLINE + 1) @(negedge clk);
+    repeat (DEADLINE + 1) @(posedge strobe);
     report();
     $finish;
   end
@@ -609,6 +678,16 @@ module ccp_latency_tb;
     return text;
   endfunction
 
+  function automatic string times(input int group, input int bank);
+    string text;
+    if (change_late[group][bank] < 0.0) begin
+      text = "-";
+    end else begin
+      text = $sformatf("%0.1f-%0.1f", change_early[group][bank], change_late[group][bank]);
+    end
+    return text;
+  endfunction
+
   task automatic report();
     int latency;
     int failed;
@@ -616,6 +695,9 @@ module ccp_latency_tb;
     int lost_reads;
     int pairs;
     string faulty;
+    bit late;
+    real latest;
+    string delays;
 
     $display("bank latency on %0d edges: %0d unit beats, %0d descriptors, %0d blocks predicted, %0d return beats",
              edges, unit_sent, descriptors_sent, predicted_blocks, return_total);
@@ -670,7 +752,58 @@ module ccp_latency_tb;
       end
     end
     if (overflow > 0) $display("%0d reads could not be followed, too many in flight", overflow);
-    if (failed || missing || lost_reads || map_errors || overflow || latency < 0 || latency > 4) begin
+
+    // BANKS
+    // The cycles over every requester of the bank, and the change times
+    // after the rising edge at the clk port.
+    $display("");
+    $display("%4s  %8s  %8s  %14s  %14s  %14s", "bank", "RQ to RT", "RQ to OP", "RQ changes ps", "SRAM out ps",
+             "RT changes ps");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int return_low;
+      int return_high;
+      int operand_low;
+      int operand_high;
+      string note;
+      return_low = 99;
+      return_high = -1;
+      operand_low = 99;
+      operand_high = -1;
+      for (int requester = 0; requester < 4; requester++) begin
+        if (return_min[requester][bank] < return_low) return_low = return_min[requester][bank];
+        if (return_max[requester][bank] > return_high) return_high = return_max[requester][bank];
+        if (timed[requester][bank] > 0 && operand_min[requester][bank] < operand_low) operand_low = operand_min[requester][bank];
+        if (timed[requester][bank] > 0 && operand_max[requester][bank] > operand_high) operand_high = operand_max[requester][bank];
+      end
+      note = "";
+      if (operand_high < 0) begin
+        note = "  no timed read";
+      end else if (operand_low != latency || operand_high != latency) begin
+        note = "  count differs";
+      end
+      if (lost[FRONT][bank] + lost[STATS][bank] + lost[RETURN][bank] + lost[WINDOW][bank] > 0) note = {note, "  reads lost"};
+      $display("%4d  %8s  %8s  %14s  %14s  %14s%s", bank, span(return_low, return_high), span(operand_low, operand_high),
+               times(RQ, bank), times(SRAM, bank), times(RT, bank), note);
+    end
+
+    // The bench reads every register at the strobe, so the last change must
+    // come before it.
+    late = 0;
+    latest = -1.0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (change_late[RQ][bank] > latest) latest = change_late[RQ][bank];
+      if (change_late[RT][bank] > latest) latest = change_late[RT][bank];
+    end
+    if (change_late[OPERANDS][0] > latest) latest = change_late[OPERANDS][0];
+    if (change_late[PORTS][0] > latest) latest = change_late[PORTS][0];
+    late = latest >= strobe_delay * 1000.0;
+    delays = "zero";
+    if (sdf_file != "") delays = {"SDF ", sdf_file};
+    $display("");
+    $display("delays: %s; operand registers change %s ps and output ports %s ps after the clock edge, strobe at %0.1f ps",
+             delays, times(OPERANDS, 0), times(PORTS, 0), strobe_delay * 1000.0);
+    if (failed || missing || lost_reads || map_errors || overflow || latency < 0 || latency > 4 || late) begin
+      if (late) $display("a register or port changes %0.1f ps after the clock edge, at or after the strobe", latest);
       $display("FAIL bank latency: %0d reads lost, %0d pairs with another count, %0d without a timed read, %0d map errors, first count %0d, limit 4 (%s)",
                lost_reads, failed, missing, map_errors, latency, faulty);
     end else begin
