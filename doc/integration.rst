@@ -1,49 +1,239 @@
 Integration notes
 =================
 
-The chip receives ``ccp`` as one hardened block, placed once in each decoder
-pipe. Its outline is 199.8 um square, with the signal pins on M4 (west and
-east edges) and M5 (north and south edges) and the supply pins ``VDD`` and
-``VSS`` on M9 straps. The ports and their budgets are given in
-:doc:`interface`, the floorplan and clocking in :doc:`ccp`.
+The chip receives ``ccp`` as one hardened block and places one instance in
+each of its two decoder pipes. The outline is 199.8 um square. It was fixed
+at RTL freeze together with the pins, and neither changes from here on. The
+signal pins are on M4 (west and east edges) and M5 (north and south edges),
+and the supply pins ``VDD`` and ``VSS`` are M9 straps. The ports and their
+budgets are given in :doc:`interface`, the floorplan and clocking in
+:doc:`ccp`.
+
+The block is not signed off, and no view has been written from a clean
+route yet. The figures below come from run r14's clock-tree database with
+wires estimated from placement (see What has been run), so they show the
+form of each view and the order of its numbers, not hand-off values.
+
+Pins
+----
+
+``ccp_pins.txt`` lists every signal pin: name, direction, edge, layer, the
+centre of its shape and the shape's size in um, in the form that
+``place_pin`` takes (``-location {x y} -pin_size {dx dy}``). The edges run
+clockwise from the north, and the pins along each edge from west to east or
+from south to north. Coordinates are those of the block in R0, with the
+origin at its lower left corner.
+
+=========  =====  =====  ====  ==========================
+interface  edge   layer  pins  span along the edge (um)
+=========  =====  =====  ====  ==========================
+``desc_``  north  M5     66    29.2 to 91.6
+``reg_``   north  M5     79    95.7 to 170.6
+``pred_``  east   M4     26    66.2 to 90.2
+``ret_``   east   M4     42    94.2 to 133.6
+``clk``    south  M5     1     99.9
+``rst_n``  south  M5     1     101.9
+``scan_``  south  M5     33    4.4 to 195.4
+``unit_``  west   M4     82    61.0 to 138.8
+=========  =====  =====  ====  ==========================
+
+The pins of one interface stand 0.96 um apart, except where an M5 pin steps
+aside to keep clear of an M5 supply strap. Each pin is a 0.5 um stub reaching
+in from the die edge, 24 nm wide, on a routing track of its layer (offset
+12 nm, pitch 48 nm from the block's origin). ``desc_data[63:20]`` are
+reserved and read by nothing, so they have pins but no timing arcs.
+
+The 330 signal pins of the table and ``VDD`` and ``VSS`` are the 332 pins
+of ``ccp.lef``. The LEF blocks every layer from M1 to M9 over the whole
+outline, so the chip routes nothing across the block and reaches each pin
+from outside the die on the pin's own layer.
+
+Supply pins and grid
+--------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 straps every
+10.8 um, and M8 (horizontal) and M9 (vertical) straps of 1.6 um every
+10.8 um. The M9 straps are the supply pins: 18 ``VDD`` straps from x = 4.55
+to 189.75 um and 19 ``VSS`` straps from x = 2.55 to 198.55 um, each running
+from y = 1.34 to 198.46 um. Over the banks, M5 straps every 1.08 um take the
+current down to each bank's M4 supply pins.
+
+The chip feeds the block from above, on the Pad layer through V9 vias onto
+the M9 straps, and must reach every strap of both nets. The block's static
+drop is counted from the M9 straps, so whatever the chip's own grid and bumps
+lose on the way to them adds to it.
+
+Port timing
+-----------
+
+Every port is registered at the boundary (see :doc:`interface`). The
+constraints give each interface an outside delay in both directions, the
+time that the chip may spend between a pipe register and the block's pin.
+It counts from the clock edge as it reaches the block's flops, at their mean
+arrival, which is the reference that sign-off judges the budgets from.
+
+=========  ===========  ====================  ====================
+interface  budget (ps)  inputs, setup / hold  outputs, setup / hold
+=========  ===========  ====================  ====================
+``unit_``  380          307.2 / 4.3           337.7 / 71.0
+``desc_``  420          272.0 / 4.9           266.5 / 89.5
+``reg_``   510          188.1 / 4.3           93.6 / 65.2
+``ret_``   470          179.7 / 9.1           256.0 / 71.9
+``pred_``  470          104.1 / 4.2           254.5 / 50.8
+``rst_n``  510          177.7 / 10.6
+``scan_``  3,000        6,608.8 / 3.4         6,643.5 / 62.9
+=========  ===========  ====================  ====================
+
+The table gives the slack inside the block with each budget spent outside,
+setup at the slow corner and hold at the fast one, in ps, from the timing
+reports of the test database. The scan ports are timed in the shift mode,
+and in the functional mode they keep the reset pin's 510 ps. The outside
+hold budget is 0 for every port. The block meets hold on its inputs with
+data that changes right at the clock edge, and the chip's path from an
+output pin to its register must cover that register's hold time on its own.
+
+The Liberty models carry the same boundary as arcs on the ``clk`` pin: setup
+and hold for each input, and clock-to-output for each output over loads of
+1.44 to 92.16 fF. These arcs contain the block's tree, with its 5% derates
+(10% on the banks) and without a driving cell, so the chip adds the cell
+that drives each pin. Some arcs of the test models:
+
+==============================================  ======  =======  ======
+arc (ps)                                        slow    typical  fast
+==============================================  ======  =======  ======
+``pred_data[17]``, clock-to-output at 1.44 fF   497.8   364.6    287.9
+``scan_out[8]``, clock-to-output at 1.44 fF     664.7   514.6    429.5
+``scan_en``, setup                              431.1   312.1    248.0
+``clk``, ``min_clock_tree_path``                228.9   175.2    143.1
+``clk``, ``max_clock_tree_path``                393.7   298.3    242.9
+==============================================  ======  =======  ======
+
+Clock insertion and latency
+---------------------------
+
+The clock enters at the south centre and reaches the flops and the banks
+through the block's own tree. The banks are clocked ahead of the flops that
+drive their inputs, because the SRAM input hold needs that lead at the fast
+corner (see :doc:`ccp`, Clock tree). The timing reports give the insertion
+from the ``clk`` pin at each corner, early and late with the derates:
+
+========  ================  ================  ================  ================
+corner    flops, early min  flops, mean       flops, late max   banks, early min
+          (ps)              arrival (ps)      (ps)              and late max (ps)
+========  ================  ================  ================  ================
+slow      373.8             436.4             504.0             297.6, 392.5
+typical   270.4             314.8             364.3             211.8, 279.8
+fast      213.4             247.4             286.8             164.0, 217.5
+========  ================  ================  ================  ================
+
+The mean arrival at the flops (midway between early and late, averaged over
+all 16,570 flops) is the reference of every port budget. The chip must
+therefore clock each block's ``clk`` pin that much earlier than the pipe
+registers that talk to it. The insertion scales with the corner (436.4 ps at
+SS is 1.76 times 247.4 ps at FF), while the wire delay in the chip's own tree
+does not, so the chip checks the balance at SS and at FF.
+
+Note that the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk`` lie below the flops' arrivals in the reports (228.9 and 393.7 ps
+against a mean of 436.4 ps at SS). A chip tree that is balanced to them, as
+a tree builder does when it reads a macro's insertion from its Liberty,
+clocks the block late against the pipe, so the chip takes the mean arrival
+from the timing report instead. In chip timing the block then needs no
+latency of its own, whether it is read as the Liberty model or as
+``ccp.v`` with its SPEF, because both contain the tree.
+
+The two instances
+-----------------
+
+Both instances are the same block with the same views. For flat timing of
+the chip, ``ccp.v`` is read once and each instance gets the corner's SPEF
+by ``read_spef -path INSTANCE``.
+
+- Each instance is placed with its origin on a multiple of 48 nm in x and
+  y, so that its M4 and M5 pins fall on the chip's tracks. The outline is
+  an odd number of half tracks wide, so an instance mirrored about the y
+  axis (``MY``) also keeps its pins on the tracks. It then has ``unit_`` on
+  the east edge and ``ret_`` and ``pred_`` on the west edge.
+- No cell or wire of the chip may lie over the outline on M1 to M9, apart
+  from the V9 vias onto the supply straps, and every pin is reached from
+  outside the die on its own layer. The west and east
+  interfaces need about 80 um and 70 um of edge, the north ones about
+  140 um, and the south pins spread over the whole edge.
+- The chip feeds every M9 strap of each instance from above (see Supply
+  pins and grid).
+- The ``clk`` pin of each instance is balanced against the registers of its
+  own pipe, to the mean arrival of the table above. The two pipes may
+  differ, but no path joins the two instances.
+- The outline, the pins and the supply straps stay as they are at RTL
+  freeze, so a chip floorplan made from ``ccp.lef`` and ``ccp_pins.txt``
+  holds for every later database.
+
+Static drop
+-----------
+
+``ccp_ir.rpt`` gives the block's static drop at the typical corner
+(0.70 V), in the functional mode, with every net switching at 0.2 of the
+clock and each bank at its own power plus the specification's 2 mW. Each
+net is fed over all of its M9 straps. On the test database the analysis
+counted 185 mW (110.2 mW in the banks), and the worst drop was 13.9 mV (1.99%)
+on ``VDD`` at a clock buffer in the south-west and 15.6 mV (2.23%) on
+``VSS`` at bank 18 in the north-east. Sign-off's own figure on run r09, with
+the workload's activity, was 1.10% on ``VDD`` and 1.42% on ``VSS``.
+
+The specification holds each rail to 3% of the supply, and in the chip the
+drops of the levels add. The block's share of the chip's budget is its own
+worst drop, so the chip's grid and bumps must keep the drop at the M9
+straps within the chip's budget less that share, on each rail.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database of the flow
 (``build/ccp/results/asap7/ccp/$(VARIANT)/6_final.odb``, variant ``base``
-unless ``VARIANT`` names another) into ``build/views/``. Each file is a make
-target of its own, so one view can be rebuilt alone, for example ``make
-build/views/ccp_fast.lib``. ``VIEW_ODB`` names another database of the same
-design. Every view except the GDS comes from an OpenROAD session of its own,
-with its log in ``build/ccp/logs/asap7/ccp/$(VARIANT)/view_*.log``.
+unless ``VARIANT`` names another) into ``build/views/``, or into the folder
+that ``VIEWS`` names. Each file is a make target of its own, so one view can
+be rebuilt alone, for example ``make build/views/ccp_fast.lib``.
+``VIEW_ODB`` and ``VIEW_GDS`` name another database of the same design.
+Every view except the GDS comes from an OpenROAD session of its own, with
+its log in ``build/ccp/logs/asap7/ccp/$(VARIANT)/view_*.log``. A missing
+input or a session that fails fails the target, and a view that a failed
+session left half written is deleted.
 
-=================== ==============================  ===========================================
-file                script                          content
-=================== ==============================  ===========================================
-``ccp.gds``         (copy)                          the flow's ``6_final.gds``, in which the
-                                                    banks are empty cells, because the kit
-                                                    has no layout for them
-``ccp.lef``         ``scripts/view_lef.tcl``        abstract: pins, and every occupied layer
-                                                    blocked over the whole outline
-``ccp.v``           ``scripts/view_netlist.tcl``    netlist without taps, fillers and decaps
-``ccp_pg.v``        ``scripts/view_netlist.tcl``    netlist with ``VDD`` and ``VSS`` on every
-                                                    cell, all cells kept, for comparison with
-                                                    the layout
-``ccp_slow.spef``   ``scripts/view_spef.tcl``       extracted parasitics, slow corner
-``ccp_fast.spef``   ``scripts/view_spef.tcl``       extracted parasitics, fast corner
-``ccp_slow.lib``    ``scripts/view_liberty.tcl``    timing model at SS, 0.63 V, 100 C
-``ccp_fast.lib``    ``scripts/view_liberty.tcl``    timing model at FF
-``ccp_func_*.sdc``  ``scripts/view_sdc.tcl``        functional mode at the slow and the fast
-                                                    corner, written by ``write_sdc``
-``ccp_shift_*.sdc`` ``scripts/view_sdc.tcl``        scan shift mode at both corners
-=================== ==============================  ===========================================
+========================  ==============================  ===========================================
+file                      script                          content
+========================  ==============================  ===========================================
+``ccp.gds``               (copy)                          the flow's ``6_final.gds``, in which the
+                                                          banks are empty cells, because the kit
+                                                          has no layout for them
+``ccp.lef``               ``scripts/view_lef.tcl``        abstract: pins, and every occupied layer
+                                                          blocked over the whole outline
+``ccp_pins.txt``          ``scripts/view_pins.tcl``       signal pins by edge, with layer, centre
+                                                          and size
+``ccp.v``                 ``scripts/view_netlist.tcl``    netlist without taps, fillers and decaps
+``ccp_pg.v``              ``scripts/view_netlist.tcl``    netlist with ``VDD`` and ``VSS`` on every
+                                                          cell, all cells kept, for comparison with
+                                                          the layout
+``ccp_CORNER.spef``       ``scripts/view_spef.tcl``       extracted parasitics, one file a corner
+``ccp_CORNER.lib``        ``scripts/view_liberty.tcl``    timing model
+``ccp_MODE_CORNER.sdc``   ``scripts/view_sdc.tcl``        constraints of ``func`` and ``shift``,
+                                                          written by ``write_sdc``
+``ccp_timing_MODE_``      ``scripts/view_timing.tcl``     worst setup and hold paths, port slack by
+``CORNER.rpt``                                            interface, clock insertion
+``ccp_ir.rpt``            ``scripts/view_ir.tcl``         power and static drop on ``VDD`` and
+                                                          ``VSS`` at the typical corner
+========================  ==============================  ===========================================
+
+``CORNER`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V) or
+``fast`` (FF, 0.77 V). The cell libraries of each corner are those of the
+platform (its TT lists for the typical corner) with the bank model. The
+sessions of the timing views and reports share ``scripts/view_session.tcl``,
+which loads one corner, the database and the parasitics.
 
 Parasitics
 ~~~~~~~~~~
 
-Both SPEF files are extracted by OpenRCX with the platform's rules, each in
-its own session. The rules hold one process corner, so the two files carry
+The SPEF files are extracted by OpenRCX with the platform's rules, each in
+its own session. The rules hold one process corner, so the three files carry
 the same wire parasitics. An unrouted database fails the SPEF target, because
 the extractor finds no wires.
 
@@ -51,10 +241,13 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty model is written by ``write_timing_model`` in a session that
-loads only its own corner's libraries and its own SPEF. With both corners in
+loads only its own corner's libraries and its own SPEF. With two corners in
 one session, the fast model would take the slow corner's clock-to-output and
 hide hold misses at the top. The clocks are propagated and their source
-latency is set to 0, so the arcs contain the block's own tree.
+latency is set to 0, so the arcs contain the block's own tree. The SPEF is
+read before the constraints, because the constraints choose the register
+that the port budgets count from by its clock arrival, and once more after
+them, because a load that the constraints set is timed wrongly until then.
 
 The models are written from ``constraints/ccp_views.sdc``. It reads the
 flow's constraints (``constraints/ccp_flow.sdc``) with ``set_driving_cell``
@@ -62,13 +255,12 @@ skipped, because ``write_timing_model`` would otherwise count the BUFx2
 driver of the clock port into every arc, and the top then counts its own
 driver a second time. On the trial clock-tree database the driver added
 58 ps to the slow model's clock-to-output of ``pred_data[0]`` (582.5 against
-524.8 ps at 1.44 fF) and 40 ps to the hold arc of ``reg_wdata[0]``. The fast
-model gave 318.4 ps for the same arc. The flow's constraints leave ``scan_en`` free, so the
-models carry the arcs of both modes, scan ports included. The arcs contain the
-block's 5% derates (10% on the banks, which have only a typical view).
+524.8 ps at 1.44 fF) and 40 ps to the hold arc of ``reg_wdata[0]``. The
+flow's constraints leave ``scan_en`` free, so the models carry the arcs of
+both modes, scan ports included.
 
-The bank model ``fakeram7_256x32`` has only a typical view, and both models
-use it, so every figure that rests on a bank's arcs is an estimate.
+The bank model ``fakeram7_256x32`` has only a typical view, and every model
+uses it, so every figure that rests on a bank's arcs is an estimate.
 
 Constraints
 ~~~~~~~~~~~
@@ -85,6 +277,42 @@ committed file read in the same way. Note that the choice depends on the
 parasitics: read before the SPEF, the committed file picks another register,
 and on the trial clock-tree database the worst hold slack at the slow corner
 then moved by 12 ps (a chain's first flop behind ``scan_in``).
+
+Reports
+~~~~~~~
+
+Each timing report comes from a session of one mode and one corner with the
+committed constraints, read as for the mode files. It gives the worst setup
+and the worst hold path in full, the worst slack from the inputs and to the
+outputs of each interface, and the clock insertion at the flops and at the
+banks, with the register that the port budgets count from. The reports
+judge nothing, since sign-off judges timing.
+
+In the shift mode every clock gate has its test enable at 1, and OpenSTA
+passes no edge through such a gate, so the shift reports leave the gated
+flops untimed (10,142 of 16,570 on the test database) and count them under
+the insertion table. Sign-off times them.
+
+The IR report comes from a session at the typical corner, the corner of
+sign-off's power check, in the functional mode. M8 and M9 get the extraction
+rules' resistance from ``flow/final_report.tcl``, because the platform gives
+them none and the analysis stops without it (PSM-0021). It lists the power
+by group, the summary of ``analyze_power_grid`` for each net, and the worst
+cell pin and the worst bank pin with their places.
+
+Trying the scripts before the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``VIEW_PLACEMENT_ESTIMATE=1`` lets the Liberty, SDC, timing and IR targets
+run on a database without detailed wires, on wires estimated from placement
+(clock wires on M5, as the flow's tree stage estimates them). Every session
+then prints ``VIEW PLACEMENT ESTIMATE`` and the reports say so in their
+heading. It is only for trying the scripts: ``make views`` refuses it, and
+the SPEF targets extract in any case. For example, on a copy of a clock-tree
+database::
+
+    make VARIANT=viewtest VIEWS=build/views_test VIEW_ODB=build/views_test/4_cts.odb \
+        VIEW_PLACEMENT_ESTIMATE=1 build/views_test/ccp_timing_func_slow.rpt
 
 ECO on the routed block
 -----------------------
@@ -147,11 +375,28 @@ What has been run
 -----------------
 
 - ``make views`` on the final database of run r09 (router's first pass
-  only): all twelve views were written, each from a session of its own, the
-  SPEFs from that database's wires. They show that the targets run on a
-  final database; with its shorts and DRC markers none of them is a view
-  to hand off. Earlier, on the trial run's placed and clock-tree databases,
-  the SPEF target failed as it must on a database without routed wires.
+  only): the twelve views of the slow and fast corners were written, each
+  from a session of its own, the SPEFs from that database's wires. Their
+  Liberty models read the constraints before the SPEF. They show that the
+  targets run on a final database; with its shorts and DRC markers none of
+  them is a view to hand off.
+- Every view target except the GDS and the SPEFs, on a copy of run r14's
+  clock-tree database (``4_cts.odb``, no detailed wires) with
+  ``VIEW_PLACEMENT_ESTIMATE=1``, two sessions at a time at two threads
+  (about 25 minutes in all). All figures on this page come from it. The
+  LEF and the pin table both hold the 330 signal pins, the same as on the
+  same run's floorplan database. The Liberty models have the ``clk`` pin
+  and the arcs of 285 ports, all but the 44 reserved descriptor bits, and
+  every value of the typical model lies between the slow and the fast one.
+  Worst setup slack in the functional mode was 10.0, 121.1 and 146.1 ps at
+  SS, TT and FF, and worst hold 10.8, 9.3 and 4.2 ps.
+- The failing cases on that database: the SPEF target stopped with FLW-0930,
+  as it must without routed wires, so the Liberty target did not run without
+  the estimate; ``make views VIEW_PLACEMENT_ESTIMATE=1`` refused to run; the
+  pin table failed on a copy with one pin removed (FLW-0951) and on one with
+  a pin moved off the edge (FLW-0950); the timing report failed on a copy
+  with the ``clk`` port cut from its tree (FLW-0940), and the half-written
+  report was deleted.
 - ``make eco-check`` on the global-route database of run r08 (placement
   estimates): setup +16.9 ps and hold +5.4 ps before the round, so neither
   repair had anything to do. The round's routing half has not been run on
@@ -159,4 +404,8 @@ What has been run
 - ``make resume-floorplan`` on a copy of the trial's synthesized database. Its
   ``2_floorplan.odb`` was identical to the trial's, and a second call with
   the files touched but unchanged did not run the stage.
+
+Not run: the GDS copy and the SPEF extraction on a routed database with
+these scripts, the typical SPEF and every view timed on extracted
+parasitics, and ``make views`` as a whole.
 

@@ -1,7 +1,7 @@
 read_db $::env(VIEW_ODB)
 
-# The platform's rules hold a single process corner, so the slow and the
-# fast file carry the same wire parasitics.
+# The platform's rules hold a single process corner, so the file of every
+# corner carries the same wire parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(VIEW_FILE)

@@ -1,19 +1,49 @@
 # HAND-OFF VIEWS
 # Each view is written from the final database of VARIANT in a session of
 # its own. VIEW_ODB can name another database of the same design.
-VIEWS = build/views
+VIEWS ?= build/views
 VIEW_ODB ?= $(RESULTS)/6_final.odb
 VIEW_GDS ?= $(RESULTS)/6_final.gds
-VIEW_RUN = VIEW_ODB=$(VIEW_ODB) $(ORFS) run RUN_SCRIPT=$<
-VIEW_FILES = $(addprefix $(VIEWS)/,ccp.gds ccp.lef ccp.v ccp_pg.v ccp_slow.spef ccp_fast.spef \
-	ccp_slow.lib ccp_fast.lib ccp_func_slow.sdc ccp_func_fast.sdc ccp_shift_slow.sdc ccp_shift_fast.sdc)
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+
+# The platform's typical list is named for the flow's own corner names, so
+# the sub-make expands it for the typical corner.
+VIEW_RUN = VIEW_ODB=$(VIEW_ODB) VIEW_PLACEMENT_ESTIMATE=$(if $(VIEW_ESTIMATE),1,0) $(ORFS) run \
+	RUN_SCRIPT=$< 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+VIEW_FILES = $(addprefix $(VIEWS)/,ccp.gds ccp.lef ccp.v ccp_pg.v ccp_pins.txt ccp_ir.rpt \
+	$(foreach corner,$(VIEW_CORNERS),ccp_$(corner).spef ccp_$(corner).lib \
+		$(foreach mode,$(VIEW_MODES),ccp_$(mode)_$(corner).sdc ccp_timing_$(mode)_$(corner).rpt)))
+VIEW_SESSION = scripts/view_session.tcl $(VIEW_ODB)
+
+# PLACEMENT ESTIMATE
+# VIEW_PLACEMENT_ESTIMATE=1 lets the timing views, the reports and the IR
+# report be written from a database without detailed wires, on wires
+# estimated from placement, to try the scripts before the route. Each
+# session prints that it estimates. make views refuses it, and the SPEF
+# targets always extract.
+VIEW_ESTIMATE = $(filter 1,$(VIEW_PLACEMENT_ESTIMATE))
+ifeq ($(VIEW_ESTIMATE),)
+VIEW_PARASITICS = $(VIEWS)/ccp_%.spef
+VIEW_SPEF = $(VIEWS)/ccp_$*.spef
+endif
 
 .PHONY: views clean-views
 .NOTINTERMEDIATE: $(VIEW_FILES)
+# A session that fails leaves no half-written view behind.
+.DELETE_ON_ERROR:
 
+ifeq ($(VIEW_ESTIMATE),)
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
+else
+views:
+	@echo "views: VIEW_PLACEMENT_ESTIMATE=1 is for trying the scripts, and hand-off views are timed on extracted parasitics"
+	@exit 1
+endif
 
+# LAYOUT AND NETLISTS
 $(VIEWS)/ccp.gds: $(VIEW_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
@@ -21,6 +51,10 @@ $(VIEWS)/ccp.gds: $(VIEW_GDS)
 $(VIEWS)/ccp.lef: scripts/view_lef.tcl $(VIEW_ODB)
 	mkdir -p $(VIEWS)
 	VIEW_FILE=$@ $(VIEW_RUN) RUN_LOG_NAME_STEM=view_lef
+
+$(VIEWS)/ccp_pins.txt: scripts/view_pins.tcl $(VIEW_ODB)
+	mkdir -p $(VIEWS)
+	VIEW_FILE=$@ $(VIEW_RUN) RUN_LOG_NAME_STEM=view_pins
 
 $(VIEWS)/ccp.v: scripts/view_netlist.tcl $(VIEW_ODB)
 	mkdir -p $(VIEWS)
@@ -30,21 +64,43 @@ $(VIEWS)/ccp_pg.v: scripts/view_netlist.tcl $(VIEW_ODB)
 	mkdir -p $(VIEWS)
 	VIEW_FILE=$@ VIEW_SUPPLIES=1 $(VIEW_RUN) RUN_LOG_NAME_STEM=view_netlist_pg
 
+# PARASITICS
 $(VIEWS)/ccp_%.spef: scripts/view_spef.tcl $(VIEW_ODB)
 	mkdir -p $(VIEWS)
 	VIEW_FILE=$@ $(VIEW_RUN) RUN_LOG_NAME_STEM=view_spef_$*
 
-$(VIEWS)/ccp_%.lib: scripts/view_liberty.tcl $(VIEWS)/ccp_%.spef constraints/ccp_views.sdc \
-		constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc $(VIEW_ODB)
-	VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/ccp_$*.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_liberty_$*
+# TIMING MODELS AND CONSTRAINTS BY CORNER
+$(VIEWS)/ccp_%.lib: scripts/view_liberty.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_views.sdc \
+		constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc
+	mkdir -p $(VIEWS)
+	VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_liberty_$*
 
-$(VIEWS)/ccp_func_%.sdc: scripts/view_sdc.tcl $(VIEWS)/ccp_%.spef constraints/ccp_func.sdc \
-		constraints/ccp_ports.sdc $(VIEW_ODB)
-	VIEW_FILE=$@ VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/ccp_$*.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_func_$*
+$(VIEWS)/ccp_func_%.sdc: scripts/view_sdc.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_func.sdc \
+		constraints/ccp_ports.sdc
+	mkdir -p $(VIEWS)
+	VIEW_FILE=$@ VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_func_$*
 
-$(VIEWS)/ccp_shift_%.sdc: scripts/view_sdc.tcl $(VIEWS)/ccp_%.spef constraints/ccp_shift.sdc \
-		constraints/ccp_ports.sdc $(VIEW_ODB)
-	VIEW_FILE=$@ VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/ccp_$*.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_shift_$*
+$(VIEWS)/ccp_shift_%.sdc: scripts/view_sdc.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_shift.sdc \
+		constraints/ccp_ports.sdc
+	mkdir -p $(VIEWS)
+	VIEW_FILE=$@ VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_shift_$*
+
+# REPORTS
+$(VIEWS)/ccp_timing_func_%.rpt: scripts/view_timing.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_func.sdc \
+		constraints/ccp_ports.sdc
+	mkdir -p $(VIEWS)
+	VIEW_FILE=$@ VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_timing_func_$*
+
+$(VIEWS)/ccp_timing_shift_%.rpt: scripts/view_timing.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_shift.sdc \
+		constraints/ccp_ports.sdc
+	mkdir -p $(VIEWS)
+	VIEW_FILE=$@ VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_timing_shift_$*
+
+# Static drop at the typical corner, the corner of sign-off's power check.
+$(VIEWS)/ccp_ir.rpt: scripts/view_ir.tcl $(VIEW_SESSION) $(subst %,typical,$(VIEW_PARASITICS)) constraints/ccp_func.sdc \
+		constraints/ccp_ports.sdc flow/final_report.tcl
+	mkdir -p $(VIEWS)
+	VIEW_FILE=$@ VIEW_CORNER=typical VIEW_SPEF=$(VIEWS)/ccp_typical.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_ir
 
 clean-views:
 	rm -rf $(VIEWS)
