@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final eco eco-check route-start route-finish \
+.PHONY: all synth floorplan place cts route final eco eco-check route-start route-finish signoff \
 	check-flow check-floorplan check-floorplan-fails early ci clean
 
 all: final
@@ -73,13 +73,12 @@ resume-%:
 # at most (the router's own limit by default), for a first look after one
 # pass. The router keeps no checkpoint and cannot go on from a saved route
 # (DRT-1231 on pins left without access, run r13), so a route that stops
-# early is only a measure. The kit has no antenna diode (GRT-0246), so the
-# antenna loop after the router is left out. route-finish adds the fill and
-# writes 5_route.odb.
+# early is only a measure. route-finish adds the fill and writes
+# 5_route.odb.
 ROUTE_PASSES ?= 64
 
 route-start:
-	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$$(($(ROUTE_PASSES) - 1)) SKIP_ANTENNA_REPAIR_POST_DRT=1
+	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$$(($(ROUTE_PASSES) - 1))
 
 route-finish:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -94,13 +93,29 @@ ECO_THREADS = 8
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=build/ccp FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
+ECO_RESULTS = build/ccp/results/asap7/ccp/$(ECO_VARIANT)
+
+# The synthesized netlist goes along, since sign-off compares the final
+# netlist with it.
 eco: $(ECO_SOURCE)
 	ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 
 # The same round up to the repair, reported without a database written.
 eco-check: $(ECO_SOURCE)
 	ECO_SOURCE=$(ECO_SOURCE) ECO_REPORT_ONLY=1 $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check
+
+# SIGN-OFF
+# The block from a clean checkout: the flow to GDS, the ECO round, the
+# project's own checks on its result, and the sign-off run on it.
+SIGNOFF_JOBS = 8
+
+signoff:
+	$(MAKE) final
+	$(MAKE) eco
+	$(MAKE) checks VARIANT=$(ECO_VARIANT)
+	signoff run signoff/ccp.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS)
 
 # CHECKS ON THE PLACED DESIGN
 check-flow: place

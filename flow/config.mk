@@ -92,6 +92,9 @@ export SETUP_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
+# The technology LEF has no antenna rules and the kit no diode cell
+# (GRT-0246), so the repair loop after the router has nothing to do.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = flow/supplies.tcl
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
 
