@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final eco eco-check route-start route-finish signoff \
+.PHONY: all synth floorplan place cts route final eco eco-check route-start route-step route-finish signoff \
 	check-flow check-floorplan check-floorplan-fails early ci clean
 
 all: final
@@ -70,15 +70,23 @@ resume-%:
 
 # DETAILED ROUTE
 # The global-route database routed on its own, ROUTE_PASSES router passes
-# at most (the router's own limit by default), for a first look after one
-# pass. The router keeps no checkpoint and cannot go on from a saved route
-# (DRT-1231 on pins left without access, run r13), so a route that stops
-# early is only a measure. route-finish adds the fill and writes
-# 5_route.odb.
+# at most (the router's own limit by default). The router keeps no
+# checkpoint, so a route longer than a session is cut into steps: a few
+# passes here, then route-step on the saved route, whose pin-access stops
+# (DRT-1231, run r13) are handled in flow/route_access.tcl. route-finish
+# adds the fill and writes 5_route.odb.
 ROUTE_PASSES ?= 64
 
 route-start:
 	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$$(($(ROUTE_PASSES) - 1))
+
+# One more step of ROUTE_STEP_PASSES passes on the saved detailed route, which
+# replaces it once the step has ended.
+ROUTE_STEP_PASSES ?= 4
+
+route-step:
+	ROUTE_STEP_PASSES=$(ROUTE_STEP_PASSES) $(ORFS) run RUN_SCRIPT=flow/route_step.tcl RUN_LOG_NAME_STEM=5_2_route_step
+	mv $(RESULTS)/5_2_route_step.odb $(RESULTS)/5_2_route.odb
 
 route-finish:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

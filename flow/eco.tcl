@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/hold_buffers.tcl
+source flow/route_access.tcl
 
 # Signal and clock nets by name, each with its pins and the master, place and
 # orientation of every cell on them. A net whose entry changes across the
@@ -149,38 +150,9 @@ dict for {name entry} $after {
 puts "ECO: $changed nets with new, lost or moved pins lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# On a routed block the router can stop at pin access (DRT-1231) on pins of
-# nets that the repair did not touch, whose old wires block every access
-# point. Those nets lose their wires as well and the route is run again.
-proc unreachable_nets {log} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [split $log "\n"] {
-    if {![string match -nocase "*access point*" $line]} continue
-    foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
-      set iterm [$block findITerm [string trimright $word .]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  return [dict values $nets]
-}
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} error]} break
-  set nets [unreachable_nets $route_log]
-  if {$attempt == 3 || ![string match "*DRT-1231*" $error] || ![llength $nets]} {
-    utl::error FLW 1 "ECO: detailed route failed on attempt $attempt: $error"
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [llength $nets] nets with pins left without access lose their wires, route again"
-}
+route_with_access $route_args
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -176,6 +176,26 @@ stage's log file away, so the stage ended with an error after writing
 ``4_1_cts.odb``. The database was copied to ``4_cts.odb`` by hand, as the
 flow would have, and the figures above are from the stage's output.
 
+Return slack
+------------
+
+``make return-slack`` on r13's global-route database (clocks propagated,
+wires estimated from placement, slow corner with 5% OCV): every bank has
+its path and the farthest meets a one-cycle return with room to spare.
+
+====  ======  =============  =============  ===========  ========
+bank  orient  rd_out pin um  register D um  distance um  slack ps
+====  ======  =============  =============  ===========  ========
+8     MX      18.9, 26.9     50.8, 129.5    134.4        643.1
+19    MX      155.9, 27.5    119.9, 89.0    97.4         647.9
+15    R180    138.3, 28.5    76.9, 91.1     124.0        654.3
+14    MX      121.6, 32.2    84.7, 120.6    125.3        655.2
+3     MY      69.8, 170.7    70.8, 109.2    62.5         737.8
+====  ======  =============  =============  ===========  ========
+
+The bank lead adds to these paths: on the placement with ideal clocks
+(the verification document, Return slack) bank 8 had 587.5 ps.
+
 r13: global route and the router's first pass
 ---------------------------------------------
 
@@ -230,7 +250,11 @@ load and part of a pass, and it was not tried. The installed router does
 not go on from a saved route as it stands, so the step script was not kept,
 and the route was started again from the global route with the router's
 full schedule (``make route-start``, ROUTE_PASSES at its default of 64).
-ROUTE_FULL_RESULT
+Its first pass again left 31,736 markers in 32 minutes, and the second had
+9,657 at 80% of the block, 50 minutes later, when the machine was shut down
+and the run ended with it. This flow was run again as r14
+(runs/r14_route.rst), which built the same database again from a clean
+checkout.
 
 Not checked
 -----------
