@@ -104,6 +104,8 @@ I5   The clock-tree stage's hold and repair buffers are     moderate  A site of 
      routing 111 tiles of 5 um are over 80% cells and 40                                                                         first pass on it is still to run
      over 90%, and the router's first pass leaves 30,696
      markers, 16,538 of them on M2.
+                                                                                                                                 r14 route: 31,736 markers after the
+                                                                                                                                 first pass, none after the seventh
 I6   Flat synthesis merges the equal accumulate selects     minor     Each MAC is kept as a module in synthesis; the registers   ``signoff run --only rtl`` on the
      of the six MACs, and the ``rtl`` check then cannot               that synthesis merges or removes are listed for the        synthesized netlist of commit
      prove 4,618 registers equal to the RTL.                          check (``signoff/ccp_retimed.toml``).                      ``f909331`` (pass); routed netlist
@@ -123,6 +125,9 @@ C1   A bank lead set at SS shrinks at FF, since buffer      serious   Each bank'
      to 924 SRAM input pins fail and take 900 to 2,800                                                                           inputs, against 829 in the flow of
      hold buffers.                                                                                                               ``478f08d``), hold at FF in the
                                                                                                                                  sign-off run
+                                                                                                                                 r14 extracted: lead 54 to 86 ps and
+                                                                                                                                 input hold +21.4 ps or more at FF;
+                                                                                                                                 hold met in the sign-off run
 C2   16,428 register clock pins against 16 chains of        none      None needed: the chains hold every scan flop.              ``make scan-flush`` through every
      about 850 flops would leave flops unscanned.                                                                                chain on the final netlist
 C3   Ordering the chains by leaf group leaves hops between  moderate  The chains follow a depth-first walk of the built tree,    hold misses and hold buffers by class
@@ -132,4 +137,8 @@ C3   Ordering the chains by leaf group leaves hops between  moderate  The chains
                                                                                                                                  5,535 and 8,187); scan flush and
                                                                                                                                  shift-mode hold at FF in the
                                                                                                                                  sign-off run
+                                                                                                                                 r14: 48 scan buffers at the tree,
+                                                                                                                                 16 of 16 chains flush on the final
+                                                                                                                                 database, shift-mode hold met at FF
+                                                                                                                                 in the sign-off run
 ===  =====================================================  ========  =========================================================  ====================================

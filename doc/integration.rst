@@ -9,10 +9,15 @@ and the supply pins ``VDD`` and ``VSS`` are M9 straps. The ports and their
 budgets are given in :doc:`interface`, the floorplan and clocking in
 :doc:`ccp`.
 
-The block is not signed off, and no view has been written from a clean
-route yet. The figures below come from run r14's clock-tree database with
-wires estimated from placement (see What has been run), so they show the
-form of each view and the order of its numbers, not hand-off values.
+The block is not signed off. ``make views VARIANT=r14`` wrote every view
+from run r14's routed final database, with its own extraction. On it the
+timing reports give a worst setup slack in the functional mode of -32.8 ps
+at SS, 174.0 ps at TT and 234.2 ps at FF, and a worst hold slack of 13.0,
+8.9 and 0.6 ps, the same figures as sign-off's. The static drop report gives
+1.83% on ``VDD`` and 2.23% on ``VSS``, both at bank 18. The other figures
+below still come from run r14's clock-tree database with wires estimated
+from placement (see What has been run), so they show the form of each view
+and the order of its numbers, not hand-off values.
 
 Pins
 ----

@@ -303,9 +303,24 @@ longer than the clock period, that bank's SRAM output never settled, because
 the delays are inertial and the output changes every cycle. No read of bank
 7 reached its RT register, and the run failed on the same reads.
 
-The delay run has not been made on a routed database, because none existed
-yet, so the extraction in ``scripts/write_sdf.tcl`` has not run and the
-figures above rest on placement estimates.
+On run r14's routed database (``make checks VARIANT=r14``, parasitics
+from the flow's extraction, ``6_final.spef``) the delay run passed with 3
+cycles from RQ to the operand register and 2 from RQ to RT for all 48
+pairs, with the same timed reads. The changes came at these times (ps after
+the rising edge at the ``clk`` port, over the 22 banks):
+
+=====================  ==========
+changed                ps
+=====================  ==========
+RQ registers           416 to 527
+SRAM outputs           455 to 530
+RT registers           401 to 566
+operand registers      401 to 501
+output ports           506 to 659
+=====================  ==========
+
+The failing case with a late bank 7 was not run again on the routed
+database.
 
 Return slack
 ~~~~~~~~~~~~
@@ -345,6 +360,26 @@ bank  orient  rd_out pin um  register D um  distance um  slack ps
 
 With a 200 ps clock (``make return-slack-fails``) every bank had a negative
 slack, the worst bank 8 at -155.5 ps, and the check failed.
+
+On run r14's routed database (``make checks VARIANT=r14``), with the flow's
+extracted parasitics and the built tree, every bank meets a one-cycle return
+by more than 650 ps. The farthest banks are again the worst, bank 8 the
+worst of all:
+
+====  ======  =============  =============  ===========  ========
+bank  orient  rd_out pin um  register D um  distance um  slack ps
+====  ======  =============  =============  ===========  ========
+8     MX      18.9, 31.7     52.3, 119.7    121.5        653.6
+15    R180    138.3, 28.5    76.9, 91.1     124.0        654.7
+9     R180    35.6, 31.7     36.5, 116.8    86.0         657.5
+19    MX      155.9, 29.1    123.5, 89.5    92.8         658.8
+14    MX      121.6, 36.4    85.0, 115.7    115.8        667.6
+7     MY      138.3, 171.3   81.7, 106.0    121.9        684.6
+2     R0      53.1, 168.1    60.3, 150.8    24.5         741.4
+====  ======  =============  =============  ===========  ========
+
+The other 15 banks lie between 683.6 and 735.0 ps. The full table is in
+``runs/r14_route.rst``.
 
 Netlists
 --------

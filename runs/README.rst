@@ -21,6 +21,7 @@ r09    2336375   GDS, full sign-off      -14.2       -31.9        +2.7    0     
 r10    f909331   global route            -13.9       n/a          +4.7    0         n/a       20,609      :doc:`r10_padding`
 r12    4608f20   global route            -18.6       n/a          +5.0    0         n/a       20,609      :doc:`r12_clock_plan`
 r13    4608f20   detailed route, pass 1  -0.3        n/a          +5.0    0         31,736    20,609      :doc:`r12_clock_plan`
+r14    6062b28   GDS, full sign-off      -32.8       -367         +0.6    0         0         20,609      :doc:`r14_route`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -44,10 +45,16 @@ nets, scan flops not sized by repair), fixed in commit ``4608f20`` and run
 again as r13 from r12's placement; both figures are the flow's at global
 routing after its repair. r13's DRC figure is the router's marker count
 after its first pass, which ``make route-start ROUTE_PASSES=1`` ran.
+r14 builds r13 again from a clean checkout and routes it in full; its slack
+figures are sign-off's (setup at SS, hold the worst of every corner, at FF),
+its DRC figure the router's count after its last pass, and ``signoff.csv``
+holds the figures that ``signoff run --record`` wrote from it.
 The r06 overflow is that of global placement, the r07 one of global routing. Its area is that of the database after the tree, with the scan
 flops and 16,729 hold buffers, and its DRC figure is the router's marker count
-after its first pass, when the run was stopped. No run has a clean detailed
-route yet. ``layout_place.png`` is the placement of r06 (banks blue;
+after its first pass, when the run was stopped. ``layout_routed.png`` is
+r14's routed GDS (M2 blue, M3 green, M4 orange, the banks in their own
+layers), drawn by ``klayout -zz -r scripts/layout_routed_picture.py -rd
+gds=... -rd png=... -rd size=480``. ``layout_place.png`` is the placement of r06 (banks blue;
 registers coloured by unit: solver purple, statistics green, front end
 orange, apply red, crossbar cyan, return writer pink, unit writer brown; other
 cells grey), drawn by ``openroad -python scripts/layout_picture.py``.

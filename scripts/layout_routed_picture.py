@@ -1,15 +1,12 @@
 import pya
 
 # SIGNAL LAYERS AND COLOURS
-# The supply straps on M8 and M9 would hide the rest, so only M2 to M7 and
-# the banks' outlines are drawn.
+# The supply straps of M5 and above would hide the rest, so only the signal
+# layers M2 to M4 and the banks are drawn.
 LAYERS = [
     (20, 0, 0x3050c0),
     (30, 0, 0x30a040),
     (40, 0, 0xd08020),
-    (50, 0, 0xc03030),
-    (60, 0, 0x9040b0),
-    (70, 0, 0x20a0b0),
 ]
 SIZE = int(globals().get("size", "800"))
 
@@ -35,9 +32,9 @@ for instance in top.each_inst():
         top.shapes(outline).insert(instance.bbox())
 node = pya.LayerPropertiesNode()
 node.source = "1000/0@1"
-node.fill_color = 0x000000
+node.fill_color = 0x404040
 node.frame_color = 0x000000
-node.dither_pattern = 1
+node.dither_pattern = 0
 view.insert_layer(view.end_layers(), node)
 
 view.set_config("background-color", "#ffffff")

@@ -9,23 +9,20 @@ lanes. It is one flat hardened block on ASAP7 with 22 `fakeram7_256x32` banks
 behind a crossbar, for a clock of 943 ps at the slow corner with OCV. The test
 chip places one copy in each of its two decoder pipes.
 
-![placed layout](runs/layout_place.png)
+![routed layout](runs/layout_routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit `42de184` with
-the outline below. Run r08 took it through global routing with hold met at
-both corners and setup 0.4 ps short, and through two passes of the detailed
-router (5,036 markers left). Run r09 is r08's global route with the router
-stopped after its first pass, taken to a GDS and through the full `signoff
-run`, so that every remaining fault is on record (see the status below).
-Run r10 is the whole flow again from synthesis with padded cells and each
-MAC kept as a module, up to global routing. Run r13 (commit `4608f20`) adds
-the clock plan: clock gates as `ICGx5`, each bank on a buffer of its own
-that leads its request registers at FF, and the scan chains ordered along
-the built tree. Its tree stage needed 870 hold buffers where the flow of
-`478f08d` needed 11,871 on the same placement, met setup there, and reached
-global routing 0.3 ps short with no overflow; the router's first pass took
-32 minutes (31,736 markers), and its later passes are ROUTE_STATUS. The picture is the placement of run r06: banks blue, registers
-coloured by unit, other cells grey.
+the outline below. Run r14 (the flow of commit `4608f20`, rebuilt from a
+clean checkout of `6062b28`) is the first clean route: the router ended
+with no violation after seven passes in 4 h 17 min, and the full `signoff
+run` on its GDS ended SIGNOFF FAIL with routing, DRC, LVS, hold, clock slew,
+IR drop, gate-level simulation and equivalence passing. What fails is setup
+at SS (-32.8 ps on 35 solver endpoints), data slew on 18 pins, one scan input
+without a port buffer, and the registers that the `rtl` check cannot prove;
+each has a row in `signoff/pending`. The picture is r14's routed layout,
+M2 (blue), M3 (green) and M4 (orange), with the 22 banks at the top and
+bottom edges, drawn from its GDS by `klayout -zz -r
+scripts/layout_routed_picture.py`.
 
 ## Targets
 
@@ -35,27 +32,28 @@ commit `bcef089` (the same RTL on the current power grid), r08 commit
 `2336375` (r07's clock-tree database with the routing hook), r10 commit
 `f909331` (padding and kept MACs, from synthesis), r12 and r13 commit
 `4608f20` (the clock plan, r13 from r12's placement), r05 commit `4fc859d` on
-the r04 netlist. Bench, coverage and mutant figures are from `signoff run`
-on the bench of commit `c528da4` with the frozen RTL, repeated in run r09.
-Run r09 is r08's global-route database routed with one router pass, taken to
-a GDS and through the full `signoff run` by the flow of commit `c582ff0`.
+the r04 netlist. Run r14 is a clean checkout of commit `6062b28` (the flow
+of `4608f20`) taken from synthesis to GDS, with the project's checks of
+commit `80129e0` and the full `signoff run --record` on its final database;
+its bench, coverage and mutant figures repeat those of the bench of commit
+`c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -14.2 ps WNS in func, 5 of 34,080 endpoints, on a route with the router's first pass only (global route: -0.4 ps r08, -13.9 ps r10, -0.3 ps r13) | r09 `signoff run` |
-| hold at FF, 10 ps | no violation | +2.7 ps worst, met in both modes at SS, TT and FF | r09 `signoff run` |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -32.8 ps WNS in func, 35 of 34,376 endpoints (solver load registers), 0.367 ns TNS; +174 ps at TT, +234 ps at FF | r14 `signoff run` |
+| hold at FF, 10 ps | no violation | +0.6 ps worst at FF (+8.9 ps at TT, +13.0 ps at SS), met in both modes | r14 `signoff run` |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
 | size | about 52,000 cells (estimate); at most 104,000 synthesized | 93,932 cells at `STAT_MACS` = 6 with each MAC a module (90,064 flat, r06); the planned size is corrected to about 94,000 ([doc/ccp.rst](doc/ccp.rst), Size); 104,065 cells placed at global route | r10 and r12 synthesis, r13 global route |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
-| bank access latency, equal for every bank | at most 4 cycles | 3 cycles from request to operand register for all 48 pairs of requester and bank (front end, statistics, return writer, register window) | `make bank-latency` on r12's synthesized netlist (the window reads only: r09's final netlist) |
-| SLVT share | at most 35% of cells | 9.2% of 113,313 cells on the final database (10.9% placed, r06) | r09, `make slvt-share` |
+| bank access latency, equal for every bank | at most 4 cycles | 3 cycles from request to operand register for all 48 pairs of requester and bank (front end, statistics, return writer, register window), with the slow corner's routed delays | r14, `make bank-latency` on the final database |
+| SLVT share | at most 35% of cells | 10.7% of 97,941 cells on the final database | r14, `make slvt-share` |
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 54.5% of its derated capacity, M7 4.3%) | r13 global route |
-| static IR drop | at most 3% per rail | 1.10% on VDD, 1.42% on VSS with 2 mW per bank | r09 `signoff run` |
-| DRC and LVS | clean | 17 rules fail on 80 of 400 windows; 1,466 shorts, no open (router's first pass only) | r09 `signoff run` |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, r09 and CI |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run`, r09 |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 54.5% of its derated capacity, M7 4.3%), routed with no violation | r14 global and detailed route |
+| static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS | r14 `signoff run` |
+| DRC and LVS | clean | no router violation; sign-off's DRC passes on its 80 sampled windows (44,703 markers in 17 rules that stock blocks break are not judged) and LVS passes (no short, no open) | r14 `signoff run` |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, r14 and CI |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run`, r14 |
 
 ## Using it
 
@@ -70,8 +68,15 @@ supplies), `signoff run --early` on the placed database and the floorplan
 check with its failing case. The sign-off half and the flow half run side
 by side (7 and 8 threads; `make ci NUM_CORES=4 CI_SIGNOFF_JOBS=3` on a busy
 machine), and each log is printed when both end. A clean checkout of commit
-`4608f20` took 9 min 15 s at four and three threads, beside the router;
-synthesis is most of the flow half and the mutants most of the other.
+`4608f20` took 9 min 15 s at four and three threads, beside the router, and
+one of `b31c9c7` 25 min at two and two threads beside a full sign-off run
+and the hand-off views; synthesis is most of the flow half and the mutants
+most of the other.
+
+`make signoff` runs the whole path from a clean checkout: the flow to GDS,
+the ECO round, `make checks` and `signoff run signoff/ccp.toml` on the ECO's
+database. It has not been run as one command; run r14 ran its stages one by
+one up to the final database, without the ECO.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
@@ -105,59 +110,48 @@ KLayout.
 
 RTL, specification, model and bench are complete at full size, and every
 bench run passes on the RTL. The RTL is frozen at `42de184` (see
-[doc/ccp.rst](doc/ccp.rst), RTL freeze). The full `signoff run` on run r09
-ended SIGNOFF FAIL: 21 checks pass (gatesim, equiv, crossings, power, IR
-drop, hold in every mode and corner among them); routing, drc, lvs
-(shorts), slack (setup -14.2 ps), clocks (slew) and electrical (slew, scan
-port buffers) fail, and rtl is open. Each failing item has a row in
-`signoff/pending`. These items are open:
+[doc/ccp.rst](doc/ccp.rst), RTL freeze). Run r14 is the first clean route
+([runs/r14_route.rst](runs/r14_route.rst)). The full `signoff run` on it
+ended SIGNOFF FAIL: routing, drc, lvs, clocks (slew), IR drop, power,
+gatesim, equiv, crossings, structure and hold in every mode and corner pass;
+slack (setup), electrical (data slew, one scan port buffer) and rtl fail,
+each with a row in `signoff/pending`. These items are open:
 
-- No run has a clean detailed route yet. Run r08's router took 1 h 37 min
-  for its first pass and 2 h 29 min for its second at eight threads. Run
-  r13, with 13% fewer cells (870 hold buffers at the tree stage against
-  11,650 in r10) and no tile of 5 um over 90% cells, took 32 min for its
-  first pass and left 31,736 markers, most of them M2 end-of-line keep-outs
-  and the first pass's rechecks. The router keeps no checkpoint, and run
-  on the saved first pass it stopped after 7 minutes with DRT-1231 (8 pins
-  left without an access point), so it cannot route in steps here.
-  ROUTE_STATUS_LONG
-- The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) is measured at
-  the tree stage of r12 and r13 ([runs/r12_clock_plan.rst](runs/r12_clock_plan.rst)):
-  register insertion 429 to 504 ps at SS and 243 to 287 ps at FF, bank lead
-  49 to 83 ps at FF with bank input hold +11.3 ps or more, 48 hold buffers
-  on scan hops and none on bank inputs, all 16 chains flushed. These are
-  placement estimates; the extracted figures come with the route.
-- Run r09's setup miss (-14.2 ps on the solver's digit path) and the
-  statistics unit's accumulate path that stopped r12's tree stage at
-  -16.4 ps are met at the tree stage of r13, where repair may now size scan
-  flops; global routing ended 0.3 ps short of the clock, inside the repair's
-  10 ps margin. Sign-off's figure awaits the route.
-- The 16 scan outputs had no port buffer in run r09 (sign-off's
-  `port_buffers`). Each now has a buffer of its own, placed next to its
-  chain's last flop after the tree; run r13 has them, and has not reached a
-  sign-off run.
-- Run r09's clock slew (84.8 ps against 60 on 11 clock pins at TT) was on
-  bank 10's address registers, whose leaf also carried a bank's clock pin;
-  the banks now have buffers of their own. That and the data slew (12 pins
-  over 0.32 ns at SS) are to be read again on a clean route.
-- `signoff run --only rtl` failed on r08's flat netlist (4,618 of 17,102
-  registers not proved). Each MAC is now synthesized as a module of its own,
-  and `signoff/ccp_retimed.toml` (generated by `scripts/retimed_list.py`)
-  lists the 223 registers that synthesis merges or removes. With both the
-  check passed on the synthesized netlist that r10 to r13 start from, taken
-  as final; 2,581 of its 51,577 compare points rest on 20,000 random cycles
-  rather than a proof (see [doc/verification.rst](doc/verification.rst),
-  Netlists). No routed netlist of that synthesis has been checked.
-- `make eco` keeps the wiring: setup by flavour swaps, hold by delay
-  buffers at the endpoints, and only the changed nets routed again. It has
-  been run up to the repair on r08's global-route database, not yet on a
-  routed one.
+- Setup at SS misses by 32.8 ps on 35 endpoints, the solver's load
+  registers. The worst path ends in an RVT `AO221x1` that drives 14 fF of
+  routed wire (164 ps slew). The tree stage had met setup with 10 ps of
+  margin and global routing ended 0.3 ps short, so the detailed route cost
+  about 33 ps here. `make eco` (flavour swaps and hold buffers on the routed
+  database, the changed nets routed again) has not yet been run on r14.
+- Data slew: 18 pins over 0.32 ns at SS (worst 0.362 ns), 1 at TT and 6 at
+  FF, traced to two `INVx1` drivers of 65 um and 90 um nets, a `BUFx10`
+  with 92 loads and the enables of nine statistics clock gates. The ECO
+  round does not yet resize for slew.
+- `scan_in[3]` reaches its chain's first flop with no buffer between (the
+  other scan inputs happen to pass through hold buffers). The scan ports are
+  made after the flow buffers the ports, so the scan inputs need buffers of
+  their own, as the scan outputs have.
+- `rtl`: the check of the routed netlist against the RTL, with each MAC kept
+  and the retimed list, had not ended in r14's sign-off run when these
+  records were written (its row in `signoff/pending` stands with r09's
+  figure); on the synthesized netlist it passed (see
+  [doc/verification.rst](doc/verification.rst), Netlists).
+- The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
+  database of r14: register insertion 386 to 477 ps at SS (skew 91 ps) and
+  222 to 274 ps at FF (skew 52 ps), banks leading their request registers
+  by 54 to 86 ps at FF with input hold +21.4 ps or more; 870 hold buffers
+  at the tree stage (48 on scan hops, none on bank inputs) against 11,871
+  in the flow of `478f08d`; all 16 chains flush.
+- The router took 4 h 17 min at twelve threads with a peak of 42.8 GB, most
+  of a session. The router keeps no checkpoint; `make route-step` continues
+  a saved route after a few passes of `make route-start`, and has not been
+  run yet.
 - The size is about 1.8 times the estimate of 52,000 cells at the smallest
   allowed `STAT_MACS`; the planned size is corrected to about 94,000
   synthesized cells (see [doc/ccp.rst](doc/ccp.rst), Size), under the
   specification's ceiling of 104,000.
 - Three mutants survive that no stimulus allowed by the specification reaches
   (listed in [doc/verification.rst](doc/verification.rst)).
-- The hand-off views (`make views`) were written from run r09's final
-  database, whose route is the router's first pass only, so none is a view
-  to hand off yet.
+- The hand-off views (`make views`) were written from r14's final database
+  (see [doc/integration.rst](doc/integration.rst)); they are views of a
+  block that is not signed off. No release has been made.
