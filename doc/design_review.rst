@@ -110,6 +110,8 @@ I6   Flat synthesis merges the equal accumulate selects     minor     Each MAC i
      of the six MACs, and the ``rtl`` check then cannot               that synthesis merges or removes are listed for the        synthesized netlist of commit
      prove 4,618 registers equal to the RTL.                          check (``signoff/ccp_retimed.toml``).                      ``f909331`` (pass); routed netlist
                                                                                                                                  still to run
+                                                                                                                                 r14 sign-off run: passes on the
+                                                                                                                                 routed netlist
 ===  =====================================================  ========  =========================================================  ====================================
 
 Closure plan review

@@ -416,5 +416,10 @@ netlists taken as final (scratch variants, not routed):
   changed in those cycles (``u_return_writer.buffer_count[2]`` and bits 30
   and 31 of the banks' write data among them).
 
+On run r14's routed netlist of the same synthesis the full sign-off run
+passed ``rtl`` as well (63 minutes for the whole run): 2,577 of 51,577
+compare points rest on 20,000 random cycles, and 37 registers behind the
+list never changed in them.
+
 The list is generated from the synthesized netlist of the flow as committed;
 a change to synthesis or the RTL needs it generated again.

@@ -15,11 +15,10 @@ The block is **not signed off**. The RTL is frozen at commit `42de184` with
 the outline below. Run r14 (the flow of commit `4608f20`, rebuilt from a
 clean checkout of `6062b28`) is the first clean route: the router ended
 with no violation after seven passes in 4 h 17 min, and the full `signoff
-run` on its GDS ended SIGNOFF FAIL with routing, DRC, LVS, hold, clock slew,
-IR drop, gate-level simulation and equivalence passing. What fails is setup
-at SS (-32.8 ps on 35 solver endpoints), data slew on 18 pins, one scan input
-without a port buffer, and the registers that the `rtl` check cannot prove;
-each has a row in `signoff/pending`. The picture is r14's routed layout,
+run` on its GDS passed routing, DRC, LVS, hold, clock slew, IR drop,
+gate-level simulation, equivalence and the `rtl` check. What fails is setup
+at SS (-32.8 ps on 35 solver endpoints), data slew on 18 pins and one scan
+input without a port buffer; each has a row in `signoff/pending`. The picture is r14's routed layout,
 M2 (blue), M3 (green) and M4 (orange), with the 22 banks at the top and
 bottom edges, drawn from its GDS by `klayout -zz -r
 scripts/layout_routed_picture.py`.
@@ -112,10 +111,13 @@ RTL, specification, model and bench are complete at full size, and every
 bench run passes on the RTL. The RTL is frozen at `42de184` (see
 [doc/ccp.rst](doc/ccp.rst), RTL freeze). Run r14 is the first clean route
 ([runs/r14_route.rst](runs/r14_route.rst)). The full `signoff run` on it
-ended SIGNOFF FAIL: routing, drc, lvs, clocks (slew), IR drop, power,
+ended SIGNOFF FAIL: routing, drc, lvs, clocks (slew), rtl, IR drop, power,
 gatesim, equiv, crossings, structure and hold in every mode and corner pass;
-slack (setup), electrical (data slew, one scan port buffer) and rtl fail,
-each with a row in `signoff/pending`. These items are open:
+slack (setup) and electrical (data slew, one scan port buffer) fail,
+each with a row in `signoff/pending`. The run's verdict was SIGNOFF FAIL
+because five rows of run r09 in that list (routing, drc, lvs shorts, clock
+slew, rtl) had nothing left to fail under them; they are removed, which
+leaves the two open classes. These items are open:
 
 - Setup at SS misses by 32.8 ps on 35 endpoints, the solver's load
   registers. The worst path ends in an RVT `AO221x1` that drives 14 fF of
@@ -131,11 +133,9 @@ each with a row in `signoff/pending`. These items are open:
   other scan inputs happen to pass through hold buffers). The scan ports are
   made after the flow buffers the ports, so the scan inputs need buffers of
   their own, as the scan outputs have.
-- `rtl`: the check of the routed netlist against the RTL, with each MAC kept
-  and the retimed list, had not ended in r14's sign-off run when these
-  records were written (its row in `signoff/pending` stands with r09's
-  figure); on the synthesized netlist it passed (see
-  [doc/verification.rst](doc/verification.rst), Netlists).
+- `rtl` passes on r14's routed netlist, with each MAC kept and the retimed
+  list; 2,577 of its 51,577 compare points rest on 20,000 random cycles
+  rather than a proof.
 - The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
   database of r14: register insertion 386 to 477 ps at SS (skew 91 ps) and
   222 to 274 ps at FF (skew 52 ps), banks leading their request registers
