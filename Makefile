@@ -92,9 +92,12 @@ route-finish:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO
-# A round of timing repair on the final database of VARIANT. It is written
-# as the variant VARIANT_eco, whose report and GDS the flow's last steps
-# make. The thread count is fixed, so that a second run routes alike.
+# A round of repair on the final database of VARIANT (flow/eco.tcl: flavour
+# swaps for slew and setup, then port buffers, larger drives and hold
+# buffers, whose nets flow/eco_route.py routes with every other wire held).
+# It is written as the variant VARIANT_eco, whose report and GDS the flow's
+# last steps make. The thread count is fixed, so that a second run routes
+# alike.
 ECO_VARIANT = $(VARIANT)_eco
 ECO_SOURCE ?= $(RESULTS)/6_final.odb
 ECO_THREADS = 8

@@ -322,44 +322,64 @@ database::
 ECO on the routed block
 -----------------------
 
-``make eco`` makes one round of timing repair on ``6_final.odb`` of
-``VARIANT`` and writes it as ``6_1_fill.odb`` with its ``6_1_fill.sdc`` in
-the variant ``$(VARIANT)_eco``. The flow's own final report and GDS steps
-(``do-6_report do-gds``) then run on it, so the variant holds a
-``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` like any other, and
-``make views VARIANT=base_eco`` writes its views. ``flow/eco.tcl`` makes the
-round in one session:
+``make eco`` makes one round of repair on ``6_final.odb`` of ``VARIANT``
+and writes it as ``6_1_fill.odb`` with its ``6_1_fill.sdc`` in the variant
+``$(VARIANT)_eco``. The flow's own final report and GDS steps (``do-6_report
+do-gds``) then run on it, so the variant holds a ``6_final.odb``,
+``6_final.gds`` and ``6_final.spef`` like any other, and ``make views
+VARIANT=base_eco`` writes its views. The round is ``flow/eco.tcl`` and
+``flow/eco_route.py``:
 
-- It reads both corners' libraries and the database, and extracts the wires
-  (or takes the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``,
-  such as sign-off's own).
-- It reads the SPEF for each corner, the flow's constraints with the tree
-  built, and the SPEF once more. The port budgets count from the register
-  nearest the mean clock arrival, and a load that the SDC sets is timed
-  wrongly until the parasitics are read again.
-- It removes the fillers and keeps every wire. Setup is repaired by flavour
-  swaps only, which keep each cell's footprint and pins. Each hold endpoint
-  within the flow's 5 ps margin gets BUFx2 delay buffers (``eco_hold_N``)
-  just ahead of its pin, one for each 20 ps missing.
-- It legalizes with every unchanged cell locked, removes the wires of the
-  nets whose pins changed or moved, routes those nets from the saved guides
-  (incremental global routing, then detailed routing of the block), and puts
-  the fillers and supply connections back.
+- The session reads both corners' libraries and the database, and extracts
+  the wires (or takes the SPEF files named by ``ECO_SLOW_SPEF`` and
+  ``ECO_FAST_SPEF``). It reads the SPEF for each corner, the flow's
+  constraints with the tree built, and the SPEF once more (the port budgets
+  count from the register nearest the mean clock arrival, and a load that
+  the SDC sets is timed wrongly until the parasitics are read again).
+- Flavour round. The driver of each pin over its slew limit takes the
+  fastest flavour of its own cell, or, where it has it already, the cells
+  that drive it do; then the resizer's ``vt_swap`` repairs setup to the
+  flow's 10 ps margin. A flavour keeps the footprint and the pin shapes, so
+  no cell moves and no wire changes.
+- Patch round. An input port that drives logic with no buffer or delay
+  cell between gets a BUFx2 at its pin (``port_buffer_*``); a pin still over
+  its slew limit has the far half of its net's loads moved behind a new
+  BUFx6f at their centre (``eco_slew_N``); a hold endpoint under zero gets
+  BUFx2 delay buffers ahead of it (``eco_hold_N``). The new and changed
+  cells are legalized with every other cell locked, and the fillers are put
+  back around them.
+- Wires. The nets whose pins changed or moved lose their wires. The
+  resizer takes the wires off every net of a cell whose flavour it swaps;
+  those nets get their wires back from the source database unchanged.
+  ``flow/eco_route.py`` does both: it copies the restored wires op by op
+  and routes the changed nets in a scratch design, read from the patched
+  database's DEF, in which every other net is special and the wires within
+  10 um of the changed nets are copied in as special wires, so that the
+  router sees them as fixed shapes and routes only the changed nets. The
+  routed wires are copied back into the patched database. Every copy's op
+  stream is compared with its source's, each route must end with no router
+  violation and stay inside the windows whose wires it saw, and the
+  database is written only if all of that holds.
+- The cells changed, with their reason, are listed in
+  ``reports/.../6_0_eco_changes.txt``; the nets routed and restored in
+  ``6_0_eco_patch_nets.txt`` and ``6_0_eco_restore_nets.txt`` beside the
+  database.
 
-The resizer's own hold repair is not used on the routed block, because it
-builds its trees from the detailed wiring and stops on nets whose wire it
-cannot map onto their pins (RSZ-0074). An earlier form of the round removed
-every wire and routed the whole block again, which costs about three hours
-at this size. On a small routed block of the same kit, routing only the
-changed nets of that form failed detailed routing (DRT-0206, on nets away
-from any change), so the incremental route is still to be shown on ``ccp``;
-the router's message then names the nets whose wires must also be removed.
+Handing the whole routed block to the router does not fit the machine: the
+router re-routes every tile with the old wiring loaded, and at eight threads
+it stood at 37.6 GB of 47 after a fifth of its first pass (run r14_eco, ``runs/r14_eco.rst``).
+From the database rather than its DEF, the scratch route stopped in the
+router's write-back (a segmentation fault in ``dbITerm::setAccessPoint``).
+The resizer's own ``repair_design`` stopped on the nets of swapped cells
+(RSZ-0074), hence the manual split for slew. The round's new nets are not
+timed by the session (they have no parasitics until the block is extracted
+again); sign-off judges them.
 
 The run uses eight threads whatever ``NUM_CORES`` is, so that a second run
 on the same database routes alike. ``make eco-check`` runs ``flow/eco.tcl``
-up to the repair and reports the slack before and after it without writing a
-database; on a database without detailed wires it times on placement
-estimates. The ECO variant has no sign-off configuration of its own yet.
+up to the patch round's report without writing a database.
+``tests/flow/eco_copy_fails.py`` shows the wire copy's comparison passing on
+a true copy and failing on a copy with one point moved by one database unit.
 
 Restarting a stage
 ------------------

@@ -18,8 +18,8 @@ proc unreachable_nets {log} {
 
 proc route_with_access {route_args} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} error]} break
-    set nets [unreachable_nets $route_log]
+    if {![catch {tee -variable ::route_log [list detailed_route {*}$route_args]} error]} break
+    set nets [unreachable_nets $::route_log]
     if {$attempt == 3 || ![string match "*DRT-1231*" $error] || ![llength $nets]} {
       utl::error FLW 1 "detailed route failed on attempt $attempt: $error"
     }
