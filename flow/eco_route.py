@@ -86,6 +86,33 @@ def ops_of(wire):
         result.append((at, op, item))
 
 
+def patches_of(wire):
+    """The wire's RECT patches as (layer, box): the four offsets stored after
+    the op, from the last point, on the decoder's layer."""
+    D = odb.dbWireDecoder
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    result = []
+    while True:
+        op = decoder.next()
+        if op == D.END_DECODE:
+            return result
+        if op == D.POINT:
+            last = tuple(decoder.getPoint())
+        elif op == D.POINT_EXT:
+            last = tuple(decoder.getPoint_ext())[:2]
+        elif op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+            last = None
+        elif op == D.RECT:
+            if last is None:
+                fail(f"a patch of {wire.getNet().getName()} follows no point")
+            at = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(at + i) for i in range(4))
+            result.append((decoder.getLayer(), (last[0] + dx1, last[1] + dy1,
+                                                last[0] + dx2, last[1] + dy2)))
+
+
 def copy_wire(source, target, dst_db):
     """Copies the wire of net source into net target of another database,
     objects by name, and checks the copy's op stream against the source's."""
@@ -243,6 +270,12 @@ for net in block.getNets():
                     pieces.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                    shape.yMax(), (shape.xMin(), shape.yMin(), shape.xMax(),
                                                   shape.yMax())))
+        # The path iterator leaves out the wire's patches (RECT ops, the
+        # router's metal for minimum area at vias). Without them the route
+        # kept its spacing from the wires but not from their patches, and
+        # sign-off found four M3 corner-spacing faults (run r14_eco).
+        for layer, box in patches_of(wire):
+            pieces.append((layer, box[0], box[1], box[2], box[3], box))
     if any(overlaps(p[5], w) for p in pieces for w in windows):
         swire = odb.dbSWire_create(net, "ROUTED")
         for layer_or_via, a, b, c, d, _ in pieces:
