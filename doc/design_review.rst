@@ -130,6 +130,10 @@ C1   A bank lead set at SS shrinks at FF, since buffer      serious   Each bank'
                                                                                                                                  r14 extracted: lead 54 to 86 ps and
                                                                                                                                  input hold +21.4 ps or more at FF;
                                                                                                                                  hold met in the sign-off run
+                                                                                                                                 r14_eco (after the ECO round, which
+                                                                                                                                 left the tree alone): lead and input
+                                                                                                                                 hold as r14; hold met at FF in the
+                                                                                                                                 sign-off run, +0.6 ps worst
 C2   16,428 register clock pins against 16 chains of        none      None needed: the chains hold every scan flop.              ``make scan-flush`` through every
      about 850 flops would leave flops unscanned.                                                                                chain on the final netlist
 C3   Ordering the chains by leaf group leaves hops between  moderate  The chains follow a depth-first walk of the built tree,    hold misses and hold buffers by class
@@ -143,4 +147,7 @@ C3   Ordering the chains by leaf group leaves hops between  moderate  The chains
                                                                                                                                  16 of 16 chains flush on the final
                                                                                                                                  database, shift-mode hold met at FF
                                                                                                                                  in the sign-off run
+                                                                                                                                 r14_eco: 16 of 16 chains flush on the
+                                                                                                                                 ECO database; shift-mode hold met at
+                                                                                                                                 FF; ``scan_in[3]`` has its port buffer
 ===  =====================================================  ========  =========================================================  ====================================

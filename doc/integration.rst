@@ -9,15 +9,13 @@ and the supply pins ``VDD`` and ``VSS`` are M9 straps. The ports and their
 budgets are given in :doc:`interface`, the floorplan and clocking in
 :doc:`ccp`.
 
-The block is not signed off. ``make views VARIANT=r14`` wrote every view
-from run r14's routed final database, with its own extraction. On it the
-timing reports give a worst setup slack in the functional mode of -32.8 ps
-at SS, 174.0 ps at TT and 234.2 ps at FF, and a worst hold slack of 13.0,
-8.9 and 0.6 ps, the same figures as sign-off's. The static drop report gives
-1.83% on ``VDD`` and 2.23% on ``VSS``, both at bank 18. The other figures
-below still come from run r14's clock-tree database with wires estimated
-from placement (see What has been run), so they show the form of each view
-and the order of its numbers, not hand-off values.
+``make views VARIANT=r14_eco`` wrote every view from the final database of
+run r14_eco (run r14's route after the ECO round), with its own
+extraction, and every figure on this page comes from those views. The
+timing reports give a worst setup slack in the functional mode of 4.5 ps at
+SS, 174.0 ps at TT and 234.2 ps at FF, and a worst hold slack of 16.6, 8.9
+and 0.6 ps. The static drop report gives 1.83% on ``VDD`` and 2.23% on
+``VSS``, both at bank 18.
 
 Pins
 ----
@@ -80,18 +78,18 @@ arrival, which is the reference that sign-off judges the budgets from.
 =========  ===========  ====================  ====================
 interface  budget (ps)  inputs, setup / hold  outputs, setup / hold
 =========  ===========  ====================  ====================
-``unit_``  380          307.2 / 4.3           337.7 / 71.0
-``desc_``  420          272.0 / 4.9           266.5 / 89.5
-``reg_``   510          188.1 / 4.3           93.6 / 65.2
-``ret_``   470          179.7 / 9.1           256.0 / 71.9
-``pred_``  470          104.1 / 4.2           254.5 / 50.8
-``rst_n``  510          177.7 / 10.6
-``scan_``  3,000        6,608.8 / 3.4         6,643.5 / 62.9
+``unit_``  380          203.7 / 10.7          352.5 / 64.8
+``desc_``  420          177.6 / 8.8           258.4 / 92.1
+``reg_``   510          97.7 / 1.2            102.2 / 68.4
+``ret_``   470          78.3 / 15.9           246.4 / 78.9
+``pred_``  470          108.4 / 17.6          264.3 / 47.7
+``rst_n``  510          61.3 / 50.7
+``scan_``  3,000        6,639.7 / 4.7         6,738.1 / 62.2
 =========  ===========  ====================  ====================
 
 The table gives the slack inside the block with each budget spent outside,
 setup at the slow corner and hold at the fast one, in ps, from the timing
-reports of the test database. The scan ports are timed in the shift mode,
+reports of run r14_eco. The scan ports are timed in the shift mode,
 and in the functional mode they keep the reset pin's 510 ps. The outside
 hold budget is 0 for every port. The block meets hold on its inputs with
 data that changes right at the clock edge, and the chip's path from an
@@ -101,16 +99,18 @@ The Liberty models carry the same boundary as arcs on the ``clk`` pin: setup
 and hold for each input, and clock-to-output for each output over loads of
 1.44 to 92.16 fF. These arcs contain the block's tree, with its 5% derates
 (10% on the banks) and without a driving cell, so the chip adds the cell
-that drives each pin. Some arcs of the test models:
+that drives each pin. Some arcs of the models of run r14_eco (the larger
+of rise and fall, and for the tree paths the smaller of the minimum and the
+larger of the maximum):
 
 ==============================================  ======  =======  ======
 arc (ps)                                        slow    typical  fast
 ==============================================  ======  =======  ======
-``pred_data[17]``, clock-to-output at 1.44 fF   497.8   364.6    287.9
-``scan_out[8]``, clock-to-output at 1.44 fF     664.7   514.6    429.5
-``scan_en``, setup                              431.1   312.1    248.0
-``clk``, ``min_clock_tree_path``                228.9   175.2    143.1
-``clk``, ``max_clock_tree_path``                393.7   298.3    242.9
+``pred_data[17]``, clock-to-output at 1.44 fF   464.2   342.1    271.6
+``scan_out[8]``, clock-to-output at 1.44 fF     466.6   354.1    291.1
+``scan_en``, setup                              401.6   312.8    270.4
+``clk``, ``min_clock_tree_path``                208.0   160.9    131.3
+``clk``, ``max_clock_tree_path``                425.7   309.1    244.6
 ==============================================  ======  =======  ======
 
 Clock insertion and latency
@@ -126,24 +126,25 @@ from the ``clk`` pin at each corner, early and late with the derates:
 corner    flops, early min  flops, mean       flops, late max   banks, early min
           (ps)              arrival (ps)      (ps)              and late max (ps)
 ========  ================  ================  ================  ================
-slow      373.8             436.4             504.0             297.6, 392.5
-typical   270.4             314.8             364.3             211.8, 279.8
-fast      213.4             247.4             286.8             164.0, 217.5
+slow      334.8             402.6             477.2             259.7, 351.3
+typical   244.3             293.6             347.1             188.9, 252.4
+fast      193.3             232.1             273.7             146.9, 196.6
 ========  ================  ================  ================  ================
 
 The mean arrival at the flops (midway between early and late, averaged over
 all 16,570 flops) is the reference of every port budget. The chip must
 therefore clock each block's ``clk`` pin that much earlier than the pipe
-registers that talk to it. The insertion scales with the corner (436.4 ps at
-SS is 1.76 times 247.4 ps at FF), while the wire delay in the chip's own tree
+registers that talk to it. The insertion scales with the corner (402.6 ps at
+SS is 1.73 times 232.1 ps at FF), while the wire delay in the chip's own tree
 does not, so the chip checks the balance at SS and at FF.
 
 Note that the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``clk`` lie below the flops' arrivals in the reports (228.9 and 393.7 ps
-against a mean of 436.4 ps at SS). A chip tree that is balanced to them, as
-a tree builder does when it reads a macro's insertion from its Liberty,
-clocks the block late against the pipe, so the chip takes the mean arrival
-from the timing report instead. In chip timing the block then needs no
+``clk`` are not the flops' arrivals of the reports (208.0 and 425.7 ps at
+SS, against flops from 334.8 to 477.2 ps and a mean of 402.6 ps). A chip
+tree that is balanced to them, as a tree builder does when it reads a
+macro's insertion from its Liberty, clocks the block off the budgets'
+reference, so the chip takes the mean arrival from the timing report
+instead. In chip timing the block then needs no
 latency of its own, whether it is read as the Liberty model or as
 ``ccp.v`` with its SPEF, because both contain the tree.
 
@@ -179,11 +180,11 @@ Static drop
 ``ccp_ir.rpt`` gives the block's static drop at the typical corner
 (0.70 V), in the functional mode, with every net switching at 0.2 of the
 clock and each bank at its own power plus the specification's 2 mW. Each
-net is fed over all of its M9 straps. On the test database the analysis
-counted 185 mW (110.2 mW in the banks), and the worst drop was 13.9 mV (1.99%)
-on ``VDD`` at a clock buffer in the south-west and 15.6 mV (2.23%) on
-``VSS`` at bank 18 in the north-east. Sign-off's own figure on run r09, with
-the workload's activity, was 1.10% on ``VDD`` and 1.42% on ``VSS``.
+net is fed over all of its M9 straps. On run r14_eco the analysis counted
+185 mW (110.2 mW in the banks), and the worst drop was 12.8 mV (1.83%) on
+``VDD`` and 15.6 mV (2.23%) on ``VSS``, both at bank 18 in the north-east.
+Sign-off's own figure, with the workload's activity, was 1.17% on ``VDD``
+and 1.34% on ``VSS`` on run r14.
 
 The specification holds each rail to 3% of the supply, and in the chip the
 drops of the levels add. The block's share of the chip's budget is its own
@@ -295,7 +296,7 @@ judge nothing, since sign-off judges timing.
 
 In the shift mode every clock gate has its test enable at 1, and OpenSTA
 passes no edge through such a gate, so the shift reports leave the gated
-flops untimed (10,142 of 16,570 on the test database) and count them under
+flops untimed (10,142 of 16,570 on run r14_eco) and count them under
 the insertion table. Sign-off times them.
 
 The IR report comes from a session at the typical corner, the corner of
@@ -373,7 +374,10 @@ router's write-back (a segmentation fault in ``dbITerm::setAccessPoint``).
 The resizer's own ``repair_design`` stopped on the nets of swapped cells
 (RSZ-0074), hence the manual split for slew. The round's new nets are not
 timed by the session (they have no parasitics until the block is extracted
-again); sign-off judges them.
+again); sign-off judges them. The router keeps its spacing to the held
+special wires but not the corner spacing: on run r14_eco sign-off found
+four convex-corner faults on M3 between the routed nets and held wires,
+the open item of the block.
 
 The run uses eight threads whatever ``NUM_CORES`` is, so that a second run
 on the same database routes alike. ``make eco-check`` runs ``flow/eco.tcl``
@@ -408,7 +412,7 @@ What has been run
 - Every view target except the GDS and the SPEFs, on a copy of run r14's
   clock-tree database (``4_cts.odb``, no detailed wires) with
   ``VIEW_PLACEMENT_ESTIMATE=1``, two sessions at a time at two threads
-  (about 25 minutes in all). All figures on this page come from it. The
+  (about 25 minutes in all). The
   LEF and the pin table both hold the 330 signal pins, the same as on the
   same run's floorplan database. The Liberty models have the ``clk`` pin
   and the arcs of 285 ports, all but the 44 reserved descriptor bits, and
@@ -422,15 +426,25 @@ What has been run
   a pin moved off the edge (FLW-0950); the timing report failed on a copy
   with the ``clk`` port cut from its tree (FLW-0940), and the half-written
   report was deleted.
-- ``make eco-check`` on the global-route database of run r08 (placement
-  estimates): setup +16.9 ps and hold +5.4 ps before the round, so neither
-  repair had anything to do. The round's routing half has not been run on
-  ``ccp``.
+- ``make views VARIANT=r14`` on run r14's routed final database: all 24
+  views; setup and hold in the reports equal to sign-off's on that run.
+- ``make views VARIANT=r14_eco`` (``make -j 3``, two threads a session,
+  beside the sign-off run) on the final database of run r14_eco: all 24
+  views, from which every figure on this page comes. ``ccp.gds`` is
+  byte-equal to the variant's ``6_final.gds``; the LEF holds 332 pins (the
+  330 signal pins of ``ccp_pins.txt`` and the two supplies). The worst
+  setup and hold slack of each functional-mode report equals sign-off's for
+  the same corner. The shift-mode reports differ from sign-off's (setup at
+  SS 6,639.7 against 6,627.2 ps, hold 20.8 against 16.6 ps at SS and 0.8
+  against 0.6 ps at FF), because they leave the 10,142 gated flops untimed
+  (see Reports above), where sign-off times them.
+- ``make eco VARIANT=r14`` (runs/r14_eco.rst): the round as described above,
+  after three attempts that were stopped or judged for the causes written
+  there.
 - ``make resume-floorplan`` on a copy of the trial's synthesized database. Its
   ``2_floorplan.odb`` was identical to the trial's, and a second call with
   the files touched but unchanged did not run the stage.
 
-Not run: the GDS copy and the SPEF extraction on a routed database with
-these scripts, the typical SPEF and every view timed on extracted
-parasitics, and ``make views`` as a whole.
+Not run: a chip-level use of the views (a top that reads the LEF and the
+Liberty models, or flat timing of two instances with ``read_spef -path``).
 

@@ -119,6 +119,9 @@ target             check                                                       s
                    bank and of that register
 ``slvt-share``     SLVT cells as a share of standard cells, at most 35%        a netlist with 4 of 7 SLVT cells
 ``clock-report``   utilization, insertion delay and skew by our definitions    a database without a tree
+``eco-netlist``    an ECO variant's netlist is its source's up to flavour      a copy with two input nets of
+                   swaps and added buffers (not in ``make checks``; run        one cell exchanged
+                   with ``VARIANT=X_eco``)
 =================  ==========================================================  ===============================
 
 ``make checks`` on the final database of run r09 (its GDS has the
@@ -131,6 +134,33 @@ utilization 62.2% of the core (cells and taps 16,455 um2, banks 7,725 um2);
 register clock insertion 348.5 to 447.4 ps (skew 98.9 ps over 16,428
 clock pins), bank clock insertion 414.4 to 480.7 ps, the banks 37.7 ps
 later than the registers on average.
+
+``make checks VARIANT=r14_eco`` on the final database of the ECO round
+passed every check: 16 of 16 chains flush; 3 cycles from RQ to the operand
+register for all 48 pairs with the slow corner's routed delays; return
+slack worst at bank 8, 653.6 ps; SLVT 10.7% of 97,943 cells; register
+insertion 386.2 to 477.2 ps at SS (skew 91.0 ps) and 221.7 to 273.7 ps at
+FF (skew 52.0 ps), the banks leading their request registers by 54.2 to
+85.8 ps at FF. ``make eco-netlist VARIANT=r14_eco`` passed (97,963 cells
+and 332 ports equal to r14's after the two added buffers are taken out and
+60 swapped cells are compared without their flavour).
+
+The ECO round's wire copy (``flow/eco_route.py``) compares each copied
+wire's op stream with its source's, objects by name, and writes no database
+if one differs. ``openroad -python -exit tests/flow/eco_copy_fails.py
+DATABASE`` copies one routed net into a second reading of the same
+database twice: as it is, which passes, and with the encoder's first point
+moved by one database unit, which must fail. On run r14's final database
+it printed::
+
+    true copy of _000001_: passed
+    ECO ROUTE: FAIL the copy of _000001_ differs from its source
+    copy with the point (192753, 80613) moved by one unit: failed, as it must
+    PASS
+
+A restore of a net without a wire in the source also failed, as it must
+(``ECO ROUTE: FAIL net scan_in[3] has no wire to restore``, no database
+written).
 
 The four-state run uses a behavioural ``fakeram7_256x32`` of our own in
 ``tests/sim/``, because the kit's model ORs each write into the old word. The
@@ -420,6 +450,18 @@ On run r14's routed netlist of the same synthesis the full sign-off run
 passed ``rtl`` as well (63 minutes for the whole run): 2,577 of 51,577
 compare points rest on 20,000 random cycles, and 37 registers behind the
 list never changed in them.
+
+On run r14_eco's netlist (r14's after the ECO round) the check failed in
+one full run and passed in the next, on the same netlist. The first run
+(beside a second sign-off run, the views and the checks) found 3,188 of
+17,069 registers' next states different from the RTL, with 324 RTL
+registers without a partner, against the 223 of the list, among them
+registers that the netlist holds under the same name
+(``u_sequencer.block_number[0]`` and ``[1]``). The second passed all 7
+items. Run alone with ``--only rtl``, r14's netlist and a flavour-only
+netlist of the round passed too (7 of 7, 22 and 23 minutes). The cause of
+the first run's result was not found; ``make eco-netlist`` shows the
+netlist to be r14's up to flavour and two buffers.
 
 The list is generated from the synthesized netlist of the flow as committed;
 a change to synthesis or the RTL needs it generated again.

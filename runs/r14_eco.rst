@@ -7,7 +7,8 @@ port buffer; see :doc:`r14_route`). This run is the ECO stage,
 ``make eco VARIANT=r14`` (``flow/eco.tcl`` and ``flow/eco_route.py``), on
 r14's ``6_final.odb``, written as the variant ``r14_eco``. It took four
 attempts, each stopped or judged for a cause that it showed; the fourth is
-the database that was signed off (or not; see the last section).
+the database of the sign-off run, and a fifth run of its routing step
+followed a fault that the sign-off run found.
 
 The ECO session times the routed block on its own extraction. Before any
 change it read the same figures as sign-off's run on r14::
@@ -96,6 +97,160 @@ before its route: the wire, not the drive, sets that slew.
 Attempt 4
 ---------
 
-The patch round buffers nets still over their slew limit with
-``repair_design`` (limit less 5%) instead of larger drives. Figures of the
-run follow.
+The patch round splits a net that is still over its slew limit by hand:
+the far half of its loads, by distance from the driver, move behind a new
+BUFx6f at their centre (``repair_design`` stopped here with RSZ-0074 on the
+nets of swapped cells, which have no global route). The run (``make eco
+VARIANT=r14`` at commit ``c772948``, with the extraction of attempt 1, made
+by the same script from the same database, passed in as ``ECO_SLOW_SPEF``
+and ``ECO_FAST_SPEF``) took 15 minutes to the database, and the flow's
+report and GDS steps 11 more::
+
+    ECO: timing after the flavour round
+    ECO: 1 slew and 0 capacitance violations
+    place19178/A                          320.00  336.09  -16.09 (VIOLATED)
+    worst slack max 4.53
+    worst slack min 0.77
+    ECO: scan_in[3] gets port_buffer_scan_in_3
+    ECO: slew pin place19178/A: 46 of the 92 loads of net19178 move behind eco_slew_0
+    ECO: 0 hold buffers
+    ECO: 62 cells changed, listed in 6_0_eco_changes.txt
+    ECO: 4 nets with new, lost or moved pins lose their wires: net19178
+         port_buffer_scan_in_3_net22440 {scan_in[3]} eco_slew_0_net22441
+    ECO: 203 nets lost their wires to flavour swaps and get them back
+    ECO ROUTE: 203 wires restored from build/ccp/results/asap7/ccp/r14/6_final.odb,
+         each equal to its source op by op
+    ECO ROUTE: 4 nets to route, 98266 held, 29436 of them near the changed nets
+         with 610634 shapes copied as special wires
+    [INFO DRT-0199]   Number of violations = 32.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO ROUTE: 4 routed wires copied, each equal to its route op by op
+
+The 62 changed cells are 50 flavour swaps for setup, 10 for slew, the
+port buffer and the slew buffer (``insert_buffer`` appends a number to the
+names it is given: the cells are ``port_buffer_scan_in_322441`` and
+``eco_slew_022442``). The detailed placer moved the two new cells by 0.3 um
+at most. ``make checks VARIANT=r14_eco`` passed every check: 16 of 16
+chains flush; bank latency 3 cycles for all 48 pairs with the slow
+corner's routed delays; return slack worst at bank 8, 653.6 ps; SLVT 10.7%
+of 97,943 cells; clock insertion 386.2 to 477.2 ps at SS, skew 91.0 ps, the
+banks' lead 54.2 to 85.8 ps at FF with input hold +21.4 ps or more.
+
+The full ``signoff run signoff/ccp.toml -D variant=r14_eco --record -j 8``
+(50 min) passed 26 checks, slack (setup +4.5 ps at SS, hold +0.6 ps at FF),
+electrical (every slew and the port buffers), lvs, drc, ir, gatesim,
+equiv, mutants and clocks among them, and failed two::
+
+    FAIL  routing      5 of 6 items passed, 3000 s
+          fail rules/Corner_Spacing/M3: 4 in .../routing/violations.txt:
+          eco_slew_0_net22441 and net19673 at 120.879 83.563 um,
+          net14412 and port_buffer_scan_in_3_net22440 at 114.039 20.184 um,
+          net19178 and net19522 at 124.299 83.371 um and 1 more
+    FAIL  rtl          5 of 6 items passed, 3039 s
+          fail registers: 3188 of 17069 registers' next states differ from the RTL:
+          u_stats.g_plain[0].g_group[0].entry_value[10], ... and 3183 more
+    SIGNOFF FAIL ccp (not signed off): 26 passed; failed: rtl, routing
+
+Routing. All four faults are between a routed ECO net and a held one. The
+held wires were copied into the scratch design from the wire's path
+shapes, which leave out the router's patches (the RECT ops, metal added for
+minimum area at vias; 180,672 of them in the block). The route kept its
+spacing from the held wires but not from their patches.
+
+rtl. The netlist's registers are those of r14's netlist by name (16,570),
+``equiv`` proves the final netlist equal to the synthesized one, and r14's
+run passed ``rtl`` on the same synthesized netlist. This run found 324
+RTL registers without a partner where r14's had 223 (the 223 are listed
+under ``[[retimed]]``), among them registers that the final netlist holds
+under the same name (``u_sequencer.block_number[0]`` and ``[1]``, and
+``u_stats.g_state[1].arrived[0]`` to ``g_state[2].arrived[1]``, which the
+check lists as in the final netlist only), and 106 registers of one
+statistics group whose next state it found different.
+
+Attempt 5: the patches held too
+-------------------------------
+
+``flow/eco_route.py`` copies each held wire's patches as well, from the
+decoder's RECT ops. The routing step alone was run again on attempt 4's
+patched database (``6_0_eco_patch.odb`` and its two net lists, the same
+inputs that ``make eco`` gives it), then the flow's report and GDS steps::
+
+    ECO ROUTE: 203 wires restored from build/ccp/results/asap7/ccp/r14/6_final.odb,
+         each equal to its source op by op
+    ECO ROUTE: 4 nets to route, 98266 held, 29438 of them near the changed nets
+         with 667493 shapes copied as special wires
+    [INFO DRT-0199]   Number of violations = 30.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO ROUTE: 4 routed wires copied, each equal to its route op by op
+
+The sign-off run on this database (``signoff run signoff/ccp.toml -D
+variant=r14_eco --record -j 8``, 58 min, with ``signoff/pending`` empty)
+found the same four corner-spacing faults at the same places, so holding
+the patches did not remove them: the router does not keep the corner
+spacing to special wires. ``rtl`` passed on this run (7 of 7 items), on the
+same netlist as attempt 4's::
+
+    PASS  slack        36 of 36 items passed, 862 s
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 2407 s
+    PASS  gatesim      24 of 24 items passed, 2328 s
+    PASS  rtl          7 of 7 items passed, 3469 s
+    FAIL  routing      5 of 6 items passed, 3071 s
+          fail rules/Corner_Spacing/M3: 4 in .../routing/violations.txt: (the four of attempt 4)
+    SIGNOFF FAIL ccp (not signed off): 27 passed; failed: routing
+
+Attempt 4's run shared the machine with a release run (stopped once the
+first run had failed), the views and the checks, and attempt 5's ran
+beside the checks, the views and a routing-only sign-off run at one job. Whether the load decided the
+``rtl`` outcome was not tested. ``make eco-netlist VARIANT=r14_eco``
+(``scripts/eco_netlist_check.py``) shows the ECO netlist equal to r14's
+after the two added buffers are taken out and the 60 swapped cells are
+compared without their flavour::
+
+    PASS eco netlist: 97963 cells with signal pins and 332 ports equal to the source's,
+    after 2 added buffers taken out (port_buffer_scan_in_322441, eco_slew_022442)
+    and 60 cells compared without their flavour
+
+and fails on a copy of the database with the ``A1`` and ``A2`` nets of one
+``AO221x1`` exchanged (``FAIL eco netlist: 1 differences``).
+
+``make checks VARIANT=r14_eco`` on this database passed every check with
+the figures of attempt 4 (scan flush 16 of 16; bank latency 3 cycles for
+all 48 pairs; return slack worst bank 8 at 653.6 ps; SLVT 10.7% of 97,943;
+register insertion 386.2 to 477.2 ps at SS, skew 91.0 ps; bank lead 54.2
+to 85.8 ps at FF).
+
+Before and after
+----------------
+
+====================================  ===================  ===================
+item (sign-off run)                   r14                  r14_eco
+====================================  ===================  ===================
+setup, func, SS                       -32.8 ps, 35 ends    +4.5 ps
+setup, func, TT / FF                  +174.0 / +234.2 ps   +174.0 / +234.2 ps
+hold, FF / TT / SS                    +0.6 / +8.9 / +13.0  +0.6 / +8.9 / +16.6
+data slew over 0.32 ns at SS          18 pins              none
+port buffers                          ``scan_in[3]``       all ports
+routing rules                         none                 4 (Corner_Spacing, M3)
+DRC (80 windows) and LVS              pass                 pass
+IR drop VDD / VSS                     1.17% / 1.34%        1.17% / 1.34%
+SLVT share                            10.7% of 97,941      10.7% of 97,943
+checks passed / failed                21 / 7               27 / 1
+====================================  ===================  ===================
+
+(r14's seven failed checks include five that failed only on stale pending
+rows; see :doc:`r14_route`.)
+
+What was not done
+-----------------
+
+- The corner-spacing faults are not fixed. The next attempt is to hold,
+  beside each held wire's convex corners on M3, a keep-out that the router
+  must space from, or to route the changed nets without special wires.
+- ``make eco`` has not been run start to end at this commit: its routing
+  step was re-run alone on attempt 4's patch database, which is what the
+  whole target would feed it.
+- ``make signoff`` has not been run as one command.

@@ -1,16 +1,16 @@
 name,figure,value
 ccp,bench_block_cycles,3264
 ccp,bench_stat_macs,6
-ccp,cell_area_um2,14984.7
+ccp,cell_area_um2,14984.9
 ccp,core_area_um2,38848.4
 ccp,die_area_um2,39920
 ccp,excepted_endpoints,0
 ccp,exceptions,2
-ccp,hold_slack_ns,0.000618
+ccp,hold_slack_ns,0.000617
 ccp,period_ns,0.943
-ccp,power_mw,132.279
+ccp,power_mw,132.282
 ccp,scaled_block_cycles,2176
-ccp,setup_slack_ns,-0.032822
+ccp,setup_slack_ns,0.00453
 ccp,synth_cells,93910
 ccp,timed_endpoints,68906
-ccp,wire_length_um,846303
+ccp,wire_length_um,846317

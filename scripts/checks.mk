@@ -13,7 +13,7 @@ CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,3_place.odb 4_c
 LATENCY_NETLIST ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,1_2_yosys.v 6_final.v)))
 VT_DESIGN ?= $(or $(CHECK_ODB),$(CHECK_RESULTS)/1_2_yosys.v)
 
-.PHONY: checks checks-fail xstate xstate-fails scan-flush scan-flush-fails bank-latency bank-latency-fails \
+.PHONY: eco-netlist checks checks-fail xstate xstate-fails scan-flush scan-flush-fails bank-latency bank-latency-fails \
 	return-slack return-slack-fails slvt-share slvt-share-fails clock-report clock-report-fails
 
 checks: xstate scan-flush bank-latency return-slack slvt-share clock-report
@@ -173,3 +173,13 @@ clock-report-fails:
 	! CHECK_ODB=$(CHECK_RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_floorplan.log
 	grep '^FAIL clock report: clock tree not built' $(CHECKS)/clock_floorplan.log
 	@echo "clock-report failed on the floorplan, as it must"
+
+# ECO NETLIST
+# On an ECO variant (VARIANT=X_eco): its netlist is that of X's final
+# database up to flavour swaps and added buffers (scripts/eco_netlist_check.py).
+ECO_NETLIST_SOURCE ?= build/ccp/results/asap7/ccp/$(patsubst %_eco,%,$(VARIANT))/6_final.odb
+
+eco-netlist:
+	@test -f "$(ECO_NETLIST_SOURCE)" -a -f "$(CHECK_RESULTS)/6_final.odb" || { echo "FAIL eco netlist: no source or ECO database for $(VARIANT)"; exit 1; }
+	openroad -python -exit scripts/eco_netlist_check.py $(ECO_NETLIST_SOURCE) $(CHECK_RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/eco_netlist.log
+	tail -n 1 $(CHECKS)/eco_netlist.log | grep -q '^PASS eco netlist'

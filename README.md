@@ -13,14 +13,18 @@ chip places one copy in each of its two decoder pipes.
 
 The block is **not signed off**. The RTL is frozen at commit `42de184` with
 the outline below. Run r14 (the flow of commit `4608f20`, rebuilt from a
-clean checkout of `6062b28`) is the first clean route: the router ended
-with no violation after seven passes in 4 h 17 min, and the full `signoff
-run` on its GDS passed routing, DRC, LVS, hold, clock slew, IR drop,
-gate-level simulation, equivalence and the `rtl` check. What fails is setup
-at SS (-32.8 ps on 35 solver endpoints), data slew on 18 pins and one scan
-input without a port buffer; each has a row in `signoff/pending`. The picture is r14's routed layout,
-M2 (blue), M3 (green) and M4 (orange), with the 22 banks at the top and
-bottom edges, drawn from its GDS by `klayout -zz -r
+clean checkout of `6062b28`) routed clean, and run r14_eco is its final
+database after the ECO round of commit `e85600b` (`make eco VARIANT=r14`:
+60 cells swapped to a faster flavour for setup and slew, a port buffer on
+`scan_in[3]`, one net split for slew, the changed nets routed again with
+every other wire held). The full `signoff run` on r14_eco passed 27 checks,
+among them setup and hold in both modes at every corner, slew, port
+buffers, DRC, LVS, IR drop, gate-level simulation, equivalence and the `rtl`
+check. It failed one item: four convex-corner spacing faults on M3, each
+between a net that the ECO round routed and a wire that it held. That item
+stands in `signoff/pending` with its figure (see Status). The picture is
+r14_eco's routed layout, M2 (blue), M3 (green) and M4 (orange), with the 22
+banks at the top and bottom edges, drawn from its GDS by `klayout -zz -r
 scripts/layout_routed_picture.py`.
 
 ## Targets
@@ -32,27 +36,28 @@ commit `bcef089` (the same RTL on the current power grid), r08 commit
 `f909331` (padding and kept MACs, from synthesis), r12 and r13 commit
 `4608f20` (the clock plan, r13 from r12's placement), r05 commit `4fc859d` on
 the r04 netlist. Run r14 is a clean checkout of commit `6062b28` (the flow
-of `4608f20`) taken from synthesis to GDS, with the project's checks of
-commit `80129e0` and the full `signoff run --record` on its final database;
-its bench, coverage and mutant figures repeat those of the bench of commit
-`c528da4` with the frozen RTL.
+of `4608f20`) taken from synthesis to GDS. Run r14_eco is r14's final
+database after `make eco` of commit `e85600b`, with `make checks` and the
+full `signoff run --record` on it (checks and configuration of this
+commit); its bench, coverage and mutant figures repeat those of the bench
+of commit `c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps | 943 ps | -32.8 ps WNS in func, 35 of 34,376 endpoints (solver load registers), 0.367 ns TNS; +174 ps at TT, +234 ps at FF | r14 `signoff run` |
-| hold at FF, 10 ps | no violation | +0.6 ps worst at FF (+8.9 ps at TT, +13.0 ps at SS), met in both modes | r14 `signoff run` |
+| clock, setup at SS with 5% OCV, 30 ps | 943 ps | +4.5 ps WNS in func at SS, no endpoint failing of 68,906 timed; +174.0 ps at TT, +234.2 ps at FF (r14 before the ECO: -32.8 ps at SS on 35 endpoints) | r14_eco `signoff run` |
+| hold at FF, 10 ps | no violation | +0.6 ps worst at FF (+8.9 ps at TT, +16.6 ps at SS), met in both modes | r14_eco `signoff run` |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 3,264 at 6 MACs, 2,176 scaled | bench `test=workload` |
-| size | about 52,000 cells (estimate); at most 104,000 synthesized | 93,932 cells at `STAT_MACS` = 6 with each MAC a module (90,064 flat, r06); the planned size is corrected to about 94,000 ([doc/ccp.rst](doc/ccp.rst), Size); 104,065 cells placed at global route | r10 and r12 synthesis, r13 global route |
+| size | about 52,000 cells (estimate); at most 104,000 synthesized | 93,932 cells at `STAT_MACS` = 6 with each MAC a module (90,064 flat, r06); the planned size is corrected to about 94,000 ([doc/ccp.rst](doc/ccp.rst), Size); 97,943 standard cells placed in the final database | r10 and r12 synthesis, r14_eco |
 | memories | 22 x 256 x 32 | 22 `fakeram7_256x32` | r06 |
-| bank access latency, equal for every bank | at most 4 cycles | 3 cycles from request to operand register for all 48 pairs of requester and bank (front end, statistics, return writer, register window), with the slow corner's routed delays | r14, `make bank-latency` on the final database |
-| SLVT share | at most 35% of cells | 10.7% of 97,941 cells on the final database | r14, `make slvt-share` |
+| bank access latency, equal for every bank | at most 4 cycles | 3 cycles from request to operand register for all 48 pairs of requester and bank (front end, statistics, return writer, register window), with the slow corner's routed delays | r14_eco, `make bank-latency` on the final database |
+| SLVT share | at most 35% of cells | 10.7% of 97,943 cells on the final database | r14_eco, `make slvt-share` |
 | utilization at the start | 56% | 55.9% of a 197.10 um square core | r06, `make check-floorplan` |
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 54.5% of its derated capacity, M7 4.3%), routed with no violation | r14 global and detailed route |
-| static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS | r14 `signoff run` |
-| DRC and LVS | clean | no router violation; sign-off's DRC passes on its 80 sampled windows (44,703 markers in 17 rules that stock blocks break are not judged) and LVS passes (no short, no open) | r14 `signoff run` |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, r14 and CI |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run`, r14 |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 54.5% of its derated capacity, M7 4.3%), routed with no router violation | r14 global and detailed route |
+| static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS | r14_eco `signoff run` |
+| DRC and LVS | clean | sign-off's DRC passes on its 80 sampled windows (44,703 markers in 17 rules that stock blocks break are not judged) and LVS passes (no short, no open); the routing check finds 4 corner-spacing faults on M3 at the ECO's nets (pending) | r14_eco `signoff run` |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, r14_eco and CI |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run`, r14_eco |
 
 ## Using it
 
@@ -68,21 +73,24 @@ check with its failing case. The sign-off half and the flow half run side
 by side (7 and 8 threads; `make ci NUM_CORES=4 CI_SIGNOFF_JOBS=3` on a busy
 machine), and each log is printed when both end. A clean checkout of commit
 `4608f20` took 9 min 15 s at four and three threads, beside the router, and
-one of `b31c9c7` 25 min at two and two threads beside a full sign-off run
-and the hand-off views; synthesis is most of the flow half and the mutants
-most of the other.
+one of `e85600b` 24 min at two and two threads beside a full sign-off run;
+synthesis is most of the flow half and the mutants most of the other.
 
 `make signoff` runs the whole path from a clean checkout: the flow to GDS,
 the ECO round, `make checks` and `signoff run signoff/ccp.toml` on the ECO's
-database. It has not been run as one command; run r14 ran its stages one by
-one up to the final database, without the ECO.
+database. It has not been run as one command: run r14 ran the flow's stages
+one by one up to the final database (4 h 17 min of it in the router, at
+twelve threads), and run r14_eco the ECO round on it, whose routing step was
+run a second time on its saved patch database after a fix to
+`flow/eco_route.py` ([runs/r14_eco.rst](runs/r14_eco.rst)).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
 the like (one stage on the saved database of the stage before, when its
 inputs changed), `make views` (the hand-off views in `build/views/`), `make
-eco` (a round of timing repair on the routed block), `make checks` (the
-project's own checks in [doc/verification.rst](doc/verification.rst)), and
+eco` (a round of repair on the routed block), `make checks` (the
+project's own checks in [doc/verification.rst](doc/verification.rst)),
+`make eco-netlist VARIANT=X_eco` (the ECO's netlist against its source), and
 `python3 model/gen_cases.py` (regenerates the bench vectors in `tests/cases/`).
 Views, ECO and restarts are described in
 [doc/integration.rst](doc/integration.rst).
@@ -110,38 +118,46 @@ KLayout.
 RTL, specification, model and bench are complete at full size, and every
 bench run passes on the RTL. The RTL is frozen at `42de184` (see
 [doc/ccp.rst](doc/ccp.rst), RTL freeze). Run r14 is the first clean route
-([runs/r14_route.rst](runs/r14_route.rst)). The full `signoff run` on it
-ended SIGNOFF FAIL: routing, drc, lvs, clocks (slew), rtl, IR drop, power,
-gatesim, equiv, crossings, structure and hold in every mode and corner pass;
-slack (setup) and electrical (data slew, one scan port buffer) fail,
-each with a row in `signoff/pending`. The run's verdict was SIGNOFF FAIL
-because five rows of run r09 in that list (routing, drc, lvs shorts, clock
-slew, rtl) had nothing left to fail under them; they are removed, which
-leaves the two open classes. These items are open:
+([runs/r14_route.rst](runs/r14_route.rst)); its sign-off run failed setup
+at SS (-32.8 ps on 35 endpoints), data slew (18 pins at SS) and one port
+buffer. Run r14_eco is the ECO round on it
+([runs/r14_eco.rst](runs/r14_eco.rst)). The full `signoff run` on r14_eco
+passed 27 checks and failed routing on one item, and that item is the one
+row of `signoff/pending`:
 
-- Setup at SS misses by 32.8 ps on 35 endpoints, the solver's load
-  registers. The worst path ends in an RVT `AO221x1` that drives 14 fF of
-  routed wire (164 ps slew). The tree stage had met setup with 10 ps of
-  margin and global routing ended 0.3 ps short, so the detailed route cost
-  about 33 ps here. `make eco` (flavour swaps and hold buffers on the routed
-  database, the changed nets routed again) has not yet been run on r14.
-- Data slew: 18 pins over 0.32 ns at SS (worst 0.362 ns), 1 at TT and 6 at
-  FF, traced to two `INVx1` drivers of 65 um and 90 um nets, a `BUFx10`
-  with 92 loads and the enables of nine statistics clock gates. The ECO
-  round does not yet resize for slew.
-- `scan_in[3]` reaches its chain's first flop with no buffer between (the
-  other scan inputs happen to pass through hold buffers). The scan ports are
-  made after the flow buffers the ports, so the scan inputs need buffers of
-  their own, as the scan outputs have.
-- `rtl` passes on r14's routed netlist, with each MAC kept and the retimed
-  list; 2,577 of its 51,577 compare points rest on 20,000 random cycles
-  rather than a proof.
+- Routing: four convex-corner spacing faults on M3 (rule 0.02 um), each
+  between a net that the ECO round routed again (the slew split's two nets
+  and the port buffer's output net) and a neighbouring wire that the round
+  held. The round routes its changed nets in a scratch design in which the
+  held wires are special wires; the router kept its spacing to them but not
+  the corner spacing, with and without their patches held (attempts 4 and
+  5). Every other routing item (opens, shorts, layers) and sign-off's DRC
+  and LVS pass.
+
+Closed on r14_eco: setup at SS (+4.5 ps worst in func, TT +174.0 ps, FF
++234.2 ps), hold in both modes at every corner (+0.6 ps worst, at FF), data
+slew and port buffers (every pin and port passes), `rtl` (7 of 7 items),
+gatesim 24 of 24, equiv, DRC on 80 sampled windows, LVS, IR drop (1.17% and
+1.34%), clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
+
+- The ECO round cannot hand the routed block to the router: in place, the
+  router re-routes every tile with the old wiring loaded and stood at 37.6
+  GB after a fifth of its first pass. `flow/eco_route.py` therefore routes
+  only the changed nets against copies of the held wires, and restores the
+  wires that the resizer takes off swapped cells.
+- `rtl` failed on the ECO round's netlist in one sign-off run (attempt 4,
+  3,188 of 17,069 registers, with the machine loaded by a second sign-off
+  run, the views and the checks) and passed on the same netlist in the next
+  (attempt 5, 7 of 7); the cause of the difference was not found.
+  `make eco-netlist` shows the netlist to be r14's up to 60 flavour swaps
+  and the two added buffers.
+- `make signoff` has not been run as one command from a clean checkout.
 - The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
-  database of r14: register insertion 386 to 477 ps at SS (skew 91 ps) and
-  222 to 274 ps at FF (skew 52 ps), banks leading their request registers
-  by 54 to 86 ps at FF with input hold +21.4 ps or more; 870 hold buffers
-  at the tree stage (48 on scan hops, none on bank inputs) against 11,871
-  in the flow of `478f08d`; all 16 chains flush.
+  database of r14_eco, as on r14: register insertion 386 to 477 ps at SS
+  (skew 91 ps), banks leading their request registers by 54 to 86 ps at FF
+  with input hold +21.4 ps or more; 870 hold buffers at the tree stage (48
+  on scan hops, none on bank inputs) against 11,871 in the flow of
+  `478f08d`; all 16 chains flush on the ECO database.
 - The router took 4 h 17 min at twelve threads with a peak of 42.8 GB, most
   of a session. The router keeps no checkpoint; `make route-step` continues
   a saved route after a few passes of `make route-start`, and has not been
@@ -152,6 +168,7 @@ leaves the two open classes. These items are open:
   specification's ceiling of 104,000.
 - Three mutants survive that no stimulus allowed by the specification reaches
   (listed in [doc/verification.rst](doc/verification.rst)).
-- The hand-off views (`make views`) were written from r14's final database
-  (see [doc/integration.rst](doc/integration.rst)); they are views of a
-  block that is not signed off. No release has been made.
+- The hand-off views (`make views VARIANT=r14_eco`) were written from
+  r14_eco's final database (see [doc/integration.rst](doc/integration.rst));
+  they are views of a block that is not signed off. No release has been
+  made: release 1.0 waits for the routing item.
