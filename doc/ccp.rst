@@ -415,9 +415,10 @@ balances the registers behind the gates against the free-running ones by
 delaying the free-running tree at its root. Registers are gathered into leaf
 groups of up to 40 within 50 um. Hold is repaired after the tree, again
 before global routing and on its parasitics, with a 5 ps margin over the
-10 ps of uncertainty. The repairs after the tree and in the ECO may size a
-scan flop up to ``SDFHx4``, which has the pins of ``SDFHx1``; synthesis
-still maps to plain flops only.
+10 ps of uncertainty. The repairs after the tree may size a scan flop up
+to ``SDFHx4``, which has the pins of ``SDFHx1``, and the ECO round may swap
+its flavour (seven scan flops went from LVT to SLVT in run r14_eco);
+synthesis still maps to plain flops only.
 
 Clock tree
 ----------

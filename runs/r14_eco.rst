@@ -244,6 +244,77 @@ checks passed / failed                21 / 7               27 / 1
 (r14's seven failed checks include five that failed only on stale pending
 rows; see :doc:`r14_route`.)
 
+The changes
+-----------
+
+``reports/.../r14_eco/6_0_eco_changes.txt`` as the round wrote it (cell,
+cell before, cell after, reason; ``-`` for a new cell, whose name
+``insert_buffer`` then gave a number)::
+
+    # cell, cell before, cell after, reason (written by flow/eco.tcl)
+    _072786_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL slew at _072786_/Y
+    place19179 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL slew at _095900_/A
+    place19183 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL slew at _095915_/A
+    u_regs.reg_rdata\[30\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL slew at _097350_/A1
+    _113934_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL slew at _113934_/Y
+    place19260 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL slew at _113941_/A1
+    _135448_ AO21x1_ASAP7_75t_R AO21x1_ASAP7_75t_SL slew at _135448_/Y
+    _135447_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL slew at u_stats.g_plain[0].g_group[0].u_gate.u_icg/ENA
+    u_stats.plain_group$_DFF_P_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL slew at u_stats.g_plain[0].g_group[0].u_gate.u_icg/ENA
+    place17706 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL slew at u_stats.g_plain[0].g_group[0].u_gate.u_icg/ENA
+    _073864_ AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_SL setup
+    _073870_ AO21x1_ASAP7_75t_R AO21x1_ASAP7_75t_SL setup
+    _073875_ AND3x4_ASAP7_75t_R AND3x4_ASAP7_75t_SL setup
+    _073905_ AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL setup
+    _073920_ AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL setup
+    _073979_ AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_SL setup
+    _074018_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL setup
+    _074161_ AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_SL setup
+    _074223_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    place14380 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL setup
+    place14522 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL setup
+    _077961_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _078004_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _078033_ AO221x1_ASAP7_75t_R AO221x1_ASAP7_75t_SL setup
+    _078084_ AO221x1_ASAP7_75t_R AO221x1_ASAP7_75t_SL setup
+    _078087_ OAI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_SL setup
+    _078092_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL setup
+    _078097_ OR4x1_ASAP7_75t_R OR4x1_ASAP7_75t_SL setup
+    _078311_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _078505_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _078766_ AO222x2_ASAP7_75t_R AO222x2_ASAP7_75t_SL setup
+    _078913_ AO221x1_ASAP7_75t_R AO221x1_ASAP7_75t_SL setup
+    _079176_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _079195_ AO221x1_ASAP7_75t_R AO221x1_ASAP7_75t_SL setup
+    _079310_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _079322_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _079409_ AO32x1_ASAP7_75t_R AO32x1_ASAP7_75t_SL setup
+    _079418_ OR4x1_ASAP7_75t_L OR4x1_ASAP7_75t_SL setup
+    place18926 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL setup
+    _099623_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL setup
+    _100634_ AOI221x1_ASAP7_75t_R AOI221x1_ASAP7_75t_SL setup
+    _114388_ OA211x2_ASAP7_75t_R OA211x2_ASAP7_75t_SL setup
+    _114733_ OAI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_SL setup
+    _115100_ OAI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_SL setup
+    place16547 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL setup
+    place16548 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL setup
+    place16247 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL setup
+    place16245 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL setup
+    place15702 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL setup
+    u_frontend.req_bank\[58\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL setup
+    u_solver.op\[15\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL setup
+    u_solver.op\[18\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL setup
+    u_solver.op\[19\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL setup
+    place14710 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL setup
+    u_unit_writer.req_bank\[2\]$_DFFE_PN_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL setup
+    place15432 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL setup
+    place15431 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL setup
+    place15448 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL setup
+    place15736 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL setup
+    place15659 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL setup
+    port_buffer_scan_in_3 - BUFx2_ASAP7_75t_R port buffer of scan_in[3]
+    eco_slew_0 - BUFx6f_ASAP7_75t_SL slew at place19178/A: 46 of 92 loads of net19178
+
 What was not done
 -----------------
 

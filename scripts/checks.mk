@@ -181,5 +181,6 @@ ECO_NETLIST_SOURCE ?= build/ccp/results/asap7/ccp/$(patsubst %_eco,%,$(VARIANT))
 
 eco-netlist:
 	@test -f "$(ECO_NETLIST_SOURCE)" -a -f "$(CHECK_RESULTS)/6_final.odb" || { echo "FAIL eco netlist: no source or ECO database for $(VARIANT)"; exit 1; }
+	mkdir -p $(CHECKS)
 	openroad -python -exit scripts/eco_netlist_check.py $(ECO_NETLIST_SOURCE) $(CHECK_RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/eco_netlist.log
 	tail -n 1 $(CHECKS)/eco_netlist.log | grep -q '^PASS eco netlist'
