@@ -244,6 +244,18 @@ checks passed / failed                21 / 7               27 / 1
 (r14's seven failed checks include five that failed only on stale pending
 rows; see :doc:`r14_route`.)
 
+Final sign-off run
+------------------
+
+With the routing item as the one row of ``signoff/pending``, the full run
+``signoff run signoff/ccp.toml -D variant=r14_eco --record -j 10`` (about
+70 min, beside a CI checkout) ended::
+
+    OPEN  routing      5 of 6 items passed, 2202 s
+    SIGNOFF OPEN ccp (not signed off): 27 passed; open: routing
+
+``runs/signoff.csv`` holds the figures that ``--record`` wrote from it.
+
 The changes
 -----------
 

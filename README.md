@@ -22,7 +22,8 @@ among them setup and hold in both modes at every corner, slew, port
 buffers, DRC, LVS, IR drop, gate-level simulation, equivalence and the `rtl`
 check. It failed one item: four convex-corner spacing faults on M3, each
 between a net that the ECO round routed and a wire that it held. That item
-stands in `signoff/pending` with its figure (see Status). The picture is
+stands in `signoff/pending` with its figure, and the last full run with it
+ended SIGNOFF OPEN (27 passed, routing open; see Status). The picture is
 r14_eco's routed layout, M2 (blue), M3 (green) and M4 (orange), with the 22
 banks at the top and bottom edges, drawn from its GDS by `klayout -zz -r
 scripts/layout_routed_picture.py`.
