@@ -331,9 +331,12 @@ do-gds``) then run on it, so the variant holds a ``6_final.odb``,
 VARIANT=base_eco`` writes its views. The round is ``flow/eco.tcl`` and
 ``flow/eco_route.py``:
 
-- The session reads both corners' libraries and the database, and extracts
-  the wires (or takes the SPEF files named by ``ECO_SLOW_SPEF`` and
-  ``ECO_FAST_SPEF``). It reads the SPEF for each corner, the flow's
+- The session reads both corners' libraries and the database, and takes
+  the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF`` or, without
+  them, the extraction that ``flow/eco_extract.tcl`` writes in a session of
+  its own (the extractor rewrites every wire of the database that it reads
+  and drops the router's patches, so the round's own database is never
+  extracted). It reads the SPEF for each corner, the flow's
   constraints with the tree built, and the SPEF once more (the port budgets
   count from the register nearest the mean clock arrival, and a load that
   the SDC sets is timed wrongly until the parasitics are read again).
@@ -357,9 +360,14 @@ VARIANT=base_eco`` writes its views. The round is ``flow/eco.tcl`` and
   database's DEF, in which every other net is special and the wires within
   10 um of the changed nets are copied in as special wires, so that the
   router sees them as fixed shapes and routes only the changed nets. The
-  routed wires are copied back into the patched database. Every copy's op
-  stream is compared with its source's, each route must end with no router
-  violation and stay inside the windows whose wires it saw, and the
+  routed wires are copied back into the patched database. There the
+  router's rule checker (``flow/eco_route_check.tcl``) looks at a box 2 um
+  round each routed net, with every net an ordinary net again; a marker on
+  a changed net becomes a blockage 24 nm round the marker in the next
+  scratch route, each route in a process of its own, five routes at most.
+  Every copy's op stream is compared with its source's, each route must
+  end with no router violation and stay inside the windows whose wires it
+  saw, the last check must find no marker on a changed net, and the
   database is written only if all of that holds.
 - The cells changed, with their reason, are listed in
   ``reports/.../6_0_eco_changes.txt``; the nets routed and restored in
@@ -375,9 +383,13 @@ The resizer's own ``repair_design`` stopped on the nets of swapped cells
 (RSZ-0074), hence the manual split for slew. The round's new nets are not
 timed by the session (they have no parasitics until the block is extracted
 again); sign-off judges them. The router keeps its spacing to the held
-special wires but not the corner spacing: on run r14_eco sign-off found
-four convex-corner faults on M3 between the routed nets and held wires,
-the open item of the block.
+special wires but not the corner spacing: its route of run r14_eco ended
+with no router violation, and sign-off found four convex-corner faults on
+M3 between the routed nets and held wires. The rule check in the patched
+database finds the same four, and the second route, with a blockage at
+each, has none (``runs/r14_eco.rst``, attempt 6). A second route in the
+same session as the first ignored the blockages and routed as before,
+hence a process a route.
 
 The run uses eight threads whatever ``NUM_CORES`` is, so that a second run
 on the same database routes alike. ``make eco-check`` runs ``flow/eco.tcl``

@@ -55,20 +55,21 @@ unset_dont_use [get_lib_cells */SDFH*]
 
 # PARASITICS
 # Sign-off's own extraction can be named by ECO_SLOW_SPEF and ECO_FAST_SPEF.
-# Without them the routed wires are extracted here by the platform's rules,
-# which hold one process corner for both. A database without detailed wires
-# (make eco-check before routing) is timed on placement estimates.
+# Without them the routed wires are extracted by the platform's rules, which
+# hold one process corner for both, in a session of its own
+# (flow/eco_extract.tcl): the extractor rewrites the wires of the database
+# that it reads and drops the router's patches. A database without detailed
+# wires (make eco-check before routing) is timed on placement estimates.
 set ::estimated 0
 if {[info exists ::env(ECO_SLOW_SPEF)] && [info exists ::env(ECO_FAST_SPEF)]} {
   set ::slow_spef $::env(ECO_SLOW_SPEF)
   set ::fast_spef $::env(ECO_FAST_SPEF)
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  file delete $::env(DESIGN_NAME).totCap
-  set ::slow_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  set ::fast_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/6_0_eco.spef
+  file delete $::env(ECO_EXTRACT_SPEF)
+  exec openroad -exit -no_splash -threads $::env(NUM_CORES) flow/eco_extract.tcl >@ stdout 2>@ stderr
+  set ::slow_spef $::env(ECO_EXTRACT_SPEF)
+  set ::fast_spef $::env(ECO_EXTRACT_SPEF)
   set ::estimated [expr {![file exists $::slow_spef]}]
 }
 

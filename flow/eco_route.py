@@ -23,10 +23,20 @@
 # rewrites the held nets' wires in the scratch design, so only the changed
 # nets' wires are taken from it.
 #
+# Checking. In the scratch design the router keeps its spacing to the held
+# wires but not the corner spacing (run r14_eco: four M3 corner-spacing
+# faults at sign-off, none in the router's report). So the routed wires are
+# copied into the patched database, where every net is an ordinary net
+# again, and the router's rule checker runs there around each routed net
+# (flow/eco_route_check.tcl). A marker on a changed net becomes a blockage in
+# the scratch design, and the changed nets are routed again, three routes at
+# most.
+#
 # Every wire is copied op by op, objects by name, and each copy's op stream
 # is compared with its source's. ECO_PATCH_OUT is written only if every copy
 # is equal, the router ended with no violation, every changed net has a wire,
-# and each route stays inside the windows whose held wires it saw.
+# each route stays inside the windows whose held wires it saw, and the rule
+# check in the patched database finds no marker on a changed net.
 import os
 import sys
 
@@ -185,10 +195,133 @@ def copy_wire(source, target, dst_db):
 
 
 env = os.environ
+
+
+def windows_of(block, names):
+    """Each changed net's pins, widened by 10 um: held wires that reach into a
+    window are the obstacles that its route must see."""
+    halo = 10 * block.getDbUnitsPerMicron()
+    windows = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"net {name} is not in the database")
+        boxes = [box_of(iterm.getInst()) for iterm in net.getITerms()]
+        boxes += [box_of(bterm) for bterm in net.getBTerms()]
+        if not boxes:
+            fail(f"net {name} has no pins")
+        windows.append((min(b[0] for b in boxes) - halo, min(b[1] for b in boxes) - halo,
+                        max(b[2] for b in boxes) + halo, max(b[3] for b in boxes) + halo))
+    return windows
+
+
+def route_attempt():
+    """One route of the changed nets in a scratch design of its own (a
+    process of its own: a second route in one session kept the router's
+    first view of the design and ignored the blockages added since). Writes
+    the scratch database, whose changed nets the caller copies."""
+    names = names_in(env["ECO_PATCH_NETS"])
+    tech = Tech()
+    design = Design(tech)
+    design.evalTclString(f"set_thread_count {env.get('ECO_ROUTE_THREADS', '8')}")
+    for lef in [env["TECH_LEF"], env["SC_LEF"]] + env.get("ADDITIONAL_LEFS", "").split():
+        design.evalTclString(f"read_lef {lef}")
+    design.evalTclString(f"read_def {env['ECO_PATCH_DEF']}")
+    block = design.getBlock()
+    windows = windows_of(block, names)
+    targets = [block.findNet(name) for name in names]
+    target_names = set(names)
+
+    # HOLDING
+    held = []
+    copied = 0
+    shapes = 0
+    for net in block.getNets():
+        if net.getName() in target_names or net.isSpecial():
+            continue
+        held.append(net)
+        wire = net.getWire()
+        pieces = []
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            piece = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(piece):
+                    shape = piece.shape
+                    if shape.isVia():
+                        x, y = shape.getViaXY()
+                        pieces.append((shape.getTechVia() or shape.getVia(), x, y, None, None,
+                                       (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+                    else:
+                        pieces.append((shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                       shape.xMax(), shape.yMax(),
+                                       (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+            # The path iterator leaves out the wire's patches (RECT ops, the
+            # router's metal for minimum area at vias), which are held too.
+            for layer, box in patches_of(wire):
+                pieces.append((layer, box[0], box[1], box[2], box[3], box))
+        if any(overlaps(p[5], w) for p in pieces for w in windows):
+            swire = odb.dbSWire_create(net, "ROUTED")
+            for layer_or_via, a, b, c, d, _ in pieces:
+                if c is None:
+                    odb.dbSBox_create(swire, layer_or_via, a, b, "NONE")
+                else:
+                    odb.dbSBox_create(swire, layer_or_via, a, b, c, d, "NONE")
+                shapes += 1
+            copied += 1
+        net.setSpecial()
+    print(f"ECO ROUTE: {len(targets)} nets to route, {len(held)} held, {copied} of them near the "
+          f"changed nets with {shapes} shapes copied as special wires", flush=True)
+
+    # BLOCKAGES from the checks of the routes before
+    blockages = 0
+    for line in open(env["ECO_ROUTE_BLOCKAGES"]):
+        if not line.strip():
+            continue
+        layer, *box = line.split()
+        tech_layer = block.getTech().findLayer(layer)
+        if tech_layer is None:
+            fail(f"blockage on unknown layer {layer}")
+        odb.dbObstruction_create(block, tech_layer, *(int(v) for v in box))
+        blockages += 1
+    print(f"ECO ROUTE: {blockages} blockages from the rule checks of earlier routes", flush=True)
+
+    # ROUTE: the flow's layers and adjustments, then its router arguments.
+    report = env["ECO_ROUTE_REPORT"]
+    args = [f"-output_drc {report}", "-verbose 1"]
+    for var, flag in (("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
+                      ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer"),
+                      ("OR_SEED", "-or_seed"), ("OR_K", "-or_k")):
+        if env.get(var):
+            args.append(f"{flag} {env[var]}")
+    design.evalTclString(f"source {env['FASTROUTE_TCL']}")
+    design.evalTclString("global_route -verbose")
+    design.evalTclString("detailed_route " + " ".join(args))
+    if not os.path.exists(report):
+        fail(f"the router wrote no report ({report})")
+    violations = sum(1 for line in open(report) if line.startswith("violation type"))
+    unrouted = [net.getName() for net in targets if net.getWire() is None]
+    print(f"ECO ROUTE: {violations} router violations, {len(unrouted)} changed nets without a "
+          f"wire", flush=True)
+    if violations:
+        fail(f"{violations} router violations in {report}")
+    if unrouted:
+        fail("nets without a wire: " + " ".join(unrouted))
+    odb.write_db(block.getDataBase(), env["ECO_ROUTE_SCRATCH_OUT"])
+    print(f"ECO ROUTE: wrote {env['ECO_ROUTE_SCRATCH_OUT']}", flush=True)
+
+
+if env.get("ECO_ROUTE_ATTEMPT"):
+    route_attempt()
+    sys.exit(0)
+
 reference = odb.read_db(odb.dbDatabase.create(), env["ECO_PATCH_ODB"])
 if reference is None:
     fail(f"cannot read {env['ECO_PATCH_ODB']}")
 ref_block = reference.getChip().getBlock()
+dbu = ref_block.getDbUnitsPerMicron()
 
 # RESTORING
 restore = names_in(env.get("ECO_RESTORE_NETS"))
@@ -213,120 +346,122 @@ if not names:
     odb.write_db(reference, env["ECO_PATCH_OUT"])
     print(f"ECO ROUTE: no net to route; wrote {env['ECO_PATCH_OUT']}", flush=True)
     sys.exit(0)
-
-# SCRATCH DESIGN
-odb.write_def(ref_block, env["ECO_PATCH_DEF"])
-tech = Tech()
-design = Design(tech)
-design.evalTclString(f"set_thread_count {env.get('ECO_ROUTE_THREADS', '8')}")
-for lef in [env["TECH_LEF"], env["SC_LEF"]] + env.get("ADDITIONAL_LEFS", "").split():
-    design.evalTclString(f"read_lef {lef}")
-design.evalTclString(f"read_def {env['ECO_PATCH_DEF']}")
-block = design.getBlock()
-dbu = block.getDbUnitsPerMicron()
-
-# WINDOWS
-# Each changed net's pins, widened by 10 um: held wires that reach into a
-# window are the obstacles that its route must see.
-halo = 10 * dbu
-targets = []
-windows = []
-for name in names:
-    net = block.findNet(name)
-    if net is None:
-        fail(f"net {name} is not in the database")
-    targets.append(net)
-    boxes = [box_of(iterm.getInst()) for iterm in net.getITerms()]
-    boxes += [box_of(bterm) for bterm in net.getBTerms()]
-    if not boxes:
-        fail(f"net {name} has no pins")
-    windows.append((min(b[0] for b in boxes) - halo, min(b[1] for b in boxes) - halo,
-                    max(b[2] for b in boxes) + halo, max(b[3] for b in boxes) + halo))
 target_names = set(names)
+windows = windows_of(ref_block, names)
+odb.write_def(ref_block, env["ECO_PATCH_DEF"])
 
-# HOLDING
-held = []
-copied = 0
-shapes = 0
-for net in block.getNets():
-    if net.getName() in target_names or net.isSpecial():
-        continue
-    held.append(net)
-    wire = net.getWire()
-    pieces = []
-    if wire is not None:
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        piece = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(piece):
-                shape = piece.shape
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    pieces.append((shape.getTechVia() or shape.getVia(), x, y, None, None,
-                                   (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+
+def route(attempt, blockage_file):
+    """Routes the changed nets in a scratch process and copies their wires
+    into the patched database; returns each net's box for the check."""
+    scratch_out = f"{env['RESULTS_DIR']}/6_0_eco_scratch.odb"
+    if os.path.exists(scratch_out):
+        os.remove(scratch_out)
+    command = (f"ECO_ROUTE_ATTEMPT={attempt} ECO_ROUTE_BLOCKAGES={blockage_file} "
+               f"ECO_ROUTE_SCRATCH_OUT={scratch_out} "
+               f"ECO_ROUTE_REPORT={env['REPORTS_DIR']}/6_0_eco_route_drc_{attempt}.rpt "
+               f"openroad -python -exit -no_splash flow/eco_route.py")
+    if os.system(command) != 0 or not os.path.exists(scratch_out):
+        fail(f"route {attempt} of the changed nets failed: {command}")
+    scratch = odb.read_db(odb.dbDatabase.create(), scratch_out)
+    block = scratch.getChip().getBlock()
+    # The held wires that the route saw are those that reach into the
+    # windows; a route that left them, by more than a micron's margin for
+    # spacing, may cross a wire that it did not see.
+    inner = [(w[0] + dbu, w[1] + dbu, w[2] - dbu, w[3] - dbu) for w in windows]
+    boxes = []
+    for name in names:
+        net, copy = block.findNet(name), ref_block.findNet(name)
+        if net is None or copy is None or net.getWire() is None:
+            fail(f"net {name} has no routed wire to copy")
+        points = []
+        for _, op, item in copy_wire(net, copy, reference):
+            if op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                x, y = item[0], item[1]
+                if not any(w[0] <= x <= w[2] and w[1] <= y <= w[3] for w in inner):
+                    fail(f"the route of {name} leaves the held wires' windows at ({x}, {y})")
+                points.append((x, y))
+        boxes.append((min(p[0] for p in points) - 2 * dbu, min(p[1] for p in points) - 2 * dbu,
+                      max(p[0] for p in points) + 2 * dbu, max(p[1] for p in points) + 2 * dbu))
+    print(f"ECO ROUTE: {len(names)} routed wires copied, each equal to its route op by op",
+          flush=True)
+    return boxes
+
+
+def markers(boxes, attempt):
+    """The router's rule checker on the patched database, in a session of
+    its own, around each routed net: the markers that touch a changed net,
+    as (type, layer, box) with their sources."""
+    check_odb = f"{env['RESULTS_DIR']}/6_0_eco_check.odb"
+    stem = f"{env['REPORTS_DIR']}/6_0_eco_route_check_{attempt}"
+    odb.write_db(reference, check_odb)
+    names_boxes = " ".join(f"n{i} {{{b[0]} {b[1]} {b[2]} {b[3]}}}" for i, b in enumerate(boxes))
+    command = (f"ECO_CHECK_ODB={check_odb} ECO_CHECK_REPORT={stem} "
+               f"ECO_CHECK_BOXES='{names_boxes}' openroad -exit -no_splash "
+               f"-threads {env.get('ECO_ROUTE_THREADS', '8')} flow/eco_route_check.tcl")
+    if os.system(command) != 0:
+        fail(f"the rule check of the routed nets did not run: {command}")
+    found = {}
+    others = set()
+    for i in range(len(boxes)):
+        path = f"{stem}_n{i}.rpt"
+        if not os.path.exists(path):
+            fail(f"the rule check wrote no report {path}")
+        kind = sources = None
+        for line in open(path):
+            line = line.strip()
+            if line.startswith("violation type:"):
+                kind = line.split(":", 1)[1].strip()
+            elif line.startswith("srcs:"):
+                sources = [s.replace("\\", "") for s in line.split()[1:]]
+            elif line.startswith("bbox ="):
+                numbers = line.replace("(", " ").replace(")", " ").replace(",", " ").split()
+                x1, y1, x2, y2 = (round(float(v) * dbu) for v in numbers[2:7] if v != "-")
+                key = (kind, numbers[-1], (x1, y1, x2, y2))
+                if kind is None or sources is None:
+                    fail(f"a marker without type or sources in {path}")
+                if any(s.startswith("net:") and s[4:] in target_names for s in sources):
+                    found[key] = sources
                 else:
-                    pieces.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
-                                   shape.yMax(), (shape.xMin(), shape.yMin(), shape.xMax(),
-                                                  shape.yMax())))
-        # The path iterator leaves out the wire's patches (RECT ops, the
-        # router's metal for minimum area at vias). Without them the route
-        # kept its spacing from the wires but not from their patches, and
-        # sign-off found four M3 corner-spacing faults (run r14_eco).
-        for layer, box in patches_of(wire):
-            pieces.append((layer, box[0], box[1], box[2], box[3], box))
-    if any(overlaps(p[5], w) for p in pieces for w in windows):
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for layer_or_via, a, b, c, d, _ in pieces:
-            if c is None:
-                odb.dbSBox_create(swire, layer_or_via, a, b, "NONE")
-            else:
-                odb.dbSBox_create(swire, layer_or_via, a, b, c, d, "NONE")
-            shapes += 1
-        copied += 1
-    net.setSpecial()
-print(f"ECO ROUTE: {len(targets)} nets to route, {len(held)} held, {copied} of them near the "
-      f"changed nets with {shapes} shapes copied as special wires", flush=True)
+                    others.add(key)
+                kind = sources = None
+            elif line:
+                fail(f"unparsed line in {path}: {line}")
+    # Markers between held wires alone are not the round's: those wires are
+    # the source route's, unchanged (each copy is compared op by op), and
+    # the route does not touch them. They are counted, not judged here;
+    # sign-off judges the whole block.
+    print(f"ECO ROUTE: rule check of route {attempt}: {len(found)} markers on changed nets, "
+          f"{len(others)} between held wires alone", flush=True)
+    for i, b in enumerate(boxes):
+        print(f"ECO ROUTE:   box n{i} around {names[i]}: {b}", flush=True)
+    for (kind, layer, box), sources in sorted(found.items()):
+        print(f"ECO ROUTE:   {kind} on {layer} at {box} between {' '.join(sources)}", flush=True)
+    return found
 
-# ROUTE
-# The flow's layers and adjustments, then its router arguments.
-design.evalTclString(f"source {env['FASTROUTE_TCL']}")
-design.evalTclString("global_route -verbose")
-args = [f"-output_drc {env['REPORTS_DIR']}/6_0_eco_route_drc.rpt", "-verbose 1"]
-for var, flag in (("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
-                  ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer"),
-                  ("OR_SEED", "-or_seed"), ("OR_K", "-or_k")):
-    if env.get(var):
-        args.append(f"{flag} {env[var]}")
-design.evalTclString("detailed_route " + " ".join(args))
 
-# THE ROUTED WIRES, COPIED INTO THE PATCHED DATABASE
-report = f"{env['REPORTS_DIR']}/6_0_eco_route_drc.rpt"
-if not os.path.exists(report):
-    fail(f"the router wrote no report ({report})")
-violations = sum(1 for line in open(report) if line.startswith("violation type"))
-unrouted = [net.getName() for net in targets if net.getWire() is None]
-print(f"ECO ROUTE: {violations} router violations, {len(unrouted)} changed nets without a wire",
+# CHECK AND ROUTE AGAIN
+# A marker on a changed net becomes a blockage on its layer, the marker's
+# box widened by more than the corner spacing (24 nm on every side), so that
+# the next route keeps its metal out of the place that broke the rule; the
+# blockages add up from route to route. At most five routes.
+keep_out = int(0.024 * dbu)
+blockage_file = f"{env['RESULTS_DIR']}/6_0_eco_blockages.txt"
+open(blockage_file, "w").close()
+attempts = 5
+for attempt in range(1, attempts + 1):
+    found = markers(route(attempt, blockage_file), attempt)
+    if not found:
+        break
+    with open(blockage_file, "a") as out:
+        for kind, layer, box in found:
+            out.write(f"{layer} {box[0] - keep_out} {box[1] - keep_out} "
+                      f"{box[2] + keep_out} {box[3] + keep_out}\n")
+    print(f"ECO ROUTE: {len(found)} blockages added; the changed nets are routed again",
+          flush=True)
+else:
+    fail(f"markers on changed nets after {attempts} routes: {len(found)}")
+print(f"ECO ROUTE: route {attempt} has no marker on a changed net in the patched database",
       flush=True)
-if violations:
-    fail(f"{violations} router violations in {report}")
-if unrouted:
-    fail("nets without a wire: " + " ".join(unrouted))
-
-# The held wires that the route saw are those that reach into the windows; a
-# route that left them, by more than a micron's margin for spacing, may
-# cross a wire that it did not see.
-inner = [(w[0] + dbu, w[1] + dbu, w[2] - dbu, w[3] - dbu) for w in windows]
-for net in targets:
-    copy = ref_block.findNet(net.getName())
-    if copy is None:
-        fail(f"net {net.getName()} is not in the patched database")
-    for _, op, item in copy_wire(net, copy, reference):
-        if op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            x, y = item[0], item[1]
-            if not any(w[0] <= x <= w[2] and w[1] <= y <= w[3] for w in inner):
-                fail(f"the route of {net.getName()} leaves the held wires' windows at ({x}, {y})")
-print(f"ECO ROUTE: {len(targets)} routed wires copied, each equal to its route op by op", flush=True)
 odb.write_db(reference, env["ECO_PATCH_OUT"])
 print(f"ECO ROUTE: wrote {env['ECO_PATCH_OUT']}", flush=True)
