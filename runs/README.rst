@@ -22,7 +22,7 @@ r10    f909331   global route            -13.9       n/a          +4.7    0     
 r12    4608f20   global route            -18.6       n/a          +5.0    0         n/a       20,609      :doc:`r12_clock_plan`
 r13    4608f20   detailed route, pass 1  -0.3        n/a          +5.0    0         31,736    20,609      :doc:`r12_clock_plan`
 r14    6062b28   GDS, full sign-off      -32.8       -367         +0.6    0         0         20,609      :doc:`r14_route`
-r14e   e85600b   ECO, full sign-off      +4.5        0            +0.6    0         4         20,609      :doc:`r14_eco`
+r14e   2e64fae   ECO, SIGNOFF PASS       +4.5        0            +0.6    0         0         20,609      :doc:`r14_eco`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -49,12 +49,13 @@ after its first pass, which ``make route-start ROUTE_PASSES=1`` ran.
 r14 builds r13 again from a clean checkout and routes it in full; its slack
 figures are sign-off's (setup at SS, hold the worst of every corner, at FF),
 its DRC figure the router's count after its last pass.
-r14e is run r14_eco, r14's final database after ``make eco`` (the round of
-commit ``c772948`` with the routing step of ``e85600b`` run again on its
-saved patch database); its slack figures are sign-off's, its DRC figure the
-routing check's four corner-spacing faults (the ECO's own router ended
-clean), and ``signoff.csv`` holds the figures that ``signoff run --record``
-wrote from its final sign-off run.
+r14e is run r14_eco, r14's final database after ``make eco VARIANT=r14``
+at commit ``2e64fae`` (run once on the saved patch database of the round
+of ``c772948``, and once start to end, which wrote the same database); its
+slack figures are sign-off's, its DRC figure the routing check's count
+(0 violations, 0 shorts, 0 opens) in the run that ended SIGNOFF PASS, and
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote from
+that run.
 The r06 overflow is that of global placement, the r07 one of global routing. Its area is that of the database after the tree, with the scan
 flops and 16,729 hold buffers, and its DRC figure is the router's marker count
 after its first pass, when the run was stopped. ``layout_routed.png`` is

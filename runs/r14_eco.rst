@@ -5,10 +5,13 @@ Run r14 routed clean and failed sign-off on three items (setup at SS,
 -32.8 ps on 35 endpoints; data slew on 18 pins; ``scan_in[3]`` without a
 port buffer; see :doc:`r14_route`). This run is the ECO stage,
 ``make eco VARIANT=r14`` (``flow/eco.tcl`` and ``flow/eco_route.py``), on
-r14's ``6_final.odb``, written as the variant ``r14_eco``. It took four
-attempts, each stopped or judged for a cause that it showed; the fourth is
-the database of the sign-off run, and a fifth run of its routing step
-followed a fault that the sign-off run found.
+r14's ``6_final.odb``, written as the variant ``r14_eco``. It took six
+attempts, each stopped or judged for a cause that it showed. Attempts 4
+and 5 left four corner-spacing faults at the routed nets; attempt 6 added
+a rule check of the route in the patched database, with blockages and a
+new route where it finds a marker, and its database is the one signed off.
+Attempt 7 ran ``make eco VARIANT=r14`` start to end at commit ``2e64fae``
+and wrote the same database.
 
 The ECO session times the routed block on its own extraction. Before any
 change it read the same figures as sign-off's run on r14::
@@ -223,6 +226,87 @@ all 48 pairs; return slack worst bank 8 at 653.6 ps; SLVT 10.7% of 97,943;
 register insertion 386.2 to 477.2 ps at SS, skew 91.0 ps; bank lead 54.2
 to 85.8 ps at FF).
 
+Attempt 6: the route checked in the patched database
+----------------------------------------------------
+
+The four faults are between a routed net's line end (a via's enclosure or
+a minimum-area patch) and a held wire's line end on the next M3 track: 18
+nm apart with no parallel run, which the spacing rule allows and the
+convex-corner rule (0.02 um) does not. The router keeps the spacing to the
+held special wires but not the corner spacing. ``flow/eco_route.py`` now
+copies the routed wires into the patched database, where every net is an
+ordinary net again, and runs the router's own rule checker there
+(``flow/eco_route_check.tcl``, ``drt::check_drc`` on a box 2 um round each
+routed net). A marker on a changed net becomes a blockage 24 nm round it on
+its layer in the scratch design, and the changed nets are routed again;
+five routes at most, and no database without a clean check.
+
+The first form of the loop routed again in the same session, and failed::
+
+    ECO ROUTE: rule check of attempt 1: 4 markers on changed nets (the four of sign-off)
+    ECO ROUTE: 4 blockages added; routing the changed nets again
+    ECO ROUTE: rule check of attempt 2: 8 markers on changed nets
+    ECO ROUTE: 8 blockages added; routing the changed nets again
+    ECO ROUTE: FAIL markers on changed nets after three routes: 8
+
+Routes 2 and 3 were alike marker for marker: the router kept its first
+view of the design and did not see the blockages added after it. Each route
+now runs in a process of its own that reads the patched DEF and the
+blockages so far. Run on attempt 4's patch database (the routing step
+alone, 12:32 to 12:45 at eight threads), then the report and GDS steps (9
+min)::
+
+    ECO ROUTE: 203 wires restored from build/ccp/results/asap7/ccp/r14/6_final.odb,
+         each equal to its source op by op
+    ECO ROUTE: 4 nets to route, 98266 held, 29438 of them near the changed nets
+         with 667493 shapes copied as special wires
+    ECO ROUTE: 0 router violations, 0 changed nets without a wire
+    ECO ROUTE: rule check of route 1: 4 markers on changed nets, 168 between held wires alone
+    ECO ROUTE:   Corner Spacing on M3 at (114030, 20183, 114048, 20186) between
+         net:port_buffer_scan_in_3_net22440 net:net14412
+    ECO ROUTE:   Corner Spacing on M3 at (120870, 83563, 120888, 83563) between
+         net:net19673 net:eco_slew_0_net22441
+    ECO ROUTE:   Corner Spacing on M3 at (121878, 82247, 121896, 82250) between
+         net:net19674 net:net19178
+    ECO ROUTE:   Corner Spacing on M3 at (124290, 83371, 124308, 83371) between
+         net:net19522 net:net19178
+    ECO ROUTE: 4 blockages added; the changed nets are routed again
+    ECO ROUTE: 4 blockages from the rule checks of earlier routes
+    ECO ROUTE: 0 router violations, 0 changed nets without a wire
+    ECO ROUTE: rule check of route 2: 0 markers on changed nets, 168 between held wires alone
+    ECO ROUTE: route 2 has no marker on a changed net in the patched database
+
+The checker's first route finds exactly the four faults of sign-off. The
+168 markers between held wires alone lie on wires that the round copies
+unchanged from r14 (each compared op by op), whose routing sign-off passed
+on r14 and on attempts 4 and 5 apart from the four faults; the loop counts
+them and does not act on them. Why the checker marks them where sign-off's
+routing check does not was not looked into.
+
+Attempt 7: ``make eco`` start to end
+------------------------------------
+
+``make eco VARIANT=r14 ECO_VARIANT=r14_eco2`` at the commit of attempt 6
+extracted the block in its own session, as ``flow/eco.tcl`` did when no
+SPEF is named (attempts 4 to 6 took attempt 1's extraction through
+``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF``). Its patched database then held
+every wire re-encoded by the extractor, in its own order: all 98,019
+wires' op streams differed from attempt 4's patch database, the net
+compared by hand (``_000000_``) had lost its RECT patch, the patch DEF was
+73 MB against 131 MB, and the held shapes near the changed nets were
+625,355 against 667,493. It was stopped in its check, and the database was
+not kept, so the patches lost were not counted over the block. The
+extraction now runs in a session of its own on the source database
+(``flow/eco_extract.tcl``), whose SPEF equals attempt 1's but for its date
+line. Run again (commit ``2e64fae``, 13:10 to 13:45, eight threads, with
+a sign-off run beside it), the round wrote a patch database equal to
+attempt 4's (every cell, place and wire op by op), routed the same two
+routes with the same four markers and blockages, and wrote a
+``6_1_fill.odb`` equal to attempt 6's in every cell and wire, and a
+``6_final.def`` equal to it after the header; the GDS files differ only in
+their header's date. Attempt 6's database is therefore what ``make eco
+VARIANT=r14`` writes at that commit.
+
 Before and after
 ----------------
 
@@ -234,11 +318,11 @@ setup, func, TT / FF                  +174.0 / +234.2 ps   +174.0 / +234.2 ps
 hold, FF / TT / SS                    +0.6 / +8.9 / +13.0  +0.6 / +8.9 / +16.6
 data slew over 0.32 ns at SS          18 pins              none
 port buffers                          ``scan_in[3]``       all ports
-routing rules                         none                 4 (Corner_Spacing, M3)
+routing rules                         none                 none
 DRC (80 windows) and LVS              pass                 pass
 IR drop VDD / VSS                     1.17% / 1.34%        1.17% / 1.34%
 SLVT share                            10.7% of 97,941      10.7% of 97,943
-checks passed / failed                21 / 7               27 / 1
+checks passed / failed                21 / 7               28 / 0
 ====================================  ===================  ===================
 
 (r14's seven failed checks include five that failed only on stale pending
@@ -247,14 +331,32 @@ rows; see :doc:`r14_route`.)
 Final sign-off run
 ------------------
 
-With the routing item as the one row of ``signoff/pending``, the full run
-``signoff run signoff/ccp.toml -D variant=r14_eco --record -j 10`` (about
-70 min, beside a CI checkout) ended::
+On attempt 6's database, with ``signoff/pending`` empty, the full run
+``signoff run signoff/ccp.toml -D variant=r14_eco --record -j 7`` (12:59
+to 13:58, beside attempt 7's ``make eco`` and later the views) ended::
 
-    OPEN  routing      5 of 6 items passed, 2202 s
-    SIGNOFF OPEN ccp (not signed off): 27 passed; open: routing
+    PASS  slack        36 of 36 items passed, 777 s
+    PASS  electrical   13 of 13 items passed, 770 s
+    PASS  lvs          7 of 7 items passed, 590 s
+    PASS  ir           2 of 2 items passed, 2006 s
+    PASS  gatesim      24 of 24 items passed, 2403 s
+    PASS  routing      6 of 6 items passed, 2548 s
+    PASS  drc          3 of 3 items passed, 2722 s
+    PASS  mutants      2 of 2 items passed, 2869 s
+    PASS  rtl          7 of 7 items passed, 3541 s
+    figures: bench_block_cycles=3264 bench_stat_macs=6 synth_cells=93910 die_area_um2=39920
+    core_area_um2=38848 cell_area_um2=14985 wire_length_um=8.4632e+05 power_mw=132.28
+    period_ns=0.943 setup_slack_ns=0.00453 hold_slack_ns=0.000617 timed_endpoints=68906
+    exceptions=2 excepted_endpoints=0 scaled_block_cycles=2176
+    SIGNOFF PASS ccp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` holds the figures that ``--record`` wrote from it.
+Routing: 0 rule violations, 0 shorts, 0 of 98,270 signal nets open.
+Setup in func +4.53 ps at SS, +174.0 at TT, +234.2 at FF; hold +16.6,
++8.9 and +0.6 ps; IR drop 1.17% (VDD) and 1.34% (VSS). ``--record`` wrote
+``runs/signoff.csv`` with the same figures as the run before it (the four
+routed nets moved no recorded figure). The run of attempt 5's database
+with the routing row pending (``--record -j 10``, about 70 min) had ended
+SIGNOFF OPEN, 27 passed, open: routing.
 
 The changes
 -----------
@@ -330,10 +432,11 @@ cell before, cell after, reason; ``-`` for a new cell, whose name
 What was not done
 -----------------
 
-- The corner-spacing faults are not fixed. The next attempt is to hold,
-  beside each held wire's convex corners on M3, a keep-out that the router
-  must space from, or to route the changed nets without special wires.
-- ``make eco`` has not been run start to end at this commit: its routing
-  step was re-run alone on attempt 4's patch database, which is what the
-  whole target would feed it.
-- ``make signoff`` has not been run as one command.
+- ``make signoff`` has not been run as one command: its flow half (run
+  r14, 4 h 17 min of it in the router at twelve threads) does not fit a
+  session beside the rest. Its ECO half, ``make eco VARIANT=r14``, ran
+  start to end (attempt 7) and wrote the signed-off database.
+- The 168 markers that the router's checker finds between held wires
+  alone, where sign-off's routing check finds none, were not looked into.
+- Whether the machine's load decided attempt 4's ``rtl`` failure was not
+  tested; ``rtl`` passed in every run since.
