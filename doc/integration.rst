@@ -9,8 +9,8 @@ and the supply pins ``VDD`` and ``VSS`` are M9 straps. The ports and their
 budgets are given in :doc:`interface`, the floorplan and clocking in
 :doc:`ccp`.
 
-``make views VARIANT=r14_eco`` wrote every view from the final database of
-run r14_eco (run r14's route after the ECO round), with its own
+``make views VARIANT=r14_eco`` wrote every view from the signed-off final
+database of run r14_eco (run r14's route after the ECO round), with its own
 extraction, and every figure on this page comes from those views. The
 timing reports give a worst setup slack in the functional mode of 4.5 ps at
 SS, 174.0 ps at TT and 234.2 ps at FF, and a worst hold slack of 16.6, 8.9
@@ -441,8 +441,8 @@ What has been run
 - ``make views VARIANT=r14`` on run r14's routed final database: all 24
   views; setup and hold in the reports equal to sign-off's on that run.
 - ``make views VARIANT=r14_eco`` (``make -j 3``, two threads a session,
-  beside the sign-off run) on the final database of run r14_eco: all 24
-  views, from which every figure on this page comes. ``ccp.gds`` is
+  beside the release run, 14:25 to 14:44) on the signed-off database of
+  run r14_eco: all 24 views, from which every figure on this page comes. ``ccp.gds`` is
   byte-equal to the variant's ``6_final.gds``; the LEF holds 332 pins (the
   330 signal pins of ``ccp_pins.txt`` and the two supplies). The worst
   setup and hold slack of each functional-mode report equals sign-off's for
@@ -450,9 +450,11 @@ What has been run
   SS 6,639.7 against 6,627.2 ps, hold 20.8 against 16.6 ps at SS and 0.8
   against 0.6 ps at FF), because they leave the 10,142 gated flops untimed
   (see Reports above), where sign-off times them.
-- ``make eco VARIANT=r14`` (runs/r14_eco.rst): the round as described above,
-  after three attempts that were stopped or judged for the causes written
-  there.
+- ``make eco VARIANT=r14`` (runs/r14_eco.rst): the round as described
+  above, after attempts that were stopped or judged for the causes written
+  there; at commit ``2e64fae`` it ran start to end (35 minutes at eight
+  threads) and wrote the database that was signed off, equal cell for cell
+  and wire for wire to the one of the routing step run alone.
 - ``make resume-floorplan`` on a copy of the trial's synthesized database. Its
   ``2_floorplan.odb`` was identical to the trial's, and a second call with
   the files touched but unchanged did not run the stage.

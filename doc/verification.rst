@@ -135,8 +135,9 @@ register clock insertion 348.5 to 447.4 ps (skew 98.9 ps over 16,428
 clock pins), bank clock insertion 414.4 to 480.7 ps, the banks 37.7 ps
 later than the registers on average.
 
-``make checks VARIANT=r14_eco`` on the final database of the ECO round
-passed every check: 16 of 16 chains flush; 3 cycles from RQ to the operand
+``make checks VARIANT=r14_eco`` on the signed-off final database of the
+ECO round (commit ``3a4bfc1``, 15:02 to 15:27, three threads) passed every
+check: 16 of 16 chains flush; 3 cycles from RQ to the operand
 register for all 48 pairs with the slow corner's routed delays; return
 slack worst at bank 8, 653.6 ps; SLVT 10.7% of 97,943 cells; register
 insertion 386.2 to 477.2 ps at SS (skew 91.0 ps) and 221.7 to 273.7 ps at
@@ -461,7 +462,10 @@ registers that the netlist holds under the same name
 items. Run alone with ``--only rtl``, r14's netlist and a flavour-only
 netlist of the round passed too (7 of 7, 22 and 23 minutes). The cause of
 the first run's result was not found; ``make eco-netlist`` shows the
-netlist to be r14's up to flavour and two buffers.
+netlist to be r14's up to flavour and two buffers. ``rtl`` passed (7 of 7)
+in the sign-off run that ended SIGNOFF PASS on the final database of the
+round (commit ``3a4bfc1``), again with 2,577 of 51,577 compare points on
+random cycles and 37 registers behind the list never changed.
 
 The list is generated from the synthesized netlist of the flow as committed;
 a change to synthesis or the RTL needs it generated again.

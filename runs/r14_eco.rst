@@ -358,6 +358,42 @@ routed nets moved no recorded figure). The run of attempt 5's database
 with the routing row pending (``--record -j 10``, about 70 min) had ended
 SIGNOFF OPEN, 27 passed, open: routing.
 
+Release run
+-----------
+
+The first ``signoff run signoff/ccp.toml -D variant=r14_eco --release
+--out build/signoff_release -j 7`` (14:40 to 15:33, beside the views, the
+project's checks and a CI checkout at two and two threads) passed every
+check but one, and ``record`` compared its figures with ``runs/signoff.csv``
+(17 of 17 within their bounds)::
+
+    FAIL  rtl          5 of 6 items passed, 3168 s
+          fail registers: 3189 of 17069 registers' next states differ from the RTL:
+          u_stats.g_plain[0].g_group[0].entry_value[10], ... and 3184 more
+          note: 324 registers of the RTL have no partner: u_apply.g_lane[0].u_lane.partial_sum[2], ...
+          note: 6 registers of the final netlist have no partner: u_sequencer.block_number[0], ...
+    SIGNOFF FAIL ccp (not signed off): 28 passed; failed: rtl
+
+This is the result of attempt 4 again (3,188 registers there), on the
+netlist on which the full run above passed ``rtl`` an hour before, with the
+same yosys scripts but for their folder's name. Both failing runs shared
+the machine with other jobs, and so did the full run that passed (beside
+attempt 7's ``make eco`` and the views); what decides the outcome was not
+found.
+
+The release run was made again with nothing else on the machine
+(``-j 8``, 15:38 to 16:37) and passed every check, ``rtl`` 7 of 7 and
+``record`` 17 of 17::
+
+    PASS  routing      6 of 6 items passed, 2474 s
+    PASS  rtl          7 of 7 items passed, 3530 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``rtl`` check's outcome on this netlist has thus differed between
+runs (two failures in six full runs); it is listed as a weakness in the
+README.
+
 The changes
 -----------
 

@@ -11,22 +11,27 @@ chip places one copy in each of its two decoder pipes.
 
 ![routed layout](runs/layout_routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit `42de184` with
-the outline below. Run r14 (the flow of commit `4608f20`, rebuilt from a
-clean checkout of `6062b28`) routed clean, and run r14_eco is its final
-database after the ECO round of commit `e85600b` (`make eco VARIANT=r14`:
-60 cells swapped to a faster flavour for setup and slew, a port buffer on
-`scan_in[3]`, one net split for slew, the changed nets routed again with
-every other wire held). The full `signoff run` on r14_eco passed 27 checks,
-among them setup and hold in both modes at every corner, slew, port
-buffers, DRC, LVS, IR drop, gate-level simulation, equivalence and the `rtl`
-check. It failed one item: four convex-corner spacing faults on M3, each
-between a net that the ECO round routed and a wire that it held. That item
-stands in `signoff/pending` with its figure, and the last full run with it
-ended SIGNOFF OPEN (27 passed, routing open; see Status). The picture is
-r14_eco's routed layout, M2 (blue), M3 (green) and M4 (orange), with the 22
-banks at the top and bottom edges, drawn from its GDS by `klayout -zz -r
+The block is **signed off**: the full `signoff run signoff/ccp.toml` on
+run r14_eco ended SIGNOFF PASS (28 checks passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record), and `signoff/pending` is empty.
+The RTL is frozen at commit `42de184` with the outline below. Run r14 (the
+flow of commit `4608f20`, rebuilt from a clean checkout of `6062b28`)
+routed clean, and run r14_eco is its final database after the ECO round,
+`make eco VARIANT=r14` at commit `2e64fae`: 60 cells swapped to a faster
+flavour for setup and slew, a port buffer on `scan_in[3]`, one net split
+for slew, the four changed nets routed again with every other wire held and
+checked in the whole database. The picture is r14_eco's routed layout, M2
+(blue), M3 (green) and M4 (orange), with the 22 banks at the top and bottom
+edges, drawn from its GDS by `klayout -zz -r
 scripts/layout_routed_picture.py`.
+
+**Release 1.0** is the commit tagged `v1.0`: database r14_eco (`make eco
+VARIANT=r14` at commit `2e64fae`), the full sign-off run of commit
+`3a4bfc1` (SIGNOFF PASS, 28 passed, `--record`), and `signoff run
+signoff/ccp.toml -D variant=r14_eco --release` on the same database and
+configuration (SIGNOFF PASS, 29 passed, nothing open;
+[runs/r14_eco.rst](runs/r14_eco.rst), Release run). An earlier release
+run on the same database failed `rtl` (see Status).
 
 ## Targets
 
@@ -38,10 +43,10 @@ commit `bcef089` (the same RTL on the current power grid), r08 commit
 `4608f20` (the clock plan, r13 from r12's placement), r05 commit `4fc859d` on
 the r04 netlist. Run r14 is a clean checkout of commit `6062b28` (the flow
 of `4608f20`) taken from synthesis to GDS. Run r14_eco is r14's final
-database after `make eco` of commit `e85600b`, with `make checks` and the
-full `signoff run --record` on it (checks and configuration of this
-commit); its bench, coverage and mutant figures repeat those of the bench
-of commit `c528da4` with the frozen RTL.
+database after `make eco` of commit `2e64fae`, with `make checks` and the
+full `signoff run --record` on it (commit `3a4bfc1`, SIGNOFF PASS); its
+bench, coverage and mutant figures repeat those of the bench of commit
+`c528da4` with the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,7 +61,7 @@ of commit `c528da4` with the frozen RTL.
 | outline aspect | within 1.25 | 1.00, die 199.80 um square | r06, `make check-floorplan` |
 | signal layers | M1 to M7, M8 and M9 power only | M2 to M7 signals, no overflow at global route (M2 54.5% of its derated capacity, M7 4.3%), routed with no router violation | r14 global and detailed route |
 | static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS | r14_eco `signoff run` |
-| DRC and LVS | clean | sign-off's DRC passes on its 80 sampled windows (44,703 markers in 17 rules that stock blocks break are not judged) and LVS passes (no short, no open); the routing check finds 4 corner-spacing faults on M3 at the ECO's nets (pending) | r14_eco `signoff run` |
+| DRC and LVS | clean | routing check: 0 rule violations, 0 shorts, 0 of 98,270 signal nets open; sign-off's DRC passes on its 80 sampled windows (44,703 markers in 17 rules that stock blocks break are not judged); LVS passes | r14_eco `signoff run` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, r14_eco and CI |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run`, r14_eco |
 
@@ -79,11 +84,12 @@ synthesis is most of the flow half and the mutants most of the other.
 
 `make signoff` runs the whole path from a clean checkout: the flow to GDS,
 the ECO round, `make checks` and `signoff run signoff/ccp.toml` on the ECO's
-database. It has not been run as one command: run r14 ran the flow's stages
-one by one up to the final database (4 h 17 min of it in the router, at
-twelve threads), and run r14_eco the ECO round on it, whose routing step was
-run a second time on its saved patch database after a fix to
-`flow/eco_route.py` ([runs/r14_eco.rst](runs/r14_eco.rst)).
+database. It has not been run as one command, since its flow half does not
+fit a working session beside the rest: run r14 ran the flow's stages one by
+one up to the final database (4 h 17 min of it in the router, at twelve
+threads), and `make eco VARIANT=r14` ran start to end on it (35 min at
+eight threads) and wrote the signed-off database
+([runs/r14_eco.rst](runs/r14_eco.rst), attempt 7).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
@@ -122,37 +128,34 @@ bench run passes on the RTL. The RTL is frozen at `42de184` (see
 ([runs/r14_route.rst](runs/r14_route.rst)); its sign-off run failed setup
 at SS (-32.8 ps on 35 endpoints), data slew (18 pins at SS) and one port
 buffer. Run r14_eco is the ECO round on it
-([runs/r14_eco.rst](runs/r14_eco.rst)). The full `signoff run` on r14_eco
-passed 27 checks and failed routing on one item, and that item is the one
-row of `signoff/pending`:
+([runs/r14_eco.rst](runs/r14_eco.rst)), and its full `signoff run` ended
+SIGNOFF PASS with `signoff/pending` empty: setup +4.5 ps at SS (TT +174.0,
+FF +234.2), hold +0.6 ps worst (at FF) in both modes, every slew and port
+buffer, routing (0 violations, shorts or opens), DRC on 80 sampled
+windows, LVS, IR drop (1.17% and 1.34%), gatesim 24 of 24, equiv, `rtl` 7
+of 7, clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
 
-- Routing: four convex-corner spacing faults on M3 (rule 0.02 um), each
-  between a net that the ECO round routed again (the slew split's two nets
-  and the port buffer's output net) and a neighbouring wire that the round
-  held. The round routes its changed nets in a scratch design in which the
-  held wires are special wires; the router kept its spacing to them but not
-  the corner spacing, with and without their patches held (attempts 4 and
-  5). Every other routing item (opens, shorts, layers) and sign-off's DRC
-  and LVS pass.
-
-Closed on r14_eco: setup at SS (+4.5 ps worst in func, TT +174.0 ps, FF
-+234.2 ps), hold in both modes at every corner (+0.6 ps worst, at FF), data
-slew and port buffers (every pin and port passes), `rtl` (7 of 7 items),
-gatesim 24 of 24, equiv, DRC on 80 sampled windows, LVS, IR drop (1.17% and
-1.34%), clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
-
-- The ECO round cannot hand the routed block to the router: in place, the
-  router re-routes every tile with the old wiring loaded and stood at 37.6
-  GB after a fifth of its first pass. `flow/eco_route.py` therefore routes
-  only the changed nets against copies of the held wires, and restores the
-  wires that the resizer takes off swapped cells.
+- The ECO round routes only its changed nets, in a scratch design where
+  every other wire is held as a special wire: handed the whole routed
+  block, the router stood at 37.6 GB after a fifth of its first pass. In
+  the scratch design the router keeps the spacing to held wires but not
+  the convex-corner spacing on M3 (four faults at sign-off in attempts 4
+  and 5), so the round checks each route in the whole database with the
+  router's own checker and routes again with a blockage at each marker;
+  the second route was clean.
+- The extractor rewrites every wire of the database that it reads and drops
+  the router's patches; the ECO round extracts in a session of its own.
 - `rtl` failed on the ECO round's netlist in one sign-off run (attempt 4,
   3,188 of 17,069 registers, with the machine loaded by a second sign-off
-  run, the views and the checks) and passed on the same netlist in the next
-  (attempt 5, 7 of 7); the cause of the difference was not found.
-  `make eco-netlist` shows the netlist to be r14's up to 60 flavour swaps
-  and the two added buffers.
-- `make signoff` has not been run as one command from a clean checkout.
+  run, the views and the checks) and passed on the same netlist in every
+  run since; the cause of the difference was not found. `make eco-netlist`
+  shows the netlist to be r14's up to 60 flavour swaps and the two added
+  buffers. The first release run failed `rtl` the same way (3,189
+  registers) an hour after the full run had passed it, and the second
+  passed it: the check's outcome on this netlist has differed between runs
+  (two failures in six full runs).
+- `make signoff` has not been run as one command from a clean checkout (see
+  Using it).
 - The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
   database of r14_eco, as on r14: register insertion 386 to 477 ps at SS
   (skew 91 ps), banks leading their request registers by 54 to 86 ps at FF
@@ -169,7 +172,8 @@ gatesim 24 of 24, equiv, DRC on 80 sampled windows, LVS, IR drop (1.17% and
   specification's ceiling of 104,000.
 - Three mutants survive that no stimulus allowed by the specification reaches
   (listed in [doc/verification.rst](doc/verification.rst)).
-- The hand-off views (`make views VARIANT=r14_eco`) were written from
-  r14_eco's final database (see [doc/integration.rst](doc/integration.rst));
-  they are views of a block that is not signed off. No release has been
-  made: release 1.0 waits for the routing item.
+- Sign-off's DRC runs the deck on 80 of the die's 400 windows, and leaves
+  44,703 markers in 17 rules that stock blocks break too unjudged; the
+  remaining windows were not run.
+- The hand-off views (`make views VARIANT=r14_eco`) were written from the
+  signed-off database (see [doc/integration.rst](doc/integration.rst)).
