@@ -5,9 +5,11 @@ VARIANT ?= base
 RESULTS = build/ccp/results/asap7/ccp/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final eco eco-check route-start route-step route-finish signoff \
+.PHONY: all synth floorplan place cts route final eco eco-steps eco-check flow-by-content route-start route-step route-finish signoff \
 	check-flow check-floorplan check-floorplan-fails early ci clean
 
 all: final
@@ -31,12 +33,44 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# RESTARTS BY CONTENT
-# A fresh checkout dates every file anew, so the targets above start again
-# from synthesis. resume-STAGE runs one stage on the saved database of the
-# stage before it, and only when the content of the stage's inputs differs
-# from the stamp that its last resume left (FORCE=1 runs it regardless).
+# STAGES BY CONTENT
+# A fresh checkout dates every file anew, so the flow's own targets above
+# start again from synthesis. stage-NAME runs one stage on the saved database
+# of the stage before it, and only when its output is missing or the content
+# of its inputs differs from the stamp that its last completed run left. The
+# stamp holds the checksums of the stage's files and of the database that it
+# starts from, the stamp of the stage before it, the tool versions and the
+# stage's steps and threads, so a change upstream runs every later stage
+# again. A stage removes its stamp when it starts, so one cut off by a stop
+# runs again from its start. FORCE=1 runs it regardless.
 STAMPS = build/ccp/stamps/$(VARIANT)
+FLOW_STAGES = synth floorplan place cts grt route final
+SIGNOFF_STAGES = $(FLOW_STAGES) eco checks
+
+# Threads are fixed per stage, so that a rebuild repeats the release's
+# database. The release ran the router at twelve threads and the rest at
+# eight; the router's markers did not change with the count (runs r13, r14).
+# The router's pass limit is the one that run r14 gave it (make route-start).
+STAGE_THREADS_synth = 8
+STAGE_THREADS_floorplan = 8
+STAGE_THREADS_place = 8
+STAGE_THREADS_cts = 8
+STAGE_THREADS_grt = 8
+STAGE_THREADS_route = 12
+STAGE_THREADS_final = 8
+STAGE_THREADS_eco = $(ECO_THREADS)
+STAGE_THREADS_checks = 4
+
+STAGE_BEFORE_floorplan = synth
+STAGE_BEFORE_place = floorplan
+STAGE_BEFORE_cts = place
+STAGE_BEFORE_grt = cts
+STAGE_BEFORE_route = grt
+STAGE_BEFORE_final = route
+STAGE_BEFORE_eco = final
+STAGE_BEFORE_checks = eco
+
+STAGE_INPUTS_synth = design.json $(RTL_FILES) constraints/ccp_flow.sdc
 STAGE_INPUTS_floorplan = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/scan_swap.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
 STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.tcl flow/scan_stitch.tcl \
@@ -44,29 +78,65 @@ STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/
 STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/pre_cts.tcl flow/post_cts.tcl \
 	flow/bank_clocks.tcl flow/clock_nets.tcl flow/scan_nets.tcl flow/scan_order.tcl flow/hold_classes.tcl \
 	constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc
-STAGE_INPUTS_route = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/pre_route.tcl flow/hold_buffers.tcl flow/supplies.tcl
+STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/pre_route.tcl flow/hold_buffers.tcl flow/supplies.tcl
+STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_report.tcl
+STAGE_INPUTS_eco = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v flow/eco.tcl \
+	flow/eco_extract.tcl flow/eco_route.py flow/eco_route_check.tcl flow/route_access.tcl flow/hold_buffers.tcl \
+	flow/final_report.tcl
+STAGE_INPUTS_checks = $(ECO_RESULTS)/6_final.odb $(RTL_FILES) scripts/checks.mk $(wildcard scripts/*.tcl scripts/*.py \
+	tests/sim/*) constraints/ccp_func.sdc
+
+STAGE_OUTPUT_synth = $(RESULTS)/1_synth.odb
 STAGE_OUTPUT_floorplan = $(RESULTS)/2_floorplan.odb
 STAGE_OUTPUT_place = $(RESULTS)/3_place.odb
 STAGE_OUTPUT_cts = $(RESULTS)/4_cts.odb
+STAGE_OUTPUT_grt = $(RESULTS)/5_1_grt.odb
 STAGE_OUTPUT_route = $(RESULTS)/5_route.odb
 STAGE_OUTPUT_final = $(RESULTS)/6_final.gds
-STAGE_STEPS_floorplan = do-floorplan
-STAGE_STEPS_place = do-place
-STAGE_STEPS_cts = do-cts
-STAGE_STEPS_route = do-route
-STAGE_STEPS_final = do-finish do-gds
+STAGE_OUTPUT_eco = $(ECO_RESULTS)/6_final.gds
+STAGE_OUTPUT_checks = $(STAMPS)/checks.log
 
-resume-%:
-	@test -n "$(STAGE_STEPS_$*)" || { echo "no stage $*: resume one of floorplan place cts route final"; exit 1; }
-	mkdir -p $(STAMPS)
-	{ sha256sum flow/config.mk $(STAGE_INPUTS_$*) && openroad -version; } > $(STAMPS)/$*.new
+STAGE_RUN_synth = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_synth) do-yosys-canonicalize do-yosys do-1_synth
+STAGE_RUN_floorplan = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_floorplan) do-floorplan
+STAGE_RUN_place = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_place) do-place
+STAGE_RUN_cts = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_cts) do-cts
+STAGE_RUN_grt = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_grt) do-5_1_grt
+STAGE_RUN_route = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_route) do-5_2_route \
+	DETAILED_ROUTE_END_ITERATION=63 && $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_route) \
+	do-5_3_fillcell do-5_route do-5_route.sdc
+STAGE_RUN_final = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_final) do-finish do-gds
+STAGE_RUN_eco = $(MAKE) --no-print-directory eco-steps
+STAGE_RUN_checks = set -o pipefail; $(MAKE) --no-print-directory checks VARIANT=$(ECO_VARIANT) 2>&1 | tee $(STAMPS)/checks.run \
+	&& mv $(STAMPS)/checks.run $(STAMPS)/checks.log
+
+# The flow's scripts and the platform's settings, read by every stage.
+FLOW_SCRIPTS_SUM = find $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -maxdepth 1 -type f -print0 | sort -z \
+	| xargs -0 sha256sum | sha256sum
+
+stage-%:
+	@test -n "$(STAGE_RUN_$*)" || { echo "no stage $*: one of $(SIGNOFF_STAGES)"; exit 1; }
+	@mkdir -p $(STAMPS)
+	@{ echo "stage $*: $(STAGE_RUN_$*)"; sha256sum flow/config.mk $(STAGE_INPUTS_$*) \
+		&& $(if $(STAGE_BEFORE_$*),cat $(STAMPS)/$(STAGE_BEFORE_$*).sha256 &&) $(FLOW_SCRIPTS_SUM) \
+		&& openroad -version && yosys -V; } > $(STAMPS)/$*.new \
+		|| { echo "stage $*: an input is missing, run the stages before it"; rm -f $(STAMPS)/$*.new; exit 1; }
 	@if [ -z "$(FORCE)" ] && [ -f $(STAGE_OUTPUT_$*) ] && cmp -s $(STAMPS)/$*.new $(STAMPS)/$*.sha256; then \
-		echo "$*: inputs unchanged since the stage's last run, so it is not run again"; \
+		echo "stage $*: inputs unchanged since its last run, not run again"; \
 		rm $(STAMPS)/$*.new; \
 	else \
-		$(ORFS) $(STAGE_STEPS_$*) && mv $(STAMPS)/$*.new $(STAMPS)/$*.sha256; \
+		echo "stage $*: run at $(STAGE_THREADS_$*) threads"; \
+		rm -f $(STAMPS)/$*.sha256; \
+		/usr/bin/time -f "stage $* elapsed %e s, peak %M kB" -a -o $(STAMPS)/times.log \
+			bash -c '$(STAGE_RUN_$*)' && mv $(STAMPS)/$*.new $(STAMPS)/$*.sha256; \
 	fi
+
+# The stages of the flow in order, each skipped when unchanged.
+flow-by-content:
+	for stage in $(FLOW_STAGES); do $(MAKE) --no-print-directory stage-$$stage || exit 1; done
+
+resume-%: stage-%
+	@true
 
 # DETAILED ROUTE
 # The global-route database routed on its own, ROUTE_PASSES router passes
@@ -108,7 +178,9 @@ ECO_RESULTS = build/ccp/results/asap7/ccp/$(ECO_VARIANT)
 
 # The synthesized netlist goes along, since sign-off compares the final
 # netlist with it.
-eco: $(ECO_SOURCE)
+eco: $(ECO_SOURCE) eco-steps
+
+eco-steps:
 	ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
@@ -123,9 +195,7 @@ eco-check: $(ECO_SOURCE)
 SIGNOFF_JOBS = 8
 
 signoff:
-	$(MAKE) final
-	$(MAKE) eco
-	$(MAKE) checks VARIANT=$(ECO_VARIANT)
+	for stage in $(SIGNOFF_STAGES); do $(MAKE) --no-print-directory stage-$$stage || exit 1; done
 	signoff run signoff/ccp.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS)
 
 # CHECKS ON THE PLACED DESIGN
