@@ -248,3 +248,5 @@ clean:
 
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/eco11.mk
+include scripts/digests.mk

@@ -25,7 +25,7 @@ checked in the whole database. The picture is r14_eco's routed layout, M2
 edges, drawn from its GDS by `klayout -zz -r
 scripts/layout_routed_picture.py`.
 
-**Release 1.0** is the commit tagged `v1.0`: database r14_eco (`make eco
+**Release 1.0** is commit `761843c`: database r14_eco (`make eco
 VARIANT=r14` at commit `2e64fae`), the full sign-off run of commit
 `3a4bfc1` (SIGNOFF PASS, 28 passed, `--record`), and `signoff run
 signoff/ccp.toml -D variant=r14_eco --release` on the same database and
