@@ -80,6 +80,12 @@ invalid descriptor sets ERROR.DESCRIPTOR and the block is predicted as a block
 without reference (all samples 512). Its return is still expected, and
 returned samples that fall outside the unit are discarded.
 
+From release 1.1 on, a descriptor with any of bits 63:20 high also sets
+ERROR.RESERVED. The check reads the OR of the 44 reserved bits, which the
+boundary register samples with the rest of the descriptor. Nothing else
+depends on these bits, so the block, its validity and its prediction are those
+of the same descriptor with bits 63:20 at 0.
+
 Luma taps and padding
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -578,3 +584,60 @@ window grant), and run r06 placed it within 10.6 ps of the clock with ideal
 clocks. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, and the outline above and the pin placement stay
 as they are.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ERROR.RESERVED (:doc:`interface`, Registers) to the signed-off
+release 1.0 block as a functional ECO. The release's RTL, bench and scripts
+stay as they are, so make still rebuilds the release database. The RTL change
+and its tests are patches in ``eco/``, which ``make eco11-copy`` applies in
+name order to a copy of the design in ``build/eco11/``. The bench, the
+four-state run (``make eco11-xstate``) and the flow's synthesis read that
+copy. The round then copies the changed cones of the resynthesized netlist
+into the routed release database, with every release cell locked.
+
+The change adds two flops:
+
+* ``boundary_reserved`` in the sequencer holds the OR of ``desc_data[63:20]``.
+  It is sampled every cycle like the descriptor boundary register and is
+  clocked from the same leaf net. The bits are reduced before the register,
+  because 44 more flops near the north pins would unbalance the scan chains
+  and need hold buffers on every new input.
+* ``error[2]`` in the register port is set by ``boundary_valid &
+  boundary_reserved``, is cleared like bits 0 and 1 and is clocked from their
+  leaf net.
+
+Each is stitched into a chain of 1,035 flops at a hop inside its own leaf
+group.
+
+The ECO has its own sign-off configuration, ``signoff/ccp_eco.toml``, with the
+release's limits, modes, port budgets and scan entries, but without the
+allowance for the 44 unread reserved pins. Its frozen table starts from the
+release database and keeps the ports, the pins and their order, the outline,
+the placement of every release cell and the clock tree, apart from the two new
+sinks and the gates that the round removes. Its own targets bound the frozen
+figures by the size of the change. The gate counts are those of the flow's
+synthesis of the patched RTL. The reserved pins drive nothing in the release
+netlist, so each of them needs a new input buffer.
+
+==========================================================  ===========  =============
+part of the change                                          cells added  nets rerouted
+==========================================================  ===========  =============
+input buffers of the 44 newly read pins                     44           88
+OR reduction of the 44 bits (nine OR4 and four OR5)         13           13
+the two flops, with their leaf nets, scan hops and enables  2            8
+next state of ERROR bit 2 (set, clear by a write, reset)    up to 8      up to 8
+read data bit 2, from ``error[2]`` to its read register     up to 10     up to 10
+release nets that feed a new gate, two a gate               0            up to 36
+release nets of the removed gates, three a gate             0            up to 30
+hold buffers on the new data and scan inputs                up to 10     up to 20
+total                                                       59 to 87     up to 213
+==========================================================  ===========  =============
+
+The read path of bit 2 is six gates deep in the patched netlist, and the round
+removes the release's gates on that path, which it replaces, so
+``cells_removed`` is at most 10. Every release cell stays locked while the new
+cells are placed on free sites, so ``cells_moved`` is 0. These bounds are
+derived before the round has run, and the first ECO database is the first
+measure of them.

@@ -151,3 +151,55 @@ C3   Ordering the chains by leaf group leaves hops between  moderate  The chains
                                                                                                                                  ECO database; shift-mode hold met at
                                                                                                                                  FF; ``scan_in[3]`` has its port buffer
 ===  =====================================================  ========  =========================================================  ====================================
+
+Release 1.1 ECO plan review
+---------------------------
+
+The plan of the release 1.1 ECO (the specification, Release 1.1 ECO) was
+reviewed in the same way, with the requirements, the interface and the
+release's records. The rows below whose run is marked "not yet" wait for the
+ECO database or for the bench patch of the release.
+
+===  =====================================================  ========  =========================================================  ====================================
+id   failing case                                           severity  fix                                                        test or run
+===  =====================================================  ========  =========================================================  ====================================
+E1   The chains hold 1,035 or 1,036 flops and the           serious   The reserved bits are reduced to one flag before they are  chain balance in the floorplan check
+     floorplan check allows a spread of one, so a new flop            registered, so the ECO adds two flops (the flag and ERROR  and ``make scan-flush`` on the ECO
+     stitched into its nearest chain can give 1,037                   bit 2), each stitched into a chain of 1,035 at a hop       database: not yet run, since that
+     against 1,035. Registering all 44 reserved pins would            inside its own leaf group.                                 database does not exist yet
+     add 45 flops near the north pins, which cannot all
+     join their nearest chain.
+E2   A new boundary flop on the nearest north leaf can be   moderate  The flag is clocked from the leaf net of the descriptor    the ECO's clock report, and clocks
+     clocked up to about 90 ps after the registers that               boundary registers and ERROR bit 2 from that of the other  and hold at FF in its sign-off run:
+     the port budgets count from, where the clocks check              ERROR bits. Their arrival is checked against the mean at   not yet run
+     allows 47 ps (5% of the period) from the mean and the            every corner before routing.
+     worst port register was already at 45.7 ps. It would
+     also need delay buffers on every new input for hold
+     at FF.
+E3   The ECO netlist comparison passes only buffers and     moderate  The round writes the cells it adds and removes and the     ``make eco-netlist`` on both
+     flavour swaps, so the first added gate, flop or                  scan pins it rewires, and the comparison takes them out.   databases and on the damaged copy:
+     rewired scan input fails it.                                     It must still pass on release 1.0 and fail on its damaged  not yet run
+                                                                      copy.
+E4   A write of 1 to ERROR at the edge at which a           moderate  The ordering table of the interface gives the outcome:     a bench run that lines the write up
+     descriptor sets RESERVED keeps the bit set in the                the bit stays set, for every ERROR bit. The bench reads    with the setting edge: not yet
+     RTL, but no document gave the outcome, and the bench             all three bits.                                            written or run; the release bench
+     masked ERROR to bits 1:0, so a patch that let the                                                                           passes its 12 runs on the patched
+     clear win would lose the event and still pass.                                                                              copy without testing bit 2
+E5   An ECO configuration that only includes the locked     minor     The ECO configuration includes the limits and the retimed  ``signoff run signoff/ccp_eco.toml
+     limits times one mode, misses the list of retimed                list, repeats the release configuration's modes, macro,    --only lock,design`` and ``--only
+     registers and cannot drop the allowance for the                  scan, port and power entries and patience, and leaves out  bench`` pass on the patched copy;
+     unread reserved pins, since an included file cannot              the allowance.                                             the full run with both modes timed
+     be overridden.                                                                                                              needs the ECO database and has not
+                                                                                                                                 been run
+E6   The four-state run of ``make checks`` reads the        minor     The four-state run is made inside the patched copy, on     ``make eco11-xstate`` passes (0
+     release RTL by default and never sees the patch.                 its RTL, testbench and cases (``make eco11-xstate``).      unknown in 3,999 samples); ``make
+                                                                                                                                 eco11-xstate-fails`` fails on the
+                                                                                                                                 copy without the reset of
+                                                                                                                                 ``reg_ack``, as it must. The run
+                                                                                                                                 reads no ERROR bit, so bit 2's reset
+                                                                                                                                 rests on the reset bench run (E7)
+E7   A descriptor with reserved bits that transfers at the  minor     The reset run reads bit 2, with such a descriptor at the   the reset bench run on the patched
+     last edge before the ready falls in reset sets the               last edge before reset and another at the first edge at    copy with bit 2 read: not yet
+     flag one edge later, and the reset run masked bit 2,             which ``desc_ready`` is high after it.                     written or run
+     so its reset value was never checked.
+===  =====================================================  ========  =========================================================  ====================================

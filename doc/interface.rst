@@ -103,7 +103,8 @@ bits     field       meaning
 17       above_right above-right reference available
 18       below_left  below-left reference available
 19       last        last block of its unit
-63:20    reserved    ignored
+63:20    reserved    any bit high sets ERROR.RESERVED (from release 1.1
+                     on), otherwise ignored
 =======  =========== =====================================================
 
 The validity rules and the meaning of each field are in :doc:`ccp`. A
@@ -163,7 +164,9 @@ address      name          type  content
 0x003        BLOCK_CYCLES  RO    the throughput figure of the last finished block
 0x004        BLOCK_COUNT   RO    blocks finished since reset
 0x005        ERROR         W1C   0 DESCRIPTOR (invalid descriptor),
-                                 1 ADDRESS (unmapped address or bank select over 21)
+                                 1 ADDRESS (unmapped address or bank select over 21),
+                                 2 RESERVED (descriptor with any of bits 63:20 high,
+                                 from release 1.1 on)
 0x006        BANK_SELECT   RW    4:0 bank of the window (reset 0)
 0x100-0x1FF  WINDOW        RW    word ``addr - 0x100`` of the selected bank
 ===========  ============  ====  =========================================================
@@ -173,6 +176,13 @@ window access while BANK_SELECT is over 21. BLOCK_CYCLES counts from the edge at
 which the last ``ret_`` beat of the previous block was accepted (for the first
 block after reset, from the acceptance of its descriptor) to the edge at which
 its last ``pred_`` beat was accepted.
+
+Every ERROR bit resets to 0 and is cleared by a write of 1 to it. A write of 0
+leaves it as it is. ERROR.DESCRIPTOR and, from release 1.1 on, ERROR.RESERVED
+are set at the edge after the one at which the descriptor transfers on
+``desc_``. Apart from this bit, a descriptor with reserved bits high is
+processed exactly as if they were 0, and it also sets DESCRIPTOR when it is
+invalid. A descriptor that transfers before a reset sets no bit after it.
 
 Window accesses go through the crossbar at the lowest priority, so they wait
 while the front end, the statistics array or the writers use that bank. A
@@ -193,6 +203,9 @@ two descriptors for one unit position         both are processed in order; the l
                                               overwrites the earlier one
 descriptor arriving while HOLD is set         accepted into the queue; it starts after HOLD
                                               is cleared
+write of 1 to ERROR at the edge at which an   the bit stays set (every ERROR bit), and the
+event sets one of its bits                    write clears only the bits that no event sets
+                                              at that edge
 ============================================  ==============================================
 
 Reset
