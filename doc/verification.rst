@@ -48,7 +48,55 @@ run                            what it shows
                                handshakes low from the second edge after ``rst_n`` falls to
                                the second edge after it rises; restart with a beat in the
                                first cycle after reset
+``test=reset`` (release 1.1)   as above, with ERROR read as three bits after each reset;
+                               RESERVED set before a reset reads 0 after it; a descriptor
+                               with bit 63 high accepted at the last edge before
+                               ``desc_ready`` falls leaves RESERVED 0 after the reset, and one
+                               with bit 20 high accepted at the first edge with
+                               ``desc_ready`` high after it sets RESERVED
+``test=reserved``              release 1.1: RESERVED set by each of bits 20 to 63 alone, and
+                               not by a descriptor of defined fields (valid, or with bits
+                               19:0 all high); a write of 1 to ERROR on the edge at which a
+                               descriptor sets RESERVED, DESCRIPTOR or both leaves them set;
+                               the ``reserved`` case with one descriptor released at a time,
+                               ERROR compared after each and RESERVED kept by writes of 0 and
+                               3 and cleared by 4; the same blocks again without their
+                               reserved bits, against the same predictions
 =============================  ==============================================================
+
+Release 1.1 adds ERROR bit 2 (RESERVED). Its bench is this bench with the
+changes of ``eco/reserved_bench.patch``, applied with the RTL patch to a copy
+(``make eco11-copy``). Every ERROR check there reads bits 2:0, the model
+reports RESERVED, and ``model/gen_cases.py`` writes the ``reserved`` case,
+whose generator also checks that the model gives the same predictions for the
+case's descriptors without their reserved bits. Sign-off takes at most twelve
+bench runs, so in release 1.1 ``test=registers`` goes on with the stimulus of
+``test=merge`` and the separate merge run is dropped.
+
+The write on the setting edge is found, not assumed. For each offset of -4 to
+4 edges between the first edge that samples ``reg_req`` and the descriptor's
+transfer, a read of ERROR and then a write of 1 meet the descriptor, each
+after a reset of its own. A read on the setting edge returns the bit as it
+was, so the write must leave the bits set exactly at the offsets where the
+read found them clear, and the first of these is the setting edge. RESERVED
+and DESCRIPTOR are both set by the acceptance, so the run also requires the
+same offset for both. ADDRESS is set only by a register access, which cannot
+meet a write of ERROR, so for that bit the run checks that a write of 1 to
+the other two bits on their setting edge leaves it set.
+
+On the patched copy every one of the twelve runs passed in ``signoff run
+signoff/ccp_eco.toml --only design,bench,coverage,mutants``, with 100% of
+2,093 lines and 795 of 798 branches covered (the three branches listed
+below) and 29 of 30 and 18 of 20 mutants caught (the three survivors listed
+below; the draw put no mutant into the new logic). Fourteen mutants of our
+own in the new logic (bits 20 and 63 left out of the reduction, the flag
+without the boundary valid, stuck at either value or taken a cycle early,
+bit 2 without its reset or reset to 1, its clear ignored, taken from bit 1
+or ordered after the set, its read stuck at 0, set by an invalid descriptor,
+and not held), made by hand in scratch copies that are not kept, each failed
+``test=reserved``. On the release RTL
+``test=reserved`` and ``test=reset`` fail at their first read of RESERVED,
+and every other run passes.
 
 The monitor checks on every run that no ready, ``pred_valid`` or ``reg_ack`` is
 high while the block is in reset, that ``pred_data`` is stable under a stall,
