@@ -158,7 +158,7 @@ Release 1.1 ECO plan review
 The plan of the release 1.1 ECO (the specification, Release 1.1 ECO) was
 reviewed in the same way, with the requirements, the interface and the
 release's records. The rows below whose run is marked "not yet" wait for the
-ECO database or for the bench patch of the release.
+ECO database.
 
 ===  =====================================================  ========  =========================================================  ====================================
 id   failing case                                           severity  fix                                                        test or run
@@ -180,11 +180,11 @@ E3   The ECO netlist comparison passes only buffers and     moderate  The round 
      flavour swaps, so the first added gate, flop or                  scan pins it rewires, and the comparison takes them out.   databases and on the damaged copy:
      rewired scan input fails it.                                     It must still pass on release 1.0 and fail on its damaged  not yet run
                                                                       copy.
-E4   A write of 1 to ERROR at the edge at which a           moderate  The ordering table of the interface gives the outcome:     a bench run that lines the write up
-     descriptor sets RESERVED keeps the bit set in the                the bit stays set, for every ERROR bit. The bench reads    with the setting edge: not yet
-     RTL, but no document gave the outcome, and the bench             all three bits.                                            written or run; the release bench
-     masked ERROR to bits 1:0, so a patch that let the                                                                           passes its 12 runs on the patched
-     clear win would lose the event and still pass.                                                                              copy without testing bit 2
+E4   A write of 1 to ERROR at the edge at which a           moderate  The ordering table of the interface gives the outcome:     ``test=reserved`` on the patched
+     descriptor sets RESERVED keeps the bit set in the                the bit stays set, for every ERROR bit. The bench reads    copy: the write of 1 on the setting
+     RTL, but no document gave the outcome, and the bench             all three bits.                                            edge leaves RESERVED and DESCRIPTOR
+     masked ERROR to bits 1:0, so a patch that let the                                                                           set (offset 0 of a sweep of -4 to
+     clear win would lose the event and still pass.                                                                              4); fails on the release RTL
 E5   An ECO configuration that only includes the locked     minor     The ECO configuration includes the limits and the retimed  ``signoff run signoff/ccp_eco.toml
      limits times one mode, misses the list of retimed                list, repeats the release configuration's modes, macro,    --only lock,design`` and ``--only
      registers and cannot drop the allowance for the                  scan, port and power entries and patience, and leaves out  bench`` pass on the patched copy;
@@ -196,10 +196,11 @@ E6   The four-state run of ``make checks`` reads the        minor     The four-s
                                                                                                                                  eco11-xstate-fails`` fails on the
                                                                                                                                  copy without the reset of
                                                                                                                                  ``reg_ack``, as it must. The run
-                                                                                                                                 reads no ERROR bit, so bit 2's reset
-                                                                                                                                 rests on the reset bench run (E7)
-E7   A descriptor with reserved bits that transfers at the  minor     The reset run reads bit 2, with such a descriptor at the   the reset bench run on the patched
-     last edge before the ready falls in reset sets the               last edge before reset and another at the first edge at    copy with bit 2 read: not yet
-     flag one edge later, and the reset run masked bit 2,             which ``desc_ready`` is high after it.                     written or run
+                                                                                                                                 also reads ERROR after reset, and
+                                                                                                                                 failed on a copy without bit 2's
+                                                                                                                                 reset
+E7   A descriptor with reserved bits that transfers at the  minor     The reset run reads bit 2, with such a descriptor at the   ``test=reset`` on the patched copy
+     last edge before the ready falls in reset sets the               last edge before reset and another at the first edge at    reads bit 2 and passes both edge
+     flag one edge later, and the reset run masked bit 2,             which ``desc_ready`` is high after it.                     cases; fails on the release RTL
      so its reset value was never checked.
 ===  =====================================================  ========  =========================================================  ====================================
