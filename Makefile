@@ -224,24 +224,43 @@ early: place
 # CI
 # CI places the full design in its own variant (see flow/config.mk). The
 # signoff run and the flow share no files, so they run side by side, 7 and 8
-# threads on the 15 cores. Each writes its own log, which is printed once it
-# has ended, and CI fails when either fails. The early run is called here
-# rather than through its target, so that it keeps to the flow's threads.
+# threads on the 15 cores. The flow is the longer half (12 minutes against
+# 7 in a clean clone at three threads each), but over a third of it is
+# synthesis on one thread and detailed placement gains nothing from more, so
+# moving threads from the signoff run would not shorten CI. Once the design is
+# placed, its three checks run beside the early run, because none of them
+# writes what another reads. Each writes its own log, printed once all have
+# ended, and CI fails when any fails. The early run is called here rather
+# than through its target, so that it keeps to the flow's threads.
+# CI's placement legalizes without the wirelength improvement pass
+# (ENABLE_DPO=0), which took 43 s of the detailed placement's 65 in a clean
+# clone at three threads. It is given here, not in flow/config.mk, whose
+# content every stage's stamp holds.
 CI_SIGNOFF_JOBS = 7
 CI_LOGS = build/ci
+CI_CHECKS = check-flow check-floorplan check-floorplan-fails
 
 ci:
+	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
 		> $(CI_LOGS)/signoff.log 2>&1 & signoff=$$!; \
-	{ $(MAKE) VARIANT=ci check-flow check-floorplan check-floorplan-fails && \
-		signoff run signoff/ccp.toml --early build/ccp/results/asap7/ccp/ci/3_place.odb -j $(NUM_CORES); } \
-		> $(CI_LOGS)/flow.log 2>&1 & flow=$$!; \
+	checks=1; early=1; \
+	if $(MAKE) VARIANT=ci place ENABLE_DPO=0 > $(CI_LOGS)/flow.log 2>&1; then \
+		flow=0; \
+		$(MAKE) -j 3 --output-sync=target VARIANT=ci $(CI_CHECKS) > $(CI_LOGS)/checks.log 2>&1 & checks=$$!; \
+		signoff run signoff/ccp.toml --early build/ccp/results/asap7/ccp/ci/3_place.odb -j $(NUM_CORES) \
+			> $(CI_LOGS)/early.log 2>&1; early=$$?; \
+		wait $$checks; checks=$$?; \
+	else \
+		flow=$$?; \
+	fi; \
 	wait $$signoff; signoff=$$?; \
 	echo "SIGNOFF RUN (exit $$signoff)"; cat $(CI_LOGS)/signoff.log; \
-	wait $$flow; flow=$$?; \
-	echo "FLOW AND EARLY RUN (exit $$flow)"; cat $(CI_LOGS)/flow.log; \
-	[ $$signoff -eq 0 ] && [ $$flow -eq 0 ]
+	echo "FLOW THROUGH PLACEMENT (exit $$flow)"; cat $(CI_LOGS)/flow.log; \
+	echo "CHECKS ON THE PLACED DESIGN (exit $$checks)"; cat $(CI_LOGS)/checks.log || echo "not run"; \
+	echo "EARLY RUN (exit $$early)"; cat $(CI_LOGS)/early.log || echo "not run"; \
+	[ $$signoff -eq 0 ] && [ $$flow -eq 0 ] && [ $$checks -eq 0 ] && [ $$early -eq 0 ]
 
 clean:
 	rm -rf build/ccp

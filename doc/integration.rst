@@ -231,9 +231,10 @@ file                      script                          content
 
 ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V) or
 ``fast`` (FF, 0.77 V). The cell libraries of each corner are those of the
-platform (its TT lists for the typical corner) with the bank model. The
-sessions of the timing views and reports share ``scripts/view_session.tcl``,
-which loads one corner, the database and the parasitics.
+platform (its TT lists for the typical corner) with the bank model, and the
+clock gates' arcs are read as described under Reports. The sessions of the
+timing views and reports share ``scripts/view_session.tcl``, which loads one
+corner, the database and the parasitics.
 
 Parasitics
 ~~~~~~~~~~
@@ -294,10 +295,20 @@ outputs of each interface, and the clock insertion at the flops and at the
 banks, with the register that the port budgets count from. The reports
 judge nothing, since sign-off judges timing.
 
-In the shift mode every clock gate has its test enable at 1, and OpenSTA
-passes no edge through such a gate, so the shift reports leave the gated
-flops untimed (10,142 of 16,570 on run r14_eco) and count them under
-the insertion table. Sign-off times them.
+In the shift mode ``scan_en`` holds the test enable (SE) of every clock gate
+at 1. Each ICG cell of the platform has, beside its plain CLK to GCLK arc, a
+falling arc under the condition ``ENA + !ENA * SE``, which SE at 1 makes
+always true, and OpenSTA then disables the plain arc (``report_edges`` gives
+it as disabled by constant). That arc is the only one with a rising edge, so
+with the platform's libraries as they are, every gated flop is left without
+a clock (10,142 of the 16,570 flops on run r14_eco).
+``scripts/view_session.tcl`` therefore reads each library that holds clock
+gates from a temporary copy without that condition, as sign-off's timing
+sessions read them, and stops (FLW-0941) when a gate in it lacks the
+condition. The constraints stay as committed, and in the functional mode the
+same arcs are timed either way. A flop that no clock reaches is still listed
+under the insertion table. A chip session that times the block flat in the
+shift mode needs the same copy of the libraries.
 
 The IR report comes from a session at the typical corner, the corner of
 sign-off's power check, in the functional mode. M8 and M9 get the extraction
@@ -397,20 +408,61 @@ up to the patch round's report without writing a database.
 ``tests/flow/eco_copy_fails.py`` shows the wire copy's comparison passing on
 a true copy and failing on a copy with one point moved by one database unit.
 
-Restarting a stage
-------------------
+Stages by content
+-----------------
 
 The flow's targets follow file dates, and a fresh checkout gives every file a
 new date, so ``make cts`` there starts again from synthesis. ``make
-resume-STAGE`` (``floorplan``, ``place``, ``cts``, ``route`` or ``final``)
-runs one stage on the saved database of the stage before it, through the
-flow's ``do-`` targets, and runs no earlier stage. It records the SHA-256 of
-the stage's inputs (the previous stage's database and SDC, the stage's own
-scripts, ``flow/config.mk`` and the tool version) in
-``build/ccp/stamps/$(VARIANT)/STAGE.sha256``. A later ``resume-STAGE`` with
-the same inputs, whose output still exists, does not run again, and
-``FORCE=1`` runs it regardless. ``make`` (``all``) still builds everything from the
-committed files.
+stage-STAGE`` runs one stage on the saved database of the stage before it,
+through the flow's ``do-`` targets, and runs no earlier stage. The stages
+are ``synth``, ``floorplan``, ``place``, ``cts``, ``grt`` (global route),
+``route`` (detailed route and fill), ``final`` (extraction, report and GDS),
+``eco`` (the repair round of ``make eco``) and ``checks`` (``make checks`` on
+the ECO's database). A stage records the SHA-256 of its inputs in
+``build/ccp/stamps/$(VARIANT)/STAGE.sha256``: the database and SDC of the
+stage before it, that stage's stamp, its own scripts, ``flow/config.mk``,
+the flow's scripts and platform settings, the tool versions, and its steps
+and thread count. It runs only when its output is missing or that record
+differs from the stamp of its last completed run, and ``FORCE=1`` runs it
+regardless. A stage removes its stamp when it starts, so a stage cut off by
+a stop runs again from its start, and a change upstream runs every stage
+after it again because each stamp holds the one before it.
+
+``make signoff`` runs the stages in order and then ``signoff run`` on the
+ECO's database, so a new checkout with ``build/`` restored goes on at the
+first stage whose inputs changed. ``make resume-STAGE`` is the same as
+``make stage-STAGE``. ``make`` (``all``) still builds everything from the
+committed files by the flow's own targets. Each stage's elapsed time and
+peak memory are appended to ``build/ccp/stamps/$(VARIANT)/times.log``.
+
+The thread count of each stage is fixed in the Makefile, so that a rebuild
+repeats the released database. It is eight for every stage but the router,
+which runs at twelve as in run r14, and four for the project's checks. The
+router's result did not depend on the count in runs r13 and r14 (the same
+31,736 markers after its first pass at eight and at twelve threads).
+
+Expected time and peak memory of each stage on the 15-core, 47 GB machine,
+from ``times.log`` of run r15 (a clean checkout of commit ``4f5f1c5``, whose
+flow is that of release 1.0) where it got that far, and from run r14 and
+the ECO round of run r14_eco for the rest:
+
+=========  =======  ==============  ===========  ======================
+stage      threads  elapsed         peak memory  run
+=========  =======  ==============  ===========  ======================
+synth      8        4 min           0.9 GB       r15
+floorplan  8        1 min           1.2 GB       r15
+place      8        9 min           2.1 GB       r15
+cts        8        13 min          2.7 GB       r15
+grt        8        12 min          4.0 GB       r15
+route      12       4 h 17 min      42.8 GB      r14
+final      8        10 min          not logged   r14
+eco        8        35 min          not logged   r14_eco, attempt 7
+checks     4        not logged      not logged
+=========  =======  ==============  ===========  ======================
+
+The router needs the machine to itself: its peak leaves about 4 GB for
+everything else, so a session that routes runs only light work beside it.
+``signoff run`` on the ECO's database takes about an hour at eight jobs.
 
 What has been run
 -----------------
@@ -448,8 +500,24 @@ What has been run
   setup and hold slack of each functional-mode report equals sign-off's for
   the same corner. The shift-mode reports differ from sign-off's (setup at
   SS 6,639.7 against 6,627.2 ps, hold 20.8 against 16.6 ps at SS and 0.8
-  against 0.6 ps at FF), because they leave the 10,142 gated flops untimed
-  (see Reports above), where sign-off times them.
+  against 0.6 ps at FF), because they were written with the platform's
+  libraries as they are and left the 10,142 gated flops untimed. The views
+  of run r14_eco, and with them the shift figures on this page (the scan
+  row of the port table), have not been written again since the sessions
+  read the clock gates' arcs as described under Reports.
+- The shift-mode timing report at SS, on a copy of the clock-tree database
+  (``4_cts.odb``) of a rebuild of the release from a clean checkout, with
+  ``VIEW_PLACEMENT_ESTIMATE=1``. With the platform's libraries, 6,428 flops
+  had a clock and 10,142 had none, and ``check_setup`` counted 10,568
+  unconstrained endpoints. With the copies, all 16,570 flops had a clock and
+  ``check_setup`` found nothing. The worst shift hold slack went from 18.6
+  to 10.8 ps, on a path from ``scan_in[2]`` to a flop behind
+  ``u_frontend.u_output_gate``, for which the session had found no path
+  before. The functional-mode report at SS was the same line for line. The
+  shift report at FF (16,570 flops with a clock), the shift SDC at SS and
+  the Liberty model at SS (the same as with the platform's libraries) were
+  written from the copies as well. A library with one gate's condition
+  altered stopped the session with FLW-0941.
 - ``make eco VARIANT=r14`` (runs/r14_eco.rst): the round as described
   above, after attempts that were stopped or judged for the causes written
   there; at commit ``2e64fae`` it ran start to end (35 minutes at eight

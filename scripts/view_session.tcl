@@ -1,11 +1,40 @@
 set corner $::env(VIEW_CORNER)
 
+# CLOCK GATES
+# Beside its plain CLK to GCLK arc, each ICG cell has a falling arc under the
+# condition ENA + !ENA * SE. With SE held at 1 (shift), the timer finds that
+# condition always true and disables the plain arc, the only one that passes
+# a rising edge, so every flop behind a gate would lose its clock. The
+# libraries with clock gates are read from copies without that condition, as
+# sign-off reads them, and a gate without the condition stops the session.
+proc read_library {lib} {
+  set channel [open $lib]
+  if {[file extension $lib] eq ".gz"} { zlib push gunzip $channel }
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {clock_gating_integrated_cell :} $text]
+  if {!$gates} {
+    read_liberty $lib
+    return
+  }
+  set removed [regsub -all {(related_pin : "CLK";\s+sdf_cond : "[^"]*";\s+timing_sense : positive_unate;\s+timing_type : combinational_fall;\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+    $text {\1} text]
+  if {$removed != $gates} {
+    utl::error FLW 941 "$lib has $gates clock gates, and $removed of them the conditional CLK to GCLK arc"
+  }
+  set copy [file tempfile path view_gates.lib]
+  puts -nonewline $copy $text
+  close $copy
+  read_liberty $path
+  file delete $path
+}
+
 # ONE CORNER
 # With two corners in one session, the fast view takes the slow corner's
 # clock-to-output and hides hold misses at the top.
 suppress_message STA 1212
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+  read_library $lib
 }
 read_db $::env(VIEW_ODB)
 

@@ -102,8 +102,7 @@ foreach kind {registers banks} {
     [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
 }
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-# so in shift it leaves the gated flops without a clock. Sign-off times them.
+# Clock pins that no clock reaches
 foreach kind {registers banks} {
   set names [dict get $unclocked $kind]
   if {[llength $names]} {

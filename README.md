@@ -77,24 +77,31 @@ the flow through placement in its own variant, a check of the placed design
 supplies), `signoff run --early` on the placed database and the floorplan
 check with its failing case. The sign-off half and the flow half run side
 by side (7 and 8 threads; `make ci NUM_CORES=4 CI_SIGNOFF_JOBS=3` on a busy
-machine), and each log is printed when both end. A clean checkout of commit
-`4608f20` took 9 min 15 s at four and three threads, beside the router, and
-one of `e85600b` 24 min at two and two threads beside a full sign-off run;
-synthesis is most of the flow half and the mutants most of the other.
+machine). Once the design is placed, the three checks of the placed design
+run beside the early run, and every log is printed when all have ended. The
+flow half is the longer one, and synthesis is over a third of it. Clean
+clones with an empty `HOME` at three and three threads took 731 s at a load
+of about 5 before two changes (the checks beside the early run, and CI's
+placement without the wirelength improvement pass), and 915 s against 843 s
+before and after them at a load of 15.
 
 `make signoff` runs the whole path from a clean checkout: the flow to GDS,
 the ECO round, `make checks` and `signoff run signoff/ccp.toml` on the ECO's
-database. It has not been run as one command, since its flow half does not
-fit a working session beside the rest: run r14 ran the flow's stages one by
-one up to the final database (4 h 17 min of it in the router, at twelve
-threads), and `make eco VARIANT=r14` ran start to end on it (35 min at
-eight threads) and wrote the signed-off database
-([runs/r14_eco.rst](runs/r14_eco.rst), attempt 7).
+database. Each of its stages runs only when its inputs' content differs from
+the stamp that its last completed run left, so a new checkout with `build/`
+restored goes on at the first stage whose inputs changed, and a stage cut
+off by a stop runs again from its start. The thread count of every stage is
+fixed; the router runs at twelve and takes about four hours with a peak of
+43 GB, so a session that routes runs little beside it. Stage times and
+memory are in [doc/integration.rst](doc/integration.rst), Stages by content.
+Run r15 ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)) is the rebuild of
+release 1.0 by these stages from a clean checkout.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(the flow stage by stage, results in `build/ccp/`), `make resume-cts` and
+(the flow stage by stage, results in `build/ccp/`), `make stage-cts` and
 the like (one stage on the saved database of the stage before, when its
-inputs changed), `make views` (the hand-off views in `build/views/`), `make
+inputs changed), `make digests` and `make compare-digests` (a digest of each
+stage's database, held to a recorded run's), `make views` (the hand-off views in `build/views/`), `make
 eco` (a round of repair on the routed block), `make checks` (the
 project's own checks in [doc/verification.rst](doc/verification.rst)),
 `make eco-netlist VARIANT=X_eco` (the ECO's netlist against its source), and
