@@ -46,6 +46,7 @@ final: route
 STAMPS = build/ccp/stamps/$(VARIANT)
 FLOW_STAGES = synth floorplan place cts grt route final
 SIGNOFF_STAGES = $(FLOW_STAGES) eco checks
+ECO11_STAGES = eco11synth eco11 eco11checks
 
 # Threads are fixed per stage, so that a rebuild repeats the release's
 # database. The release ran the router at twelve threads and the rest at
@@ -60,6 +61,9 @@ STAGE_THREADS_route = 12
 STAGE_THREADS_final = 8
 STAGE_THREADS_eco = $(ECO_THREADS)
 STAGE_THREADS_checks = 4
+STAGE_THREADS_eco11synth = $(ECO11_THREADS)
+STAGE_THREADS_eco11 = $(ECO11_THREADS)
+STAGE_THREADS_eco11checks = 4
 
 STAGE_BEFORE_floorplan = synth
 STAGE_BEFORE_place = floorplan
@@ -69,6 +73,9 @@ STAGE_BEFORE_route = grt
 STAGE_BEFORE_final = route
 STAGE_BEFORE_eco = final
 STAGE_BEFORE_checks = eco
+STAGE_BEFORE_eco11synth = eco
+STAGE_BEFORE_eco11 = eco11synth
+STAGE_BEFORE_eco11checks = eco11
 
 STAGE_INPUTS_synth = design.json $(RTL_FILES) constraints/ccp_flow.sdc
 STAGE_INPUTS_floorplan = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/scan_swap.tcl \
@@ -87,6 +94,13 @@ STAGE_INPUTS_eco = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/1_2_
 STAGE_INPUTS_checks = $(ECO_RESULTS)/6_final.odb $(RTL_FILES) scripts/checks.mk $(wildcard scripts/*.tcl scripts/*.py \
 	tests/sim/*) constraints/ccp_func.sdc
 
+STAGE_INPUTS_eco11synth = $(ECO11_COPY)/sources.sha256
+STAGE_INPUTS_eco11 = $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
+	$(wildcard flow/eco*.tcl flow/eco*.py) flow/route_access.tcl flow/hold_buffers.tcl flow/final_report.tcl \
+	scripts/eco11_flow.mk
+STAGE_INPUTS_eco11checks = $(ECO11_RESULTS)/6_final.odb $(ECO11_COPY)/sources.sha256 scripts/checks.mk scripts/eco11.mk \
+	$(wildcard scripts/*.tcl scripts/*.py tests/sim/* tests/flow/*) constraints/ccp_func.sdc
+
 STAGE_OUTPUT_synth = $(RESULTS)/1_synth.odb
 STAGE_OUTPUT_floorplan = $(RESULTS)/2_floorplan.odb
 STAGE_OUTPUT_place = $(RESULTS)/3_place.odb
@@ -96,6 +110,9 @@ STAGE_OUTPUT_route = $(RESULTS)/5_route.odb
 STAGE_OUTPUT_final = $(RESULTS)/6_final.gds
 STAGE_OUTPUT_eco = $(ECO_RESULTS)/6_final.gds
 STAGE_OUTPUT_checks = $(STAMPS)/checks.log
+STAGE_OUTPUT_eco11synth = $(ECO11_RESULTS)/1_2_yosys.v
+STAGE_OUTPUT_eco11 = $(ECO11_RESULTS)/6_final.gds
+STAGE_OUTPUT_eco11checks = $(STAMPS)/eco11checks.log
 
 STAGE_RUN_synth = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_synth) do-yosys-canonicalize do-yosys do-1_synth
 STAGE_RUN_floorplan = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_floorplan) do-floorplan
@@ -110,12 +127,17 @@ STAGE_RUN_eco = $(MAKE) --no-print-directory eco-steps
 STAGE_RUN_checks = set -o pipefail; $(MAKE) --no-print-directory checks VARIANT=$(ECO_VARIANT) 2>&1 | tee $(STAMPS)/checks.run \
 	&& mv $(STAMPS)/checks.run $(STAMPS)/checks.log
 
+STAGE_RUN_eco11synth = $(MAKE) --no-print-directory eco11-synth
+STAGE_RUN_eco11 = $(MAKE) --no-print-directory eco11
+STAGE_RUN_eco11checks = set -o pipefail; $(MAKE) --no-print-directory eco11-checks eco11-netlist 2>&1 \
+	| tee $(STAMPS)/eco11checks.run && mv $(STAMPS)/eco11checks.run $(STAMPS)/eco11checks.log
+
 # The flow's scripts and the platform's settings, read by every stage.
 FLOW_SCRIPTS_SUM = find $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -maxdepth 1 -type f -print0 | sort -z \
 	| xargs -0 sha256sum | sha256sum
 
 stage-%:
-	@test -n "$(STAGE_RUN_$*)" || { echo "no stage $*: one of $(SIGNOFF_STAGES)"; exit 1; }
+	@test -n "$(STAGE_RUN_$*)" || { echo "no stage $*: one of $(SIGNOFF_STAGES) $(ECO11_STAGES)"; exit 1; }
 	@mkdir -p $(STAMPS)
 	@{ echo "stage $*: $(STAGE_RUN_$*)"; sha256sum flow/config.mk $(STAGE_INPUTS_$*) \
 		&& $(if $(STAGE_BEFORE_$*),cat $(STAMPS)/$(STAGE_BEFORE_$*).sha256 &&) $(FLOW_SCRIPTS_SUM) \
@@ -190,13 +212,18 @@ eco-check: $(ECO_SOURCE)
 	ECO_SOURCE=$(ECO_SOURCE) ECO_REPORT_ONLY=1 $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_check
 
 # SIGN-OFF
-# The block from a clean checkout: the flow to GDS, the ECO round, the
-# project's own checks on its result, and the sign-off run on it.
+# Both releases from a clean checkout: the flow to GDS, the ECO round and the
+# project's own checks on its result (release 1.0), then the patched copy,
+# its synthesis, the functional ECO on the release database and its checks
+# (release 1.1), and a sign-off run of each, one after the other.
 SIGNOFF_JOBS = 8
 
 signoff:
 	for stage in $(SIGNOFF_STAGES); do $(MAKE) --no-print-directory stage-$$stage || exit 1; done
-	signoff run signoff/ccp.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco11-copy
+	for stage in $(ECO11_STAGES); do $(MAKE) --no-print-directory stage-$$stage || exit 1; done
+	signoff run signoff/ccp.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/ccp
+	signoff run signoff/ccp_eco.toml -D variant=$(ECO11_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/ccp_eco
 
 # CHECKS ON THE PLACED DESIGN
 check-flow: place
@@ -268,4 +295,5 @@ clean:
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco11.mk
+include scripts/eco11_flow.mk
 include scripts/digests.mk

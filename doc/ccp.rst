@@ -608,8 +608,24 @@ The change adds two flops:
   boundary_reserved``, is cleared like bits 0 and 1 and is clocked from their
   leaf net.
 
-Each is stitched into a chain of 1,035 flops at a hop inside its own leaf
-group.
+Each is stitched into a different chain of 1,035 flops. On the release's
+tree both new flops hang on the same leaf net, which the descriptor boundary
+registers share with an ERROR bit (the other ERROR bit's leaf has its hops
+in a chain of 1,036), and the scan order keeps the hops of that leaf group
+in one chain. So ``error[2]`` takes a hop inside its
+leaf group in that chain, and ``boundary_reserved`` takes the nearest hop of
+another chain of 1,035, outside its leaf group. That hop's hold at FF is
+repaired by the round like any other. The chains then hold 1,035 or 1,036
+flops, 16,572 in all (on the global-route database of run r15, whose tree is
+the release's: eleven of 1,036 and five of 1,035).
+
+Synthesis reduces the 44 reserved bits through five levels of OR gates. The
+round builds the reduction again as a balanced tree of three levels over the
+same bits, so that each newly read pin reaches its register through as few
+gates as the other descriptor pins, and sign-off's equivalence check proves
+it against the resynthesized netlist. Each release register that feeds a new
+gate drives it through a buffer of its own, because the added load cost a
+crossbar path 29 ps of setup when the register drove the gate directly.
 
 The ECO has its own sign-off configuration, ``signoff/ccp_eco.toml``, with the
 release's limits, modes, port budgets and scan entries, but without the
@@ -625,14 +641,15 @@ netlist, so each of them needs a new input buffer.
 part of the change                                          cells added  nets rerouted
 ==========================================================  ===========  =============
 input buffers of the 44 newly read pins                     44           88
-OR reduction of the 44 bits (nine OR4 and four OR5)         13           13
+OR reduction of the 44 bits, a tree of three levels         13 to 15     up to 15
 the two flops, with their leaf nets, scan hops and enables  2            8
 next state of ERROR bit 2 (set, clear by a write, reset)    up to 8      up to 8
 read data bit 2, from ``error[2]`` to its read register     up to 10     up to 10
+buffers at release registers that feed a new gate           up to 16     up to 32
 release nets that feed a new gate, two a gate               0            up to 36
 release nets of the removed gates, three a gate             0            up to 30
 hold buffers on the new data and scan inputs                up to 10     up to 20
-total                                                       59 to 87     up to 213
+total                                                       59 to 105    up to 247
 ==========================================================  ===========  =============
 
 The read path of bit 2 is six gates deep in the patched netlist, and the round

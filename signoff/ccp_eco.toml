@@ -99,7 +99,7 @@ reason = "release 1.1 adds the flag of the reserved descriptor bits and ERROR bi
 [[goal]]
 figure = "cells_added"
 min = 59
-max = 87
+max = 105
 
 [[goal]]
 figure = "cells_removed"
@@ -111,4 +111,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 213
+max = 247
