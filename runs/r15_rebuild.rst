@@ -64,6 +64,40 @@ The router was started at 21:38 at twelve threads, with the rest of the
 machine's work at a lower priority and a 24 GB swap file as a guard
 against running out of memory at its peak.
 
+The rtl check
+-------------
+
+On release 1.0's netlist ``rtl`` failed in two of six full runs (3,188 and
+3,189 registers, 324 RTL registers without a partner against 223 in the
+passing runs), each time with the machine loaded by other runs, and passed
+in the others (runs/r14_eco.rst). The released database was not on this
+machine, so the check was run on a stand-in: the placed database of this
+run (scan flops stitched, no tree) under the name of a variant of its own,
+``signoff run signoff/ccp.toml --only rtl -D variant=rtlprobe``, each run
+with its own ``--out``. It ran once with the machine lightly loaded (the
+flow's tree stage beside it) and three times side by side at three jobs
+each, beside the flow and other work::
+
+    PASS  rtl          7 of 7 items passed, 718 s
+    PASS  rtl          7 of 7 items passed, 754 s
+    PASS  rtl          7 of 7 items passed, 766 s
+    PASS  rtl          7 of 7 items passed, 778 s
+          note: not a full proof: 2577 of 51577 compare points rest on 20000 random cycles
+
+The four ``points.txt`` are equal line for line (2,800 lines), so on this
+netlist the check gave one result whatever the load. The failure was not
+reproduced, and what decides it on the released netlist is not yet known.
+The check's proofs are run by ABC with a conflict limit, not a time limit
+(its command line in the run's folder), so the next runs are on the
+rebuilt release netlist itself, alone and beside a load, each with its own
+``--out``, comparing ``points.txt`` and the pairing notes.
+
+A firmer pairing needs flops that keep their RTL names through synthesis
+(the register names split per bit and kept ahead of the flop mapping), so
+that the check pairs them by name rather than by search. That changes the
+netlist and so the database; it belongs to the next implementation and is
+not applied to release 1.0 or to the release 1.1 ECO, which is built on it.
+
 Not run yet
 -----------
 
