@@ -443,8 +443,8 @@ router's result did not depend on the count in runs r13 and r14 (the same
 
 Expected time and peak memory of each stage on the 15-core, 47 GB machine,
 from ``times.log`` of run r15 (a clean checkout of commit ``4f5f1c5``, whose
-flow is that of release 1.0) where it got that far, and from run r14 and
-the ECO round of run r14_eco for the rest:
+flow is that of release 1.0), with the machine's other work at a lower
+priority while the router ran:
 
 =========  =======  ==============  ===========  ======================
 stage      threads  elapsed         peak memory  run
@@ -454,10 +454,10 @@ floorplan  8        1 min           1.2 GB       r15
 place      8        9 min           2.1 GB       r15
 cts        8        13 min          2.7 GB       r15
 grt        8        12 min          4.0 GB       r15
-route      12       4 h 17 min      42.8 GB      r14
-final      8        10 min          not logged   r14
-eco        8        35 min          not logged   r14_eco, attempt 7
-checks     4        not logged      not logged
+route      12       2 h 46 min      41.5 GB      r15 (4 h 17 min in r14)
+final      8        6 min           4.1 GB       r15
+eco        8        20 min          18.9 GB      r15 (35 min in r14_eco)
+checks     4        12 min          2.4 GB       r15
 =========  =======  ==============  ===========  ======================
 
 The router needs the machine to itself: its peak leaves about 4 GB for

@@ -24,6 +24,10 @@ floorplan  8        68 s      1.2 GB
 place      8        527 s     2.1 GB
 cts        8        767 s     2.7 GB
 grt        8        738 s     4.0 GB
+route      12       9,942 s   41.5 GB
+final      8        365 s     4.1 GB
+eco        8        1,201 s   18.9 GB
+checks     4        740 s     2.4 GB
 =========  =======  ========  ===========
 
 Synthesis to global route took 39 minutes.
@@ -45,6 +49,17 @@ Every figure that run r14 recorded up to global routing came out again::
     [INFO RSZ-0032] Inserted 51 hold buffers.
     [INFO FLW-0009] Clock clk slack -0.318
 
+The global router's congestion report, with no overflow on any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              523088        285077           54.50%             0 /  0 /  0
+    M3              849563        433548           51.03%             0 /  0 /  0
+    M4              853664        293649           34.40%             0 /  0 /  0
+    M5              973027        268831           27.63%             0 /  0 /  0
+    M6              738792        156700           21.21%             0 /  0 /  0
+    M7              793753         35419            4.46%             0 /  0 /  0
+    Total          4731887       1473224           31.13%             0 /  0 /  0
+
 The databases of run r14 and of release 1.0 were not kept, and their
 records hold no digest of them, so the comparison with the release rests
 on these figures and, once the rebuild reaches sign-off, on the ``record``
@@ -60,43 +75,57 @@ as it must, on a copy of a placed database with one cell moved by a site
 Detailed route
 --------------
 
-The router was started at 21:38 at twelve threads, with the rest of the
-machine's work at a lower priority and a 24 GB swap file as a guard
-against running out of memory at its peak.
+The router (``make stage-route``, twelve threads) was started at 21:38 with
+the rest of the machine's work at a lower priority and a 24 GB swap file as
+a guard against running out of memory at its peak. It took r14's path pass
+for pass and ended clean::
 
-The rtl check
--------------
+    [INFO DRT-0199]   Number of violations = 31736.
+    [INFO DRT-0199]   Number of violations = 4703.
+    [INFO DRT-0199]   Number of violations = 2885.
+    [INFO DRT-0199]   Number of violations = 99.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 846303 um.
+    Total number of vias = 1101131.
+    Elapsed time: 2:45:21[h:]min:sec. CPU time: user 89578.27 sys 1359.49 (916%). Peak memory: 41452980KB.
 
-On release 1.0's netlist ``rtl`` failed in two of six full runs (3,188 and
-3,189 registers, 324 RTL registers without a partner against 223 in the
-passing runs), each time with the machine loaded by other runs, and passed
-in the others (runs/r14_eco.rst). The released database was not on this
-machine, so the check was run on a stand-in: the placed database of this
-run (scan flops stitched, no tree) under the name of a variant of its own,
-``signoff run signoff/ccp.toml --only rtl -D variant=rtlprobe``, each run
-with its own ``--out``. It ran once with the machine lightly loaded (the
-flow's tree stage beside it) and three times side by side at three jobs
-each, beside the flow and other work::
+The same seven passes took 4 h 17 min in run r14, with other runs beside
+the router for part of its first pass. The whole stage, fill included,
+took 9,942 s.
 
-    PASS  rtl          7 of 7 items passed, 718 s
-    PASS  rtl          7 of 7 items passed, 754 s
-    PASS  rtl          7 of 7 items passed, 766 s
-    PASS  rtl          7 of 7 items passed, 778 s
-          note: not a full proof: 2577 of 51577 compare points rest on 20000 random cycles
+ECO round
+---------
 
-The four ``points.txt`` are equal line for line (2,800 lines), so on this
-netlist the check gave one result whatever the load. The failure was not
-reproduced, and what decides it on the released netlist is not yet known.
-The check's proofs are run by ABC with a conflict limit, not a time limit
-(its command line in the run's folder), so the next runs are on the
-rebuilt release netlist itself, alone and beside a load, each with its own
-``--out``, comparing ``points.txt`` and the pairing notes.
+``make stage-eco`` ran the release's repair round on the rebuilt final
+database and made the same changes as in run r14_eco, line for line::
 
-A firmer pairing needs flops that keep their RTL names through synthesis
-(the register names split per bit and kept ahead of the flop mapping), so
-that the check pairs them by name rather than by search. That changes the
-netlist and so the database; it belongs to the next implementation and is
-not applied to release 1.0 or to the release 1.1 ECO, which is built on it.
+    ECO: 23 slew and 0 capacitance violations
+    ECO: scan_in[3] gets port_buffer_scan_in_3
+    ECO: slew pin place19178/A: 46 of the 92 loads of net19178 move behind eco_slew_0
+    ECO: 0 hold buffers
+    ECO: 62 cells changed, listed in 6_0_eco_changes.txt
+    ECO: 203 nets lost their wires to flavour swaps and get them back
+    ECO ROUTE: 4 nets to route, 98266 held, 29438 of them near the changed nets with 667493 shapes copied as special wires
+    ECO ROUTE: rule check of route 2: 0 markers on changed nets, 168 between held wires alone
+    ECO ROUTE: route 2 has no marker on a changed net in the patched database
+
+Project checks
+--------------
+
+``make stage-checks`` (``make checks`` on the ECO's database) passed, with
+run r14_eco's figures::
+
+    XSTATE PASS four-state run
+    PASS scan flush: 16 of 16 chains
+    PASS bank latency: 3 cycles from RQ to the operand register for all 48 requester and bank pairs, limit 4, the specification's 3
+    PASS return slack: every bank has a path, worst bank 8 at 653.6 ps
+    PASS slvt share: 10.7% of 97943 cells, limit 35%
+    registers  16570 clock pins, insertion min 386.2 mean 430.2 max 477.2 ps, skew 91.0 ps      (SS)
+    registers  16570 clock pins, insertion min 221.7 mean 247.5 max 273.7 ps, skew 52.0 ps      (FF)
+    bank lead min 54.2 ps (bank 20), max 85.8 ps (bank 3)                                       (FF)
+    PASS clock report: every register and bank clock pin measured
 
 Not run yet
 -----------

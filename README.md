@@ -33,6 +33,24 @@ configuration (SIGNOFF PASS, 29 passed, nothing open;
 [runs/r14_eco.rst](runs/r14_eco.rst), Release run). An earlier release
 run on the same database failed `rtl` (see Status).
 
+**Release 1.1** (not yet released) adds bit 2 of ERROR, RESERVED, set by a
+descriptor with any of bits 63:20 high ([doc/interface.rst](doc/interface.rst),
+Registers). It is a functional ECO on release 1.0's database: the RTL and
+bench changes are patches in `eco/` that `make eco11-copy` applies to a copy
+in `build/eco11/`, `make eco11-synth` synthesizes the copy, and `make eco11`
+copies the changed cones into the routed release database, removes what
+they leave dead, stitches the two new flops into the scan chains and routes
+the changed nets with every other wire held, then repairs timing, slew and
+hold on the new database's own extraction. Its sign-off configuration is
+[signoff/ccp_eco.toml](signoff/ccp_eco.toml), with a frozen table on the
+release database and its own targets ([doc/ccp.rst](doc/ccp.rst), Release
+1.1 ECO). The patched copy passes every bench run, coverage (100% lines,
+99.6% branches) and mutants (29 of 30, 18 of 20) in `signoff run
+signoff/ccp_eco.toml --only design,bench,coverage,mutants`, and its
+four-state run. The round has run on the global-route database of run r15
+as a stand-in; its database on the rebuilt release and its sign-off run do
+not exist yet (a row in `signoff/pending`).
+
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in
@@ -91,8 +109,9 @@ database. Each of its stages runs only when its inputs' content differs from
 the stamp that its last completed run left, so a new checkout with `build/`
 restored goes on at the first stage whose inputs changed, and a stage cut
 off by a stop runs again from its start. The thread count of every stage is
-fixed; the router runs at twelve and takes about four hours with a peak of
-43 GB, so a session that routes runs little beside it. Stage times and
+fixed. The router runs at twelve and took 2 h 46 min in run r15 (4 h 17
+min in run r14) with a peak of 41.5 GB, so a session that routes runs
+little beside it. Stage times and
 memory are in [doc/integration.rst](doc/integration.rst), Stages by content.
 Run r15 ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)) is the rebuild of
 release 1.0 by these stages from a clean checkout.
