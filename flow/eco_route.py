@@ -305,8 +305,11 @@ def route_attempt():
     unrouted = [net.getName() for net in targets if net.getWire() is None]
     print(f"ECO ROUTE: {violations} router violations, {len(unrouted)} changed nets without a "
           f"wire", flush=True)
+    # The parent reads the router's own markers like those of the rule
+    # check, so a violation on a changed net becomes a blockage too.
     if violations:
-        fail(f"{violations} router violations in {report}")
+        print(f"ECO ROUTE: {violations} router violations in {report}", flush=True)
+        sys.exit(3)
     if unrouted:
         fail("nets without a wire: " + " ".join(unrouted))
     odb.write_db(block.getDataBase(), env["ECO_ROUTE_SCRATCH_OUT"])
@@ -361,7 +364,10 @@ def route(attempt, blockage_file):
                f"ECO_ROUTE_SCRATCH_OUT={scratch_out} "
                f"ECO_ROUTE_REPORT={env['REPORTS_DIR']}/6_0_eco_route_drc_{attempt}.rpt "
                f"openroad -python -exit -no_splash flow/eco_route.py")
-    if os.system(command) != 0 or not os.path.exists(scratch_out):
+    status = os.system(command)
+    if os.WIFEXITED(status) and os.WEXITSTATUS(status) == 3:
+        return None
+    if status != 0 or not os.path.exists(scratch_out):
         fail(f"route {attempt} of the changed nets failed: {command}")
     scratch = odb.read_db(odb.dbDatabase.create(), scratch_out)
     block = scratch.getChip().getBlock()
@@ -407,26 +413,7 @@ def markers(boxes, attempt):
         path = f"{stem}_n{i}.rpt"
         if not os.path.exists(path):
             fail(f"the rule check wrote no report {path}")
-        kind = sources = None
-        for line in open(path):
-            line = line.strip()
-            if line.startswith("violation type:"):
-                kind = line.split(":", 1)[1].strip()
-            elif line.startswith("srcs:"):
-                sources = [s.replace("\\", "") for s in line.split()[1:]]
-            elif line.startswith("bbox ="):
-                numbers = line.replace("(", " ").replace(")", " ").replace(",", " ").split()
-                x1, y1, x2, y2 = (round(float(v) * dbu) for v in numbers[2:7] if v != "-")
-                key = (kind, numbers[-1], (x1, y1, x2, y2))
-                if kind is None or sources is None:
-                    fail(f"a marker without type or sources in {path}")
-                if any(s.startswith("net:") and s[4:] in target_names for s in sources):
-                    found[key] = sources
-                else:
-                    others.add(key)
-                kind = sources = None
-            elif line:
-                fail(f"unparsed line in {path}: {line}")
+        read_markers(path, found, others)
     # Markers between held wires alone are not the round's: those wires are
     # the source route's, unchanged (each copy is compared op by op), and
     # the route does not touch them. They are counted, not judged here;
@@ -440,6 +427,31 @@ def markers(boxes, attempt):
     return found
 
 
+def read_markers(path, found, others):
+    """Adds the markers of a rule report, the router's or the checker's, to
+    found (those on a changed net, with their sources) or to others."""
+    kind = sources = None
+    for line in open(path):
+        line = line.strip()
+        if line.startswith("violation type:"):
+            kind = line.split(":", 1)[1].strip()
+        elif line.startswith("srcs:"):
+            sources = [s.replace("\\", "") for s in line.split()[1:]]
+        elif line.startswith("bbox ="):
+            numbers = line.replace("(", " ").replace(")", " ").replace(",", " ").split()
+            x1, y1, x2, y2 = (round(float(v) * dbu) for v in numbers[2:7] if v != "-")
+            key = (kind, numbers[-1], (x1, y1, x2, y2))
+            if kind is None or sources is None:
+                fail(f"a marker without type or sources in {path}")
+            if any(s.startswith("net:") and s[4:] in target_names for s in sources):
+                found[key] = sources
+            else:
+                others.add(key)
+            kind = sources = None
+        elif line:
+            fail(f"unparsed line in {path}: {line}")
+
+
 # CHECK AND ROUTE AGAIN
 # A marker on a changed net becomes a blockage on its layer, the marker's
 # box widened by more than the corner spacing (24 nm on every side), so that
@@ -450,7 +462,18 @@ blockage_file = f"{env['RESULTS_DIR']}/6_0_eco_blockages.txt"
 open(blockage_file, "w").close()
 attempts = 5
 for attempt in range(1, attempts + 1):
-    found = markers(route(attempt, blockage_file), attempt)
+    boxes = route(attempt, blockage_file)
+    if boxes is None:
+        found, held = {}, set()
+        read_markers(f"{env['REPORTS_DIR']}/6_0_eco_route_drc_{attempt}.rpt", found, held)
+        print(f"ECO ROUTE: router's markers of route {attempt}: {len(found)} on changed nets, "
+              f"{len(held)} between held wires alone", flush=True)
+        for (kind, layer, box), sources in sorted(found.items()):
+            print(f"ECO ROUTE:   {kind} on {layer} at {box} between {' '.join(sources)}", flush=True)
+        if not found:
+            fail(f"router violations of route {attempt} lie between held wires alone")
+    else:
+        found = markers(boxes, attempt)
     if not found:
         break
     with open(blockage_file, "a") as out:
