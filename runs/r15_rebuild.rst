@@ -127,8 +127,65 @@ run r14_eco's figures::
     bank lead min 54.2 ps (bank 20), max 85.8 ps (bank 3)                                       (FF)
     PASS clock report: every register and bank clock pin measured
 
-Not run yet
------------
+Sign-off
+--------
 
-Final stage, ECO round, project checks and the sign-off run of the
-rebuilt database.
+``signoff run signoff/ccp.toml -D variant=base_eco -j 8 --out
+build/signoff/ccp`` on the rebuilt ECO database (00:52 to 01:30, beside the
+project checks and the release 1.1 round) ended SIGNOFF PASS, and its
+``record`` check held every recorded figure of release 1.0 to
+``runs/signoff.csv``, which was not written again::
+
+    PASS  slack        36 of 36 items passed, 446 s
+    PASS  clocks       10 of 10 items passed, 1153 s
+    PASS  gatesim      24 of 24 items passed, 1320 s
+    PASS  drc          3 of 3 items passed, 1440 s
+    PASS  routing      6 of 6 items passed, 1458 s
+    PASS  rtl          7 of 7 items passed, 2019 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone had no specification lock beside it, so ``lock`` had nothing to
+compare there; the same commit's ``signoff run signoff/ccp.toml --only
+lock`` in the working checkout passed. Every figure of the run equals run
+r14_eco's:
+
+======================  =========================  =========================
+figure                  r14_eco                    r15
+======================  =========================  =========================
+setup, func, SS         +4.53 ps                   +4.53 ps
+setup, func, TT and FF  +174.0 and +234.2 ps       +174.0 and +234.2 ps
+hold, SS, TT and FF     +16.6, +8.9 and +0.6 ps    +16.6, +8.9 and +0.6 ps
+timed endpoints         68,906                     68,906
+placed cells            97,943                     97,943
+wire length             846,317 um                 846,316.8 um
+power at TT             132.28 mW                  132.28 mW
+IR drop, worst rail     1.34%                      1.34%
+routing and DRC faults  0 and 0                    0 and 0
+======================  =========================  =========================
+
+The worst setup path at SS ends in a statistics accumulator, and the worst
+hold path at FF is a scan input into the front end's window::
+
+    Startpoint: u_stats.plain_addend[252]$_DFF_P_
+    Endpoint: u_stats.g_plain[7].g_group[0].entry_value[35]$_SDFF_PP0_
+                                            1.2527   data required time
+                                           -1.2482   data arrival time
+                                            0.0045   slack (MET)
+
+    Startpoint: scan_in[4] (input port clocked by clk)
+    Endpoint: u_frontend.g_slot[5].stored[44]$_DFF_P_
+         1   11.3582    0.0357    0.0301    0.2634 v hold22394/Y (BUFx2_ASAP7_75t_R)
+                                            0.2702   data required time
+                                           -0.2709   data arrival time
+                                            0.0006   slack (MET)
+
+Verdict
+-------
+
+``make signoff``'s stages rebuilt release 1.0 from a clean checkout with
+every stage's figures equal to the release's, and sign-off passed on the
+result with its recorded figures held. The comparison with the released
+database itself, cell for cell and wire for wire, could not be made,
+because that database was not kept and its records hold no digest. The
+digests of this run's databases are now kept for the next rebuild.

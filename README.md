@@ -47,11 +47,21 @@ release database and its own targets ([doc/ccp.rst](doc/ccp.rst), Release
 1.1 ECO). The patched copy passes every bench run, coverage (100% lines,
 99.6% branches) and mutants (29 of 30, 18 of 20) in `signoff run
 signoff/ccp_eco.toml --only design,bench,coverage,mutants`, and its
-four-state run. The round has run on the global-route database of run r15
-as a stand-in; its database on the rebuilt release and its sign-off run do
-not exist yet (a row in `signoff/pending`).
+four-state run. On run r15's rebuilt release database the round added the
+cones, stitched the two flops (chains of 1,035 and 1,036) and clocked them
+within 5 ps of the registers' mean arrival at every corner, but its first
+route of the 168 changed nets left one short on M2 against a held wire, and
+the round stopped. The route script now turns such a router marker into a
+blockage and routes again; that round had not ended when this was written,
+so release 1.1 has no database and no sign-off run yet (a row in
+`signoff/pending`).
 
 ## Targets
+
+Run r15 rebuilt release 1.0 from a clean checkout by the stages of `make
+signoff` and signed it off again (SIGNOFF PASS, 28 passed, with `record`
+holding every figure of `runs/signoff.csv`); every figure below came out
+equal ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)).
 
 Each figure names the run that gave it; the runs are recorded in
 [runs/](runs/README.rst). Run r06 is commit `42de184` (the frozen RTL), r07
@@ -180,8 +190,20 @@ of 7, clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
   registers) an hour after the full run had passed it, and the second
   passed it: the check's outcome on this netlist has differed between runs
   (two failures in six full runs).
-- `make signoff` has not been run as one command from a clean checkout (see
-  Using it).
+- Run r15 passed `rtl` (7 of 7) on the rebuilt netlist beside other work,
+  and four runs of `rtl` on a placed stand-in gave equal results at
+  different loads. What decides the failures above is not yet found; it
+  stands in `signoff/pending` as a project row.
+- `make signoff` has been run stage by stage (`make stage-NAME` in its
+  order) from a clean clone, not as one command: run r15 ran synthesis to
+  the final stage at commit `4f5f1c5` and the ECO round, the checks and
+  sign-off at `1e81fbe`, with the same flow. The released database was not
+  kept, so the rebuild is held to it by its figures, not object by object;
+  the digests of r15's databases are kept in `runs/digests/r15/` for the
+  next rebuild. The ECO route script changed after r15's ECO round (a
+  router marker on a changed net now becomes a blockage, as a rule check's
+  does), so the next `make signoff` runs release 1.0's ECO round again; it
+  has not yet been shown to give the same database.
 - The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
   database of r14_eco, as on r14: register insertion 386 to 477 ps at SS
   (skew 91 ps), banks leading their request registers by 54 to 86 ps at FF
