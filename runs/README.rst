@@ -24,6 +24,7 @@ r13    4608f20   detailed route, pass 1  -0.3        n/a          +5.0    0     
 r14    6062b28   GDS, full sign-off      -32.8       -367         +0.6    0         0         20,609      :doc:`r14_route`
 r14e   2e64fae   ECO, SIGNOFF PASS       +4.5        0            +0.6    0         0         20,609      :doc:`r14_eco`
 r15    1e81fbe   rebuild, SIGNOFF PASS   +4.5        0            +0.6    0         0         20,609      :doc:`r15_rebuild`
+r15e11 19e695c   ECO 1.1, route faults   n/a         n/a          n/a     n/a       2         20,609      :doc:`r15_eco11`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the

@@ -52,8 +52,9 @@ cones, stitched the two flops (chains of 1,035 and 1,036) and clocked them
 within 5 ps of the registers' mean arrival at every corner, but its first
 route of the 168 changed nets left one short on M2 against a held wire, and
 the round stopped. The route script now turns such a router marker into a
-blockage and routes again; that round had not ended when this was written,
-so release 1.1 has no database and no sign-off run yet (a row in
+blockage and routes again, but in two more routes the short only moved
+along the same new net ([runs/r15_eco11.rst](runs/r15_eco11.rst)), so
+release 1.1 has no database and no sign-off run yet (a row in
 `signoff/pending`).
 
 ## Targets
