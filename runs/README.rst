@@ -24,7 +24,7 @@ r13    4608f20   detailed route, pass 1  -0.3        n/a          +5.0    0     
 r14    6062b28   GDS, full sign-off      -32.8       -367         +0.6    0         0         20,609      :doc:`r14_route`
 r14e   2e64fae   ECO, SIGNOFF PASS       +4.5        0            +0.6    0         0         20,609      :doc:`r14_eco`
 r15    1e81fbe   rebuild, SIGNOFF PASS   +4.5        0            +0.6    0         0         20,609      :doc:`r15_rebuild`
-r15e11 19e695c   ECO 1.1, route faults   n/a         n/a          n/a     n/a       2         20,609      :doc:`r15_eco11`
+r15b   19e695c   ECO 1.1, route faults   n/a         n/a          n/a     n/a       2         20,609      :doc:`r15_eco11`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -62,6 +62,9 @@ r15 rebuilds release 1.0 from a clean clone by the stages of ``make
 signoff`` (synthesis to final at commit ``4f5f1c5``, the ECO round and the
 checks at ``1e81fbe``, the same flow); its figures are those of its
 sign-off run on the ECO's database, equal to r14e's.
+r15b is the release 1.1 round on r15's ECO database (runs r15_eco11); it
+stopped in its routing step, and its DRC figure is the router's markers on
+the changed nets after its second route.
 The r06 overflow is that of global placement, the r07 one of global routing. Its area is that of the database after the tree, with the scan
 flops and 16,729 hold buffers, and its DRC figure is the router's marker count
 after its first pass, when the run was stopped. ``layout_routed.png`` is
