@@ -560,6 +560,120 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
+# PIN ACCESS
+# The new cells' nets are routed with every other wire held. A pin is an M1
+# shape, reached by a VIA12 whose M2 plate sits on an M2 track; where held
+# M2 wires of other nets cover, with their spacing, every place on the pin
+# at which that plate could stand, the router cannot reach the pin (release
+# 1.1's first routes: one M2 short at eco11_cell_6/B in each of two routes,
+# under two release wires). The held M2 shapes around the new cells are
+# read from the source (flow/eco_m2_shapes.py); after legalization a new
+# cell with a pin that has no such place gets a placement blockage over its
+# site and is legalized again, with every other cell locked, until each new
+# pin has one. The blockages go before the fillers come back.
+set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+set xs {}
+set ys {}
+foreach cell $new_cells {
+  set box [$cell getBBox]
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+set ::env(ECO_M2_WINDOW) [join [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]]
+set ::env(ECO_M2_OUT) $results/6_0_eco11_m2_shapes.txt
+file delete $::env(ECO_M2_OUT)
+exec openroad -python -exit -no_splash flow/eco_m2_shapes.py >@ stdout 2>@ stderr
+if {![file exists $::env(ECO_M2_OUT)]} {
+  utl::error FLW 1121 "flow/eco_m2_shapes.py wrote no shapes"
+}
+set tech [ord::get_db_tech]
+set via12 [$tech findVia VIA12]
+if {$via12 eq "NULL"} {
+  utl::error FLW 1122 "no VIA12 in the technology"
+}
+foreach box [$via12 getBoxes] {
+  set layer [[$box getTechLayer] getName]
+  if {$layer in {M1 M2}} {
+    dict set via_box $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set m2_layer [$tech findLayer M2]
+set m2_spacing [$m2_layer getSpacing]
+set m2_tracks [[$block findTrackGrid $m2_layer] getGridY]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+# Shapes by row of the cell grid, so that a pin looks at its own row and
+# the rows beside it.
+set m2_held {}
+set f [open $::env(ECO_M2_OUT)]
+set m2_count 0
+while {[gets $f line] >= 0} {
+  lassign $line net x1 y1 x2 y2
+  if {[dict exists $touched $net]} continue
+  for {set r [expr {$y1 / $row_height}]} {$r <= $y2 / $row_height} {incr r} {
+    dict lappend m2_held $r [list $net $x1 $y1 $x2 $y2]
+  }
+  incr m2_count
+}
+close $f
+puts "ECO11: $m2_count held M2 shapes around the new cells (nets whose pins change left out)"
+
+# A place for the VIA12 on the pin: its M1 box inside one of the pin's M1
+# shapes, centred on an M2 track, with its M2 plate, widened by the M2
+# spacing, clear of every held M2 shape of another net. Returns {x y} or "".
+proc pin_access {iterm} {
+  global m2_held m2_tracks via_box m2_spacing row_height
+  set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+  lassign [dict get $via_box M1] m1x1 m1y1 m1x2 m1y2
+  lassign [dict get $via_box M2] m2x1 m2y1 m2x2 m2y2
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] ne "M1"} continue
+    set x1 [expr {[$rect xMin] - $m1x1}]
+    set x2 [expr {[$rect xMax] - $m1x2}]
+    set y1 [expr {[$rect yMin] - $m1y1}]
+    set y2 [expr {[$rect yMax] - $m1y2}]
+    if {$x1 > $x2} continue
+    set places {}
+    for {set x $x1} {$x <= $x2} {incr x 9} { lappend places $x }
+    if {[lindex $places end] != $x2} { lappend places $x2 }
+    foreach y $m2_tracks {
+      if {$y < $y1 || $y > $y2} continue
+      set row [expr {$y / $row_height}]
+      set near {}
+      foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {[dict exists $m2_held $r]} { lappend near {*}[dict get $m2_held $r] }
+      }
+      foreach x $places {
+        set bx1 [expr {$x + $m2x1 - $m2_spacing}]
+        set bx2 [expr {$x + $m2x2 + $m2_spacing}]
+        set by1 [expr {$y + $m2y1 - $m2_spacing}]
+        set by2 [expr {$y + $m2y2 + $m2_spacing}]
+        set clear 1
+        foreach shape $near {
+          lassign $shape other sx1 sy1 sx2 sy2
+          if {$other ne $net && $sx1 < $bx2 && $sx2 > $bx1 && $sy1 < $by2 && $sy2 > $by1} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} { return [list $x $y] }
+      }
+    }
+  }
+  return ""
+}
+
+proc unreachable_pins {cell} {
+  set pins {}
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[pin_access $iterm] eq ""} { lappend pins [[$iterm getMTerm] getName] }
+  }
+  return $pins
+}
+
 set fillers 0
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} { incr fillers }
@@ -580,6 +694,44 @@ foreach inst [$block getInsts] {
 set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
 set_placement_padding -global -left $pad -right $pad
 detailed_placement
+set access_blockages {}
+for {set round 1} {1} {incr round} {
+  set unreachable {}
+  foreach cell $new_cells {
+    set pins [unreachable_pins $cell]
+    if {[llength $pins]} {
+      lappend unreachable $cell
+      lassign [$cell getLocation] x y
+      puts [format "ECO11: pin access, legalization %d: %s (%s) at %.3f %.3f um, no free VIA12 place on %s" $round \
+        [$cell getName] [[$cell getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pins]
+    }
+  }
+  if {![llength $unreachable]} {
+    puts "ECO11: pin access: every signal pin of the [llength $new_cells] new cells has a free VIA12 place after legalization $round"
+    break
+  }
+  if {$round == 5} {
+    utl::error FLW 1123 "[llength $unreachable] new cells without pin access after $round legalizations"
+  }
+  foreach cell $unreachable {
+    set box [$cell getBBox]
+    lappend access_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set held_new {}
+  foreach cell $new_cells {
+    if {$cell ni $unreachable} {
+      $cell setPlacementStatus LOCKED
+      lappend held_new $cell
+    }
+  }
+  detailed_placement
+  foreach cell $held_new {
+    $cell setPlacementStatus PLACED
+  }
+}
+foreach blockage $access_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
