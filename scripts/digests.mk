@@ -1,13 +1,13 @@
 # DATABASE DIGESTS
-# A digest of each stage's database (scripts/db_digest.py) and the SHA-256 of
-# the GDS, so that a rebuild can be held to an earlier build of the same
+# A digest of each stage's database (scripts/db_digest.py) and one of the GDS
+# with its writing dates left out (scripts/gds_digest.py), so that a rebuild can be held to an earlier build of the same
 # commit object by object. DIGEST_REFERENCE names the folder of digests to
 # compare with (runs/digests/RUN for a recorded run).
 DIGEST_DIR = build/digests/$(VARIANT)
 DIGEST_DATABASES = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
 DIGEST_REFERENCE ?=
 
-.PHONY: digests compare-digests digests-fail
+.PHONY: digests compare-digests digests-fail gds-digest-fail
 
 digests:
 	mkdir -p $(DIGEST_DIR)
@@ -21,7 +21,7 @@ digests:
 	for variant in $(VARIANT) $(ECO_VARIANT); do \
 		gds=build/ccp/results/asap7/ccp/$$variant/6_final.gds; \
 		[ -f $$gds ] || continue; \
-		echo "gds 1 $$(sha256sum < $$gds | cut -d' ' -f1)" > $(DIGEST_DIR)/$$variant.gds.txt; \
+		python3 scripts/gds_digest.py $$gds $(DIGEST_DIR)/$$variant.gds.txt || exit 1; \
 	done
 	ls $(DIGEST_DIR)
 
@@ -49,3 +49,10 @@ digests-fail:
 	grep -q '^DIFFERS cells' build/digests/damaged/compare.log
 	test $$(grep -c '^DIFFERS' build/digests/damaged/compare.log) -eq 1
 	@echo "the digest comparison failed on the copy with one cell moved, as it must"
+
+# The GDS digest must ignore a copy's other dates and find one coordinate
+# changed (tests/flow/gds_digest_fails.py), on the final GDS of VARIANT.
+gds-digest-fail:
+	@test -f $(RESULTS)/6_final.gds || { echo "FAIL gds digest: no final GDS for $(VARIANT)"; exit 1; }
+	mkdir -p build/digests/damaged
+	python3 tests/flow/gds_digest_fails.py $(RESULTS)/6_final.gds build/digests/damaged

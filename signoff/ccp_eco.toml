@@ -91,8 +91,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_sequencer.boundary_reserved*",
   "u_regs.error[2]*",
+  "_097902_", "_097903_", "_097907_", "_097908_",
+  "_097909_", "_097910_", "_097925_", "_097926_",
 ]
-reason = "release 1.1 adds the flag of the reserved descriptor bits and ERROR bit 2 as two new sinks of the clock tree (boundary_reserved on the leaf net of the descriptor boundary registers, error[2] on that of the other ERROR bits), and removes the gates of the old read-data cone of bit 2 that the change leaves dead"
+reason = "release 1.1 adds the flag of the reserved descriptor bits and ERROR bit 2 as two new sinks of the clock tree (boundary_reserved on the leaf net of the descriptor boundary registers, error[2] on that of the other ERROR bits), and removes the eight gates of the release's read-data cone of bit 2 (_097902_ to _097926_) that the change leaves dead"
 
 # ECO TARGETS
 # Derived in the specification, Release 1.1 ECO.
