@@ -570,7 +570,8 @@ for {set round 0} {$round < 8} {incr round} {
 # read from the source (flow/eco_m2_shapes.py); after legalization a new
 # cell with a pin that has no such place gets a placement blockage over its
 # site and is legalized again, with every other cell locked, until each new
-# pin has one. The blockages go before the fillers come back.
+# pin has one, and no M2 of a new cell (pins and obstructions) meets a held
+# M2 shape of another net. The blockages go before the fillers come back.
 set margin [expr {20 * [$block getDbUnitsPerMicron]}]
 set xs {}
 set ys {}
@@ -665,13 +666,81 @@ proc pin_access {iterm} {
   return ""
 }
 
+# A cell's own M2 (the scan flops have M2 pins and an M2 obstruction) must
+# keep the M2 spacing from every held M2 shape of another net: the router
+# cannot move a held wire off a cell placed under it (release 1.1's third
+# round: two M2 shorts at the SE pins of the two new flops).
+proc cell_m2_boxes {cell} {
+  set master [$cell getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set box [$cell getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set orient [$cell getOrient]
+  set boxes {}
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] { lappend shapes [list [$mterm getName] $geometry] }
+    }
+  }
+  foreach geometry [$master getObstructions] { lappend shapes [list "" $geometry] }
+  foreach entry $shapes {
+    lassign $entry pin geometry
+    if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "M2"} continue
+    set x1 [$geometry xMin]; set x2 [$geometry xMax]; set y1 [$geometry yMin]; set y2 [$geometry yMax]
+    switch $orient {
+      R0 { }
+      MX { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+      MY { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+      R180 {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      default { utl::error FLW 1124 "[$cell getName] has orientation $orient" }
+    }
+    set net ""
+    if {$pin ne ""} {
+      set iterm [$cell findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} { set net [[$iterm getNet] getName] }
+    }
+    lappend boxes [list $pin $net [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+  }
+  return $boxes
+}
+
+proc m2_faults {cell} {
+  global m2_held m2_spacing row_height
+  set faults {}
+  foreach entry [cell_m2_boxes $cell] {
+    lassign $entry pin net x1 y1 x2 y2
+    set bx1 [expr {$x1 - $m2_spacing}]
+    set bx2 [expr {$x2 + $m2_spacing}]
+    set by1 [expr {$y1 - $m2_spacing}]
+    set by2 [expr {$y2 + $m2_spacing}]
+    set rows {}
+    for {set r [expr {$by1 / $row_height}]} {$r <= $by2 / $row_height} {incr r} {
+      if {[dict exists $m2_held $r]} { lappend rows {*}[dict get $m2_held $r] }
+    }
+    foreach shape $rows {
+      lassign $shape other sx1 sy1 sx2 sy2
+      if {($net eq "" || $other ne $net) && $sx1 < $bx2 && $sx2 > $bx1 && $sy1 < $by2 && $sy2 > $by1} {
+        lappend faults "[expr {$pin eq "" ? "obstruction" : $pin}] against $other"
+        break
+      }
+    }
+  }
+  return [lsort -unique $faults]
+}
+
 proc unreachable_pins {cell} {
   set pins {}
   foreach iterm [$cell getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
     if {[pin_access $iterm] eq ""} { lappend pins [[$iterm getMTerm] getName] }
   }
-  return $pins
+  return [concat $pins [m2_faults $cell]]
 }
 
 set fillers 0
@@ -702,12 +771,12 @@ for {set round 1} {1} {incr round} {
     if {[llength $pins]} {
       lappend unreachable $cell
       lassign [$cell getLocation] x y
-      puts [format "ECO11: pin access, legalization %d: %s (%s) at %.3f %.3f um, no free VIA12 place on %s" $round \
-        [$cell getName] [[$cell getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pins]
+      puts [format "ECO11: pin access, legalization %d: %s (%s) at %.3f %.3f um: %s" $round \
+        [$cell getName] [[$cell getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [join $pins ", "]]
     }
   }
   if {![llength $unreachable]} {
-    puts "ECO11: pin access: every signal pin of the [llength $new_cells] new cells has a free VIA12 place after legalization $round"
+    puts "ECO11: pin access: every signal pin of the [llength $new_cells] new cells has a free VIA12 place, and no cell's own M2 meets a held M2 shape, after legalization $round"
     break
   }
   if {$round == 5} {
