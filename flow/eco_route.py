@@ -28,9 +28,9 @@
 # faults at sign-off, none in the router's report). So the routed wires are
 # copied into the patched database, where every net is an ordinary net
 # again, and the router's rule checker runs there around each routed net
-# (flow/eco_route_check.tcl). A marker on a changed net becomes a blockage in
-# the scratch design, and the changed nets are routed again, three routes at
-# most.
+# (flow/eco_route_check.tcl). A marker on a changed net that the checker
+# finds again in a box of its own becomes a blockage in the scratch design,
+# and the changed nets are routed again, five routes at most.
 #
 # Every wire is copied op by op, objects by name, and each copy's op stream
 # is compared with its source's. ECO_PATCH_OUT is written only if every copy
@@ -414,6 +414,7 @@ def markers(boxes, attempt):
         if not os.path.exists(path):
             fail(f"the rule check wrote no report {path}")
         read_markers(path, found, others)
+    found = confirmed(found, check_odb, stem)
     # Markers between held wires alone are not the round's: those wires are
     # the source route's, unchanged (each copy is compared op by op), and
     # the route does not touch them. They are counted, not judged here;
@@ -425,6 +426,46 @@ def markers(boxes, attempt):
     for (kind, layer, box), sources in sorted(found.items()):
         print(f"ECO ROUTE:   {kind} on {layer} at {box} between {' '.join(sources)}", flush=True)
     return found
+
+
+def confirmed(found, check_odb, stem):
+    """Each marker on a changed net is looked for again in a box of its own,
+    its bbox widened by 2 um, and kept only if the checker finds it there
+    too. In a box of several tens of um the checker reported end-of-line and
+    spacing markers that name a single net at a VIA12 beside a VIA23 (release
+    1.1's fourth round: net19397 at (75047, 183510); the same pattern on the
+    held net15107, a wire of the signed-off release, in the same box), which
+    it did not find in a box of 1 or 4 um around the place, nor in the box
+    around that net itself; a corner-spacing marker was found in both. A
+    marker that is not found again is printed and left to sign-off's routing
+    check."""
+    if not found:
+        return found
+    keys = sorted(found)
+    margin = 2 * dbu
+    names_boxes = " ".join(f"m{i} {{{k[2][0] - margin} {k[2][1] - margin} {k[2][2] + margin} {k[2][3] + margin}}}"
+                           for i, k in enumerate(keys))
+    command = (f"ECO_CHECK_ODB={check_odb} ECO_CHECK_REPORT={stem}_again "
+               f"ECO_CHECK_BOXES='{names_boxes}' openroad -exit -no_splash "
+               f"-threads {env.get('ECO_ROUTE_THREADS', '8')} flow/eco_route_check.tcl")
+    if os.system(command) != 0:
+        fail(f"the second rule check of the markers did not run: {command}")
+    kept = {}
+    for i, key in enumerate(keys):
+        path = f"{stem}_again_m{i}.rpt"
+        if not os.path.exists(path):
+            fail(f"the second rule check wrote no report {path}")
+        again, rest = {}, set()
+        read_markers(path, again, rest)
+        if key in again or key in rest:
+            kept[key] = found[key]
+        else:
+            kind, layer, box = key
+            print(f"ECO ROUTE:   not found again in its own box, left to sign-off: {kind} on {layer} at {box} "
+                  f"between {' '.join(found[key])}", flush=True)
+    print(f"ECO ROUTE: {len(kept)} of {len(found)} markers on changed nets found again in a box of their own",
+          flush=True)
+    return kept
 
 
 def read_markers(path, found, others):
