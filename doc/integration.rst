@@ -9,13 +9,16 @@ and the supply pins ``VDD`` and ``VSS`` are M9 straps. The ports and their
 budgets are given in :doc:`interface`, the floorplan and clocking in
 :doc:`ccp`.
 
-``make views VARIANT=r14_eco`` wrote every view from the signed-off final
-database of run r14_eco (run r14's route after the ECO round), with its own
-extraction, and every figure on this page comes from those views. The
-timing reports give a worst setup slack in the functional mode of 4.5 ps at
-SS, 174.0 ps at TT and 234.2 ps at FF, and a worst hold slack of 16.6, 8.9
-and 0.6 ps. The static drop report gives 1.83% on ``VDD`` and 2.23% on
-``VSS``, both at bank 18.
+``make views`` wrote every view from the signed-off final database of run
+r15 (release 1.0 rebuilt from a clean checkout, its ECO database equal to
+the one that r15 signed off, :doc:`../runs/r15_rebuild`), with its own
+extraction, and the timing and drop figures on this page come from those
+views unless a line names run r14_eco (the released database, whose views
+were written the same way before the shift-mode fix below). The timing
+reports give a worst setup slack in the functional mode of 4.5 ps at SS,
+174.0 ps at TT and 234.2 ps at FF, and a worst hold slack of 16.6, 8.9 and
+0.6 ps, as on r14_eco. The static drop report gives 1.83% on ``VDD`` and
+2.23% on ``VSS``, both at bank 18.
 
 Pins
 ----
@@ -84,12 +87,14 @@ interface  budget (ps)  inputs, setup / hold  outputs, setup / hold
 ``ret_``   470          78.3 / 15.9           246.4 / 78.9
 ``pred_``  470          108.4 / 17.6          264.3 / 47.7
 ``rst_n``  510          61.3 / 50.7
-``scan_``  3,000        6,639.7 / 4.7         6,738.1 / 62.2
+``scan_``  3,000        6,627.2 / 0.6         6,728.2 / 53.1
 =========  ===========  ====================  ====================
 
 The table gives the slack inside the block with each budget spent outside,
 setup at the slow corner and hold at the fast one, in ps, from the timing
-reports of run r14_eco. The scan ports are timed in the shift mode,
+reports of run r15 (the functional rows are those of run r14_eco's views
+too; the scan row changed when the shift reports began to time every flop,
+from 6,639.7 / 4.7 and 6,738.1 / 62.2). The scan ports are timed in the shift mode,
 and in the functional mode they keep the reset pin's 510 ps. The outside
 hold budget is 0 for every port. The block meets hold on its inputs with
 data that changes right at the clock edge, and the chip's path from an
@@ -494,7 +499,8 @@ What has been run
   views; setup and hold in the reports equal to sign-off's on that run.
 - ``make views VARIANT=r14_eco`` (``make -j 3``, two threads a session,
   beside the release run, 14:25 to 14:44) on the signed-off database of
-  run r14_eco: all 24 views, from which every figure on this page comes. ``ccp.gds`` is
+  run r14_eco: all 24 views, from which the figures on this page came until
+  run r15's views below. ``ccp.gds`` is
   byte-equal to the variant's ``6_final.gds``; the LEF holds 332 pins (the
   330 signal pins of ``ccp_pins.txt`` and the two supplies). The worst
   setup and hold slack of each functional-mode report equals sign-off's for
@@ -502,9 +508,16 @@ What has been run
   SS 6,639.7 against 6,627.2 ps, hold 20.8 against 16.6 ps at SS and 0.8
   against 0.6 ps at FF), because they were written with the platform's
   libraries as they are and left the 10,142 gated flops untimed. The views
-  of run r14_eco, and with them the shift figures on this page (the scan
-  row of the port table), have not been written again since the sessions
-  read the clock gates' arcs as described under Reports.
+  of run r14_eco were not written again; the views of run r15 below,
+  with the same functional figures, replace them.
+- ``make views`` (``make -j 3``, two threads a session, 585 s, beside the
+  release's ECO stage) on a copy of run r15's signed-off ECO database
+  (``VIEW_ODB`` and ``VIEW_GDS`` naming the copy): all 24 views, each
+  timing view and report in a session with one corner loaded. The
+  functional-mode slacks equal sign-off's, and the shift-mode reports time
+  all 16,570 flops, with worst slacks equal to sign-off's (setup
+  +6,627.2 ps at SS, hold +16.6 ps at SS and +0.6 ps at FF). The port
+  table and the first paragraph of this page come from these views.
 - The shift-mode timing report at SS, on a copy of the clock-tree database
   (``4_cts.odb``) of a rebuild of the release from a clean checkout, with
   ``VIEW_PLACEMENT_ESTIMATE=1``. With the platform's libraries, 6,428 flops

@@ -81,6 +81,87 @@ where the held wires of two release nets pass on M2. Blockages only push
 the short along, so the cause is most likely the pin access of the new cell
 on that net in a crowded spot, and the next round should place that cell
 (or keep its neighbourhood free) so that its pin can be reached, rather than
-add blockages. The third route was running when the work was stopped, so
-release 1.1 has no ECO database yet, and its checks, frozen figures and
-sign-off runs were not run.
+add blockages. The third route was stopped unfinished with the session.
+
+Third round: pin access before the route
+----------------------------------------
+
+The new cell on ``eco11_net_7`` is ``eco11_cell_6`` (OA21x2), which the
+legalization had put at 78.948, 174.420 um. Its pin B is an M1 shape of
+59 by 65 nm, and the two M2 tracks that cross it (y = 174.537 and
+174.573 um) carry held wires of ``net19594`` and ``net14718`` right across
+the pin. A VIA12 on the pin needs its M2 plate on one of those tracks, so
+no route can reach the pin without a short, and a blockage only moves the
+short along the held wires.
+
+The round now checks each new cell after legalization (commit
+``083e0a6``). ``flow/eco_m2_shapes.py`` writes the held M2 shapes around
+the new cells from the source database (wires, via plates and patches);
+a pin passes when some VIA12 place on it, centred on an M2 track, keeps
+its M2 plate the M2 spacing clear of every held shape of another net. A
+cell with a pin that fails gets a placement blockage over its site and is
+legalized again with every other cell locked. On the saved patch database
+of the second round the check failed exactly one pin, ``eco11_cell_6/B``,
+and a trial legalization with the blockage moved the cell by 0.3 um to the
+row below, where all four pins passed.
+
+The third round then ran (``make stage-eco11`` at commit ``083e0a6``).
+The legalization moved ``eco11_cell_6`` twice and to 79.33, 174.15 um; the
+first route of the 168 nets ended with no router violation, and the rule
+check in the whole database found 23 markers on changed nets: 16 corner
+spacings on M2 and M3 between a changed and a held net (the fault that
+release 1.0's round met, :doc:`r14_eco`), five M2 end-of-line and spacing
+markers of ``net19397`` alone at the pin ``_091497_/A1``, and two M2 shorts
+at the new flops' SE pins::
+
+    Short on M2 at (72103, 183366, 72401, 183384) between net:u_xbar.g_bank[0].u_xbar_bank.request_addr[1] net:net20064
+    Short on M2 at (84613, 171936, 84911, 171954) between net:net20074 net:net20020
+
+The scan flop SDFHx1 has an M2 bar in its SE pin (and an M2
+obstruction), and the legalization had put both new flops under held M2
+wires of other nets on that track, where no route can help. The route
+with the 23 markers as blockages ran to 53 iterations with 3 to 11
+violations and was stopped.
+
+Fourth round: the cells' own M2
+-------------------------------
+
+The check now also takes each new cell's own M2 shapes, pins and
+obstructions, and moves a cell whose M2 comes within the M2 spacing of a
+held M2 shape of another net (commit ``20dca89``). On the third round's
+patch database it flagged both flops and nothing else among the new cells
+and the release's ERROR flops. In the fourth round (``make stage-eco11`` at
+``20dca89``) the legalizations read::
+
+    ECO11: pin access, legalization 1: u_regs.error\[2\]$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L) at 84.402 171.720 um: SE against net20020
+    ECO11: pin access, legalization 1: u_sequencer.boundary_reserved$_DFF_P_ (SDFHx1_ASAP7_75t_L) at 71.172 183.330 um: SE against u_xbar.g_bank[0].u_xbar_bank.request_addr[1]
+    ECO11: pin access, legalization 1: eco11_cell_6 (OA21x2_ASAP7_75t_R) at 78.948 174.420 um: B
+    ECO11: pin access, legalization 2: u_regs.error\[2\]$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L) at 84.402 171.450 um: obstruction against u_stats.g_mac[0].u_mac/_2335_
+    ECO11: pin access, legalization 2: eco11_cell_6 (OA21x2_ASAP7_75t_R) at 79.326 174.420 um: B
+    ECO11: pin access: every signal pin of the 87 new cells has a free VIA12 place, and no cell's own M2 meets a held M2 shape, after legalization 3
+
+and the flops stand at 84.40, 172.26 um (``error[2]``) and 71.17, 183.06 um
+(``boundary_reserved``), on the same leaf nets, with the same clock
+arrivals as before (within 1.4 to 3.1 ps before the port registers' mean).
+The first route ended with no router violation, and the rule check found
+the same 16 corner spacings plus two more on M3 at new nets, and the five
+markers of ``net19397``, but no short. They became 23 blockages for the
+second route, which kept 3 M2 spacing violations from its 10th to its 25th
+iteration and was stopped.
+
+The five markers of ``net19397`` name no second net. They lie at a VIA12
+beside a VIA23 on the net's own M2 at the pin ``_091497_/A1``, and the
+rule check found them only in the box of another net (``net15510``, 9 by
+24 um); in that same box it found the same pattern on the held
+``net15107``, a wire of the signed-off release. ``drt::check_drc`` on the
+same database in a box of 1.1 by 1 um and of 4 by 4 um around the place,
+and in the box around ``net19397`` itself, found none of them, while a
+corner-spacing marker between two nets was found in a small box as in the
+large one. A blockage on the net's own access at that pin is what the
+second route could not route around. The route script now looks for each
+marker on a changed net again in a box of its own (its bbox widened by
+2 um) and makes a blockage only of those found again; the others are
+printed and left to sign-off's routing check (commit ``c129275``). On the
+fourth round's check database this kept the 18 corner spacings and set
+aside the five markers of ``net19397``.
+

@@ -180,6 +180,96 @@ hold path at FF is a scan input into the front end's window::
                                            -0.2709   data arrival time
                                             0.0006   slack (MET)
 
+The rtl check, run by itself
+----------------------------
+
+``rtl`` failed on the released netlist in two of six full runs of release
+1.0 (:doc:`r14_eco`: 3,188 and 3,189 registers, with 324 RTL registers
+without a partner) and passed in the others and in r15's. The folders of
+the failing runs were not kept, so only passing runs could be compared.
+Each run below is ``signoff run signoff/ccp.toml --only rtl -j 8`` with
+its own ``--out``:
+
+=======================  =======================================  ========  ===========
+netlist                  beside it                                time      result
+=======================  =======================================  ========  ===========
+placed stand-in, 1 run   little                                   718 s     7 of 7
+placed stand-in, 3 runs  each other, side by side                 to 778 s  7 of 7 each
+r15's signed-off ECO DB  ECO stage, views (make -j 3), 1.1 round  614 s     7 of 7
+r15's signed-off ECO DB  a second rtl run and a 1.1 round         689 s     7 of 7
+r15's signed-off ECO DB  the run above and a 1.1 round            698 s     7 of 7
+r15's signed-off ECO DB  a second signoff run (lock, design,      695 s     7 of 7
+                         bench, coverage, mutants), a 1.1 round
+=======================  =======================================  ========  ===========
+
+The four runs on the signed-off database used a copy of it (variant
+``rtlprobe_eco``: r15's ``6_final.odb`` and GDS, the synthesized netlist of
+the base variant, which equals the ECO variant's) and wrote a
+``points.txt`` equal line for line to that of r15's full run (2,577 of
+51,577 compare points on 20,000 random cycles, 37 registers behind the
+retimed list never changed); the stand-in runs equalled each other. No
+run reproduced a failure, so neither the netlist nor the load alone is
+shown to decide the outcome. What the failing full runs shared is that
+other jobs ran beside them (a second sign-off run, the views, the checks,
+a CI checkout); the full runs are made alone on the machine from here on.
+
+The ECO round again, with the changed route script
+--------------------------------------------------
+
+The route script of commit ``19e695c`` (a router marker on a changed net
+becomes a blockage, as a rule check's marker does) is an input of the ECO
+stage, so the next ``make signoff`` runs release 1.0's ECO round again.
+``make stage-eco`` ran it in the same clone at commit ``79d70e1`` (eight
+threads, 1,012 s, peak 18.9 GB) on r15's final database. Its route lines
+are those of r15's round: 203 wires restored, 4 nets routed with 98,266
+held (29,438 near them, 667,493 shapes), no router violation in either
+route, the rule check's 4 M3 corner-spacing markers of route 1 turned into
+blockages and none left after route 2.
+
+The new ``6_final.odb`` of the ECO variant is byte for byte the one that
+r15 signed off (``cmp`` against a copy kept from r15). ``make digests
+VARIANT=base`` and ``make compare-digests DIGEST_REFERENCE=runs/digests/r15``
+found every section of every database equal (``1_synth`` to ``6_final`` of
+the base variant and ``6_final`` of the ECO variant). The GDS of the ECO
+variant was written again and differs from r15's in 1,440 bytes, all of
+them in the dates of the stream's BGNLIB and BGNSTR records (240 dates of
+six fields), which the stream writer sets to the time of writing; the file
+size is the same. The GDS digest now leaves those dates out
+(``scripts/gds_digest.py``; ``make gds-digest-fail`` shows that it ignores
+a copy with other dates and finds one with one coordinate changed), and
+r15's two GDS digests were written again with it from r15's own files,
+whose plain SHA-256 the digest files name. With that digest both GDS equal
+r15's.
+
+The route script changed once more in the release 1.1 work (commit
+``c129275``: a rule-check marker becomes a blockage only if the checker
+finds it again in a box of its own). ``make stage-eco`` ran the round again
+at that commit in a fresh clone holding r15's base-variant results (eight
+threads, 1,316 s beside a release 1.1 round and a CI run, peak 18.9 GB).
+The rule check of route 1 found its 4 markers again in their own boxes
+(``ECO ROUTE: 4 of 4 markers on changed nets found again in a box of their
+own``), route 2 had none, and the new ``6_final.odb`` is again byte for
+byte r15's, with the GDS digest equal too.
+
+Hand-off views of the signed-off database
+-----------------------------------------
+
+``make views`` (``make -j 3``, two threads a session, 585 s, beside the
+ECO stage above) wrote all 24 views from a copy of r15's signed-off ECO
+database, with the sessions reading the clock gates as sign-off does
+(:doc:`../doc/integration`, Reports). Each timing view and report is
+written in a session with one corner loaded. The functional-mode reports
+give the sign-off slacks (setup +4.5, +174.0 and +234.2 ps at SS, TT and
+FF; hold +16.6, +8.9 and +0.6 ps). The shift-mode reports now time every
+flop (16,570 registers in the clock insertion table), and their worst
+slacks equal sign-off's: setup +6,627.2 ps at SS, hold +16.6 ps at SS and
++0.6 ps at FF (the views of r14_eco, which left 10,142 gated flops
+untimed, gave hold +20.8 and +0.8 ps). The static drop report gives 1.83%
+on VDD and 2.23% on VSS, at bank 18, as before::
+
+    scan            17       6627.2         16.6       16       6728.2         96.8
+    registers   16570      334.8      375.0      430.2      477.2      142.4
+
 Verdict
 -------
 

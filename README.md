@@ -192,19 +192,33 @@ of 7, clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
   passed it: the check's outcome on this netlist has differed between runs
   (two failures in six full runs).
 - Run r15 passed `rtl` (7 of 7) on the rebuilt netlist beside other work,
-  and four runs of `rtl` on a placed stand-in gave equal results at
-  different loads. What decides the failures above is not yet found; it
-  stands in `signoff/pending` as a project row.
+  and eight runs of `signoff run --only rtl` passed with the same
+  `points.txt` line for line as r15's full run: four on a placed stand-in
+  at different loads, and four on a copy of r15's signed-off ECO database
+  (614 to 698 s each), one beside the ECO stage, the views and a round of
+  release 1.1, two side by side beside a release 1.1 round, and one beside
+  a second `signoff run` (lock, design, bench, coverage and mutants). No
+  run reproduced the failures above, so what decides them is not found,
+  and the load alone is not shown to decide it. Both failures came in full
+  runs that shared the machine with other jobs, so sign-off runs alone on
+  the machine from here on. Keeping the flops' names through synthesis
+  (`signoff help logic`, equiv and rtl) is written down for the next
+  implementation and not applied to release 1.0, whose netlist it would
+  change. The item stands in `signoff/pending` as a project row.
 - `make signoff` has been run stage by stage (`make stage-NAME` in its
   order) from a clean clone, not as one command: run r15 ran synthesis to
   the final stage at commit `4f5f1c5` and the ECO round, the checks and
   sign-off at `1e81fbe`, with the same flow. The released database was not
   kept, so the rebuild is held to it by its figures, not object by object;
-  the digests of r15's databases are kept in `runs/digests/r15/` for the
-  next rebuild. The ECO route script changed after r15's ECO round (a
-  router marker on a changed net now becomes a blockage, as a rule check's
-  does), so the next `make signoff` runs release 1.0's ECO round again; it
-  has not yet been shown to give the same database.
+  the digests of r15's databases are kept in `runs/digests/r15/`. The ECO
+  route script changed after r15's ECO round (a router marker on a changed
+  net now becomes a blockage, as a rule check's does), and `make
+  stage-eco` ran release 1.0's ECO round again at commits `79d70e1` and
+  `c129275` (the route script's last change): each time its `6_final.odb`
+  is byte for byte the one that r15 signed off, every digest equals r15's,
+  and its GDS differs only in the stream's 240 writing dates, which the GDS
+  digest now leaves out
+  ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)).
 - The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
   database of r14_eco, as on r14: register insertion 386 to 477 ps at SS
   (skew 91 ps), banks leading their request registers by 54 to 86 ps at FF
@@ -224,5 +238,8 @@ of 7, clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
 - Sign-off's DRC runs the deck on 80 of the die's 400 windows, and leaves
   44,703 markers in 17 rules that stock blocks break too unjudged; the
   remaining windows were not run.
-- The hand-off views (`make views VARIANT=r14_eco`) were written from the
-  signed-off database (see [doc/integration.rst](doc/integration.rst)).
+- The hand-off views were written again from run r15's signed-off ECO
+  database, one corner a session, with the clock gates read as sign-off
+  reads them: the shift-mode reports now time all 16,570 flops, and every
+  worst slack of the views equals sign-off's (see
+  [doc/integration.rst](doc/integration.rst)).
