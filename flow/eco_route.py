@@ -352,6 +352,12 @@ if not names:
 target_names = set(names)
 windows = windows_of(ref_block, names)
 odb.write_def(ref_block, env["ECO_PATCH_DEF"])
+# The nets that each route takes: the changed nets, and the held nets that
+# a marker on M2 released (CHECK AND ROUTE AGAIN).
+route_nets_file = f"{env['RESULTS_DIR']}/6_0_eco_route_nets.txt"
+with open(route_nets_file, "w") as out:
+    out.write("\n".join(names) + "\n")
+released = []
 
 
 def route(attempt, blockage_file):
@@ -361,7 +367,7 @@ def route(attempt, blockage_file):
     if os.path.exists(scratch_out):
         os.remove(scratch_out)
     command = (f"ECO_ROUTE_ATTEMPT={attempt} ECO_ROUTE_BLOCKAGES={blockage_file} "
-               f"ECO_ROUTE_SCRATCH_OUT={scratch_out} "
+               f"ECO_ROUTE_SCRATCH_OUT={scratch_out} ECO_PATCH_NETS={route_nets_file} "
                f"ECO_ROUTE_REPORT={env['REPORTS_DIR']}/6_0_eco_route_drc_{attempt}.rpt "
                f"openroad -python -exit -no_splash flow/eco_route.py")
     status = os.system(command)
@@ -498,9 +504,37 @@ def read_markers(path, found, others):
 # box widened by more than the corner spacing (24 nm on every side), so that
 # the next route keeps its metal out of the place that broke the rule; the
 # blockages add up from route to route. At most five routes.
+#
+# On M2, where the new wires reach their pins, a blockage can close a pin's
+# only access: in release 1.1's fifth round the route after 18 blockages,
+# five of them on M2, kept 3 M2 spacing violations for 20 iterations. So a
+# marker on M2 between a changed net and a held signal net releases the
+# held net instead: its wire is taken off, and it is routed with the changed
+# nets from then on, where the router judges the spacing between the two
+# itself. A held net on a non-default rule (the clock tree) is not released
+# and gets the blockage.
 keep_out = int(0.024 * dbu)
 blockage_file = f"{env['RESULTS_DIR']}/6_0_eco_blockages.txt"
 open(blockage_file, "w").close()
+plain_names = {net.getName().replace("\\", ""): net for net in ref_block.getNets()}
+
+
+def release(name):
+    """Takes the wire off a held net of the patched database and adds it to
+    the nets that the next route takes; returns False where it may not."""
+    net = plain_names.get(name)
+    if net is None or net.getName() in target_names or net.isSpecial():
+        return False
+    if net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None:
+        return False
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    names.append(net.getName())
+    target_names.add(net.getName())
+    released.append(net.getName())
+    return True
+
+
 attempts = 5
 for attempt in range(1, attempts + 1):
     boxes = route(attempt, blockage_file)
@@ -509,7 +543,7 @@ for attempt in range(1, attempts + 1):
         read_markers(f"{env['REPORTS_DIR']}/6_0_eco_route_drc_{attempt}.rpt", found, held)
         print(f"ECO ROUTE: router's markers of route {attempt}: {len(found)} on changed nets, "
               f"{len(held)} between held wires alone", flush=True)
-        for (kind, layer, box), sources in sorted(found.items()):
+        for (kind, layer, box), sources in found.items():
             print(f"ECO ROUTE:   {kind} on {layer} at {box} between {' '.join(sources)}", flush=True)
         if not found:
             fail(f"router violations of route {attempt} lie between held wires alone")
@@ -517,15 +551,37 @@ for attempt in range(1, attempts + 1):
         found = markers(boxes, attempt)
     if not found:
         break
+    blocked = 0
+    freed = []
     with open(blockage_file, "a") as out:
-        for kind, layer, box in found:
+        for (kind, layer, box), sources in found.items():
+            held = [src[4:] for src in sources if src.startswith("net:") and src[4:] not in target_names
+                    and plain_names.get(src[4:]) is not None
+                    and plain_names[src[4:]].getName() not in target_names]
+            if layer == "M2" and held and all(release(name) for name in held):
+                freed += held
+                continue
             out.write(f"{layer} {box[0] - keep_out} {box[1] - keep_out} "
                       f"{box[2] + keep_out} {box[3] + keep_out}\n")
-    print(f"ECO ROUTE: {len(found)} blockages added; the changed nets are routed again",
-          flush=True)
+            blocked += 1
+    if freed:
+        # The scratch design is read from the DEF: write it again with the
+        # released nets' wires, and the changed nets' last route, taken off.
+        for name in names:
+            net = ref_block.findNet(name)
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        windows[:] = windows_of(ref_block, names)
+        odb.write_def(ref_block, env["ECO_PATCH_DEF"])
+        with open(route_nets_file, "w") as out:
+            out.write("\n".join(names) + "\n")
+    print(f"ECO ROUTE: {blocked} blockages added, {len(freed)} held nets released "
+          f"({' '.join(freed) if freed else 'none'}); the changed nets are routed again", flush=True)
 else:
     fail(f"markers on changed nets after {attempts} routes: {len(found)}")
 print(f"ECO ROUTE: route {attempt} has no marker on a changed net in the patched database",
+      flush=True)
+print(f"ECO ROUTE: {len(released)} held nets released and routed again: {' '.join(released) if released else 'none'}",
       flush=True)
 odb.write_db(reference, env["ECO_PATCH_OUT"])
 print(f"ECO ROUTE: wrote {env['ECO_PATCH_OUT']}", flush=True)
