@@ -163,17 +163,17 @@ ECO database.
 ===  =====================================================  ========  =========================================================  ====================================
 id   failing case                                           severity  fix                                                        test or run
 ===  =====================================================  ========  =========================================================  ====================================
-E1   The chains hold 1,035 or 1,036 flops and the           serious   The reserved bits are reduced to one flag before they are  chain balance in the floorplan check
-     floorplan check allows a spread of one, so a new flop            registered, so the ECO adds two flops (the flag and ERROR  and ``make scan-flush`` on the ECO
-     stitched into its nearest chain can give 1,037                   bit 2), each stitched into a chain of 1,035 at a hop       database: not yet run, since that
-     against 1,035. Registering all 44 reserved pins would            inside its own leaf group.                                 database does not exist yet
+E1   The chains hold 1,035 or 1,036 flops and the           serious   The reserved bits are reduced to one flag before they are  the round's own chain count (run r16:
+     floorplan check allows a spread of one, so a new flop            registered, so the ECO adds two flops (the flag and ERROR  chains 1 and 5 go from 1,035 to
+     stitched into its nearest chain can give 1,037                   bit 2), each stitched into a chain of 1,035 at a hop       1,036, spread 1); ``make scan-flush``
+     against 1,035. Registering all 44 reserved pins would            inside its own leaf group.                                 on the ECO database: not yet run
      add 45 flops near the north pins, which cannot all
      join their nearest chain.
-E2   A new boundary flop on the nearest north leaf can be   moderate  The flag is clocked from the leaf net of the descriptor    the ECO's clock report, and clocks
-     clocked up to about 90 ps after the registers that               boundary registers and ERROR bit 2 from that of the other  and hold at FF in its sign-off run:
-     the port budgets count from, where the clocks check              ERROR bits. Their arrival is checked against the mean at   not yet run
-     allows 47 ps (5% of the period) from the mean and the            every corner before routing.
-     worst port register was already at 45.7 ps. It would
+E2   A new boundary flop on the nearest north leaf can be   moderate  The flag is clocked from the leaf net of the descriptor    the round's clock report (run r16:
+     clocked up to about 90 ps after the registers that               boundary registers and ERROR bit 2 from that of the other  -1.4, -2.2 and -3.1 ps from the port
+     the port budgets count from, where the clocks check              ERROR bits. Their arrival is checked against the mean at   registers' mean at SS, TT and FF,
+     allows 47 ps (5% of the period) from the mean and the            every corner before routing.                               limit 47.2); clocks and hold at FF
+     worst port register was already at 45.7 ps. It would                                                                        in the sign-off run: not yet run
      also need delay buffers on every new input for hold
      at FF.
 E3   The ECO netlist comparison passes only buffers and     moderate  The round writes the cells it adds and removes and the     ``make eco-netlist`` on both

@@ -165,3 +165,35 @@ printed and left to sign-off's routing check (commit ``c129275``). On the
 fourth round's check database this kept the 18 corner spacings and set
 aside the five markers of ``net19397``.
 
+
+Fifth round: held nets released on M2
+-------------------------------------
+
+With the five markers of ``net19397`` set aside, the 18 corner spacings of
+route 1 became blockages (commit ``c129275``), and the second route kept 3
+M2 spacing violations from its 6th to its 31st iteration; it was stopped.
+Five of the blockages lay on M2, the layer on which the new wires reach
+their pins. The route script now takes a marker on M2 between a changed net
+and a held signal net as a reason to route the held net again with the
+changed nets (its wire is taken off, and the router then judges the spacing
+between the two itself), and keeps blockages for the other layers, where
+release 1.0's round used them (its four markers were on M3, so its round
+is unchanged: :doc:`r15_rebuild`). A held net on a non-default rule is not
+released.
+
+The fifth round (``make stage-eco11`` at commit ``f4fb105``) repeated the
+fourth round's placement and first route, then::
+
+    ECO ROUTE: rule check of route 1: 18 markers on changed nets, 184 between held wires alone
+    ECO ROUTE: 13 blockages added, 5 held nets released (_039219_ _004097_ _039171_ _035332_ net19362); the changed nets are routed again
+    ECO ROUTE: rule check of route 2: 7 markers on changed nets, 189 between held wires alone
+    ECO ROUTE: 5 blockages added, 2 held nets released (_039794_ net15171); the changed nets are routed again
+    ECO ROUTE: rule check of route 3: 5 markers on changed nets, 189 between held wires alone
+    ECO ROUTE: 4 blockages added, 1 held nets released (_039112_); the changed nets are routed again
+
+Each route ended with no router violation (route 2 after 4 iterations,
+route 3 after 4), and every marker left is a corner spacing between a
+routed and a held wire, at a new place each time: the router in the
+scratch design keeps the spacing to the held wires but not their corner
+spacing, and the released nets, some of them long, bring new places where
+it can miss it.

@@ -47,15 +47,20 @@ release database and its own targets ([doc/ccp.rst](doc/ccp.rst), Release
 1.1 ECO). The patched copy passes every bench run, coverage (100% lines,
 99.6% branches) and mutants (29 of 30, 18 of 20) in `signoff run
 signoff/ccp_eco.toml --only design,bench,coverage,mutants`, and its
-four-state run. On run r15's rebuilt release database the round added the
-cones, stitched the two flops (chains of 1,035 and 1,036) and clocked them
-within 5 ps of the registers' mean arrival at every corner, but its first
-route of the 168 changed nets left one short on M2 against a held wire, and
-the round stopped. The route script now turns such a router marker into a
-blockage and routes again, but in two more routes the short only moved
-along the same new net ([runs/r15_eco11.rst](runs/r15_eco11.rst)), so
-release 1.1 has no database and no sign-off run yet (a row in
-`signoff/pending`).
+four-state run. On run r15's rebuilt release database the round adds the
+cones, stitches the two flops (chains of 1,035 and 1,036) and clocks them
+within 5 ps of the registers' mean arrival at every corner. Its routes of
+the changed nets met three faults in turn, each found and fixed at its
+cause ([runs/r15_eco11.rst](runs/r15_eco11.rst)): a new gate whose pin lay
+under two held M2 wires (the round now moves any new cell whose pin has no
+free VIA12 place), the two new scan flops placed under held M2 wires that
+their own M2 pins met (the round now also checks each new cell's own M2),
+and blockages on M2 that closed pin access (a marker on M2 now routes the
+held net again instead). The fifth round's routes then ended clean in the
+router each time, with corner-spacing markers against held wires at new
+places from route to route (18, 7, 5); its fourth route was running at
+the last landing, so release 1.1 has no database and no sign-off run yet
+(a row in `signoff/pending`).
 
 ## Targets
 
