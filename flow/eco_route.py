@@ -358,6 +358,7 @@ route_nets_file = f"{env['RESULTS_DIR']}/6_0_eco_route_nets.txt"
 with open(route_nets_file, "w") as out:
     out.write("\n".join(names) + "\n")
 released = []
+route_names = list(names)
 
 
 def route(attempt, blockage_file):
@@ -382,7 +383,7 @@ def route(attempt, blockage_file):
     # spacing, may cross a wire that it did not see.
     inner = [(w[0] + dbu, w[1] + dbu, w[2] - dbu, w[3] - dbu) for w in windows]
     boxes = []
-    for name in names:
+    for name in route_names:
         net, copy = block.findNet(name), ref_block.findNet(name)
         if net is None or copy is None or net.getWire() is None:
             fail(f"net {name} has no routed wire to copy")
@@ -395,7 +396,7 @@ def route(attempt, blockage_file):
                 points.append((x, y))
         boxes.append((min(p[0] for p in points) - 2 * dbu, min(p[1] for p in points) - 2 * dbu,
                       max(p[0] for p in points) + 2 * dbu, max(p[1] for p in points) + 2 * dbu))
-    print(f"ECO ROUTE: {len(names)} routed wires copied, each equal to its route op by op",
+    print(f"ECO ROUTE: {len(route_names)} routed wires copied, each equal to its route op by op",
           flush=True)
     return boxes
 
@@ -428,7 +429,7 @@ def markers(boxes, attempt):
     print(f"ECO ROUTE: rule check of route {attempt}: {len(found)} markers on changed nets, "
           f"{len(others)} between held wires alone", flush=True)
     for i, b in enumerate(boxes):
-        print(f"ECO ROUTE:   box n{i} around {names[i]}: {b}", flush=True)
+        print(f"ECO ROUTE:   box n{i} around {route_names[i]}: {b}", flush=True)
     for (kind, layer, box), sources in sorted(found.items()):
         print(f"ECO ROUTE:   {kind} on {layer} at {box} between {' '.join(sources)}", flush=True)
     return found
@@ -535,7 +536,14 @@ def release(name):
     return True
 
 
-attempts = 5
+# ECO_ROUTE_HOLD_CLEAN=1 (release 1.1's rounds): each route takes again only
+# the nets that a marker names and the released ones, and holds the changed
+# nets whose route was clean, with their wires, like any other wire. Every
+# route of all changed nets brought corner spacings at new places (release
+# 1.1's fifth round: 18, 7, 5 and 4 markers in four routes). Release 1.0's
+# round leaves it at 0 and routes every changed net each time.
+hold_clean = env.get("ECO_ROUTE_HOLD_CLEAN", "0") == "1"
+attempts = int(env.get("ECO_ROUTE_ATTEMPTS", "5"))
 for attempt in range(1, attempts + 1):
     boxes = route(attempt, blockage_file)
     if boxes is None:
@@ -564,17 +572,29 @@ for attempt in range(1, attempts + 1):
             out.write(f"{layer} {box[0] - keep_out} {box[1] - keep_out} "
                       f"{box[2] + keep_out} {box[3] + keep_out}\n")
             blocked += 1
-    if freed:
+    if hold_clean:
+        involved = set(freed)
+        for sources in found.values():
+            for src in sources:
+                net = plain_names.get(src[4:]) if src.startswith("net:") else None
+                if net is not None and net.getName() in target_names:
+                    involved.add(net.getName())
+        route_names[:] = [name for name in names if name in involved]
+        print(f"ECO ROUTE: the next route takes {len(route_names)} nets and holds the "
+              f"{len(names) - len(route_names)} changed nets whose route was clean", flush=True)
+    else:
+        route_names[:] = names
+    if freed or hold_clean:
         # The scratch design is read from the DEF: write it again with the
-        # released nets' wires, and the changed nets' last route, taken off.
-        for name in names:
+        # wires of the nets of the next route taken off.
+        for name in route_names:
             net = ref_block.findNet(name)
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
-        windows[:] = windows_of(ref_block, names)
+        windows[:] = windows_of(ref_block, route_names)
         odb.write_def(ref_block, env["ECO_PATCH_DEF"])
         with open(route_nets_file, "w") as out:
-            out.write("\n".join(names) + "\n")
+            out.write("\n".join(route_names) + "\n")
     print(f"ECO ROUTE: {blocked} blockages added, {len(freed)} held nets released "
           f"({' '.join(freed) if freed else 'none'}); the changed nets are routed again", flush=True)
 else:

@@ -43,11 +43,18 @@ eco11-synth:
 # stops there (FLW-1112).
 ECO11_HOP_OUTSIDE_LEAF ?= 1
 
+# The routes of both rounds take again, after the first, only the nets that
+# a rule-check marker names, and hold the changed nets whose route was clean
+# (flow/eco_route.py, CHECK AND ROUTE AGAIN); with a handful of nets a route,
+# eight routes are allowed. Release 1.0's round routes every changed net each
+# time, five routes at most, as it was signed off.
+ECO11_ROUTE = ECO_ROUTE_HOLD_CLEAN=1 ECO_ROUTE_ATTEMPTS=8
+
 eco11-functional:
 	@test -f $(ECO11_NETLIST) || { echo "eco11: no resynthesized netlist $(ECO11_NETLIST), run make eco11-synth"; exit 1; }
 	@test -f $(ECO11_SOURCE) -a -f $(ECO11_RELEASE_NETLIST) || { echo "eco11: no release database or netlist"; exit 1; }
 	ECO_SOURCE=$(ECO11_SOURCE) ECO11_NETLIST=$(ECO11_NETLIST) ECO11_RELEASE_NETLIST=$(ECO11_RELEASE_NETLIST) \
-		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_FUNCTIONAL) run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11
+		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_FUNCTIONAL) run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11
 
 # The same round up to its lists and the database before routing
 # (6_0_eco11_patch.odb), without the route.
@@ -57,7 +64,7 @@ eco11-check:
 		run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11_check
 
 eco11-repair:
-	ECO_SOURCE=$(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11.odb $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_VARIANT) \
+	ECO_SOURCE=$(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11.odb $(ECO11_ROUTE) $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_VARIANT) \
 		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO11) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
 	cp $(addprefix $(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11_,added.txt removed.txt scan.txt chains.txt) $(ECO11_RESULTS)/
