@@ -26,7 +26,7 @@ r14e   2e64fae   ECO, SIGNOFF PASS       +4.5        0            +0.6    0     
 r15    1e81fbe   rebuild, SIGNOFF PASS   +4.5        0            +0.6    0         0         20,609      :doc:`r15_rebuild`
 r15b   19e695c   ECO 1.1, route faults   n/a         n/a          n/a     n/a       2         20,609      :doc:`r15_eco11`
 r15c   c129275   ECO 1.0 again, equal    +4.5        0            +0.6    0         0         20,609      :doc:`r15_rebuild`
-r16    f4fb105   ECO 1.1, routes 1 to 3  n/a         n/a          n/a     n/a       5         n/a         :doc:`r15_eco11`
+r16    f4fb105   ECO 1.1, stopped route  n/a         n/a          n/a     n/a       5         n/a         :doc:`r15_eco11`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -67,9 +67,9 @@ sign-off run on the ECO's database, equal to r14e's.
 r15c is release 1.0's ECO round run again after the route script's last
 change (in a clone holding r15's base-variant results); its database is
 byte for byte r15's, so its figures are r15's.
-r16 is the fifth release 1.1 round (runs r15_eco11, Fifth round); its DRC
-figure is the rule check's markers on changed nets after its third route,
-and its fourth route was running at the last landing.
+r16 is the fifth release 1.1 round (runs r15_eco11, Fifth round); it
+stopped after five routes, and its DRC figure is the router's markers on
+changed nets in the fifth.
 r15b is the release 1.1 round on r15's ECO database (runs r15_eco11); it
 stopped in its routing step, and its DRC figure is the router's markers on
 the changed nets after its second route.

@@ -191,9 +191,36 @@ fourth round's placement and first route, then::
     ECO ROUTE: rule check of route 3: 5 markers on changed nets, 189 between held wires alone
     ECO ROUTE: 4 blockages added, 1 held nets released (_039112_); the changed nets are routed again
 
-Each route ended with no router violation (route 2 after 4 iterations,
-route 3 after 4), and every marker left is a corner spacing between a
-routed and a held wire, at a new place each time: the router in the
-scratch design keeps the spacing to the held wires but not their corner
-spacing, and the released nets, some of them long, bring new places where
-it can miss it.
+    ECO ROUTE: rule check of route 4: 4 markers on changed nets, 189 between held wires alone
+    ECO ROUTE: 2 blockages added, 2 held nets released (net15116 _000040_); the changed nets are routed again
+    ECO ROUTE: router's markers of route 5: 5 on changed nets, 0 between held wires alone
+    ECO ROUTE:   Short on M2 at (106852, 184590, 106853, 184608) between net:net15116 net:net18450
+    ECO ROUTE: FAIL markers on changed nets after 5 routes: 5
+
+Routes 1 to 4 ended with no router violation, and every marker that the
+rule check left after them is a corner spacing between a routed and a held
+wire, at a new place each time: the router in the scratch design keeps the
+spacing to the held wires but not their corner spacing, and the released
+nets, some of them long, bring new places where it can miss it. The fifth
+route left a short and four end-of-line markers of its own between the
+released ``net15116`` and the held ``net18450`` on M2, and the round
+stopped there (five routes at most).
+
+Each route so far took every changed net again, so each one met the
+corner-spacing fault at new places. For release 1.1's rounds the route
+script now takes again, after the first route, only the nets that a marker
+names and the released ones, and holds the changed nets whose route was
+clean with their wires, like any other wire; with a handful of nets a
+route, eight routes are allowed (``ECO_ROUTE_HOLD_CLEAN=1`` and
+``ECO_ROUTE_ATTEMPTS=8``, set by ``scripts/eco11_flow.mk`` for both of its
+rounds; commit ``8711a78``). Release 1.0's round keeps routing every
+changed net each time, five routes at most, as it was signed off. A trial
+of the new step on the fourth round's check database, with the markers of
+one check box of its first route (before the second look), gave seven nets
+for the next route: the five changed nets that the markers name and the two
+held nets that its M2 markers release.
+
+The sixth round, with that step, was started at commit ``8711a78`` in a
+second clone that holds r15's results and the ECO database of
+:doc:`r15_rebuild` (its eco11 synthesis, 243 s, gave a netlist equal to
+the first clone's); it had not reached its routes at the last landing.

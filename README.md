@@ -56,11 +56,15 @@ under two held M2 wires (the round now moves any new cell whose pin has no
 free VIA12 place), the two new scan flops placed under held M2 wires that
 their own M2 pins met (the round now also checks each new cell's own M2),
 and blockages on M2 that closed pin access (a marker on M2 now routes the
-held net again instead). The fifth round's routes then ended clean in the
-router each time, with corner-spacing markers against held wires at new
-places from route to route (18, 7, 5); its fourth route was running at
-the last landing, so release 1.1 has no database and no sign-off run yet
-(a row in `signoff/pending`).
+held net again instead). In the fifth round four routes ended clean in
+the router, but each left corner-spacing markers against held wires at new
+places (18, 7, 5 and 4), since every route took all the changed nets
+again, and the fifth route left a short between a released and a held net;
+the round stops after five routes. The routes of release 1.1's rounds now
+take again only the nets that a marker names and hold the clean ones,
+eight routes at most; that sixth round had not reached its routes at the
+last landing, so release 1.1 has no database and no sign-off run yet (a row
+in `signoff/pending`).
 
 ## Targets
 
