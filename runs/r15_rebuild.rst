@@ -249,7 +249,11 @@ threads, 1,316 s beside a release 1.1 round and a CI run, peak 18.9 GB).
 The rule check of route 1 found its 4 markers again in their own boxes
 (``ECO ROUTE: 4 of 4 markers on changed nets found again in a box of their
 own``), route 2 had none, and the new ``6_final.odb`` is again byte for
-byte r15's, with the GDS digest equal too.
+byte r15's, with the digests of its final database and of both GDS equal
+to r15's (the base variant's databases there are r15's own files). The
+script changed again at ``8711a78`` with a step that only release 1.1's
+rounds set; ``make stage-eco`` at that commit was running at the last
+landing.
 
 Hand-off views of the signed-off database
 -----------------------------------------

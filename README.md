@@ -121,7 +121,8 @@ flow half is the longer one, and synthesis is over a third of it. Clean
 clones with an empty `HOME` at three and three threads took 731 s at a load
 of about 5 before two changes (the checks beside the early run, and CI's
 placement without the wirelength improvement pass), and 915 s against 843 s
-before and after them at a load of 15.
+before and after them at a load of 15; a clean clone of `c129275` took
+720 s at three and three threads beside a release 1.1 round.
 
 `make signoff` runs the whole path from a clean checkout: the flow to GDS,
 the ECO round, `make checks` and `signoff run signoff/ccp.toml` on the ECO's
@@ -223,11 +224,14 @@ of 7, clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
   route script changed after r15's ECO round (a router marker on a changed
   net now becomes a blockage, as a rule check's does), and `make
   stage-eco` ran release 1.0's ECO round again at commits `79d70e1` and
-  `c129275` (the route script's last change): each time its `6_final.odb`
-  is byte for byte the one that r15 signed off, every digest equals r15's,
-  and its GDS differs only in the stream's 240 writing dates, which the GDS
-  digest now leaves out
-  ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)).
+  `c129275`: each time its `6_final.odb` is byte for byte the one that r15
+  signed off, its digests equal r15's (at `79d70e1` those of every stage's
+  database), and its GDS differs only in the stream's 240 writing dates,
+  which the GDS digest now leaves out
+  ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)). The route script changed
+  again at `8711a78` in a way that leaves release 1.0's round as it was
+  (the new step is set only by release 1.1's rounds); that run of the
+  stage was not finished at the last landing.
 - The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
   database of r14_eco, as on r14: register insertion 386 to 477 ps at SS
   (skew 91 ps), banks leading their request registers by 54 to 86 ps at FF
