@@ -252,8 +252,11 @@ own``), route 2 had none, and the new ``6_final.odb`` is again byte for
 byte r15's, with the digests of its final database and of both GDS equal
 to r15's (the base variant's databases there are r15's own files). The
 script changed again at ``8711a78`` with a step that only release 1.1's
-rounds set; ``make stage-eco`` at that commit was running at the last
-landing.
+rounds set. ``make stage-eco`` at that commit, in the first clone (eight
+threads, 1,106 s, peak 18.9 GB, beside a release 1.1 round and a CI run),
+found its 4 markers again, routed clean in route 2, and wrote a
+``6_final.odb`` byte for byte r15's; ``make compare-digests
+DIGEST_REFERENCE=runs/digests/r15`` passed all ten digests.
 
 Hand-off views of the signed-off database
 -----------------------------------------

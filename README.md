@@ -228,10 +228,10 @@ of 7, clocks, mutants 29 of 30 and 18 of 20. These points stand with it:
   signed off, its digests equal r15's (at `79d70e1` those of every stage's
   database), and its GDS differs only in the stream's 240 writing dates,
   which the GDS digest now leaves out
-  ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)). The route script changed
-  again at `8711a78` in a way that leaves release 1.0's round as it was
-  (the new step is set only by release 1.1's rounds); that run of the
-  stage was not finished at the last landing.
+  ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)). At `8711a78`, the route
+  script's last change (a step that only release 1.1's rounds set), the
+  stage ran once more in the build clone: byte for byte equal again, and
+  all ten digests equal r15's.
 - The clock plan ([doc/ccp.rst](doc/ccp.rst), Clock tree) on the extracted
   database of r14_eco, as on r14: register insertion 386 to 477 ps at SS
   (skew 91 ps), banks leading their request registers by 54 to 86 ps at FF
