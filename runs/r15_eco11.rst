@@ -220,7 +220,27 @@ one check box of its first route (before the second look), gave seven nets
 for the next route: the five changed nets that the markers name and the two
 held nets that its M2 markers release.
 
-The sixth round, with that step, was started at commit ``8711a78`` in a
-second clone that holds r15's results and the ECO database of
-:doc:`r15_rebuild` (its eco11 synthesis, 243 s, gave a netlist equal to
-the first clone's); it had not reached its routes at the last landing.
+Sixth round: only the faulty nets routed again
+----------------------------------------------
+
+The sixth round ran at commit ``8711a78`` in a second clone that holds
+r15's results and the ECO database of :doc:`r15_rebuild` (its eco11
+synthesis, 243 s, gave a netlist equal to the first clone's). Placement,
+stitching and clocks repeated the fifth round's, and its functional round
+ended clean in the third route::
+
+    ECO ROUTE: 18 of 23 markers on changed nets found again in a box of their own
+    ECO ROUTE: the next route takes 18 nets and holds the 155 changed nets whose route was clean
+    ECO ROUTE: 13 blockages added, 5 held nets released (_039219_ _004097_ _039171_ _035332_ net19362); the changed nets are routed again
+    ECO ROUTE: 1 of 6 markers on changed nets found again in a box of their own
+    ECO ROUTE: the next route takes 1 nets and holds the 172 changed nets whose route was clean
+    ECO ROUTE: rule check of route 3: 0 markers on changed nets, 25 between held wires alone
+    ECO ROUTE: route 3 has no marker on a changed net in the patched database
+    ECO ROUTE: 5 held nets released and routed again: _039219_ _004097_ _039171_ _035332_ net19362
+
+So 173 nets have new wires (the 168 changed nets and the five released
+ones, against the bound of 247). The five single-net markers of
+``net19397`` were set aside in routes 1 and 2 as described above and are
+left to sign-off's routing check. The repair round (``flow/eco.tcl`` on
+this database) had begun its own route of 2 nets at the last landing; its
+database, the project checks and the sign-off runs follow it.

@@ -62,9 +62,11 @@ places (18, 7, 5 and 4), since every route took all the changed nets
 again, and the fifth route left a short between a released and a held net;
 the round stops after five routes. The routes of release 1.1's rounds now
 take again only the nets that a marker names and hold the clean ones,
-eight routes at most; that sixth round had not reached its routes at the
-last landing, so release 1.1 has no database and no sign-off run yet (a row
-in `signoff/pending`).
+eight routes at most. With that, the sixth round's functional part (commit
+`8711a78`) ended with no marker on a changed net after its third route,
+173 nets rerouted (bound 247); its repair round was running at the last
+landing, so release 1.1 has no final database and no sign-off run yet (a
+row in `signoff/pending`).
 
 ## Targets
 
