@@ -27,7 +27,7 @@ r15    1e81fbe   rebuild, SIGNOFF PASS   +4.5        0            +0.6    0     
 r15b   19e695c   ECO 1.1, route faults   n/a         n/a          n/a     n/a       2         20,609      :doc:`r15_eco11`
 r15c   c129275   ECO 1.0 again, equal    +4.5        0            +0.6    0         0         20,609      :doc:`r15_rebuild`
 r16    f4fb105   ECO 1.1, stopped route  n/a         n/a          n/a     n/a       5         n/a         :doc:`r15_eco11`
-r17    8711a78   ECO 1.1, routed, repair n/a         n/a          n/a     n/a       0         n/a         :doc:`r15_eco11`
+r17    8711a78   ECO 1.1, route clean    n/a         n/a          n/a     n/a       0         n/a         :doc:`r15_eco11`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
