@@ -163,23 +163,25 @@ ECO database.
 ===  =====================================================  ========  =========================================================  ====================================
 id   failing case                                           severity  fix                                                        test or run
 ===  =====================================================  ========  =========================================================  ====================================
-E1   The chains hold 1,035 or 1,036 flops and the           serious   The reserved bits are reduced to one flag before they are  the round's own chain count (run r16:
+E1   The chains hold 1,035 or 1,036 flops and the           serious   The reserved bits are reduced to one flag before they are  the round's own chain count (run r17:
      floorplan check allows a spread of one, so a new flop            registered, so the ECO adds two flops (the flag and ERROR  chains 1 and 5 go from 1,035 to
      stitched into its nearest chain can give 1,037                   bit 2), each stitched into a chain of 1,035 at a hop       1,036, spread 1); ``make scan-flush``
-     against 1,035. Registering all 44 reserved pins would            inside its own leaf group.                                 on the ECO database: not yet run
-     add 45 flops near the north pins, which cannot all
+     against 1,035. Registering all 44 reserved pins would            inside its own leaf group.                                 on the ECO database (run r17): 16 of
+     add 45 flops near the north pins, which cannot all                                                                          16 chains, 16,572 flops
      join their nearest chain.
-E2   A new boundary flop on the nearest north leaf can be   moderate  The flag is clocked from the leaf net of the descriptor    the round's clock report (run r16:
+E2   A new boundary flop on the nearest north leaf can be   moderate  The flag is clocked from the leaf net of the descriptor    the round's clock report (run r17:
      clocked up to about 90 ps after the registers that               boundary registers and ERROR bit 2 from that of the other  -1.4, -2.2 and -3.1 ps from the port
      the port budgets count from, where the clocks check              ERROR bits. Their arrival is checked against the mean at   registers' mean at SS, TT and FF,
      allows 47 ps (5% of the period) from the mean and the            every corner before routing.                               limit 47.2); clocks and hold at FF
      worst port register was already at 45.7 ps. It would                                                                        in the sign-off run: not yet run
      also need delay buffers on every new input for hold
      at FF.
-E3   The ECO netlist comparison passes only buffers and     moderate  The round writes the cells it adds and removes and the     ``make eco-netlist`` on both
-     flavour swaps, so the first added gate, flop or                  scan pins it rewires, and the comparison takes them out.   databases and on the damaged copy:
-     rewired scan input fails it.                                     It must still pass on release 1.0 and fail on its damaged  not yet run
-                                                                      copy.
+E3   The ECO netlist comparison passes only buffers and     moderate  The round writes the cells it adds and removes and the     ``make eco11-netlist`` on the ECO
+     flavour swaps, so the first added gate, flop or                  scan pins it rewires, and the comparison takes them out.   database (run r17) passes with 87
+     rewired scan input fails it.                                     It must still pass on release 1.0 and fail on its damaged  added, 8 removed and 4 rewired scan
+                                                                      copy.                                                      pins taken out; on release 1.0 and
+                                                                                                                                 on the damaged copy: not run on
+                                                                                                                                 this database
 E4   A write of 1 to ERROR at the edge at which a           moderate  The ordering table of the interface gives the outcome:     ``test=reserved`` on the patched
      descriptor sets RESERVED keeps the bit set in the                the bit stays set, for every ERROR bit. The bench reads    copy: the write of 1 on the setting
      RTL, but no document gave the outcome, and the bench             all three bits.                                            edge leaves RESERVED and DESCRIPTOR

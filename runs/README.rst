@@ -73,8 +73,8 @@ stopped after five routes, and its DRC figure is the router's markers on
 changed nets in the fifth.
 r17 is the sixth release 1.1 round (runs r15_eco11, Sixth round); its
 functional part routed clean (its DRC figure is the rule check's markers on
-changed nets after route 3), and its repair round was running at the last
-landing.
+changed nets after route 3), its repair round wrote the ECO database, and
+sign-off's frozen check and the project checks passed on it.
 r15b is the release 1.1 round on r15's ECO database (runs r15_eco11); it
 stopped in its routing step, and its DRC figure is the router's markers on
 the changed nets after its second route.

@@ -239,8 +239,47 @@ ended clean in the third route::
     ECO ROUTE: 5 held nets released and routed again: _039219_ _004097_ _039171_ _035332_ net19362
 
 So 173 nets have new wires (the 168 changed nets and the five released
-ones, against the bound of 247). The five single-net markers of
-``net19397`` were set aside in routes 1 and 2 as described above and are
-left to sign-off's routing check. The repair round (``flow/eco.tcl`` on
-this database) had begun its own route of 2 nets at the last landing; its
-database, the project checks and the sign-off runs follow it.
+ones). The five single-net markers of ``net19397`` were set aside in
+routes 1 and 2 as described above and are left to sign-off's routing check.
+
+The repair round (``flow/eco.tcl`` on this database, as for release 1.0)
+then timed the round's own extraction::
+
+    ECO: timing of .../base_eco11_functional/6_0_eco11.odb before repair
+    worst slack max -8.58
+    worst slack min -9.35
+    ECO: timing after the flavour round
+    worst slack max 4.53
+    ECO: 1 hold buffers
+    ECO: timing after the patch round, new nets without parasitics
+    worst slack max 4.53
+    worst slack min 0.77
+    ECO: 6 cells changed, listed in 6_0_eco_changes.txt
+    ECO ROUTE: rule check of route 1: 0 markers on changed nets, 5 between held wires alone
+
+and wrote ``base_eco11/6_final.odb`` and its GDS. The whole stage
+(functional and repair rounds) took 3,066 s at four threads with a peak of
+12.4 GB.
+
+Sign-off's ``--only frozen,goals`` on that database, against the release
+database as its start: ``frozen`` passed 7 of 7 (placement with the eight
+removed gates excepted, the clock tree with the two new flops), with
+cells_added 88 (bound 59 to 105), cells_removed 8 (bound 10), cells_moved 0
+(bound 0), cells_resized 6 and nets_rerouted 181 (bound 247). ``goals``
+could not judge the bench and area goals there, since ``--only`` left out
+the checks that measure them.
+
+``make stage-eco11checks`` (four threads) passed every project check on the
+ECO database::
+
+    PASS scan flush: 16 of 16 chains          (16,572 flops)
+    PASS bank latency: 3 cycles from RQ to the operand register for all 48 requester and bank pairs
+    PASS return slack: every bank has a path, worst bank 8 at 653.6 ps
+    PASS slvt share: 10.7% of 98023 cells, limit 35%
+    PASS clock report: registers 386.2 to 477.5 ps at SS, skew 91.3 ps
+    PASS eco netlist: 97957 cells with signal pins and 332 ports equal to the source's, after 1 added buffers
+         taken out (eco_hold_022443) and 6 cells compared without their flavour
+
+with the four-state run of the patched copy (0 unknown in 3,999 samples).
+The netlist comparison takes out the 87 listed added cells, the 8 removed
+ones and the 4 rewired scan pins, as the round wrote them.

@@ -62,11 +62,15 @@ places (18, 7, 5 and 4), since every route took all the changed nets
 again, and the fifth route left a short between a released and a held net;
 the round stops after five routes. The routes of release 1.1's rounds now
 take again only the nets that a marker names and hold the clean ones,
-eight routes at most. With that, the sixth round's functional part (commit
-`8711a78`) ended with no marker on a changed net after its third route,
-173 nets rerouted (bound 247); its repair round was running at the last
-landing, so release 1.1 has no final database and no sign-off run yet (a
-row in `signoff/pending`).
+eight routes at most. With that, the sixth round (run r17, commit
+`8711a78`) ended with no marker on a changed net after its third route and
+wrote the ECO database `base_eco11`: 88 cells added (bound 105), 8 removed
+(bound 10), none moved, 181 nets rerouted (bound 247) by sign-off's
+`frozen` check, which passed; its project checks all pass (scan flush of
+16 chains with 16,572 flops, bank latency 3 cycles, return slack 653.6 ps,
+SLVT 10.7% of 98,023 cells, clock report, the ECO netlist comparison, the
+four-state run). Its full sign-off run had not ended at the last landing,
+so release 1.1 is not signed off yet (a row in `signoff/pending`).
 
 ## Targets
 
