@@ -283,3 +283,56 @@ ECO database::
 with the four-state run of the patched copy (0 unknown in 3,999 samples).
 The netlist comparison takes out the 87 listed added cells, the 8 removed
 ones and the 4 rewired scan pins, as the round wrote them.
+
+Sign-off of release 1.1
+-----------------------
+
+``signoff run signoff/ccp_eco.toml --record -j 8 --out
+build/signoff/ccp_eco`` on ``base_eco11``, alone on the machine (at commit
+``8711a78`` in the second clone, 1,760 s for its longest check, ``rtl``),
+ended SIGNOFF PASS, and wrote the ``ccp_eco`` rows of ``runs/signoff.csv``::
+
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  bench        15 of 15 items passed, 162 s
+    PASS  slack        36 of 36 items passed, 237 s
+    PASS  frozen       7 of 7 items passed, 270 s
+    PASS  clocks       10 of 10 items passed, 750 s
+    PASS  routing      6 of 6 items passed, 1012 s
+    PASS  gatesim      24 of 24 items passed, 1248 s
+    PASS  drc          3 of 3 items passed, 1273 s
+    PASS  mutants      2 of 2 items passed, 1347 s
+    PASS  rtl          7 of 7 items passed, 1760 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS ccp_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+(``lock`` has no lock beside the clone to compare; ``record`` is what the
+run wrote.) The routing check found no fault on the ECO's wires, so the
+five single-net markers that the route script set aside were not faults
+to sign-off. Before and after, from sign-off's figures on release 1.0 (run
+r15) and on release 1.1 (run r17):
+
+=================================  ========================  ========================
+figure                             release 1.0 (r15)         release 1.1 (r17)
+=================================  ========================  ========================
+setup, func, SS / TT / FF          +4.53 / +174.0 / +234.2   +4.53 / +174.2 / +234.7
+hold, func, SS / TT / FF           +16.6 / +8.9 / +0.6       +10.8 / +3.8 / +1.1
+setup, shift, SS / TT / FF         +6,627.2 / 6,741.0 /      +6,626.8 / 6,741.2 /
+                                   6,801.2                   6,801.7
+hold, shift, SS / TT / FF          +16.6 / +8.9 / +0.6       +10.8 / +3.8 / +1.1
+worst slew, SS (limit 320 ps)      315.2 ps                  315.2 ps
+IR drop, VDD / VSS                 1.17% / 1.34%             1.17% / 1.34%
+power at TT, workload              132.28 mW                 132.29 mW
+SLVT share (make slvt-share)       10.7% of 97,943           10.7% of 98,023
+placed cells                       97,943                    98,023
+registers                          16,570                    16,572
+synthesized cells                  93,910                    94,758
+cell area / utilization            14,984.9 um2 / 58.91%     14,991.9 um2 / 58.93%
+timed endpoints                    68,906                    68,914
+wire length                        846,317 um                847,560 um
+=================================  ========================  ========================
+
+The worst hold at SS and TT is now on the new input path, ``desc_data[58]``
+and ``desc_data[60]`` to ``boundary_reserved`` (+10.8 and +3.8 ps); at FF
+it stays on the release's scan input path. The frozen figures: 88 cells
+added (bound 59 to 105), 8 removed (bound 10), 0 moved (bound 0), 6
+resized, 181 nets rerouted (bound 247).

@@ -33,44 +33,41 @@ configuration (SIGNOFF PASS, 29 passed, nothing open;
 [runs/r14_eco.rst](runs/r14_eco.rst), Release run). An earlier release
 run on the same database failed `rtl` (see Status).
 
-**Release 1.1** (not yet released) adds bit 2 of ERROR, RESERVED, set by a
-descriptor with any of bits 63:20 high ([doc/interface.rst](doc/interface.rst),
-Registers). It is a functional ECO on release 1.0's database: the RTL and
-bench changes are patches in `eco/` that `make eco11-copy` applies to a copy
-in `build/eco11/`, `make eco11-synth` synthesizes the copy, and `make eco11`
-copies the changed cones into the routed release database, removes what
-they leave dead, stitches the two new flops into the scan chains and routes
-the changed nets with every other wire held, then repairs timing, slew and
-hold on the new database's own extraction. Its sign-off configuration is
+**Release 1.1** adds bit 2 of ERROR, RESERVED, set by a descriptor with any
+of bits 63:20 high ([doc/interface.rst](doc/interface.rst), Registers). It is
+a functional ECO on release 1.0's database: the RTL and bench changes are
+patches in `eco/` that `make eco11-copy` applies to a copy in `build/eco11/`,
+`make eco11-synth` synthesizes the copy, and `make eco11` copies the changed
+cones into the routed release database, removes what they leave dead,
+stitches the two new flops into the scan chains, routes the changed nets
+with every other wire held, and repairs timing, slew and hold on the new
+database's own extraction. Its sign-off configuration is
 [signoff/ccp_eco.toml](signoff/ccp_eco.toml), with a frozen table on the
 release database and its own targets ([doc/ccp.rst](doc/ccp.rst), Release
-1.1 ECO). The patched copy passes every bench run, coverage (100% lines,
-99.6% branches) and mutants (29 of 30, 18 of 20) in `signoff run
-signoff/ccp_eco.toml --only design,bench,coverage,mutants`, and its
-four-state run. On run r15's rebuilt release database the round adds the
-cones, stitches the two flops (chains of 1,035 and 1,036) and clocks them
-within 5 ps of the registers' mean arrival at every corner. Its routes of
-the changed nets met three faults in turn, each found and fixed at its
-cause ([runs/r15_eco11.rst](runs/r15_eco11.rst)): a new gate whose pin lay
-under two held M2 wires (the round now moves any new cell whose pin has no
-free VIA12 place), the two new scan flops placed under held M2 wires that
-their own M2 pins met (the round now also checks each new cell's own M2),
-and blockages on M2 that closed pin access (a marker on M2 now routes the
-held net again instead). In the fifth round four routes ended clean in
-the router, but each left corner-spacing markers against held wires at new
-places (18, 7, 5 and 4), since every route took all the changed nets
-again, and the fifth route left a short between a released and a held net;
-the round stops after five routes. The routes of release 1.1's rounds now
-take again only the nets that a marker names and hold the clean ones,
-eight routes at most. With that, the sixth round (run r17, commit
-`8711a78`) ended with no marker on a changed net after its third route and
-wrote the ECO database `base_eco11`: 88 cells added (bound 105), 8 removed
-(bound 10), none moved, 181 nets rerouted (bound 247) by sign-off's
-`frozen` check, which passed; its project checks all pass (scan flush of
-16 chains with 16,572 flops, bank latency 3 cycles, return slack 653.6 ps,
-SLVT 10.7% of 98,023 cells, clock report, the ECO netlist comparison, the
-four-state run). Its full sign-off run had not ended at the last landing,
-so release 1.1 is not signed off yet (a row in `signoff/pending`).
+1.1 ECO). Its database is `base_eco11` of run r17 (commit `8711a78`, on run
+r15's rebuilt release database, which is byte for byte the one r15 signed
+off), and the full `signoff run signoff/ccp_eco.toml --record` on it ended
+SIGNOFF PASS (28 passed; [runs/r15_eco11.rst](runs/r15_eco11.rst), Sign-off
+of release 1.1). The routes met three faults, each fixed at its cause: a new
+gate whose pin lay under two held M2 wires, the two new scan flops placed
+under held M2 wires that their own M2 pins met, and blockages on M2 that
+closed pin access; and routing every changed net again each time brought
+corner spacings at new places, so release 1.1's routes now take again only
+the nets that a marker names. The release run (`--release`) is recorded
+below the table.
+
+| target (release 1.1) | bound | measured | run |
+|---|---|---|---|
+| setup at SS, func | 0 ps | +4.53 ps (TT +174.2, FF +234.7; shift +6,626.8 at SS) | r17 `signoff run --record` |
+| hold, both modes | 0 ps | +1.1 ps at FF, +3.8 at TT, +10.8 at SS (new input path `desc_data[60]` and `[58]` to `boundary_reserved` at TT and SS) | r17 `signoff run --record` |
+| cells added | 59 to 105 | 88 | r17 `frozen` |
+| cells removed | at most 10 | 8 | r17 `frozen` |
+| cells moved | 0 | 0 | r17 `frozen` |
+| nets rerouted | at most 247 | 181 | r17 `frozen` |
+| scan chains | 1,035 or 1,036 each | 16 chains of 1,035 and 1,036, 16,572 flops, all flush | r17 `make stage-eco11checks` |
+| IR drop, power | 3% a rail | 1.17% VDD, 1.34% VSS; 132.29 mW at TT | r17 `signoff run --record` |
+| SLVT share | at most 35% | 10.7% of 98,023 cells | r17 `make slvt-share` |
+| throughput | at most 2,600 scaled | 2,176 scaled (3,264 at 6 MACs) | r17 bench `test=workload` |
 
 ## Targets
 
