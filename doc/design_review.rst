@@ -157,8 +157,8 @@ Release 1.1 ECO plan review
 
 The plan of the release 1.1 ECO (the specification, Release 1.1 ECO) was
 reviewed in the same way, with the requirements, the interface and the
-release's records. The rows below whose run is marked "not yet" wait for the
-ECO database.
+release's records. A run marked "not run" or "not yet run" is still to be
+made.
 
 ===  =====================================================  ========  =========================================================  ====================================
 id   failing case                                           severity  fix                                                        test or run
@@ -173,7 +173,7 @@ E2   A new boundary flop on the nearest north leaf can be   moderate  The flag i
      clocked up to about 90 ps after the registers that               boundary registers and ERROR bit 2 from that of the other  -1.4, -2.2 and -3.1 ps from the port
      the port budgets count from, where the clocks check              ERROR bits. Their arrival is checked against the mean at   registers' mean at SS, TT and FF,
      allows 47 ps (5% of the period) from the mean and the            every corner before routing.                               limit 47.2); clocks and hold at FF
-     worst port register was already at 45.7 ps. It would                                                                        in the sign-off run: not yet run
+     worst port register was already at 45.7 ps. It would                                                                        in the sign-off run (r17): pass
      also need delay buffers on every new input for hold
      at FF.
 E3   The ECO netlist comparison passes only buffers and     moderate  The round writes the cells it adds and removes and the     ``make eco11-netlist`` on the ECO
@@ -190,9 +190,9 @@ E4   A write of 1 to ERROR at the edge at which a           moderate  The orderi
 E5   An ECO configuration that only includes the locked     minor     The ECO configuration includes the limits and the retimed  ``signoff run signoff/ccp_eco.toml
      limits times one mode, misses the list of retimed                list, repeats the release configuration's modes, macro,    --only lock,design`` and ``--only
      registers and cannot drop the allowance for the                  scan, port and power entries and patience, and leaves out  bench`` pass on the patched copy;
-     unread reserved pins, since an included file cannot              the allowance.                                             the full run with both modes timed
-     be overridden.                                                                                                              needs the ECO database and has not
-                                                                                                                                 been run
+     unread reserved pins, since an included file cannot              the allowance.                                             the full run (run r17) passed,
+     be overridden.                                                                                                              with slack 36 of 36 in func and
+                                                                                                                                 shift at three corners
 E6   The four-state run of ``make checks`` reads the        minor     The four-state run is made inside the patched copy, on     ``make eco11-xstate`` passes (0
      release RTL by default and never sees the patch.                 its RTL, testbench and cases (``make eco11-xstate``).      unknown in 3,999 samples); ``make
                                                                                                                                  eco11-xstate-fails`` fails on the
