@@ -27,7 +27,7 @@ r15    1e81fbe   rebuild, SIGNOFF PASS   +4.5        0            +0.6    0     
 r15b   19e695c   ECO 1.1, route faults   n/a         n/a          n/a     n/a       2         20,609      :doc:`r15_eco11`
 r15c   c129275   ECO 1.0 again, equal    +4.5        0            +0.6    0         0         20,609      :doc:`r15_rebuild`
 r16    f4fb105   ECO 1.1, stopped route  n/a         n/a          n/a     n/a       5         n/a         :doc:`r15_eco11`
-r17    8711a78   ECO 1.1, route clean    n/a         n/a          n/a     n/a       0         n/a         :doc:`r15_eco11`
+r17    8711a78   ECO 1.1, SIGNOFF PASS   +4.5        0            +1.1    0         0         n/a         :doc:`r15_eco11`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -73,8 +73,9 @@ stopped after five routes, and its DRC figure is the router's markers on
 changed nets in the fifth.
 r17 is the sixth release 1.1 round (runs r15_eco11, Sixth round); its
 functional part routed clean (its DRC figure is the rule check's markers on
-changed nets after route 3), its repair round wrote the ECO database, and
-sign-off's frozen check and the project checks passed on it.
+changed nets after route 3), its repair round wrote the ECO database, the project checks passed on it,
+and its slack figures are sign-off's in the runs with --record and
+--release, both SIGNOFF PASS (release 1.1).
 r15b is the release 1.1 round on r15's ECO database (runs r15_eco11); it
 stopped in its routing step, and its DRC figure is the router's markers on
 the changed nets after its second route.

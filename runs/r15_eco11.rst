@@ -336,3 +336,11 @@ and ``desc_data[60]`` to ``boundary_reserved`` (+10.8 and +3.8 ps); at FF
 it stays on the release's scan input path. The frozen figures: 88 cells
 added (bound 59 to 105), 8 removed (bound 10), 0 moved (bound 0), 6
 resized, 181 nets rerouted (bound 247).
+
+The release run, ``signoff run signoff/ccp_eco.toml --release -j 8 --out
+build/signoff/ccp_eco_release`` on the same database and configuration,
+alone on the machine, then passed every check::
+
+    PASS  rtl          7 of 7 items passed, 2131 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ccp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

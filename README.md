@@ -53,8 +53,13 @@ gate whose pin lay under two held M2 wires, the two new scan flops placed
 under held M2 wires that their own M2 pins met, and blockages on M2 that
 closed pin access; and routing every changed net again each time brought
 corner spacings at new places, so release 1.1's routes now take again only
-the nets that a marker names. The release run (`--release`) is recorded
-below the table.
+the nets that a marker names. **Release 1.1 is signed off**: the flow of
+commit `8711a78`, database `base_eco11` of run r17, and `signoff run
+signoff/ccp_eco.toml --release` on the same database and configuration,
+alone on the machine, ended SIGNOFF PASS (29 passed, `record` 17 of 17
+against the `ccp_eco` rows of `runs/signoff.csv`, `rtl` 7 of 7). Release
+1.0 stays commit `761843c` with database r14_eco, rebuilt byte for byte by
+run r15's ECO stage.
 
 | target (release 1.1) | bound | measured | run |
 |---|---|---|---|
