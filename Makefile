@@ -2,10 +2,26 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES := 8
 VARIANT ?= base
+
+# The 1.12 GHz grade's variants (fast, and its ECO fast_eco) read their own
+# settings on top of the release's (flow/fast.mk, scripts/fast.mk).
+ifneq ($(filter fast%,$(VARIANT)),)
+FLOW_CONFIG = flow/fast.mk
+FLOW_CONFIG_FILES = flow/config.mk flow/fast.mk
+SYNTH_SOURCES = $(FAST_DESIGN) $(FAST_RTL_FILES)
+FLOW_SDC = $(FAST_FLOW_SDC)
+FUNC_SDC = $(FAST_FUNC_SDC)
+else
+FLOW_CONFIG = flow/config.mk
+FLOW_CONFIG_FILES = flow/config.mk
+SYNTH_SOURCES = design.json $(RTL_FILES)
+FLOW_SDC = constraints/ccp_flow.sdc
+FUNC_SDC = constraints/ccp_func.sdc
+endif
 RESULTS = build/ccp/results/asap7/ccp/$(VARIANT)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
-ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=build/ccp FLOW_VARIANT=$(VARIANT)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
@@ -77,14 +93,14 @@ STAGE_BEFORE_eco11synth = eco
 STAGE_BEFORE_eco11 = eco11synth
 STAGE_BEFORE_eco11checks = eco11
 
-STAGE_INPUTS_synth = design.json $(RTL_FILES) constraints/ccp_flow.sdc
+STAGE_INPUTS_synth = $(SYNTH_SOURCES) $(FLOW_SDC)
 STAGE_INPUTS_floorplan = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/scan_swap.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
 STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.tcl flow/scan_stitch.tcl \
 	flow/scan_nets.tcl flow/supplies.tcl
 STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/pre_cts.tcl flow/post_cts.tcl \
 	flow/bank_clocks.tcl flow/clock_nets.tcl flow/scan_nets.tcl flow/scan_order.tcl flow/hold_classes.tcl \
-	constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc
+	$(FLOW_SDC) $(FUNC_SDC) constraints/ccp_ports.sdc
 STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/pre_route.tcl flow/hold_buffers.tcl flow/supplies.tcl
 STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_report.tcl
@@ -139,7 +155,7 @@ FLOW_SCRIPTS_SUM = find $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -maxde
 stage-%:
 	@test -n "$(STAGE_RUN_$*)" || { echo "no stage $*: one of $(SIGNOFF_STAGES) $(ECO11_STAGES)"; exit 1; }
 	@mkdir -p $(STAMPS)
-	@{ echo "stage $*: $(STAGE_RUN_$*)"; sha256sum flow/config.mk $(STAGE_INPUTS_$*) \
+	@{ echo "stage $*: $(STAGE_RUN_$*)"; sha256sum $(FLOW_CONFIG_FILES) $(STAGE_INPUTS_$*) \
 		&& $(if $(STAGE_BEFORE_$*),cat $(STAMPS)/$(STAGE_BEFORE_$*).sha256 &&) $(FLOW_SCRIPTS_SUM) \
 		&& openroad -version && yosys -V; } > $(STAMPS)/$*.new \
 		|| { echo "stage $*: an input is missing, run the stages before it"; rm -f $(STAMPS)/$*.new; exit 1; }
@@ -193,7 +209,7 @@ route-finish:
 ECO_VARIANT = $(VARIANT)_eco
 ECO_SOURCE ?= $(RESULTS)/6_final.odb
 ECO_THREADS = 8
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=build/ccp FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
 ECO_RESULTS = build/ccp/results/asap7/ccp/$(ECO_VARIANT)
@@ -215,15 +231,19 @@ eco-check: $(ECO_SOURCE)
 # Both releases from a clean checkout: the flow to GDS, the ECO round and the
 # project's own checks on its result (release 1.0), then the patched copy,
 # its synthesis, the functional ECO on the release database and its checks
-# (release 1.1), and a sign-off run of each, one after the other.
+# (release 1.1), and a sign-off run of each, one after the other. A run whose
+# rtl check fails leaves that folder in build/keep/rtl before the next run
+# empties it (scripts/keep_rtl.sh).
 SIGNOFF_JOBS = 8
 
 signoff:
 	for stage in $(SIGNOFF_STAGES); do $(MAKE) --no-print-directory stage-$$stage || exit 1; done
 	$(MAKE) --no-print-directory eco11-copy
 	for stage in $(ECO11_STAGES); do $(MAKE) --no-print-directory stage-$$stage || exit 1; done
-	signoff run signoff/ccp.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/ccp
-	signoff run signoff/ccp_eco.toml -D variant=$(ECO11_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/ccp_eco
+	signoff run signoff/ccp.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/ccp; \
+		status=$$?; scripts/keep_rtl.sh build/signoff/ccp && exit $$status
+	signoff run signoff/ccp_eco.toml -D variant=$(ECO11_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/ccp_eco; \
+		status=$$?; scripts/keep_rtl.sh build/signoff/ccp_eco && exit $$status
 
 # CHECKS ON THE PLACED DESIGN
 check-flow: place
@@ -254,10 +274,12 @@ early: place
 # threads on the 15 cores. The flow is the longer half (12 minutes against
 # 7 in a clean clone at three threads each), but over a third of it is
 # synthesis on one thread and detailed placement gains nothing from more, so
-# moving threads from the signoff run would not shorten CI. Once the design is
-# placed, its three checks run beside the early run, because none of them
-# writes what another reads. Each writes its own log, printed once all have
-# ended, and CI fails when any fails. The early run is called here rather
+# moving threads from the signoff run would not shorten CI. The signoff half
+# also runs the 1.12 GHz grade's design and bench items on its own design
+# file (under a minute). Once the design is placed, its checks, among them
+# the floorplan held to release 1.1's and its failing case, run beside the
+# early run, because none of them writes what another reads. Each writes its
+# own log, printed once all have ended, and CI fails when any fails. The early run is called here rather
 # than through its target, so that it keeps to the flow's threads.
 # CI's placement legalizes without the wirelength improvement pass
 # (ENABLE_DPO=0), which took 43 s of the detailed placement's 65 in a clean
@@ -265,12 +287,14 @@ early: place
 # content every stage's stamp holds.
 CI_SIGNOFF_JOBS = 7
 CI_LOGS = build/ci
-CI_CHECKS = check-flow check-floorplan check-floorplan-fails
+CI_CHECKS = check-flow check-floorplan check-floorplan-fails check-floorplan-release check-floorplan-release-fails
 
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+	{ signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+		&& $(MAKE) --no-print-directory fast-design \
+		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci; } \
 		> $(CI_LOGS)/signoff.log 2>&1 & signoff=$$!; \
 	checks=1; early=1; \
 	if $(MAKE) VARIANT=ci place ENABLE_DPO=0 > $(CI_LOGS)/flow.log 2>&1; then \
@@ -296,4 +320,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco11.mk
 include scripts/eco11_flow.mk
+include scripts/eco11_netlist.mk
 include scripts/digests.mk
+include scripts/fast.mk
+include scripts/floorplan_release.mk

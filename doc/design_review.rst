@@ -176,12 +176,21 @@ E2   A new boundary flop on the nearest north leaf can be   moderate  The flag i
      worst port register was already at 45.7 ps. It would                                                                        in the sign-off run (r17): pass
      also need delay buffers on every new input for hold
      at FF.
-E3   The ECO netlist comparison passes only buffers and     moderate  The round writes the cells it adds and removes and the     ``make eco11-netlist`` on the ECO
-     flavour swaps, so the first added gate, flop or                  scan pins it rewires, and the comparison takes them out.   database (run r17) passes with 87
-     rewired scan input fails it.                                     It must still pass on release 1.0 and fail on its damaged  added, 8 removed and 4 rewired scan
-                                                                      copy.                                                      pins taken out; on release 1.0 and
-                                                                                                                                 on the damaged copy: not run on
-                                                                                                                                 this database
+E3   The ECO netlist comparison passes only buffers and     moderate  The round writes the cells it adds and removes and the     ``make eco11-netlist`` on r17's
+     flavour swaps, so the first added gate, flop or                  scan pins it rewires, and the comparison takes them out.   database passes: every cell, the
+     rewired scan input fails it.                                     It must still pass on release 1.0 and fail on its damaged  patch's gates among them, on the
+                                                                      copy.                                                      functional round's nets (98,044
+                                                                                                                                 cells), then 87 added, 8 removed and
+                                                                                                                                 4 rewired scan pins against release
+                                                                                                                                 1.0. ``make eco11-netlist-fails``: a
+                                                                                                                                 patch gate's inputs exchanged fail
+                                                                                                                                 the first comparison (the release
+                                                                                                                                 comparison alone takes added cells
+                                                                                                                                 by type and passes it), a release
+                                                                                                                                 gate's fail both. Release 1.0:
+                                                                                                                                 ``eco-netlist`` passes,
+                                                                                                                                 ``eco-netlist-fails`` fails its copy
+                                                                                                                                 (r17 record)
 E4   A write of 1 to ERROR at the edge at which a           moderate  The ordering table of the interface gives the outcome:     ``test=reserved`` on the patched
      descriptor sets RESERVED keeps the bit set in the                the bit stays set, for every ERROR bit. The bench reads    copy: the write of 1 on the setting
      RTL, but no document gave the outcome, and the bench             all three bits.                                            edge leaves RESERVED and DESCRIPTOR

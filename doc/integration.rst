@@ -9,16 +9,31 @@ and the supply pins ``VDD`` and ``VSS`` are M9 straps. The ports and their
 budgets are given in :doc:`interface`, the floorplan and clocking in
 :doc:`ccp`.
 
-``make views`` wrote every view from the signed-off final database of run
-r15 (release 1.0 rebuilt from a clean checkout, its ECO database equal to
-the one that r15 signed off, :doc:`../runs/r15_rebuild`), with its own
-extraction, and the timing and drop figures on this page come from those
-views unless a line names run r14_eco (the released database, whose views
-were written the same way before the shift-mode fix below). The timing
-reports give a worst setup slack in the functional mode of 4.5 ps at SS,
-174.0 ps at TT and 234.2 ps at FF, and a worst hold slack of 16.6, 8.9 and
-0.6 ps, as on r14_eco. The static drop report gives 1.83% on ``VDD`` and
-2.23% on ``VSS``, both at bank 18.
+Two releases of the block have views, each written by ``make views`` from
+the database that sign-off passed, with its own extraction:
+
+=======  ==============  =========  ============  ======================
+release  database        sign-off   flow commit   views
+=======  ==============  =========  ============  ======================
+1.0      ``base_eco``    run r15    ``4f5f1c5``   ``build/views/1.0/``
+1.1      ``base_eco11``  run r17    ``8711a78``   ``build/views/1.1/``
+=======  ==============  =========  ============  ======================
+
+Release 1.1 adds the RESERVED bit of ERROR by a functional ECO on the
+release 1.0 database (:doc:`../runs/r15_rebuild` for release 1.0,
+:doc:`../runs/r15_eco11` for the ECO and run r17). The outline, the pins,
+``ccp.lef`` and ``ccp_pins.txt`` are the same in both, and so are the
+constraints, because no patch of ``eco/`` touches ``constraints/``.
+``make views`` writes release 1.1's views unless ``VIEW_RELEASE`` names
+1.0 (see Hand-off views), and the figures on this page are release 1.1's,
+from its views, unless a line names another release or run.
+
+The timing reports of release 1.1 give a worst setup slack in the
+functional mode of 4.5 ps at SS, 174.2 ps at TT and 234.7 ps at FF, and a
+worst hold slack of 10.8, 3.8 and 1.1 ps, each equal to sign-off's on run
+r17. Release 1.0's views gave 4.5, 174.0 and 234.2 ps, and 16.6, 8.9 and
+0.6 ps. The static drop report gives 1.83% on ``VDD`` and 2.23% on ``VSS``
+in both releases, both at bank 18.
 
 Pins
 ----
@@ -47,7 +62,10 @@ The pins of one interface stand 0.96 um apart, except where an M5 pin steps
 aside to keep clear of an M5 supply strap. Each pin is a 0.5 um stub reaching
 in from the die edge, 24 nm wide, on a routing track of its layer (offset
 12 nm, pitch 48 nm from the block's origin). ``desc_data[63:20]`` are
-reserved and read by nothing, so they have pins but no timing arcs.
+reserved. In release 1.0 nothing reads them, so they have pins but no
+timing arcs. In release 1.1 they set the RESERVED flag, which is
+registered with the other descriptor boundary registers, so they are timed
+like every other input and have arcs in the Liberty models.
 
 The 330 signal pins of the table and ``VDD`` and ``VSS`` are the 332 pins
 of ``ccp.lef``. The LEF blocks every layer from M1 to M9 over the whole
@@ -81,42 +99,68 @@ arrival, which is the reference that sign-off judges the budgets from.
 =========  ===========  ====================  ====================
 interface  budget (ps)  inputs, setup / hold  outputs, setup / hold
 =========  ===========  ====================  ====================
-``unit_``  380          203.7 / 10.7          352.5 / 64.8
-``desc_``  420          177.6 / 8.8           258.4 / 92.1
-``reg_``   510          97.7 / 1.2            102.2 / 68.4
-``ret_``   470          78.3 / 15.9           246.4 / 78.9
-``pred_``  470          108.4 / 17.6          264.3 / 47.7
-``rst_n``  510          61.3 / 50.7
-``scan_``  3,000        6,627.2 / 0.6         6,728.2 / 53.1
+``unit_``  380          203.3 / 11.2          352.9 / 64.3
+``desc_``  420          179.8 / 2.9           258.4 / 91.8
+``reg_``   510          97.3 / 1.7            101.9 / 58.2
+``ret_``   470          77.9 / 16.4           246.8 / 78.3
+``pred_``  470          108.0 / 18.1          264.6 / 47.2
+``rst_n``  510          60.9 / 51.2
+``scan_``  3,000        6,626.8 / 1.1         6,728.6 / 52.6
 =========  ===========  ====================  ====================
 
 The table gives the slack inside the block with each budget spent outside,
 setup at the slow corner and hold at the fast one, in ps, from the timing
-reports of run r15 (the functional rows are those of run r14_eco's views
-too; the scan row changed when the shift reports began to time every flop,
-from 6,639.7 / 4.7 and 6,738.1 / 62.2). The scan ports are timed in the shift mode,
-and in the functional mode they keep the reset pin's 510 ps. The outside
-hold budget is 0 for every port. The block meets hold on its inputs with
-data that changes right at the clock edge, and the chip's path from an
+reports of release 1.1 (run r17). The scan ports are timed in the shift
+mode, and in the functional mode they keep the reset pin's 510 ps. The
+outside hold budget is 0 for every port. The block meets hold on its inputs
+with data that changes right at the clock edge, and the chip's path from an
 output pin to its register must cover that register's hold time on its own.
+
+Release 1.0's reports (run r15) differ by 0.3 to 0.6 ps in most entries.
+The constraints chose another register at the same mean arrival as the
+budgets' reference, and its early and late arrivals differ from the old
+one's by 0.3 to 0.5 ps. Three entries changed with the ECO, as sessions on
+both databases at SS and FF showed:
+
+- ``desc_`` input hold, 8.8 ps in release 1.0: the worst path now runs from
+  a reserved bit to the new flag (``desc_data[60]`` to
+  ``u_sequencer.boundary_reserved``, 2.9 ps), while release 1.0's worst
+  path (``desc_data[2]`` to ``u_sequencer.arriving_block[28]``) has 9.1 ps.
+- ``desc_`` input setup, 177.6 ps in release 1.0: on that path
+  (``desc_data[5]`` to ``u_sequencer.arriving_block[31]``) the clock of
+  the capturing flop arrives 1.9 ps later and its setup time is 1.3 ps
+  shorter, so it has 180.4 ps, and the worst is now ``desc_valid`` at
+  179.8 ps.
+- ``reg_`` output hold, 68.4 ps in release 1.0: the ECO took a load off
+  the inverter between the ``reg_rdata[2]`` register and its output buffer
+  (11.7 fF down to 1.9 fF), so that path is 23 ps faster and its slack went
+  from 82.2 to 58.2 ps, the worst of the interface.
 
 The Liberty models carry the same boundary as arcs on the ``clk`` pin: setup
 and hold for each input, and clock-to-output for each output over loads of
 1.44 to 92.16 fF. These arcs contain the block's tree, with its 5% derates
 (10% on the banks) and without a driving cell, so the chip adds the cell
-that drives each pin. Some arcs of the models of run r14_eco (the larger
-of rise and fall, and for the tree paths the smaller of the minimum and the
+that drives each pin. Some arcs of release 1.1's models (the larger of
+rise and fall, and for the tree paths the smaller of the minimum and the
 larger of the maximum):
 
 ==============================================  ======  =======  ======
 arc (ps)                                        slow    typical  fast
 ==============================================  ======  =======  ======
 ``pred_data[17]``, clock-to-output at 1.44 fF   464.2   342.1    271.6
-``scan_out[8]``, clock-to-output at 1.44 fF     466.6   354.1    291.1
+``scan_out[8]``, clock-to-output at 1.44 fF     466.7   354.1    291.1
 ``scan_en``, setup                              401.6   312.8    270.4
-``clk``, ``min_clock_tree_path``                208.0   160.9    131.3
-``clk``, ``max_clock_tree_path``                425.7   309.1    244.6
+``clk``, ``min_clock_tree_path``                208.0   160.9    131.9
+``clk``, ``max_clock_tree_path``                426.0   309.2    244.7
 ==============================================  ======  =======  ======
+
+Release 1.0's models (runs r14_eco and r15 alike) give these five arcs
+within 0.6 ps, but the ECO moved others, so the chip times each release
+with its own models. At SS the clock-to-output of ``reg_rdata[2]`` fell
+from 537.2 to 474.1 ps at 1.44 fF (the lighter inverter load above), that
+of ``reg_rdata[16]``, ``[17]`` and ``[22]`` by 5 to 13 ps, the setup and
+hold arcs of some ``reg_addr`` and ``desc_data[19:0]`` bits moved by up to
+4.3 ps, and ``desc_data[63:20]`` have arcs only in release 1.1.
 
 Clock insertion and latency
 ---------------------------
@@ -131,21 +175,24 @@ from the ``clk`` pin at each corner, early and late with the derates:
 corner    flops, early min  flops, mean       flops, late max   banks, early min
           (ps)              arrival (ps)      (ps)              and late max (ps)
 ========  ================  ================  ================  ================
-slow      334.8             402.6             477.2             259.7, 351.3
-typical   244.3             293.6             347.1             188.9, 252.4
-fast      193.3             232.1             273.7             146.9, 196.6
+slow      334.8             402.6             477.5             259.7, 351.3
+typical   244.3             293.6             347.2             188.9, 252.4
+fast      193.3             232.1             273.8             147.5, 196.6
 ========  ================  ================  ================  ================
 
-The mean arrival at the flops (midway between early and late, averaged over
-all 16,570 flops) is the reference of every port budget. The chip must
-therefore clock each block's ``clk`` pin that much earlier than the pipe
-registers that talk to it. The insertion scales with the corner (402.6 ps at
+The table is release 1.1's, whose 16,572 flops are release 1.0's 16,570
+and the two that the ECO added. Release 1.0 had a late maximum 0.1 to
+0.3 ps lower and, at FF, an early minimum at the banks of 146.9 ps. The
+mean arrival at the flops (midway between early and late, averaged over all
+flops) is the reference of every port budget. The chip must therefore clock
+each block's ``clk`` pin that much earlier than the pipe registers that
+talk to it. The insertion scales with the corner (402.6 ps at
 SS is 1.73 times 232.1 ps at FF), while the wire delay in the chip's own tree
 does not, so the chip checks the balance at SS and at FF.
 
 Note that the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``clk`` are not the flops' arrivals of the reports (208.0 and 425.7 ps at
-SS, against flops from 334.8 to 477.2 ps and a mean of 402.6 ps). A chip
+``clk`` are not the flops' arrivals of the reports (208.0 and 426.0 ps at
+SS, against flops from 334.8 to 477.5 ps and a mean of 402.6 ps). A chip
 tree that is balanced to them, as a tree builder does when it reads a
 macro's insertion from its Liberty, clocks the block off the budgets'
 reference, so the chip takes the mean arrival from the timing report
@@ -185,11 +232,14 @@ Static drop
 ``ccp_ir.rpt`` gives the block's static drop at the typical corner
 (0.70 V), in the functional mode, with every net switching at 0.2 of the
 clock and each bank at its own power plus the specification's 2 mW. Each
-net is fed over all of its M9 straps. On run r14_eco the analysis counted
-185 mW (110.2 mW in the banks), and the worst drop was 12.8 mV (1.83%) on
-``VDD`` and 15.6 mV (2.23%) on ``VSS``, both at bank 18 in the north-east.
-Sign-off's own figure, with the workload's activity, was 1.17% on ``VDD``
-and 1.34% on ``VSS`` on run r14.
+net is fed over all of its M9 straps. On release 1.1 (run r17) the
+analysis counted 185 mW (110.2 mW in the banks), and the worst drop was
+12.8 mV (1.83%) on ``VDD`` and 15.6 mV (2.23%) on ``VSS``, both at bank 18
+in the north-east, the same as on release 1.0 (runs r14_eco and r15).
+Sign-off's own figure, with the workload's activity (132.3 mW on run r17),
+was 1.17% on ``VDD`` (at a bank clock buffer) and 1.34% on ``VSS`` (at
+bank 18) on runs r14 and r17. The report's activity of 0.2 on every net
+draws more current than the workload, hence its larger drop.
 
 The specification holds each rail to 3% of the supply, and in the chip the
 drops of the levels add. The block's share of the chip's budget is its own
@@ -199,16 +249,26 @@ straps within the chip's budget less that share, on each rail.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of the flow
-(``build/ccp/results/asap7/ccp/$(VARIANT)/6_final.odb``, variant ``base``
-unless ``VARIANT`` names another) into ``build/views/``, or into the folder
-that ``VIEWS`` names. Each file is a make target of its own, so one view can
-be rebuilt alone, for example ``make build/views/ccp_fast.lib``.
-``VIEW_ODB`` and ``VIEW_GDS`` name another database of the same design.
-Every view except the GDS comes from an OpenROAD session of its own, with
-its log in ``build/ccp/logs/asap7/ccp/$(VARIANT)/view_*.log``. A missing
-input or a session that fails fails the target, and a view that a failed
-session left half written is deleted.
+``make views`` writes the views of one release, chosen by ``VIEW_RELEASE``
+(``1.1`` unless given, the newest release that sign-off passed). It reads
+that release's database (``6_final.odb`` and ``6_final.gds`` of
+``build/ccp/results/asap7/ccp/base_eco`` for ``1.0`` and of ``base_eco11``
+for ``1.1``) and writes into ``build/views/$(VIEW_RELEASE)/``, or into the
+folder that ``VIEWS`` names::
+
+    make views                    # release 1.1, into build/views/1.1/
+    make views VIEW_RELEASE=1.0   # release 1.0, into build/views/1.0/
+
+Any other value of ``VIEW_RELEASE`` stops make before it runs anything.
+Each file is a make target of its own, so one view can be rebuilt alone, for
+example ``make build/views/1.1/ccp_fast.lib``. ``VIEW_ODB`` and ``VIEW_GDS``
+name a copy of the release's database, or another database of the same
+design. Every view except the GDS comes from an OpenROAD session of its own,
+with its log in ``build/ccp/logs/asap7/ccp/base_eco11/view_*.log`` for
+release 1.1 (``base_eco`` for 1.0). Where ``VARIANT`` is given, the logs go
+under that variant instead, so that the views of a copy keep their logs
+apart. A missing input or a session that fails fails the target, and a view
+that a failed session left half written is deleted.
 
 ========================  ==============================  ===========================================
 file                      script                          content
@@ -343,9 +403,9 @@ ECO on the routed block
 and writes it as ``6_1_fill.odb`` with its ``6_1_fill.sdc`` in the variant
 ``$(VARIANT)_eco``. The flow's own final report and GDS steps (``do-6_report
 do-gds``) then run on it, so the variant holds a ``6_final.odb``,
-``6_final.gds`` and ``6_final.spef`` like any other, and ``make views
-VARIANT=base_eco`` writes its views. The round is ``flow/eco.tcl`` and
-``flow/eco_route.py``:
+``6_final.gds`` and ``6_final.spef`` like any other. ``base_eco`` is
+release 1.0's database, whose views ``make views VIEW_RELEASE=1.0`` writes.
+The round is ``flow/eco.tcl`` and ``flow/eco_route.py``:
 
 - The session reads both corners' libraries and the database, and takes
   the SPEF files named by ``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF`` or, without
@@ -516,8 +576,28 @@ What has been run
   timing view and report in a session with one corner loaded. The
   functional-mode slacks equal sign-off's, and the shift-mode reports time
   all 16,570 flops, with worst slacks equal to sign-off's (setup
-  +6,627.2 ps at SS, hold +16.6 ps at SS and +0.6 ps at FF). The port
-  table and the first paragraph of this page come from these views.
+  +6,627.2 ps at SS, hold +16.6 ps at SS and +0.6 ps at FF). Release
+  1.0's figures on this page come from these views.
+- ``make views -j 3 NUM_CORES=2`` (release 1.1 by default, 721 s) in a
+  clone of the repository with ``VIEW_RELEASE`` added, on copies of
+  ``base_eco11``'s ``6_final.odb``, ``6_final.gds`` and ``1_2_yosys.v``
+  from run r17, whose checksums equal those that sign-off recorded. All 24
+  views were written with no warning in any session log. ``ccp.gds`` is
+  byte-equal to the variant's ``6_final.gds``, ``ccp.lef`` and
+  ``ccp_pins.txt`` are byte-equal to release 1.0's, and the three SPEF
+  files equal the flow's ``6_final.spef`` of the variant but for the date
+  line. The worst setup and hold slack of all twelve timing reports equals
+  sign-off's on run r17 to 0.1 ps, on the same endpoints, and the reports
+  time all 16,572 flops in both modes. Release 1.1's figures on this page
+  come from these views, and the differences from release 1.0 that are
+  traced under Port timing come from sessions of ``view_session.tcl`` on
+  both databases.
+- ``make views VIEW_RELEASE=1.2`` and ``VIEW_RELEASE=`` stopped at once
+  with the message that names the releases. With ``VIEW_RELEASE=1.0`` make
+  named ``base_eco``'s database and ``build/views/1.0``. A dry run
+  (``make -n -B``) of the command of run r15 above gave the same 24
+  commands as that run's log. The views of release 1.0 were not written
+  again.
 - The shift-mode timing report at SS, on a copy of the clock-tree database
   (``4_cts.odb``) of a rebuild of the release from a clean checkout, with
   ``VIEW_PLACEMENT_ESTIMATE=1``. With the platform's libraries, 6,428 flops

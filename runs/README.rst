@@ -27,7 +27,7 @@ r15    1e81fbe   rebuild, SIGNOFF PASS   +4.5        0            +0.6    0     
 r15b   19e695c   ECO 1.1, route faults   n/a         n/a          n/a     n/a       2         20,609      :doc:`r15_eco11`
 r15c   c129275   ECO 1.0 again, equal    +4.5        0            +0.6    0         0         20,609      :doc:`r15_rebuild`
 r16    f4fb105   ECO 1.1, stopped route  n/a         n/a          n/a     n/a       5         n/a         :doc:`r15_eco11`
-r17    8711a78   ECO 1.1, SIGNOFF PASS   +4.5        0            +1.1    0         0         n/a         :doc:`r15_eco11`
+r17    8711a78   ECO 1.1, SIGNOFF PASS   +4.5        0            +1.1    0         0         n/a         :doc:`r15_eco11`, :doc:`r17_paths`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -82,9 +82,12 @@ the changed nets after its second route.
 The r06 overflow is that of global placement, the r07 one of global routing. Its area is that of the database after the tree, with the scan
 flops and 16,729 hold buffers, and its DRC figure is the router's marker count
 after its first pass, when the run was stopped. ``layout_routed.png`` is
-r14_eco's routed GDS (M2 blue, M3 green, M4 orange, the banks in their own
-layers), drawn by ``klayout -zz -r scripts/layout_routed_picture.py -rd
-gds=... -rd png=... -rd size=480``. ``layout_place.png`` is the placement of r06 (banks blue;
+release 1.1's routed GDS (database ``base_eco11`` of r17; M2 blue, M3 green,
+M4 orange, the banks in their own layers), drawn by ``klayout -zz -r
+scripts/layout_routed_picture.py -rd gds=... -rd png=... -rd size=480``. ``layout_place.png`` is the placement of r06 (banks blue;
 registers coloured by unit: solver purple, statistics green, front end
 orange, apply red, crossbar cyan, return writer pink, unit writer brown; other
 cells grey), drawn by ``openroad -python scripts/layout_picture.py``.
+
+Figures that belong to no single run, such as CI times, are in
+:doc:`history`.

@@ -333,7 +333,8 @@ Final sign-off run
 
 On attempt 6's database, with ``signoff/pending`` empty, the full run
 ``signoff run signoff/ccp.toml -D variant=r14_eco --record -j 7`` (12:59
-to 13:58, beside attempt 7's ``make eco`` and later the views) ended::
+to 13:58, beside attempt 7's ``make eco`` and later the views, recorded in
+commit ``3a4bfc1``) ended::
 
     PASS  slack        36 of 36 items passed, 777 s
     PASS  electrical   13 of 13 items passed, 770 s
@@ -357,6 +358,11 @@ Setup in func +4.53 ps at SS, +174.0 at TT, +234.2 at FF; hold +16.6,
 routed nets moved no recorded figure). The run of attempt 5's database
 with the routing row pending (``--record -j 10``, about 70 min) had ended
 SIGNOFF OPEN, 27 passed, open: routing.
+
+The run's bench, coverage and mutant figures repeat those of the sign-off
+run on the bench of commit ``c528da4`` with the frozen RTL: 100% of lines
+and 99.6% of branches covered, and 29 of 30 mutants and 18 of 20 in
+control caught (bars 90%, and 26 of 30 and 14 of 20).
 
 Release run
 -----------

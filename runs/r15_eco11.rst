@@ -344,3 +344,53 @@ alone on the machine, then passed every check::
     PASS  rtl          7 of 7 items passed, 2131 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ccp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Hand-off of release 1.1
+-----------------------
+
+The views of release 1.1 were written from ``base_eco11`` by ``make views
+VIEW_RELEASE=1.1 -j 3 NUM_CORES=2`` in a clone holding a copy of the
+database (checksums equal to those that sign-off recorded), in 721 s. Every
+worst slack of the views' timing reports equals sign-off's on the same
+database:
+
+=========  ======  ====================  ====================
+mode       corner  setup, views / r17    hold, views / r17
+=========  ======  ====================  ====================
+func       SS      +4.5 / +4.53          +10.8 / +10.77
+func       TT      +174.2 / +174.20      +3.8 / +3.76
+func       FF      +234.7 / +234.70      +1.1 / +1.14
+shift      SS      +6,626.8 / +6,626.84  +10.8 / +10.77
+shift      TT      +6,741.2 / +6,741.20  +3.8 / +3.76
+shift      FF      +6,801.7 / +6,801.70  +1.1 / +1.14
+=========  ======  ====================  ====================
+
+The views' static drop report switches every net at an activity of 0.2
+(185 mW) and reads 1.83% on VDD and 2.23% on VSS; sign-off's figures
+(1.17% and 1.34%) come from the workload's activity (132.3 mW), as for
+release 1.0. The GDS view is the variant's GDS byte for byte, and the LEF
+and pin table equal release 1.0's. ``doc/integration.rst`` gives the port
+table of release 1.1 and says which release and database each set of views
+comes from.
+
+The ECO's netlist comparisons ran on the signed-off databases:
+
+* ``make eco11-netlist`` now first holds every cell of ``base_eco11``, the
+  patch's gates among them, to the nets that the functional round gave it
+  (``6_0_eco11.odb``), since the repair round may only swap flavours and add
+  buffers, and then compares the database with release 1.0 as before.
+  Both passed: 98,044 cells equal to the functional round's after one hold
+  buffer taken out and 6 flavour swaps, and 97,957 cells equal to the
+  release's with 87 listed cells added, 8 removed and 4 scan pins rewired.
+* ``make eco11-netlist-fails`` (``scripts/eco_patch_fails.py``) damaged two
+  copies of ``base_eco11``. With A1 and B of ``eco11_cell_0`` (OA21x2, a
+  gate of the patch) exchanged, the comparison with the functional round
+  failed (2 differences) while the comparison with the release passed, which
+  it did before this change too: it takes a listed added cell by its type
+  alone. With A1 and A2 of ``_072921_`` (AO221x1, a release gate) exchanged,
+  both failed. The older damaged cases (a swapped release gate, shortened
+  lists and a wrong scan net) failed as before.
+* Release 1.0: ``make eco-netlist VARIANT=base_eco`` passed, and ``make
+  eco-netlist-fails VARIANT=base_eco`` failed its damaged copy as it must.
+
+The worst paths of release 1.1, in full, are in :doc:`r17_paths`.

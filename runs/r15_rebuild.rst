@@ -212,6 +212,9 @@ run reproduced a failure, so neither the netlist nor the load alone is
 shown to decide the outcome. What the failing full runs shared is that
 other jobs ran beside them (a second sign-off run, the views, the checks,
 a CI checkout); the full runs are made alone on the machine from here on.
+Keeping the flops' names through synthesis (``signoff help logic``, equiv
+and rtl) is left for the next implementation. It is not applied to release
+1.0, whose netlist it would change.
 
 The ECO round again, with the changed route script
 --------------------------------------------------

@@ -13,7 +13,7 @@ CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,3_place.odb 4_c
 LATENCY_NETLIST ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,1_2_yosys.v 6_final.v)))
 VT_DESIGN ?= $(or $(CHECK_ODB),$(CHECK_RESULTS)/1_2_yosys.v)
 
-.PHONY: eco-netlist checks checks-fail xstate xstate-fails scan-flush scan-flush-fails bank-latency bank-latency-fails \
+.PHONY: eco-netlist eco-netlist-fails checks checks-fail xstate xstate-fails scan-flush scan-flush-fails bank-latency bank-latency-fails \
 	return-slack return-slack-fails slvt-share slvt-share-fails clock-report clock-report-fails
 
 checks: xstate scan-flush bank-latency return-slack slvt-share clock-report
@@ -184,3 +184,39 @@ eco-netlist:
 	mkdir -p $(CHECKS)
 	openroad -python -exit scripts/eco_netlist_check.py $(ECO_NETLIST_SOURCE) $(CHECK_RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/eco_netlist.log
 	tail -n 1 $(CHECKS)/eco_netlist.log | grep -q '^PASS eco netlist'
+
+# The same pair, and a copy of the ECO database with two input nets of one
+# cell exchanged (tests/flow/eco_netlist_fails.py).
+eco-netlist-fails:
+	@test -f "$(ECO_NETLIST_SOURCE)" -a -f "$(CHECK_RESULTS)/6_final.odb" || { echo "FAIL eco netlist: no source or ECO database for $(VARIANT)"; exit 1; }
+	mkdir -p $(CHECKS)
+	openroad -python -exit tests/flow/eco_netlist_fails.py $(CHECKS)/eco_netlist_damaged $(ECO_NETLIST_SOURCE) \
+		$(CHECK_RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/eco_netlist_fails.log
+	tail -n 1 $(CHECKS)/eco_netlist_fails.log | grep -q '^PASS'
+
+# WORST ENDPOINTS
+# Setup of a routed database at one corner, with libraries, parasitics and
+# constraints read in the order of sign-off's session: the worst endpoints
+# with their unit, the failing endpoints and their total by unit, and the
+# clock arrival of the worst paths. WORST_SPEF can name sign-off's own
+# extraction. WORST_PERIOD times the same database at another
+# period, from a copy of the constraints in which only the clock's -period
+# differs.
+WORST_ODB ?= $(CHECK_RESULTS)/6_final.odb
+WORST_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+WORST_SDC ?= constraints/ccp_func.sdc
+WORST_CORNER ?= SS
+WORST_PERIOD ?=
+WORST_COUNT ?= 20
+WORST_CLOCK_PATHS ?= 10
+WORST_DIR ?= $(CHECKS)/worst_endpoints
+WORST_LOG = $(WORST_DIR)/worst_endpoints_$(or $(VARIANT),base)_$(WORST_CORNER)$(if $(WORST_PERIOD),_$(WORST_PERIOD)).txt
+
+.PHONY: worst-endpoints
+
+worst-endpoints:
+	mkdir -p $(WORST_DIR)
+	WORST_ODB=$(WORST_ODB) WORST_SPEF=$(WORST_SPEF) WORST_SDC=$(WORST_SDC) WORST_CORNER=$(WORST_CORNER) \
+		WORST_PERIOD=$(WORST_PERIOD) WORST_COUNT=$(WORST_COUNT) WORST_CLOCK_PATHS=$(WORST_CLOCK_PATHS) \
+		WORST_DIR=$(WORST_DIR) $(CHECK_OPENROAD) scripts/worst_endpoints.tcl 2>&1 | tee $(WORST_LOG)
+	grep -q '^worst setup slack' $(WORST_LOG)

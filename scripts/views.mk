@@ -1,15 +1,32 @@
 # HAND-OFF VIEWS
-# Each view is written from the final database of VARIANT in a session of
-# its own. VIEW_ODB can name another database of the same design.
-VIEWS ?= build/views
-VIEW_ODB ?= $(RESULTS)/6_final.odb
-VIEW_GDS ?= $(RESULTS)/6_final.gds
+# Each view is written in a session of its own from the signed-off database
+# of release VIEW_RELEASE, into a folder of that release. VIEW_ODB and
+# VIEW_GDS can name a copy of it, or another database of the same design.
+VIEW_RELEASE ?= 1.1
+
+# RELEASES
+VIEW_VARIANT_1.0 = base_eco
+VIEW_VARIANT_1.1 = base_eco11
+VIEW_VARIANT = $(VIEW_VARIANT_$(VIEW_RELEASE))
+ifeq ($(VIEW_VARIANT),)
+$(error VIEW_RELEASE=$(VIEW_RELEASE) is not a release with views, use 1.0 or 1.1)
+endif
+
+VIEWS ?= build/views/$(VIEW_RELEASE)
+VIEW_ODB ?= build/ccp/results/asap7/ccp/$(VIEW_VARIANT)/6_final.odb
+VIEW_GDS ?= build/ccp/results/asap7/ccp/$(VIEW_VARIANT)/6_final.gds
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 
+# The sessions log under the release's variant, or under VARIANT where it is
+# given, so that the views of a copy keep their logs apart.
+VIEW_LOG_VARIANT = $(if $(filter file,$(origin VARIANT)),$(VIEW_VARIANT),$(VARIANT))
+
 # The platform's typical list is named for the flow's own corner names, so
 # the sub-make expands it for the typical corner.
-VIEW_RUN = VIEW_ODB=$(VIEW_ODB) VIEW_PLACEMENT_ESTIMATE=$(if $(VIEW_ESTIMATE),1,0) $(ORFS) run \
+VIEW_RUN = VIEW_ODB=$(VIEW_ODB) VIEW_PLACEMENT_ESTIMATE=$(if $(VIEW_ESTIMATE),1,0) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/ccp \
+	FLOW_VARIANT=$(VIEW_LOG_VARIANT) NUM_CORES=$(NUM_CORES) run \
 	RUN_SCRIPT=$< 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 VIEW_FILES = $(addprefix $(VIEWS)/,ccp.gds ccp.lef ccp.v ccp_pg.v ccp_pins.txt ccp_ir.rpt \

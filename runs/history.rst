@@ -1,0 +1,23 @@
+History outside the runs
+========================
+
+Figures that belong to no single run of the table.
+
+CI time
+-------
+
+``make ci`` runs the sign-off half and the flow half side by side. The flow
+half is the longer one, and synthesis is over a third of it. Commit
+``a7256f3`` made two changes to it: the three checks of the placed design
+run beside the early run, and CI's placement leaves out the wirelength
+improvement pass. Clean clones with an empty ``HOME``, at three threads for
+each half, took:
+
+=========================  ===================================  ======
+clone                      machine load                         time
+=========================  ===================================  ======
+without the two changes    about 5                              731 s
+without the two changes    15                                   915 s
+with the two changes       15                                   843 s
+commit ``c129275``         beside a release 1.1 round           720 s
+=========================  ===================================  ======
