@@ -215,3 +215,35 @@ E7   A descriptor with reserved bits that transfers at the  minor     The reset 
      flag one edge later, and the reset run masked bit 2,             which ``desc_ready`` is high after it.                     cases; fails on the release RTL
      so its reset value was never checked.
 ===  =====================================================  ========  =========================================================  ====================================
+
+Release 2.0 plan review
+-----------------------
+
+The plan of the 1.12 GHz grade (the specification's plan, Release 2.0) was
+reviewed with the requirements and the proposed limits, working the grade's
+budgets, modes and drop-in claim through. A run marked "not yet run" is
+still to be made.
+
+====  =====================================================  ========  =========================================================  ====================================
+id    failing case                                           severity  fix                                                        test or run
+====  =====================================================  ========  =========================================================  ====================================
+G2.1  One locked bench at a fixed 943 ps would run the       serious   No fault: the bench reads +period_ns, which sign-off       signoff run signoff/ccp_fast.toml
+      grade's workload 5.6% slow against 892 ps, so the                takes from the configuration's design file. The grade has  --only lock,design,bench: bench runs
+      power check, which wants the signed-off period within            a design file of its own (make fast-design) whose clock    with +period_ns=0.892, pass (in CI);
+      1%, and then the IR check would fail for one of the              is 0.892 ns, so its bench and power workload run at 892    release 1.1's bench at 943 ps passed
+      two grades.                                                      ps.                                                        in r17; the grade's power item: not
+                                                                                                                                  yet run
+G2.2  [frozen] holds ports, pins, pin order and outline      moderate  The project's floorplan check (make                        passes on release 1.1's database, on
+      only, so a north bank moved by a channel or flipped              check-floorplan-release) compares each bank's origin and   release 1.0's floorplan to final
+      from MY to R0 would pass, while the return margin and            orientation, the straps and the supply pins with release   databases, on CI's floorplan and on
+      the drop rest on the bank places and the straps.                 1.1's database, kept in flow/floorplan_release11.txt. The  the grade's floorplan and
+                                                                       channels are 17.52 um wide, and the check compares exact   global-route databases (r19); make
+                                                                       database units, so any move fails.                         check-floorplan-release-fails fails
+                                                                                                                                  copies with a bank moved 12.5 um, a
+                                                                                                                                  bank flipped, a strap removed and a
+                                                                                                                                  supply pin moved (in CI)
+G2.3  893 ps is 1.1198 GHz, so a path at +0.1 ps at 893 ps   minor     The locked period is 0.892 ns. The grade's constraints     limits 0.892 ns in the lock check;
+      fails at 1.12 GHz.                                               are release 1.1's with only the period changed (make       bench at 0.892 ns; sign-off timing
+                                                                       fast-design writes them), and the inside budgets become    of the grade at 892 ps: not yet run
+                                                                       482, 442, 392 and 352 ps.
+====  =====================================================  ========  =========================================================  ====================================

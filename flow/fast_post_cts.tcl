@@ -1,0 +1,2 @@
+source flow/gate_balance.tcl
+source flow/post_cts.tcl

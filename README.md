@@ -16,7 +16,7 @@ r17), M2 blue, M3 green and M4 orange, with the banks at the top and bottom
 edges, drawn by KLayout (`scripts/layout_routed_picture.py`).
 
 Releases 1.0 and 1.1 are signed off. Release 2.0, the 1.12 GHz grade, is in
-progress and not signed off. One project row stands in `signoff/pending`.
+progress and not signed off. Two project rows stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -67,14 +67,18 @@ with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
   and `--release` (29 passed). Its hand-off views are described in
   [doc/integration.rst](doc/integration.rst), and the paths that bound it
   are printed in full in [runs/r17_paths.rst](runs/r17_paths.rst).
-- **2.0**, the 1.12 GHz grade (`signoff/ccp_fast.toml`), is in progress
-  and not signed off.
+- **2.0**, the 1.12 GHz grade (`signoff/ccp_fast.toml`, flow variant
+  `fast`), is in progress and not signed off. Release 1.1 timed at 892 ps
+  failed by 46.5 ps ([runs/r18_fast_picture.rst](runs/r18_fast_picture.rst));
+  the first implementation reached +7.0 ps at global route (run r19) and is
+  being routed.
 
 ## Open items
 
-`signoff/pending` holds one row:
+`signoff/pending` holds two project rows:
 
     ccp_rtl_outcome       release 1.0: the rtl check failed in 2 of 6 full runs on the released netlist (3,188 and 3,189 registers), both with other jobs beside them; eight --only rtl runs (four on a placed stand-in, four on r15's signed-off database, at light load, side by side and beside a second signoff run) and r15's full run passed with equal points, so the cause is not found; sign-off runs alone on the machine
+    ccp_fast_release      release 2.0 (1.12 GHz grade, signoff/ccp_fast.toml): not signed off; no full sign-off run of the grade yet; run r19 reached +7.0 ps at global route and its database is being routed
 
 ## Building and testing
 
