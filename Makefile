@@ -63,6 +63,7 @@ STAMPS = build/ccp/stamps/$(VARIANT)
 FLOW_STAGES = synth floorplan place cts grt route final
 SIGNOFF_STAGES = $(FLOW_STAGES) eco checks
 ECO11_STAGES = eco11synth eco11 eco11checks
+FAST_STAGES = $(FLOW_STAGES) eco
 
 # Threads are fixed per stage, so that a rebuild repeats the release's
 # database. The release ran the router at twelve threads and the rest at
@@ -231,7 +232,8 @@ eco-check: $(ECO_SOURCE)
 # Both releases from a clean checkout: the flow to GDS, the ECO round and the
 # project's own checks on its result (release 1.0), then the patched copy,
 # its synthesis, the functional ECO on the release database and its checks
-# (release 1.1), and a sign-off run of each, one after the other. A run whose
+# (release 1.1), then the 1.12 GHz grade's own flow, ECO round and checks
+# (release 2.0), and a sign-off run of each, one after the other. A run whose
 # rtl check fails leaves that folder in build/keep/rtl before the next run
 # empties it (scripts/keep_rtl.sh).
 SIGNOFF_JOBS = 8
@@ -244,6 +246,11 @@ signoff:
 		status=$$?; scripts/keep_rtl.sh build/signoff/ccp && exit $$status
 	signoff run signoff/ccp_eco.toml -D variant=$(ECO11_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/ccp_eco; \
 		status=$$?; scripts/keep_rtl.sh build/signoff/ccp_eco && exit $$status
+	$(MAKE) --no-print-directory fast-design
+	for stage in $(FAST_STAGES); do $(MAKE) --no-print-directory stage-$$stage VARIANT=fast || exit 1; done
+	$(MAKE) --no-print-directory fast-checks
+	signoff run signoff/ccp_fast.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccp_fast; \
+		status=$$?; scripts/keep_rtl.sh build/signoff/ccp_fast && exit $$status
 
 # CHECKS ON THE PLACED DESIGN
 check-flow: place

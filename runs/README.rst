@@ -31,7 +31,7 @@ r17    8711a78   ECO 1.1, SIGNOFF PASS   +4.5        0            +1.1    0     
 r18    66f45ed   r17 timed at 892 ps     -46.5       -13,059      +1.1    n/a       n/a       20,698      :doc:`r18_fast_picture`
 r19    66f45ed   global route            +7.0        0            +5.2    0         n/a       20,698      :doc:`r19_fast_first`
 r20    66f45ed   placement, ABC delay    -137.6      -23,276      ideal   n/a       n/a       21,970      :doc:`r20_synth_probe`
-r21    66f45ed   global route            +5.6        0            +5.0    0         n/a       20,698      :doc:`r21_fast_gates`
+r21    0bf50df   global route            +5.6        0            +5.0    0         n/a       20,698      :doc:`r21_fast_gates`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the

@@ -89,6 +89,7 @@ scan-flush-fails:
 # into the netlist instead, and no setup or hold window is checked.
 LATENCY_DIR ?= $(CHECKS)/latency
 LATENCY_MODELS ?= tests/sim/fakeram7_256x32.v
+LATENCY_BENCH ?= tests/sim/ccp_latency_tb.sv
 LATENCY_SDF ?= $(if $(filter %5_route.odb %6_final.odb,$(CHECK_ODB)),$(CHECKS)/latency_sdf/ccp.sdf)
 LATENCY_SIMULATED ?= $(if $(LATENCY_SDF),$(basename $(LATENCY_SDF)).v,$(LATENCY_NETLIST))
 LATENCY_STROBE ?= 800
@@ -107,7 +108,7 @@ bank-latency: $(LATENCY_SDF)
 	mkdir -p $(LATENCY_DIR)
 	python3 scripts/latency_probes.py $(LATENCY_SIMULATED) $(LATENCY_DIR) $(LATENCY_SDF)
 	iverilog -g2012 -I $(LATENCY_DIR) -o $(LATENCY_DIR)/latency.vvp \
-		-s ccp_latency_tb tests/sim/ccp_latency_tb.sv $(LATENCY_DIR)/simulated.v $(LATENCY_MODELS) $(CELL_MODELS) \
+		-s ccp_latency_tb $(LATENCY_BENCH) $(LATENCY_DIR)/simulated.v $(LATENCY_MODELS) $(CELL_MODELS) \
 		> $(LATENCY_DIR)/compile.log 2>&1 \
 		|| { grep -v 'ifnone\|Timing checks' $(LATENCY_DIR)/compile.log | head -20; echo "FAIL bank latency: Icarus cannot compile the netlist"; exit 1; }
 ifeq ($(LATENCY_SDF),)

@@ -11,6 +11,7 @@ FAST_PERIOD_NS = 0.892
 FAST_PERIOD_PS = 892
 FAST_FUNC_SDC = $(FAST_COPY)/ccp_func.sdc
 FAST_FLOW_SDC = $(FAST_COPY)/ccp_flow.sdc
+FAST_LATENCY_BENCH = $(FAST_COPY)/ccp_latency_tb.sv
 FAST_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO11_COPY)/design.json'))['files']))" 2>/dev/null)
 
 define FAST_DESIGN_WRITE
@@ -42,4 +43,26 @@ fast-design: eco11-copy
 	grep -q '^create_clock -name clk -period $(FAST_PERIOD_PS) ' $(FAST_FUNC_SDC).new || { echo "fast-design: no 943 ps clock in constraints/ccp_func.sdc"; exit 1; }
 	sed 's#^source constraints/ccp_func.sdc$$#source $(FAST_FUNC_SDC)#' constraints/ccp_flow.sdc > $(FAST_FLOW_SDC).new
 	grep -q '^source $(FAST_FUNC_SDC)$$' $(FAST_FLOW_SDC).new || { echo "fast-design: constraints/ccp_flow.sdc does not source ccp_func.sdc"; exit 1; }
-	for file in $(FAST_FUNC_SDC) $(FAST_FLOW_SDC); do cmp -s $$file.new $$file && rm $$file.new || mv $$file.new $$file; done
+	sed 's/^\( *localparam realtime PERIOD = \)0\.943;/\1$(FAST_PERIOD_NS);/' tests/sim/ccp_latency_tb.sv > $(FAST_LATENCY_BENCH).new
+	grep -q 'localparam realtime PERIOD = $(FAST_PERIOD_NS);' $(FAST_LATENCY_BENCH).new || { echo "fast-design: no 0.943 ns period in the latency bench"; exit 1; }
+	for file in $(FAST_FUNC_SDC) $(FAST_FLOW_SDC) $(FAST_LATENCY_BENCH); do cmp -s $$file.new $$file && rm $$file.new || mv $$file.new $$file; done
+
+# CHECKS OF THE GRADE
+# The project's checks on the grade's ECO database, timed at 892 ps: the
+# return slack and the clock report read the grade's constraints, and the
+# bank latency runs a copy of its bench with the grade's period, its strobe
+# 750 ps after each edge (800 at 943 ps), on the slow corner's routed
+# delays. The four-state run is release 1.1's RTL, which the grade keeps.
+FAST_ECO_VARIANT = fast_eco
+FAST_CHECKS = build/checks_fast
+FAST_LATENCY_STROBE = 750
+
+.PHONY: fast-checks
+
+fast-checks: fast-design
+	$(MAKE) --no-print-directory scan-flush bank-latency return-slack slvt-share clock-report VARIANT=$(FAST_ECO_VARIANT) \
+		CHECKS=$(FAST_CHECKS) CHECK_SDC=$(FAST_FUNC_SDC) LATENCY_BENCH=$(FAST_LATENCY_BENCH) \
+		LATENCY_STROBE=$(FAST_LATENCY_STROBE)
+	$(MAKE) --no-print-directory eco11-xstate ECO11_XSTATE=$(FAST_CHECKS)/xstate
+	$(MAKE) --no-print-directory check-floorplan-release \
+		FLOORPLAN_ODB=build/ccp/results/asap7/ccp/$(FAST_ECO_VARIANT)/6_final.odb
