@@ -486,6 +486,22 @@ setup, which has over 400 ps to spare, and adds to the return path.
 The block is one flat level with no hardened partition inside, so its timing
 at sign-off is already flat timing of the whole block.
 
+At 892 ps (the 1.12 GHz grade) the spread of the gated branches costs setup,
+not hold. Timed at 892 ps, release 1.1's failing paths all launch from a
+later clock than they capture (run r18). The tree builder gives the
+free-running registers a tree of their own and the clock gates another,
+which part at the clock port, so a path from a free-running register into a
+gated group gets no reconvergence credit and pays 5% OCV on both insertions
+(about 59 ps on such paths, 23 to 28 ps within one tree). No failing path
+runs from a gated group into a free-running register. For the grade we
+therefore balance on purpose: ``flow/gate_balance.tcl`` delays each gated
+group that arrives earlier than the free-running registers' mean at SS by a
+chain of ``BUFx4`` at its gate's clock pin, until it is within 8 ps of the
+mean, and the tree's buffers are SLVT to shorten the insertion. A group that
+arrives late is left as it is, since a gate can only be delayed. The first
+implementation (run r19) kept the release's tree, and the balanced tree
+(run r21) has been taken to global routing only.
+
 Throughput
 ----------
 

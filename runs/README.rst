@@ -29,7 +29,7 @@ r15c   c129275   ECO 1.0 again, equal    +4.5        0            +0.6    0     
 r16    f4fb105   ECO 1.1, stopped route  n/a         n/a          n/a     n/a       5         n/a         :doc:`r15_eco11`
 r17    8711a78   ECO 1.1, SIGNOFF PASS   +4.5        0            +1.1    0         0         n/a         :doc:`r15_eco11`, :doc:`r17_paths`
 r18    66f45ed   r17 timed at 892 ps     -46.5       -13,059      +1.1    n/a       n/a       20,698      :doc:`r18_fast_picture`
-r19    66f45ed   global route            +7.0        0            +5.2    0         n/a       20,698      :doc:`r19_fast_first`
+r19    41303ae   ECO, sign-off 2 fails   +10.0       0            +1.1    0         0         20,698      :doc:`r19_fast_first`
 r20    66f45ed   placement, ABC delay    -137.6      -23,276      ideal   n/a       n/a       21,970      :doc:`r20_synth_probe`
 r21    0bf50df   global route            +5.6        0            +5.0    0         n/a       20,698      :doc:`r21_fast_gates`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
@@ -96,8 +96,10 @@ cells grey), drawn by ``openroad -python scripts/layout_picture.py``.
 r18 is release 1.1's routed database timed at 892 ps with sign-off's
 parasitics of r17; its hold figure is r17's, since the period does not
 enter a hold check. r19 and r21 are the first and second implementations
-of the 1.12 GHz grade; their figures are the flow's at global route (setup
-after the hold repair, hold the hold repair's last figure), and r21 ran
+of the 1.12 GHz grade; r19's figures are those of its sign-off run on the
+ECO database (27 passed, electrical and clocks failed), r21's the flow's
+at global route (setup after the hold repair, hold the hold repair's last
+figure), and r21 ran
 from r19's placement with its tree built anew. r20 is a synthesis probe,
 judged at placement with ideal clocks and not taken further.
 

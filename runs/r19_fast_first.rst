@@ -84,4 +84,79 @@ Detailed route
 --------------
 
 ``make stage-route VARIANT=fast`` (twelve threads, 64 passes at most,
-alone on the machine) started on this database at 16:28.
+alone on the machine) routed the global-route database in 7,419 s with a
+peak of 42.2 GB. The router's markers after each pass: 30,123, 3,752,
+2,633, 42, 5, 5 and 0 (release 1.0 in r15: 31,736 after the first pass,
+9,942 s). ``make stage-final`` then took 357 s.
+
+ECO round
+---------
+
+``make stage-eco VARIANT=fast`` ran release 1.0's round (``flow/eco.tcl``)
+unchanged on the routed database, with its own extraction, in 2,576 s
+(peak 20.9 GB):
+
+=====================================  ==========  ==========  ==========
+timing on the round's extraction       setup (ps)  TNS (ps)    hold (ps)
+=====================================  ==========  ==========  ==========
+routed database                        -30.95      -319.4      -2.27
+after the flavour round                +10.01      0           -2.41
+after the patch round                  +10.01      0           +1.09
+=====================================  ==========  ==========  ==========
+
+76 cells changed: 49 flavour swaps for setup and 24 for slew (to SLVT,
+no wire moved), buffers at three scan inputs, one slew buffer and two hold
+buffers. The 12 nets whose pins changed were routed with every other wire
+held. The first route left one short on M2 against a held net, which was
+released and routed again; the third route's rule check found no marker on
+a changed net, and 358 markers between held wires alone, which the round
+leaves to sign-off's routing check.
+
+The routed database lost 38 ps between global route (+7.0 ps on the
+flow's estimate) and the round's extraction (-30.95 ps), as release 1.0
+did (-0.3 ps to -32.8 ps at sign-off, r14).
+
+Sign-off
+--------
+
+``signoff run signoff/ccp_fast.toml --record -j 8 --out
+build/signoff/ccp_fast`` on the round's database (``fast_eco``), alone on
+the machine, 2,262 s: SIGNOFF FAIL, 27 passed, two checks failed::
+
+    FAIL  electrical   7 of 13 items passed
+            fail capacitance/func/SS: 1 pins over; worst _098774_/Y 23.76 fF (at most 23.04)
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 61.119 ps (at most 60), u_apply.component_coefficients[99]$_DFF_P_/CLK; 5 of 16572 pins over
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed, 2247 s
+    SIGNOFF FAIL ccp_fast (not signed off): 27 passed; failed: clocks, electrical
+
+Timing at 892 ps is met in every mode and corner. The capacitance miss is
+the AOI21 behind the round's slew buffer, whose load sign-off's extraction
+puts 0.7 fF over the cell's limit, and the clock slew miss lies at TT only,
+1.1 ps over on five registers of one leaf. Both stand in
+``signoff/pending`` until a further round on this database fixes them.
+
+=================================  ========================  ========================
+figure                             release 1.1 (r17)         grade (r19)
+=================================  ========================  ========================
+period                             943 ps                    892 ps
+setup, func, SS / TT / FF          +4.53 / +174.2 / +234.7   +10.03 / +123.1 / +178.2
+hold, func, SS / TT / FF           +10.8 / +3.8 / +1.1       +12.6 / +10.1 / +1.1
+setup, shift, SS / TT / FF         +6,626.8 / 6,741.2 /      +6,656.5 / 6,759.9 /
+                                   6,801.7                   6,805.9
+hold, shift, SS / TT / FF          +10.8 / +3.8 / +1.1       +12.6 / +10.1 / +1.1
+clock slew, TT (limit 60 ps)       passed                    61.1 ps, 5 pins over
+IR drop                            1.17% / 1.34%             1.41% (worst rail)
+power at TT, workload              132.29 mW                 137.27 mW
+SLVT share at global route         not counted               12.0% of 99,029
+placed cells                       98,023                    99,035
+utilization                        58.93%                    59.23%
+wire length                        847,560 um                822,927 um
+timed endpoints                    68,914                    68,914
+router time, peak memory           r15: 9,942 s, 41.5 GB     7,419 s, 42.2 GB
+=================================  ========================  ========================
+
+The SLVT share at sign-off, the hold buffers of the final database, the
+project's checks (``make fast-checks``) and the ``--release`` run were not
+run in this session.

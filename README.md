@@ -16,7 +16,7 @@ r17), M2 blue, M3 green and M4 orange, with the banks at the top and bottom
 edges, drawn by KLayout (`scripts/layout_routed_picture.py`).
 
 Releases 1.0 and 1.1 are signed off. Release 2.0, the 1.12 GHz grade, is in
-progress and not signed off. Two project rows stand in `signoff/pending`.
+progress and not signed off: its full sign-off run (r19) failed two checks, which stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,29 +25,29 @@ figures again ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)), and run r17
 is release 1.1 ([runs/r15_eco11.rst](runs/r15_eco11.rst)). Slack is taken
 with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
 
-| target | bound | release 1.0 | release 1.1 |
-|---|---|---|---|
-| setup, func, SS | 943 ps, no violation | +4.53 ps on 68,906 endpoints (r14_eco) | +4.53 ps on 68,914 endpoints (r17) |
-| setup, func, TT and FF | no violation | +174.0 and +234.2 ps (r14_eco) | +174.2 and +234.7 ps (r17) |
-| setup, shift at 100 MHz, SS | no violation | +6,627.2 ps (r15) | +6,626.8 ps (r17) |
-| hold, both modes, FF, TT and SS | no violation | +0.6, +8.9 and +16.6 ps (r14_eco) | +1.1, +3.8 and +10.8 ps (r17) |
-| worst slew, SS | 320 ps (sign-off) | 315.2 ps (r15) | 315.2 ps (r17) |
-| throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 2,176 (3,264 at 6 MACs, r14_eco) | 2,176 (3,264 at 6 MACs, r17) |
-| synthesized cells | about 52,000 (estimate), at most 104,000 | 93,910 (r14_eco) | 94,758 (r17) |
-| placed cells | | 97,943 (r14_eco) | 98,023 (r17) |
-| memories | 22 of 256 x 32 | 22 `fakeram7_256x32` (r06) | unchanged (r17) |
-| die | 39,919 to 39,921 um2, aspect within 1.25 | 39,920 um2, 199.80 um square (r06, r14_eco) | 39,920 um2 (r17) |
-| utilization | 56% at the start | 55.9% at the start (r06), 58.91% placed (r15) | 58.93% placed (r17) |
-| bank access latency, equal for every bank | at most 4 cycles | 3 cycles for all 48 requester and bank pairs (r14_eco, r15) | 3 cycles for all 48 pairs (r17) |
-| SLVT share | at most 35% of cells | 10.7% of 97,943 (r14_eco) | 10.7% of 98,023 (r17) |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7, no overflow at global route, M2 at 54.50% and M7 at 4.46% (r15) | routing check passed (r17) |
-| static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS (r14_eco) | 1.17% and 1.34% (r17) |
-| power at TT, workload | not limited | 132.28 mW (r14_eco) | 132.29 mW (r17) |
-| routing, DRC and LVS | clean | 0 rule violations, shorts or opens, LVS and DRC passed (r14_eco). DRC runs 80 of the 400 windows and leaves 44,703 markers in 17 rules that stock blocks break unjudged (r14). | passed (r17) |
-| scan chains | 16, all flush | 16 flush, 16,570 flops (r15) | 16 flush, 16,572 flops (r17) |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (r14_eco) | passed (r17) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r14_eco) | passed (r17) |
-| ECO bounds of release 1.1 | cells added 59 to 105, removed at most 10, moved 0, nets rerouted at most 247 | | 88 added, 8 removed, 0 moved, 181 nets (r17) |
+| target | bound | release 1.0 | release 1.1 | release 2.0, 1.12 GHz (not signed off) |
+|---|---|---|---|---|
+| setup, func, SS | 943 ps, no violation | +4.53 ps on 68,906 endpoints (r14_eco) | +4.53 ps on 68,914 endpoints (r17) | +10.03 ps at 892 ps on 68,914 endpoints (r19) |
+| setup, func, TT and FF | no violation | +174.0 and +234.2 ps (r14_eco) | +174.2 and +234.7 ps (r17) | +123.1 and +178.2 ps (r19) |
+| setup, shift at 100 MHz, SS | no violation | +6,627.2 ps (r15) | +6,626.8 ps (r17) | +6,656.5 ps (r19) |
+| hold, both modes, FF, TT and SS | no violation | +0.6, +8.9 and +16.6 ps (r14_eco) | +1.1, +3.8 and +10.8 ps (r17) | +1.1, +10.1 and +12.6 ps (r19) |
+| worst slew, SS | 320 ps (sign-off) | 315.2 ps (r15) | 315.2 ps (r17) | passed; clock slew at TT 61.1 ps, limit 60 (r19) |
+| throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 2,176 (3,264 at 6 MACs, r14_eco) | 2,176 (3,264 at 6 MACs, r17) | 2,176 (r19) |
+| synthesized cells | about 52,000 (estimate), at most 104,000 | 93,910 (r14_eco) | 94,758 (r17) | 94,758 (r19) |
+| placed cells | | 97,943 (r14_eco) | 98,023 (r17) | 99,035 (r19) |
+| memories | 22 of 256 x 32 | 22 `fakeram7_256x32` (r06) | unchanged (r17) | 22, at release 1.1's places (r19) |
+| die | 39,919 to 39,921 um2, aspect within 1.25 | 39,920 um2, 199.80 um square (r06, r14_eco) | 39,920 um2 (r17) | 39,920 um2 (r19) |
+| utilization | 56% at the start | 55.9% at the start (r06), 58.91% placed (r15) | 58.93% placed (r17) | 59.23% placed (r19) |
+| bank access latency, equal for every bank | at most 4 cycles | 3 cycles for all 48 requester and bank pairs (r14_eco, r15) | 3 cycles for all 48 pairs (r17) | not run |
+| SLVT share | at most 35% of cells | 10.7% of 97,943 (r14_eco) | 10.7% of 98,023 (r17) | not run |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7, no overflow at global route, M2 at 54.50% and M7 at 4.46% (r15) | routing check passed (r17) | not run |
+| static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS (r14_eco) | 1.17% and 1.34% (r17) | 1.41% worst rail (r19) |
+| power at TT, workload | not limited | 132.28 mW (r14_eco) | 132.29 mW (r17) | 137.27 mW at 892 ps (r19) |
+| routing, DRC and LVS | clean | 0 rule violations, shorts or opens, LVS and DRC passed (r14_eco). DRC runs 80 of the 400 windows and leaves 44,703 markers in 17 rules that stock blocks break unjudged (r14). | passed (r17) | passed (r19) |
+| scan chains | 16, all flush | 16 flush, 16,570 flops (r15) | 16 flush, 16,572 flops (r17) | not run |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (r14_eco) | passed (r17) | 100% of lines, 99.6% of branches (r19) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r14_eco) | passed (r17) | 29 of 30, 18 of 20 (r19) |
+| ECO bounds of release 1.1 | cells added 59 to 105, removed at most 10, moved 0, nets rerouted at most 247 | | 88 added, 8 removed, 0 moved, 181 nets (r17) | n/a |
 
 ## Releases
 
@@ -68,17 +68,21 @@ with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
   [doc/integration.rst](doc/integration.rst), and the paths that bound it
   are printed in full in [runs/r17_paths.rst](runs/r17_paths.rst).
 - **2.0**, the 1.12 GHz grade (`signoff/ccp_fast.toml`, flow variant
-  `fast`), is in progress and not signed off. Release 1.1 timed at 892 ps
-  failed by 46.5 ps ([runs/r18_fast_picture.rst](runs/r18_fast_picture.rst));
-  the first implementation reached +7.0 ps at global route (run r19) and is
-  being routed.
+  `fast`, database `fast_eco` of run r19, flow of commit `66f45ed`), is not
+  signed off. Its full run meets timing at 892 ps in every mode and corner
+  (setup +10.03 ps at SS, hold +1.1 ps at FF) and fails on one pin 0.7 fF
+  over its capacitance limit and on a clock slew of 61.1 ps at TT on five
+  registers ([runs/r19_fast_first.rst](runs/r19_fast_first.rst)). Release
+  1.1 timed at 892 ps had failed by 46.5 ps
+  ([runs/r18_fast_picture.rst](runs/r18_fast_picture.rst)).
 
 ## Open items
 
-`signoff/pending` holds two project rows:
+`signoff/pending` holds three rows, one of the project and two of the 1.12 GHz grade:
 
     ccp_rtl_outcome       release 1.0: the rtl check failed in 2 of 6 full runs on the released netlist (3,188 and 3,189 registers), both with other jobs beside them; eight --only rtl runs (four on a placed stand-in, four on r15's signed-off database, at light load, side by side and beside a second signoff run) and r15's full run passed with equal points, so the cause is not found; sign-off runs alone on the machine
-    ccp_fast_release      release 2.0 (1.12 GHz grade, signoff/ccp_fast.toml): not signed off; no full sign-off run of the grade yet; run r19 reached +7.0 ps at global route and its database is being routed
+    ccp_fast:electrical    release 2.0, run r19: one pin over its capacitance limit, _098774_/Y (AOI21x1, SLVT) at 23.76 fF against 23.04 at SS (23.89 at FF); the ECO round's own extraction saw no violation there
+    ccp_fast:clocks        release 2.0, run r19: clock slew at TT 61.1 ps against 60 at 5 of 16,572 register clock pins (worst u_apply.component_coefficients[99]); setup, hold and every other clock item pass
 
 ## Building and testing
 
