@@ -157,6 +157,13 @@ timed endpoints                    68,914                    68,914
 router time, peak memory           r15: 9,942 s, 41.5 GB     7,419 s, 42.2 GB
 =================================  ========================  ========================
 
-The SLVT share at sign-off, the hold buffers of the final database, the
-project's checks (``make fast-checks``) and the ``--release`` run were not
-run in this session.
+``make fast-checks`` on the same database (666 s, after the sign-off
+run) passed every check: scan flush of all 16 chains (1,035 and 1,036
+flops), bank latency of 3 cycles for all 48 requester and bank pairs on
+the slow corner's routed delays (operand registers change 371 to 559 ps
+after the edge, strobe at 750 ps), return slack with the worst bank (15) at
++553.2 ps at 892 ps, SLVT share 12.1% of 99,035 cells, the clock report at
+SS and FF, the four-state run of release 1.1's RTL, and the floorplan held
+to release 1.1's (22 banks, 570 straps, 37 supply pin shapes). The hold
+buffers of the final database and the ``--release`` run were not counted
+or run.
