@@ -63,7 +63,7 @@ STAMPS = build/ccp/stamps/$(VARIANT)
 FLOW_STAGES = synth floorplan place cts grt route final
 SIGNOFF_STAGES = $(FLOW_STAGES) eco checks
 ECO11_STAGES = eco11synth eco11 eco11checks
-FAST_STAGES = $(FLOW_STAGES) eco
+FAST_STAGES = $(FLOW_STAGES) eco fix
 
 # Threads are fixed per stage, so that a rebuild repeats the release's
 # database. The release ran the router at twelve threads and the rest at
@@ -81,6 +81,7 @@ STAGE_THREADS_checks = 4
 STAGE_THREADS_eco11synth = $(ECO11_THREADS)
 STAGE_THREADS_eco11 = $(ECO11_THREADS)
 STAGE_THREADS_eco11checks = 4
+STAGE_THREADS_fix = $(FAST_FIX_THREADS)
 
 STAGE_BEFORE_floorplan = synth
 STAGE_BEFORE_place = floorplan
@@ -93,6 +94,7 @@ STAGE_BEFORE_checks = eco
 STAGE_BEFORE_eco11synth = eco
 STAGE_BEFORE_eco11 = eco11synth
 STAGE_BEFORE_eco11checks = eco11
+STAGE_BEFORE_fix = eco
 
 STAGE_INPUTS_synth = $(SYNTH_SOURCES) $(FLOW_SDC)
 STAGE_INPUTS_floorplan = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.tcl flow/scan_swap.tcl \
@@ -110,6 +112,9 @@ STAGE_INPUTS_eco = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/1_2_
 	flow/final_report.tcl
 STAGE_INPUTS_checks = $(ECO_RESULTS)/6_final.odb $(RTL_FILES) scripts/checks.mk $(wildcard scripts/*.tcl scripts/*.py \
 	tests/sim/*) constraints/ccp_func.sdc
+
+STAGE_INPUTS_fix = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v flow/fast_fix.tcl \
+	flow/eco_extract.tcl flow/eco_route.py flow/eco_route_check.tcl flow/route_access.tcl
 
 STAGE_INPUTS_eco11synth = $(ECO11_COPY)/sources.sha256
 STAGE_INPUTS_eco11 = $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
@@ -130,6 +135,7 @@ STAGE_OUTPUT_checks = $(STAMPS)/checks.log
 STAGE_OUTPUT_eco11synth = $(ECO11_RESULTS)/1_2_yosys.v
 STAGE_OUTPUT_eco11 = $(ECO11_RESULTS)/6_final.gds
 STAGE_OUTPUT_eco11checks = $(STAMPS)/eco11checks.log
+STAGE_OUTPUT_fix = $(FAST_FIX_RESULTS)/6_final.gds
 
 STAGE_RUN_synth = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_synth) do-yosys-canonicalize do-yosys do-1_synth
 STAGE_RUN_floorplan = $(ORFS_AT) NUM_CORES=$(STAGE_THREADS_floorplan) do-floorplan
@@ -148,6 +154,7 @@ STAGE_RUN_eco11synth = $(MAKE) --no-print-directory eco11-synth
 STAGE_RUN_eco11 = $(MAKE) --no-print-directory eco11
 STAGE_RUN_eco11checks = set -o pipefail; $(MAKE) --no-print-directory eco11-checks eco11-netlist 2>&1 \
 	| tee $(STAMPS)/eco11checks.run && mv $(STAMPS)/eco11checks.run $(STAMPS)/eco11checks.log
+STAGE_RUN_fix = $(MAKE) --no-print-directory fast-fix-steps
 
 # The flow's scripts and the platform's settings, read by every stage.
 FLOW_SCRIPTS_SUM = find $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -maxdepth 1 -type f -print0 | sort -z \
@@ -324,10 +331,10 @@ clean:
 	rm -rf build/ccp
 
 include scripts/checks.mk
+include scripts/fast.mk
 include scripts/views.mk
 include scripts/eco11.mk
 include scripts/eco11_flow.mk
 include scripts/eco11_netlist.mk
 include scripts/digests.mk
-include scripts/fast.mk
 include scripts/floorplan_release.mk

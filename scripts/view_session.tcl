@@ -60,13 +60,23 @@ proc read_parasitics {} {
   }
 }
 
+# A release whose constraints differ from those in constraints/ names its
+# own files in VIEW_SDC_MAP, pairs of a file in constraints/ and the file
+# that stands for it (the 1.12 GHz grade's, written by make fast-design).
+proc constraint_file {sdc} {
+  if {[info exists ::env(VIEW_SDC_MAP)] && [dict exists $::env(VIEW_SDC_MAP) $sdc]} {
+    return [dict get $::env(VIEW_SDC_MAP) $sdc]
+  }
+  return $sdc
+}
+
 # The SDC picks the register that the port budgets count from by its clock
 # arrival, so the parasitics are read ahead of it. They are read once more
 # after it, because a load that the SDC sets is timed wrongly until then.
 proc read_constraints {sdc} {
   read_parasitics
   set ::clock_tree_built 1
-  read_sdc $sdc
+  read_sdc [constraint_file $sdc]
   set_propagated_clock [all_clocks]
   read_parasitics
 }

@@ -26,7 +26,7 @@ proc clock_arrival {pin side} {
 set out [open $report w]
 puts $out "ccp timing, mode $mode, corner $corner"
 puts $out "database $::env(VIEW_ODB)"
-puts $out "constraints constraints/ccp_$mode.sdc, clocks propagated, parasitics $parasitics"
+puts $out "constraints [constraint_file constraints/ccp_$mode.sdc], clocks propagated, parasitics $parasitics"
 puts $out ""
 puts $out "WORST SETUP PATH"
 close $out

@@ -7,9 +7,27 @@ VIEW_RELEASE ?= 1.1
 # RELEASES
 VIEW_VARIANT_1.0 = base_eco
 VIEW_VARIANT_1.1 = base_eco11
+VIEW_VARIANT_2.0 = fast_fix
 VIEW_VARIANT = $(VIEW_VARIANT_$(VIEW_RELEASE))
 ifeq ($(VIEW_VARIANT),)
-$(error VIEW_RELEASE=$(VIEW_RELEASE) is not a release with views, use 1.0 or 1.1)
+$(error VIEW_RELEASE=$(VIEW_RELEASE) is not a release with views, use 1.0, 1.1 or 2.0)
+endif
+
+# The 1.12 GHz grade (release 2.0) reads its own functional constraints and
+# those of its views, which make fast-design writes with the grade's period;
+# the other files are the releases'. The sessions read them through
+# VIEW_SDC_MAP (scripts/view_session.tcl). make fast-design comes first.
+ifeq ($(VIEW_RELEASE),2.0)
+VIEW_CONFIG = flow/fast.mk
+VIEW_FUNC_SDC = $(FAST_FUNC_SDC)
+VIEW_VIEWS_SDC = $(FAST_VIEWS_SDC)
+VIEW_FLOW_SDC = $(FAST_FLOW_SDC)
+export VIEW_SDC_MAP = constraints/ccp_func.sdc $(FAST_FUNC_SDC) constraints/ccp_views.sdc $(FAST_VIEWS_SDC)
+else
+VIEW_CONFIG = flow/config.mk
+VIEW_FUNC_SDC = constraints/ccp_func.sdc
+VIEW_VIEWS_SDC = constraints/ccp_views.sdc
+VIEW_FLOW_SDC = constraints/ccp_flow.sdc
 endif
 
 VIEWS ?= build/views/$(VIEW_RELEASE)
@@ -25,7 +43,7 @@ VIEW_LOG_VARIANT = $(if $(filter file,$(origin VARIANT)),$(VIEW_VARIANT),$(VARIA
 # The platform's typical list is named for the flow's own corner names, so
 # the sub-make expands it for the typical corner.
 VIEW_RUN = VIEW_ODB=$(VIEW_ODB) VIEW_PLACEMENT_ESTIMATE=$(if $(VIEW_ESTIMATE),1,0) \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/ccp \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEW_CONFIG) WORK_HOME=build/ccp \
 	FLOW_VARIANT=$(VIEW_LOG_VARIANT) NUM_CORES=$(NUM_CORES) run \
 	RUN_SCRIPT=$< 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
@@ -87,12 +105,12 @@ $(VIEWS)/ccp_%.spef: scripts/view_spef.tcl $(VIEW_ODB)
 	VIEW_FILE=$@ $(VIEW_RUN) RUN_LOG_NAME_STEM=view_spef_$*
 
 # TIMING MODELS AND CONSTRAINTS BY CORNER
-$(VIEWS)/ccp_%.lib: scripts/view_liberty.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_views.sdc \
-		constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_ports.sdc
+$(VIEWS)/ccp_%.lib: scripts/view_liberty.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) $(VIEW_VIEWS_SDC) \
+		$(VIEW_FLOW_SDC) $(VIEW_FUNC_SDC) constraints/ccp_ports.sdc
 	mkdir -p $(VIEWS)
 	VIEW_FILE=$@ VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_liberty_$*
 
-$(VIEWS)/ccp_func_%.sdc: scripts/view_sdc.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_func.sdc \
+$(VIEWS)/ccp_func_%.sdc: scripts/view_sdc.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) $(VIEW_FUNC_SDC) \
 		constraints/ccp_ports.sdc
 	mkdir -p $(VIEWS)
 	VIEW_FILE=$@ VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_func_$*
@@ -103,7 +121,7 @@ $(VIEWS)/ccp_shift_%.sdc: scripts/view_sdc.tcl $(VIEW_SESSION) $(VIEW_PARASITICS
 	VIEW_FILE=$@ VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_sdc_shift_$*
 
 # REPORTS
-$(VIEWS)/ccp_timing_func_%.rpt: scripts/view_timing.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) constraints/ccp_func.sdc \
+$(VIEWS)/ccp_timing_func_%.rpt: scripts/view_timing.tcl $(VIEW_SESSION) $(VIEW_PARASITICS) $(VIEW_FUNC_SDC) \
 		constraints/ccp_ports.sdc
 	mkdir -p $(VIEWS)
 	VIEW_FILE=$@ VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_timing_func_$*
@@ -114,7 +132,7 @@ $(VIEWS)/ccp_timing_shift_%.rpt: scripts/view_timing.tcl $(VIEW_SESSION) $(VIEW_
 	VIEW_FILE=$@ VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) RUN_LOG_NAME_STEM=view_timing_shift_$*
 
 # Static drop at the typical corner, the corner of sign-off's power check.
-$(VIEWS)/ccp_ir.rpt: scripts/view_ir.tcl $(VIEW_SESSION) $(subst %,typical,$(VIEW_PARASITICS)) constraints/ccp_func.sdc \
+$(VIEWS)/ccp_ir.rpt: scripts/view_ir.tcl $(VIEW_SESSION) $(subst %,typical,$(VIEW_PARASITICS)) $(VIEW_FUNC_SDC) \
 		constraints/ccp_ports.sdc flow/final_report.tcl
 	mkdir -p $(VIEWS)
 	VIEW_FILE=$@ VIEW_CORNER=typical VIEW_SPEF=$(VIEWS)/ccp_typical.spef $(VIEW_RUN) RUN_LOG_NAME_STEM=view_ir

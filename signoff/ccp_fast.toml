@@ -7,9 +7,10 @@ design = "build/fast/design.json"
 patience = 4
 
 [vars]
-variant = "fast_eco"
+variant = "fast_fix"
 
-# The grade's own synthesis and the database of its ECO round.
+# The grade's own synthesis and the database of its second ECO round
+# (flow/fast_fix.tcl on the first round's).
 [files]
 synth = "build/ccp/results/asap7/ccp/$variant/1_2_yosys.v"
 odb = "build/ccp/results/asap7/ccp/$variant/6_final.odb"
