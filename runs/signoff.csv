@@ -31,16 +31,16 @@ ccp_eco,timed_endpoints,68914
 ccp_eco,wire_length_um,847560
 ccp_fast,bench_block_cycles,3264
 ccp_fast,bench_stat_macs,6
-ccp_fast,cell_area_um2,15109.2
+ccp_fast,cell_area_um2,15109.8
 ccp_fast,core_area_um2,38848.4
 ccp_fast,die_area_um2,39920
 ccp_fast,excepted_endpoints,0
 ccp_fast,exceptions,2
 ccp_fast,hold_slack_ns,0.001092
 ccp_fast,period_ns,0.892
-ccp_fast,power_mw,137.274
+ccp_fast,power_mw,137.275
 ccp_fast,scaled_block_cycles,2176
-ccp_fast,setup_slack_ns,0.010026
+ccp_fast,setup_slack_ns,0.010027
 ccp_fast,synth_cells,94758
 ccp_fast,timed_endpoints,68914
-ccp_fast,wire_length_um,822927
+ccp_fast,wire_length_um,822890
