@@ -500,7 +500,16 @@ chain of ``BUFx4`` at its gate's clock pin, until it is within 8 ps of the
 mean, and the tree's buffers are SLVT to shorten the insertion. A group that
 arrives late is left as it is, since a gate can only be delayed. The first
 implementation (run r19) kept the release's tree, and the balanced tree
-(run r21) has been taken to global routing only.
+(run r21) has been taken to global routing only, where it started the
+setup repair at -26.9 ps instead of -62.7 but ended at the same margin
+(+5.6 ps after the hold repair, against r19's +7.0) with more SLVT cells
+(13.8% against 12.0%). The released grade is therefore r19's
+implementation with the release's tree, gated branches not balanced: the
+setup that their spread costs was recovered by the flow's repair and the
+ECO rounds, and timing is met at every corner (runs r19 and r22). Two of
+its leaves are split by the second ECO round (``flow/fast_fix.tcl``, run
+r22), whose far halves each get a sibling of the leaf buffer, to hold the
+clock pins to 60 ps at the typical corner.
 
 Throughput
 ----------

@@ -231,8 +231,9 @@ G2.1  One locked bench at a fixed 943 ps would run the       serious   No fault:
       grade's workload 5.6% slow against 892 ps, so the                takes from the configuration's design file. The grade has  --only lock,design,bench: bench runs
       power check, which wants the signed-off period within            a design file of its own (make fast-design) whose clock    with +period_ns=0.892, pass (in CI);
       1%, and then the IR check would fail for one of the              is 0.892 ns, so its bench and power workload run at 892    release 1.1's bench at 943 ps passed
-      two grades.                                                      ps.                                                        in r17; the grade's power item: not
-                                                                                                                                  yet run
+      two grades.                                                      ps.                                                        in r17; the grade's power item
+                                                                                                                                  passed in r22 (137.3 mW, workload at
+                                                                                                                                  0.892 ns)
 G2.2  [frozen] holds ports, pins, pin order and outline      moderate  The project's floorplan check (make                        passes on release 1.1's database, on
       only, so a north bank moved by a channel or flipped              check-floorplan-release) compares each bank's origin and   release 1.0's floorplan to final
       from MY to R0 would pass, while the return margin and            orientation, the straps and the supply pins with release   databases, on CI's floorplan and on
@@ -241,9 +242,11 @@ G2.2  [frozen] holds ports, pins, pin order and outline      moderate  The proje
                                                                        database units, so any move fails.                         check-floorplan-release-fails fails
                                                                                                                                   copies with a bank moved 12.5 um, a
                                                                                                                                   bank flipped, a strap removed and a
-                                                                                                                                  supply pin moved (in CI)
+                                                                                                                                  supply pin moved (in CI); passes on
+                                                                                                                                  the grade's signed-off database
+                                                                                                                                  (r22, make fast-checks)
 G2.3  893 ps is 1.1198 GHz, so a path at +0.1 ps at 893 ps   minor     The locked period is 0.892 ns. The grade's constraints     limits 0.892 ns in the lock check;
       fails at 1.12 GHz.                                               are release 1.1's with only the period changed (make       bench at 0.892 ns; sign-off timing
-                                                                       fast-design writes them), and the inside budgets become    of the grade at 892 ps: not yet run
-                                                                       482, 442, 392 and 352 ps.
+                                                                       fast-design writes them), and the inside budgets become    of the grade at 892 ps passed in r22
+                                                                       482, 442, 392 and 352 ps.                                  (setup +10.03 ps at SS)
 ====  =====================================================  ========  =========================================================  ====================================

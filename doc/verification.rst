@@ -211,6 +211,17 @@ A restore of a net without a wire in the source also failed, as it must
 (``ECO ROUTE: FAIL net scan_in[3] has no wire to restore``, no database
 written).
 
+The 1.12 GHz grade's second ECO round (``flow/fast_fix.tcl``, run r22)
+ends with a check of its own result in a session of its own: it extracts
+the routed database, times it at SS, TT and FF, and fails the stage on a
+negative setup or hold slack, a pin over its capacitance or slew limit, or
+a register clock pin over 60 ps at TT (report_slews on each of the 16,594
+clock pins). ``make fast-fix-check-fails`` runs the same check on the
+round's source, the first round's database, where it must fail: it failed
+on capacitance at ``_098774_/Y`` (23.888 fF at FF, limit 23.04) and on clock
+slew at the five pins that sign-off had named (61.119 ps at worst), and
+passed on the round's result.
+
 The four-state run uses a behavioural ``fakeram7_256x32`` of our own in
 ``tests/sim/``, because the kit's model ORs each write into the old word. The
 kit's Verilog cell models are read in place.

@@ -15,38 +15,42 @@ The picture is the routed GDS of release 1.1 (database `base_eco11` of run
 r17), M2 blue, M3 green and M4 orange, with the banks at the top and bottom
 edges, drawn by KLayout (`scripts/layout_routed_picture.py`).
 
-Releases 1.0 and 1.1 are signed off. Release 2.0, the 1.12 GHz grade, is in
-progress and not signed off: its full sign-off run (r19) failed two checks, which stand in `signoff/pending`.
+Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 is the 1.12 GHz
+grade (892 ps): the same function, outline and pins as release 1.1, placed
+and routed anew (runs r19 and r22).
 
 ## Targets and results
 
 Each figure names its run. Run r15 rebuilt release 1.0 and gave r14_eco's
-figures again ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)), and run r17
-is release 1.1 ([runs/r15_eco11.rst](runs/r15_eco11.rst)). Slack is taken
+figures again ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)), run r17
+is release 1.1 ([runs/r15_eco11.rst](runs/r15_eco11.rst)), and run r22 is
+release 2.0 ([runs/r22_fast_fix.rst](runs/r22_fast_fix.rst), commit
+`f3337fb`; r19 is its implementation,
+[runs/r19_fast_first.rst](runs/r19_fast_first.rst)). Slack is taken
 with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
 
-| target | bound | release 1.0 | release 1.1 | release 2.0, 1.12 GHz (not signed off) |
+| target | bound | release 1.0 | release 1.1 | release 2.0, 1.12 GHz |
 |---|---|---|---|---|
-| setup, func, SS | 943 ps, no violation | +4.53 ps on 68,906 endpoints (r14_eco) | +4.53 ps on 68,914 endpoints (r17) | +10.03 ps at 892 ps on 68,914 endpoints (r19) |
-| setup, func, TT and FF | no violation | +174.0 and +234.2 ps (r14_eco) | +174.2 and +234.7 ps (r17) | +123.1 and +178.2 ps (r19) |
-| setup, shift at 100 MHz, SS | no violation | +6,627.2 ps (r15) | +6,626.8 ps (r17) | +6,656.5 ps (r19) |
-| hold, both modes, FF, TT and SS | no violation | +0.6, +8.9 and +16.6 ps (r14_eco) | +1.1, +3.8 and +10.8 ps (r17) | +1.1, +10.1 and +12.6 ps (r19) |
-| worst slew, SS | 320 ps (sign-off) | 315.2 ps (r15) | 315.2 ps (r17) | passed; clock slew at TT 61.1 ps, limit 60 (r19) |
-| throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 2,176 (3,264 at 6 MACs, r14_eco) | 2,176 (3,264 at 6 MACs, r17) | 2,176 (r19) |
-| synthesized cells | about 52,000 (estimate), at most 104,000 | 93,910 (r14_eco) | 94,758 (r17) | 94,758 (r19) |
-| placed cells | | 97,943 (r14_eco) | 98,023 (r17) | 99,035 (r19) |
-| memories | 22 of 256 x 32 | 22 `fakeram7_256x32` (r06) | unchanged (r17) | 22, at release 1.1's places (r19) |
-| die | 39,919 to 39,921 um2, aspect within 1.25 | 39,920 um2, 199.80 um square (r06, r14_eco) | 39,920 um2 (r17) | 39,920 um2 (r19) |
-| utilization | 56% at the start | 55.9% at the start (r06), 58.91% placed (r15) | 58.93% placed (r17) | 59.23% placed (r19) |
-| bank access latency, equal for every bank | at most 4 cycles | 3 cycles for all 48 requester and bank pairs (r14_eco, r15) | 3 cycles for all 48 pairs (r17) | not run |
-| SLVT share | at most 35% of cells | 10.7% of 97,943 (r14_eco) | 10.7% of 98,023 (r17) | not run |
-| signal layers | M1 to M7, M8 and M9 power only | M2 to M7, no overflow at global route, M2 at 54.50% and M7 at 4.46% (r15) | routing check passed (r17) | not run |
-| static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS (r14_eco) | 1.17% and 1.34% (r17) | 1.41% worst rail (r19) |
-| power at TT, workload | not limited | 132.28 mW (r14_eco) | 132.29 mW (r17) | 137.27 mW at 892 ps (r19) |
-| routing, DRC and LVS | clean | 0 rule violations, shorts or opens, LVS and DRC passed (r14_eco). DRC runs 80 of the 400 windows and leaves 44,703 markers in 17 rules that stock blocks break unjudged (r14). | passed (r17) | passed (r19) |
-| scan chains | 16, all flush | 16 flush, 16,570 flops (r15) | 16 flush, 16,572 flops (r17) | not run |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (r14_eco) | passed (r17) | 100% of lines, 99.6% of branches (r19) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r14_eco) | passed (r17) | 29 of 30, 18 of 20 (r19) |
+| setup, func, SS | 943 ps, no violation | +4.53 ps on 68,906 endpoints (r14_eco) | +4.53 ps on 68,914 endpoints (r17) | +10.03 ps at 892 ps on 68,914 endpoints (r22) |
+| setup, func, TT and FF | no violation | +174.0 and +234.2 ps (r14_eco) | +174.2 and +234.7 ps (r17) | +122.5 and +178.1 ps (r22) |
+| setup, shift at 100 MHz, SS | no violation | +6,627.2 ps (r15) | +6,626.8 ps (r17) | +6,656.4 ps (r22) |
+| hold, both modes, FF, TT and SS | no violation | +0.6, +8.9 and +16.6 ps (r14_eco) | +1.1, +3.8 and +10.8 ps (r17) | +1.1, +9.2 and +12.6 ps (r22) |
+| worst slew, SS | 320 ps (sign-off) | 315.2 ps (r15) | 315.2 ps (r17) | 318.5 ps; clock pins at TT 54.6 ps, limit 60 (r22) |
+| throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 2,176 (3,264 at 6 MACs, r14_eco) | 2,176 (3,264 at 6 MACs, r17) | 2,176 (3,264 at 6 MACs, r22) |
+| synthesized cells | about 52,000 (estimate), at most 104,000 | 93,910 (r14_eco) | 94,758 (r17) | 94,758 (r22) |
+| placed cells | | 97,943 (r14_eco) | 98,023 (r17) | 99,038 (r22) |
+| memories | 22 of 256 x 32 | 22 `fakeram7_256x32` (r06) | unchanged (r17) | 22, at release 1.1's places (r22) |
+| die | 39,919 to 39,921 um2, aspect within 1.25 | 39,920 um2, 199.80 um square (r06, r14_eco) | 39,920 um2 (r17) | 39,920 um2 (r22) |
+| utilization | 56% at the start | 55.9% at the start (r06), 58.91% placed (r15) | 58.93% placed (r17) | 59.24% placed (r22) |
+| bank access latency, equal for every bank | at most 4 cycles | 3 cycles for all 48 requester and bank pairs (r14_eco, r15) | 3 cycles for all 48 pairs at 892 ps (r22) |
+| SLVT share | at most 35% of cells | 10.7% of 97,943 (r14_eco) | 10.7% of 98,023 (r17) | 12.1% of 99,038 (r22) |
+| signal layers | M1 to M7, M8 and M9 power only | M2 to M7, no overflow at global route, M2 at 54.50% and M7 at 4.46% (r15) | routing check passed (r17) | M2 to M7, no overflow at global route, M2 at 54.0% and M7 at 3.8% (r19); routing check passed (r22) |
+| static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS (r14_eco) | 1.17% and 1.34% (r17) | 1.16% on VDD, 1.41% on VSS (r22) |
+| power at TT, workload | not limited | 132.28 mW (r14_eco) | 132.29 mW (r17) | 137.27 mW at 892 ps (r22) |
+| routing, DRC and LVS | clean | 0 rule violations, shorts or opens, LVS and DRC passed (r14_eco). DRC runs 80 of the 400 windows and leaves 44,703 markers in 17 rules that stock blocks break unjudged (r14). | passed (r17) | passed (r22) |
+| scan chains | 16, all flush | 16 flush, 16,570 flops (r15) | 16 flush, 16,572 flops (r17) | 16 flush, 16,572 flops (r22) |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (r14_eco) | passed (r17) | 100% of lines, 99.6% of branches (r22) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (r14_eco) | passed (r17) | 29 of 30, 18 of 20 (r22) |
 | ECO bounds of release 1.1 | cells added 59 to 105, removed at most 10, moved 0, nets rerouted at most 247 | | 88 added, 8 removed, 0 moved, 181 nets (r17) | n/a |
 
 ## Releases
@@ -68,21 +72,23 @@ with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
   [doc/integration.rst](doc/integration.rst), and the paths that bound it
   are printed in full in [runs/r17_paths.rst](runs/r17_paths.rst).
 - **2.0**, the 1.12 GHz grade (`signoff/ccp_fast.toml`, flow variant
-  `fast`, database `fast_eco` of run r19, flow of commit `66f45ed`), is not
-  signed off. Its full run meets timing at 892 ps in every mode and corner
-  (setup +10.03 ps at SS, hold +1.1 ps at FF) and fails on one pin 0.7 fF
-  over its capacitance limit and on a clock slew of 61.1 ps at TT on five
-  registers ([runs/r19_fast_first.rst](runs/r19_fast_first.rst)). Release
-  1.1 timed at 892 ps had failed by 46.5 ps
+  `fast`), is release 1.1's function at 892 ps, placed, clocked and routed
+  anew inside release 1.1's outline, pins and floorplan (run r19), with
+  release 1.0's ECO round and a second round of its own
+  (`flow/fast_fix.tcl`: a buffer on one net over its capacitance limit and
+  two clock leaves split for slew at TT). It is the flow of commit
+  `45ec343`, database `fast_fix` of run r22, records in commit `f3337fb`
+  and after. `signoff run signoff/ccp_fast.toml` ended SIGNOFF PASS with
+  `--record` (29 passed) and `--release` (30 passed)
+  ([runs/r22_fast_fix.rst](runs/r22_fast_fix.rst)). Release 1.1 timed at
+  892 ps had failed by 46.5 ps
   ([runs/r18_fast_picture.rst](runs/r18_fast_picture.rst)).
 
 ## Open items
 
-`signoff/pending` holds three rows, one of the project and two of the 1.12 GHz grade:
+`signoff/pending` holds one row:
 
     ccp_rtl_outcome       release 1.0: the rtl check failed in 2 of 6 full runs on the released netlist (3,188 and 3,189 registers), both with other jobs beside them; eight --only rtl runs (four on a placed stand-in, four on r15's signed-off database, at light load, side by side and beside a second signoff run) and r15's full run passed with equal points, so the cause is not found; sign-off runs alone on the machine
-    ccp_fast:electrical    release 2.0, run r19: one pin over its capacitance limit, _098774_/Y (AOI21x1, SLVT) at 23.76 fF against 23.04 at SS (23.89 at FF); the ECO round's own extraction saw no violation there
-    ccp_fast:clocks        release 2.0, run r19: clock slew at TT 61.1 ps against 60 at 5 of 16,572 register clock pins (worst u_apply.component_coefficients[99]); setup, hold and every other clock item pass
 
 ## Building and testing
 
@@ -101,7 +107,9 @@ On a busy machine use `make ci NUM_CORES=4 CI_SIGNOFF_JOBS=3`.
 `make signoff` rebuilds every release from a clean checkout, stage by stage
 and by content. It runs the flow to GDS, release 1.0's ECO round and the
 project's checks, then release 1.1's patched copy, its synthesis, its ECO
-round and checks, and a `signoff run` of each configuration. A stage runs
+round and checks, then the 1.12 GHz grade's own flow at 892 ps, its two ECO
+rounds (stages `eco` and `fix` of `VARIANT=fast`) and checks
+(`make fast-checks`), and a `signoff run` of each configuration. A stage runs
 only when its inputs' content differs from the stamp of its last completed
 run. The route stage runs at twelve threads and took 2 h 46 min in run r15
 with a peak of 41.5 GB. The stages have been run one at a time (r15 and
@@ -115,10 +123,11 @@ before any other sign-off run starts (scripts/keep_rtl.sh).
 | `make stage-NAME` | one stage of `make signoff`, when its inputs changed |
 | `make eco` | release 1.0's repair round on the routed block |
 | `make eco11-copy`, `eco11-synth`, `eco11` | release 1.1's patched copy, its synthesis and its ECO round |
+| `make fast-design`, `stage-fix VARIANT=fast`, `fast-checks` | the 1.12 GHz grade's design file and constraints, its second ECO round, and the project's checks at 892 ps |
 | `make checks` | the project's own checks ([doc/verification.rst](doc/verification.rst)) |
 | `make eco-netlist VARIANT=X_eco` | an ECO's netlist against its source |
 | `make digests`, `compare-digests` | a digest of each stage's database, held to a recorded run's |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release `VIEW_RELEASE` (1.1 by default) under `build/views/VIEW_RELEASE/` |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release `VIEW_RELEASE` (1.0, 1.1 or 2.0; 1.1 by default) under `build/views/VIEW_RELEASE/` |
 | `python3 model/gen_cases.py` | the bench vectors in `tests/cases/` |
 
 ## Tools
