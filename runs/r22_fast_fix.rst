@@ -180,3 +180,20 @@ cells. Release 1.0's final database (``base_eco``) has 1,769 hold buffers,
 97 scan and 1,669 functional, 3 on both; 870 of them (48 scan, 822
 functional) were added after the clock tree, and run r19 compares the
 counts stage by stage.
+
+Releases 1.0 and 1.1 from the same checkout
+-------------------------------------------
+
+Both release configurations were run again in full, without ``--record``,
+so that their ``record`` check holds them to ``runs/signoff.csv``, each
+alone on the machine after the grade's runs, on the signed-off databases
+(``base_eco`` of run r15, checksum equal to the kept copy of r15's
+``6_final.odb``, and ``base_eco11`` of run r17):
+
+- ``signoff run signoff/ccp.toml -D variant=base_eco -j 8 --out
+  build/signoff/ccp`` from commit ``f3337fb`` with this record's documents
+  uncommitted, 2,138 s: SIGNOFF PASS, 29 passed, record 17 of 17 (setup
+  +4.53 ps, hold +0.62 ps, 132.28 mW).
+- ``signoff run signoff/ccp_eco.toml -D variant=base_eco11 -j 8 --out
+  build/signoff/ccp_eco`` from commit ``4198ffe``, 2,215 s: SIGNOFF PASS,
+  30 passed, record 17 of 17 (setup +4.53 ps, hold +1.14 ps, 132.29 mW).
