@@ -9,7 +9,7 @@ and the supply pins ``VDD`` and ``VSS`` are M9 straps. The ports and their
 budgets are given in :doc:`interface`, the floorplan and clocking in
 :doc:`ccp`.
 
-Two releases of the block have views, each written by ``make views`` from
+Three releases of the block have views, each written by ``make views`` from
 the database that sign-off passed, with its own extraction:
 
 =======  ==============  =========  ============  ======================
@@ -17,7 +17,28 @@ release  database        sign-off   flow commit   views
 =======  ==============  =========  ============  ======================
 1.0      ``base_eco``    run r15    ``4f5f1c5``   ``build/views/1.0/``
 1.1      ``base_eco11``  run r17    ``8711a78``   ``build/views/1.1/``
+2.0      ``fast_fix``    run r22    ``45ec343``   ``build/views/2.0/``
 =======  ==============  =========  ============  ======================
+
+Release 2.0 is the 1.12 GHz grade: release 1.1's function, outline, pins and
+floorplan, placed, clocked and routed anew at 892 ps
+(:doc:`../runs/r19_fast_first`, :doc:`../runs/r22_fast_fix`). Its views read
+the grade's constraints, which ``make fast-design`` writes into
+``build/fast/`` as release 1.1's with only the period changed, so run ``make
+fast-design`` before ``make views VIEW_RELEASE=2.0``. ``make views
+VIEW_RELEASE=2.0 -j 3 NUM_CORES=4`` on ``fast_fix`` (from commit ``d739492``
+with this paragraph uncommitted) wrote the 24 views in 914 s. The timing
+reports give a worst setup slack in the functional mode of 10.0 ps at SS,
+122.5 ps at TT and 178.1 ps at FF, and a worst hold slack of 12.6, 9.2 and
+1.1 ps; in shift 6,656.4, 6,759.3 and 6,806.1 ps setup, hold as in the
+functional mode; each equals sign-off's on run r22 to the report's 0.1 ps.
+The static drop report (activity 0.2 on every net) gives 2.67% on ``VDD``
+and 2.92% on ``VSS`` (release 1.1's views: 1.83% and 2.23%), each worst at
+the solver's clock buffers in the south-west corner (at x 17 um, y 21 um)
+instead of bank 18; sign-off's workload figures of run r22, 1.16% and 1.41%,
+are the measure against the specification's 3%. The pins, outline and
+orientation are frozen to release 1.1's by sign-off's frozen check (run
+r22); the views of 1.0 and 1.1 were not in this build to compare files with.
 
 Release 1.1 adds the RESERVED bit of ERROR by a functional ECO on the
 release 1.0 database (:doc:`../runs/r15_rebuild` for release 1.0,
@@ -258,6 +279,7 @@ folder that ``VIEWS`` names::
 
     make views                    # release 1.1, into build/views/1.1/
     make views VIEW_RELEASE=1.0   # release 1.0, into build/views/1.0/
+    make views VIEW_RELEASE=2.0   # release 2.0, into build/views/2.0/
 
 Any other value of ``VIEW_RELEASE`` stops make before it runs anything.
 Each file is a make target of its own, so one view can be rebuilt alone, for

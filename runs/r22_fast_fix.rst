@@ -181,6 +181,15 @@ cells. Release 1.0's final database (``base_eco``) has 1,769 hold buffers,
 functional) were added after the clock tree, and run r19 compares the
 counts stage by stage.
 
+Picture
+-------
+
+.. image:: layout_routed_fast.png
+
+The routed GDS of ``fast_fix``, M2 blue, M3 green and M4 orange, the banks
+at the top and bottom edges at release 1.1's places, drawn by ``klayout -zz
+-r scripts/layout_routed_picture.py -rd gds=... -rd png=... -rd size=480``.
+
 Releases 1.0 and 1.1 from the same checkout
 -------------------------------------------
 
