@@ -136,6 +136,7 @@ bits     field      meaning
 =======  =========  ===========================================================
 
 A block sends ``W * H / 2`` Cb beats in raster order, then as many Cr beats.
+A block has finished once its last ``pred_`` beat is accepted.
 
 Register port (``reg_``)
 ------------------------
@@ -158,10 +159,15 @@ address      name          type  content
 ===========  ============  ====  =========================================================
 0x000        ID            RO    31:8 0x434350, 7:0 STAT_MACS
 0x001        CONTROL       RW    0 HOLD: no new block starts while set (reset 0)
-0x002        STATUS        RO    0 BUSY (a block is queued or in progress),
-                                 2:1 queued descriptors, 4:3 units resident,
-                                 5 a return is awaited
+0x002        STATUS        RO    0 BUSY (a block is queued or not yet finished),
+                                 2:1 queued descriptors (accepted and not yet
+                                 started, where the cycle at which a block
+                                 starts is free), 4:3 units resident (from the
+                                 write of a unit's last beat into the banks until
+                                 its last block has finished), 5 a return is
+                                 awaited
 0x003        BLOCK_CYCLES  RO    the throughput figure of the last finished block
+                                 (reset 0)
 0x004        BLOCK_COUNT   RO    blocks finished since reset
 0x005        ERROR         W1C   0 DESCRIPTOR (invalid descriptor),
                                  1 ADDRESS (unmapped address or bank select over 21),
@@ -171,7 +177,8 @@ address      name          type  content
 0x100-0x1FF  WINDOW        RW    word ``addr - 0x100`` of the selected bank
 ===========  ============  ====  =========================================================
 
-An unmapped address reads 0, ignores a write and sets ERROR.ADDRESS. So does a
+Bits that the table does not list read 0 and ignore writes. An unmapped
+address reads 0, ignores a write and sets ERROR.ADDRESS. So does a
 window access while BANK_SELECT is over 21. BLOCK_CYCLES counts from the edge at
 which the last ``ret_`` beat of the previous block was accepted (for the first
 block after reset, from the acceptance of its descriptor) to the edge at which
@@ -194,8 +201,12 @@ Shared resources and ordering
 ============================================  ==============================================
 requests that meet                            outcome
 ============================================  ==============================================
-window write and return-writer merge on one   the window access waits until the merge is
-chroma word                                   written, so the window write lands last
+window write and return-writer merge on one   the window access waits for a merge in
+chroma word                                   flight, so no word is torn; a ``ret_`` beat
+                                              accepted before the window's ``reg_ack``
+                                              merges before or after the window write (the
+                                              order is free), and one accepted after it
+                                              merges after it
 window access and unit-writer write on one    order is free; a later access sees whichever
 luma word                                     was granted last
 window access and block traffic on one bank   block traffic first; the window access waits
