@@ -27,14 +27,17 @@ is release 1.1 ([runs/r15_eco11.rst](runs/r15_eco11.rst)), and run r22 is
 release 2.0 ([runs/r22_fast_fix.rst](runs/r22_fast_fix.rst), commit
 `f3337fb`; r19 is its implementation,
 [runs/r19_fast_first.rst](runs/r19_fast_first.rst)). Slack is taken
-with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
+with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty. The bank
+model `fakeram7_256x32` has only a typical view, which the slow and fast
+corners both use, so the slacks and the bank access latency, which rest on
+its arcs, are estimates, and their rows say so.
 
 | target | bound | release 1.0 | release 1.1 | release 2.0, 1.12 GHz |
 |---|---|---|---|---|
-| setup, func, SS | 943 ps, no violation | +4.53 ps on 68,906 endpoints (r14_eco) | +4.53 ps on 68,914 endpoints (r17) | +10.03 ps at 892 ps on 68,914 endpoints (r22) |
-| setup, func, TT and FF | no violation | +174.0 and +234.2 ps (r14_eco) | +174.2 and +234.7 ps (r17) | +122.5 and +178.1 ps (r22) |
-| setup, shift at 100 MHz, SS | no violation | +6,627.2 ps (r15) | +6,626.8 ps (r17) | +6,656.4 ps (r22) |
-| hold, both modes, FF, TT and SS | no violation | +0.6, +8.9 and +16.6 ps (r14_eco) | +1.1, +3.8 and +10.8 ps (r17) | +1.1, +9.2 and +12.6 ps (r22) |
+| setup, func, SS (estimate: typical-only `fakeram7_256x32`) | 943 ps, no violation | +4.53 ps on 68,906 endpoints (r14_eco) | +4.53 ps on 68,914 endpoints (r17) | +10.03 ps at 892 ps on 68,914 endpoints (r22) |
+| setup, func, TT and FF (estimate: typical-only `fakeram7_256x32`) | no violation | +174.0 and +234.2 ps (r14_eco) | +174.2 and +234.7 ps (r17) | +122.5 and +178.1 ps (r22) |
+| setup, shift at 100 MHz, SS (estimate: typical-only `fakeram7_256x32`) | no violation | +6,627.2 ps (r15) | +6,626.8 ps (r17) | +6,656.4 ps (r22) |
+| hold, both modes, FF, TT and SS (estimate: typical-only `fakeram7_256x32`) | no violation | +0.6, +8.9 and +16.6 ps (r14_eco) | +1.1, +3.8 and +10.8 ps (r17) | +1.1, +9.2 and +12.6 ps (r22) |
 | worst slew, SS | 320 ps (sign-off) | 315.2 ps (r15) | 315.2 ps (r17) | 318.5 ps; clock pins at TT 54.6 ps, limit 60 (r22) |
 | throughput, 16 x 16 pair, scaled to 9 MACs | at most 2,600 cycles | 2,176 (3,264 at 6 MACs, r14_eco) | 2,176 (3,264 at 6 MACs, r17) | 2,176 (3,264 at 6 MACs, r22) |
 | synthesized cells | about 52,000 (estimate), at most 104,000 | 93,910 (r14_eco) | 94,758 (r17) | 94,758 (r22) |
@@ -42,7 +45,7 @@ with 5% OCV and 30 ps of setup and 10 ps of hold uncertainty.
 | memories | 22 of 256 x 32 | 22 `fakeram7_256x32` (r06) | unchanged (r17) | 22, at release 1.1's places (r22) |
 | die | 39,919 to 39,921 um2, aspect within 1.25 | 39,920 um2, 199.80 um square (r06, r14_eco) | 39,920 um2 (r17) | 39,920 um2 (r22) |
 | utilization | 56% at the start | 55.9% at the start (r06), 58.91% placed (r15) | 58.93% placed (r17) | 59.24% placed (r22) |
-| bank access latency, equal for every bank | at most 4 cycles | 3 cycles for all 48 requester and bank pairs (r14_eco, r15) | 3 cycles for all 48 pairs at 892 ps (r22) |
+| bank access latency, equal for every bank (estimate: typical-only `fakeram7_256x32`) | at most 4 cycles | 3 cycles for all 48 requester and bank pairs (r14_eco, r15) | 3 cycles for all 48 pairs (r17) | 3 cycles for all 48 pairs at 892 ps (r22) |
 | SLVT share | at most 35% of cells | 10.7% of 97,943 (r14_eco) | 10.7% of 98,023 (r17) | 12.1% of 99,038 (r22) |
 | signal layers | M1 to M7, M8 and M9 power only | M2 to M7, no overflow at global route, M2 at 54.50% and M7 at 4.46% (r15) | routing check passed (r17) | M2 to M7, no overflow at global route, M2 at 54.0% and M7 at 3.8% (r19); routing check passed (r22) |
 | static IR drop | at most 3% per rail | 1.17% on VDD, 1.34% on VSS (r14_eco) | 1.17% and 1.34% (r17) | 1.16% on VDD, 1.41% on VSS (r22) |
