@@ -196,9 +196,11 @@ cycle. This keeps the carry chain of one cycle at 18 bits while the loop
 from one sample to the next stays at three cycles, as eleven MACs need. The
 sums of a pass are complete four cycles after its last product cycle.
 
-``STAT_MACS`` may be 6, 7, 9 or 11. At 8, 10 and 12 the 33 products leave a
-slot idle in the last cycle and the throughput limit, which scales as
-2,600 x 9 / N, is missed.
+``STAT_MACS`` may be 6, 7, 9 or 11. At 10 and 12 the throughput limit, which
+scales as 2,600 x 9 / N, is missed (2,466 cycles against 2,340 and 2,046
+against 1,950, by the Throughput table). At 8 a sample takes five cycles, as
+at 7, so the figure is 7's 2,886 cycles, within the limit of 2,925. It adds a
+MAC without a gain in cycles and is not offered.
 
 Solver
 ------

@@ -19,8 +19,10 @@ R1   A luma bank skew on the ring column puts two words of  serious   The skew f
      one six-row read in one bank where the read crosses              address follows the ring column ``g mod 51``.               wraps the ring); bank-distinctness
      the ring's wrap (6 x 51 is 2 mod 16), from the third                                                                         assertion in the bench
      unit after reset on.
-R2   With ``ceil(33/N)`` cycles a sample, ``STAT_MACS`` of  serious   ``STAT_MACS`` takes 6, 7, 9 or 11; the solver budget is     ``workload`` with the goal on
-     8, 10 and 12 miss the scaled throughput limit.                   500 cycles. The specification tabulates each value.         ``block_cycles * stat_macs / 9``
+R2   With ``ceil(33/N)`` cycles a sample, ``STAT_MACS`` of  serious   ``STAT_MACS`` takes 6, 7, 9 or 11; the solver budget is    ``workload`` with the goal on
+     10 and 12 miss the scaled throughput limit (2,466                500 cycles. The specification tabulates each value. 8      ``block_cycles * stat_macs / 9``
+     against 2,340 and 2,046 against 1,950 cycles).                   takes as many cycles as 7 with one more MAC and is not
+                                                                      offered.
 R3   Flat luma gives a zero LDL pivot, and a block without  serious   Regularization by the count, a relative pivot threshold    ``degenerate``
      reference divides 0 by 0, so model and RTL disagree.             that zeroes the coefficient, empty group takes the other
                                                                       group's model, no reference predicts 512.
