@@ -308,7 +308,10 @@ ci:
 	mkdir -p $(CI_LOGS)
 	{ signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
 		&& $(MAKE) --no-print-directory fast-design \
-		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci; } \
+		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci \
+		&& $(MAKE) --no-print-directory fast12-design \
+		&& signoff run signoff/ccp_eco12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_eco12_ci \
+		&& signoff run signoff/ccp_fast12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast12_ci; } \
 		> $(CI_LOGS)/signoff.log 2>&1 & signoff=$$!; \
 	checks=1; early=1; \
 	if $(MAKE) VARIANT=ci place ENABLE_DPO=0 > $(CI_LOGS)/flow.log 2>&1; then \
@@ -334,6 +337,8 @@ include scripts/checks.mk
 include scripts/fast.mk
 include scripts/views.mk
 include scripts/eco11.mk
+include scripts/eco12.mk
+include scripts/eco12_flow.mk
 include scripts/eco11_flow.mk
 include scripts/eco11_netlist.mk
 include scripts/digests.mk

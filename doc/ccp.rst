@@ -28,6 +28,9 @@ A block passes through these steps:
 #. Classification pass. The front end scans the reference area and the
    classifier forms the sum and the count of the centre luma term. This pass
    reads luma only, so it may overlap the previous block's solver phase.
+   From release 1.2 on, after a block without reference or an invalid block
+   it may also run while that block waits for its predecessor's return and
+   while its predictions are sent.
 #. The block waits until every earlier block has returned all of its chroma on
    ``ret_`` and the return writer has written it. This is the serial
    dependence on the previous block, and it is not hidden.
@@ -38,7 +41,11 @@ A block passes through these steps:
    coefficients of each group.
 #. Apply. The front end produces the terms of two block samples per cycle, the
    classifier assigns their groups, and the two lanes form the clipped
-   predictions. The Cb block is sent first, then the Cr block.
+   predictions. The Cb block is sent first, then the Cr block. From release
+   1.2 on, a block without reference and an invalid block take no front-end
+   pass: the lanes count the ``W * H / 2`` pairs of each component themselves
+   and send 512 for every sample. An apply starts only once the previous block
+   has finished, so the blocks' predictions never interleave.
 
 Geometry
 --------
@@ -200,7 +207,8 @@ sums of a pass are complete four cycles after its last product cycle.
 scales as 2,600 x 9 / N, is missed (2,466 cycles against 2,340 and 2,046
 against 1,950, by the Throughput table). At 8 a sample takes five cycles, as
 at 7, so the figure is 7's 2,886 cycles, within the limit of 2,925. It adds a
-MAC without a gain in cycles and is not offered.
+MAC without a gain in cycles and is not offered. At 11 the limit is missed
+after a block without reference of 4 x 4 samples (Throughput).
 
 Solver
 ------
@@ -355,6 +363,15 @@ row hold the six columns to the left, the unit and the next unit's 32 columns,
 which are the above-right reference (70 columns). Both widths are multiples of
 three, so the lane of a sample never changes with the ring position.
 
+An above row of unit ``u`` starts at lane ``2u mod 3``. Where it starts at lane
+1 or 2, its first word also holds the last one or two columns of unit
+``u - 1``, and where its last word ends before lane 2, that word also holds
+the first columns of unit ``u + 1``. From release 1.2 on the unit writer
+writes each such word by read-modify-write: it reads the stored word and
+replaces only the lanes of its own columns, so the other lanes keep what the
+store held, from the neighbouring unit's transfer or from a window write. A
+unit with ``u mod 3`` of 0 or 2 has 12 such words, and one with 1 has 24.
+
 Unit transfer order
 ~~~~~~~~~~~~~~~~~~~
 
@@ -363,6 +380,15 @@ A unit arrives as 656 beats of eight samples: 12 luma rows above the unit
 (24 beats) and the 64 luma rows of the unit (512 beats). The above margins come
 first because the line memory has them ready, and because the previous unit's
 above-right reference waits for them. :doc:`interface` gives the beat layout.
+
+From release 1.2 on, the packer stops at each shared word of the chroma above
+rows until its read returns, and a row's first shared word also waits until
+the previous merged word is written. In the bench's ``predecessors`` case, with
+a beat a cycle and no other traffic on the chroma banks, the above margins of
+a unit took 48, 109 or 40 cycles more than in release 1.1 for ``u mod 3`` of
+0, 1 and 2 (run r23). A merge read waits behind every other requester of its
+bank, so return traffic can lengthen this. The luma rows still take a beat a
+cycle.
 
 Crossbar and access latency
 ---------------------------
@@ -374,8 +400,9 @@ its adders reach ten RAM banks through a crossbar switch. Each bank has its own
 arbiter in the crossbar. A requester presents, per lane,
 a bank, an address, a write enable and data, and receives a grant in the same
 cycle. Priority is fixed: front end, statistics, return writer, unit writer,
-register window. A grant is final and a loser keeps its request, so nothing is
-dropped and the latency of a granted access never varies.
+register window, and from release 1.2 on the unit writer's merge reads, which
+hit only the chroma banks. A grant is final and a loser keeps its request, so
+nothing is dropped and the latency of a granted access never varies.
 
 =====  ====  ================  ====================================================
 stage  edge  place             work
@@ -529,11 +556,21 @@ statistics, 420 x ceil(33 / N)           2,520   2,100   1,680   1,260
 solver, two groups                       500     500     500     500
 apply, 512 samples in two lanes          256     256     256     256
 total                                    3,306   2,886   2,466   2,046
-limit, 2,600 x 9 / N                     3,900   3,343   2,600   2,127
+limit, 2,600 x 9 / N                     3,900   3,342   2,600   2,127
 =======================================  ======  ======  ======  ======
 
 The classification pass of a block runs during the previous block's solver
-phase and is not in the figure.
+phase and is not in the figure. From release 1.2 on, after a block without
+reference or an invalid block, the pass runs while that block waits for its
+predecessor's return and sends its predictions. Behind such a block of at
+least 16 x 16 samples this hides it, provided the next block's unit, and for
+an above-right reference in the next unit that unit's above margins, are
+written in time. A smaller such block covers only part of it. In the bench's
+``predecessors`` case, with every return beat offered at once, the figure was
+173 cycles longer after a 4 x 4 block and 124 after an 8 x 8 block than after
+a block with reference (run r23). After a 4 x 4 block it stays within the
+limit at 6 and 9 MACs (3,433 and 2,593 cycles) and misses it at 11 (2,173
+against 2,127). 7 MACs was not measured.
 
 Size
 ----
@@ -685,3 +722,55 @@ removes the release's gates on that path, which it replaces, so
 cells are placed on free sites, so ``cells_moved`` is 0. These bounds are
 derived before the round has run, and the first ECO database is the first
 measure of them.
+
+Release 1.2
+-----------
+
+Release 1.2 mends two faults of the RTL that releases 1.1 and 2.0 carry, and
+the 1.12 GHz grade takes the same change as release 2.1:
+
+* The unit writer wrote the chroma above-row words that a unit shares with a
+  neighbour whole, without a read (Memory maps, Chroma store). A window write
+  to the neighbour's lanes was lost, and a block could then predict from
+  samples that had been overwritten.
+* After a block without reference or an invalid block, the next block's
+  classification ran only after that block's apply pass, which held the front
+  end, so all of it counted in the figure (Throughput).
+
+The RTL and bench changes are patches in ``eco/1.2/``, which ``make
+eco12-copy`` applies after those of ``eco/`` to a copy of the design in
+``build/eco12/``, as release 1.1's copy is made. ``make eco12-synth`` and
+``make fast12-synth`` synthesize it at 943 and 892 ps.
+
+The merge reads go through a requester of their own, below the window on the
+six chroma banks, and the packer merges a shared word before its group reaches
+the write stage. The write stage, the unit writer's write requests and every
+other requester's grants keep their release functions, so the change stays
+out of the request logic of the luma banks. The window keeps its request
+logic too. A window access first raises a claim, a flop, and stays out of its
+request state for that cycle. It enters the request state in a later cycle in
+which no merge is in flight, from a merge's read request until its merged
+write is granted, and its claim stays up until the edge after its grant. The
+unit writer starts a merge only in a cycle in which the claim is down. Both
+sides read only the other's flop, so a merge that starts in the cycle in
+which the claim is raised holds the window out from the next cycle on. Every
+window access, to any bank, waits for a merge in flight, and a window access
+takes at least one cycle more than in release 1.1.
+
+The change is to be placed as a functional ECO on each signed-off database,
+with the configurations ``signoff/ccp_eco12.toml`` (release 1.1's database)
+and ``signoff/ccp_fast12.toml`` (release 2.0's). The comparison of the
+resynthesized netlist at 892 ps with the release's (run r23) gives the size of
+such a round:
+
+===================================================  ============  ===============
+patched copy, synthesized at 892 ps                  gates copied  endpoints moved
+===================================================  ============  ===============
+both faults                                          1,303         325
+the classification fault alone (a run of its own)    470           138
+===================================================  ============  ===============
+
+It adds 31 flops and removes 244, of which 240 are the unit writer's copy of
+the previous unit's last samples. The round has not been run, so neither
+configuration has ECO targets yet, and their frozen tables list no added or
+removed cell.

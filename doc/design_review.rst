@@ -252,3 +252,57 @@ G2.3  893 ps is 1.1198 GHz, so a path at +0.1 ps at 893 ps   minor     The locke
                                                                        fast-design writes them), and the inside budgets become    of the grade at 892 ps passed in r22
                                                                        482, 442, 392 and 352 ps.                                  (setup +10.03 ps at SS)
 ====  =====================================================  ========  =========================================================  ====================================
+
+Release 1.2
+-----------
+
+Two faults of the released RTL were found after release 1.1 (F1 and F2), and
+the plan of their mend was reviewed by reading it alone against the
+requirements (V1 to V9).
+
+====  =====================================================  ========  =========================================================  ====================================
+id    failing case                                           severity  fix                                                        test or run
+====  =====================================================  ========  =========================================================  ====================================
+F1    After reset, BANK_SELECT 17 and 0x02253D67 written to  serious   Release 1.2: every shared above-row word is written by     test=shared_words (in registers);
+      0x1CA, then unit 0 sent alone: 0x1CA reads                       read-modify-write through a read requester of its own,     fails on release 1.1's RTL with 60
+      0x00053D67, since the unit writer writes the word                below the window on the chroma banks; the register copy    words and 967 beats wrong (r23)
+      that ends each chroma above row with the next unit's             goes.
+      lanes at 0, and restores the previous unit's lanes at
+      a row's start from a register copy.
+F2    Units 0 to 2 at a beat a cycle, a 32 x 32 block        moderate  Release 1.2: such blocks are applied by the lanes without  test=predecessors (in throttle):
+      without reference, then a 16 x 16 two-group block of             a front-end pass, and the next block is classified while   3,303 against the table's 3,306 for
+      unit 1: 3,476 cycles at 6 MACs against 3,260 after a             they wait and send. Behind a block under 16 x 16 part of   the stated case, fails on 1.1 (r23)
+      block with reference, and 2,636 against 2,600 at 9,              the pass still counts (open: 2,173 against 2,127 at 11
+      since the next block is classified only after the                MACs after 4 x 4).
+      flat block's apply pass.
+V1    Read literally, the window's claim and a merge read    serious   No fault in the RTL: the claim keeps the window out of     make eco12-interlock (k-induction),
+      can start in one cycle, each having seen the other's             its request state in the cycle it is raised, and the       make eco12-interlock-fails (r23)
+      flop down, and a window write then lands inside the              merge raises its busy flop at that edge. The
+      merge.                                                           specification now says so.
+V2    With the prediction port stalled after block A's       serious   No fault in the RTL: an apply starts only when the         test=backpressure and
+      first beat and A's return sent in full, a following              previous block has finished (its last prediction beat      test=predecessors; not aimed at this
+      block without reference could start its lanes while              accepted). The specification now states it.                case
+      A's pairs are still in them.
+V3    An invalid 16 x 16 block at (0,0) followed by a block  moderate  The Throughput text now states the condition (the next     not tested; open
+      at (16,0) whose above-right reference lies in the                unit's margins written in time). Letting the
+      next unit: its classification waits for that unit's              classification wait only for luma margins is not done.
+      above margins, which the merges lengthen, and about
+      180 cycles count at 9 MACs.
+V4    The stated figures after small blocks without          moderate  They are 173 more than after a block with reference        test=predecessors prints them (r23)
+      reference (3,433, 2,593, 2,173) are the table's total            (3,260); the text now says against what, and that 11 MACs
+      plus 127, not plus 173.                                          misses there.
+V5    Step 3 and Throughput named different returns as the   moderate  Both now say the predecessor's return.                     none (text)
+      window for the next classification.
+V6    The merge row gave no acceptance boundary, no row      minor     Rows rewritten and added in the interface's ordering       test=shared_words sweep (one word,
+      covered a window access against a whole-word unit-               table.                                                     one unit)
+      writer write, and it was not said that every window
+      access waits for any merge.
+V7    Whether a queued block may be classified while HOLD    minor     Unchanged by release 1.2: a block leaves the queue, and    test=registers (HOLD)
+      is set is not stated.                                            is classified, only while HOLD is clear.
+V8    The merge costs (48, 109, 40 cycles) are given         minor     The text now names the case measured and says that return  r23, a probe in the predecessors
+      without the traffic they assume, and 24 merges cost              traffic lengthens it; a first-word merge after a flush     case
+      more than twice 12.                                              also waits for the flush's write.
+V9    The size table's parts summed to 1,302 against a       minor     The table gives the two measured runs only; the limit      none (text)
+      total of 1,303, and the 7-MAC limit 3,342.9 was                  reads 3,342.
+      rounded up to 3,343.
+====  =====================================================  ========  =========================================================  ====================================

@@ -191,9 +191,13 @@ are set at the edge after the one at which the descriptor transfers on
 processed exactly as if they were 0, and it also sets DESCRIPTOR when it is
 invalid. A descriptor that transfers before a reset sets no bit after it.
 
-Window accesses go through the crossbar at the lowest priority, so they wait
-while the front end, the statistics array or the writers use that bank. A
-window read returns the whole 32-bit word.
+Window accesses go through the crossbar below every requester but the unit
+writer's merge reads (from release 1.2 on), so they wait while the front end,
+the statistics array or the writers use that bank. A
+window read returns the whole 32-bit word. From release 1.2 on, a window write
+to the lanes of a chroma above-row word that belong to another unit is kept
+when a unit is written, because the unit writer merges the words that it
+shares with a neighbouring unit (:doc:`ccp`, Memory maps).
 
 Shared resources and ordering
 -----------------------------
@@ -207,6 +211,15 @@ chroma word                                   flight, so no word is torn; a ``re
                                               merges before or after the window write (the
                                               order is free), and one accepted after it
                                               merges after it
+window access and unit-writer merge on one    from release 1.2 on, no word is torn: a
+chroma above-row word                         window access that finds a merge in flight
+                                              (on any bank) waits until the merged word is
+                                              written and lands after it, and a merge that
+                                              would start while a window access waits for
+                                              its grant waits and reads the word after it.
+                                              Which of the two comes first is free
+window access and unit-writer write of a      order is free; a later access sees
+whole chroma above-row word                   whichever was granted last
 window access and unit-writer write on one    order is free; a later access sees whichever
 luma word                                     was granted last
 window access and block traffic on one bank   block traffic first; the window access waits

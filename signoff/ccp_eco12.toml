@@ -1,0 +1,88 @@
+include = ["signoff/ccp.limits.toml", "signoff/ccp_retimed.toml"]
+
+# The patched copy that make eco12-copy writes: RTL and bench of release 1.2.
+design = "build/eco12/design.json"
+
+# About 90,000 cells and 22 banks, flat: every tool gets four times its usual time.
+patience = 4
+
+[vars]
+variant = "base_eco12"
+
+# The resynthesized netlist of the patched RTL and the ECO's database.
+[files]
+synth = "build/ccp/results/asap7/ccp/$variant/1_2_yosys.v"
+odb = "build/ccp/results/asap7/ccp/$variant/6_final.odb"
+gds = "build/ccp/results/asap7/ccp/$variant/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ccp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccp_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become SDFHx1 after the floorplan and are stitched into 16 chains after global placement"
+
+[power]
+mode = "func"
+
+# PORTS OUTSIDE THEIR OWN MODE
+# Every port keeps a delay in both modes. In shift the functional interfaces
+# keep their outside delays, and in func the scan ports keep those of the
+# reset pin beside them.
+[[timing.port]]
+name = "unit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "pred_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+# FROZEN RELEASE DATABASE
+# Release 1.2 is a functional ECO on release 1.1's database. Its round has
+# not been run yet, so the cells that it adds and removes are not listed
+# under except, and placement and clock_tree fail until they are.
+[frozen]
+start = "build/ccp/results/asap7/ccp/base_eco11/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.2 replaces release 1.1 in the same slot of both decoder pipes"
