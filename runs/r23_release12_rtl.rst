@@ -1,0 +1,142 @@
+r23: release 1.2, RTL and bench of the two mends
+=================================================
+
+Two faults of the RTL that releases 1.1 and 2.0 carry: the unit writer wrote
+the chroma above-row words that a unit shares with a neighbour whole, without
+a read, and after a block without reference the next block's classification
+counted in its figure (:doc:`../doc/ccp`, Release 1.2). r23 covers the RTL and
+bench patches in ``eco/1.2/``, the comparison of their synthesized netlists
+with the grade's release netlist, a first functional round on a stand-in
+database, and the rebuild of the grade's database on a new machine. Nothing
+of release 1.2 is placed yet.
+
+Tests on release 1.1's RTL
+--------------------------
+
+The bench of ``eco/1.2/bench.patch`` on release 1.1's RTL (Verilator, the
+sign-off compile line, three jobs):
+
+::
+
+    shared words: 204 window accesses, 60 words read back wrong, 967 prediction beats wrong
+    BENCH FAIL shared_words at cycle 15016: 60 above-row words read back and 967 prediction beats differ from the model
+    block 1 figure 3476 after a 32x32 block without reference, the first after reset, is over the throughput table's total of 3306 at 6 MACs
+
+``test=registers`` and ``test=throttle`` fail, and the other ten runs pass.
+The first of the 60 words is the stated case: Cb row -6 word 10 (bank 17,
+window address 0x1CA) reads 00066d93 after unit 0 where the model has
+3bb66d93, the lane of unit 1 cleared.
+
+A first mend of the sequencer alone, which let the next block classify while
+a block without reference waits for its apply, passed the comparison with a
+block after a reference but left the stated case at 3,476 cycles: the
+block's unit arrives while the apply pass of the 32 x 32 block already holds
+the front end. The mend taken applies such blocks in the lanes alone.
+
+Figures of the fault's block (16 x 16, two groups, 420 reference samples),
+cycles, on the patched copy at 6 MACs and on scratch copies with
+``STAT_MACS`` edited:
+
+=====================================  ======  ======  ======
+predecessor                            N = 6   N = 9   N = 11
+=====================================  ======  ======  ======
+with reference                         3,260   2,420   2,000
+16 x 16 without reference              3,260   2,420   2,000
+32 x 32 without reference, first       3,303   2,463   2,043
+8 x 8 without reference                3,384   2,544   2,124
+4 x 4 without reference                3,433   2,593   2,173
+release 1.1, after any of these        3,476   2,636   2,216
+Throughput table total                 3,306   2,466   2,046
+limit, 2,600 x 9 / N                   3,900   2,600   2,127
+=====================================  ======  ======  ======
+
+After a block without reference smaller than 16 x 16 the next
+classification is covered only by that block's apply and return. At 11 MACs
+the 4 x 4 case misses the limit by 46 cycles. The bench holds the stated case
+to the table's total and the small cases to the limit, at the build's
+``STAT_MACS``.
+
+Patched copy
+------------
+
+With the three patches every run of the bench passes, and ``signoff run
+signoff/ccp_eco12.toml --only lock,design,bench -j 3`` gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        15 of 15 items passed, 68 s
+    figures: bench_block_cycles=3264 bench_stat_macs=6
+
+The workload's largest figure stays 3,264 cycles. The window sweep over the
+unit writer's merge loses no write. ``make eco12-interlock`` proved the claim
+(k-induction, depth 12), and ``make eco12-interlock-fails`` failed at step 111
+of 125 on each copy without a half of it.
+
+Netlist against the release
+---------------------------
+
+The first mend of the shared words put its read on the unit writer's write
+lane and its window interlock into the window's request. Both enter every
+bank's arbiter, so every bank's request logic became a new function of the
+registers. ``flow/eco11_cones.py`` on the patched copy synthesized at 892 ps
+against the grade's release netlist:
+
+=======================================  ============  ===============  =========  =============
+patches                                  gates copied  endpoints moved  new flops  removed flops
+=======================================  ============  ===============  =========  =============
+first mend of both faults                3,937         1,242            77         287
+shared words redone, both faults         1,303         325              31         244
+classification alone                     470           138              14         4
+=======================================  ============  ===============  =========  =============
+
+The first mend's endpoints were 704 ``bank_wdata``, 176 ``bank_addr`` and
+44 enables over all 22 banks. The mend taken reads through a requester of its
+own below the window, merges ahead of the write stage and claims the window
+with a flop of its own, so only ``bank_addr`` and ``bank_ce`` of the six
+chroma banks move there, and the rest lies in the unit writer (the stall of
+its packer, 34 registers, and the merged word, 60), the register port (3) and
+the crossbar's read tracking (12). 30 of the first plan's new flops were
+``req_wdata`` renamed for the polarity of its enable, which the round pairs
+with the release's.
+
+First functional round, on a stand-in
+-------------------------------------
+
+``flow/functional_eco.tcl`` (release 1.1's round extended to removed
+registers, many new flops and chains cut again to equal length) ran on a copy
+of the grade's global-route database, without detailed wires, with the first
+plan (four threads, 14 min 51 s, 4.0 GB): 5,888 cells added (47 flops, 579
+buffers on release registers that feed new gates, 1,321 repair buffers), 5,694
+removed (257 flops), no release cell moved, chains of 1,035 and 1,036 flops
+closed over the removed flops (chain 1 at 936, chain 5 at 887) and cut again
+to 1,022 and 1,023, 160 scan pins rewired, 7,271 nets to route. On placement
+estimates setup was -2,043 ps before the new nets were repaired and -1,220 ps
+after. ``repair_timing`` on the new cells alone reached -650 ps in the 15
+minutes it was given. The route and the repair round were not run, and the
+round has not run on the mend taken.
+
+Rebuild on a new machine
+------------------------
+
+The build folder was empty. The grade's flow ran again from synthesis with
+the release's thread counts, beside release 1.0's flow up to global route
+and beside this work, so the times are not the release's:
+
+=====  ========  ========  =====================================================
+stage  grade     1.0       note
+=====  ========  ========  =====================================================
+synth  483 s     479 s
+place  922 s     869 s
+cts    2,278 s   1,442 s
+grt    2,351 s   1,225 s
+route  running             30,123 markers after the first pass, as in run r19
+=====  ========  ========  =====================================================
+
+Release 1.0's route waits for the grade's, since the router needs over 40 GB
+and the machine has 47.
+
+What was not run
+----------------
+
+No placement, route, timing or sign-off of release 1.2 or 2.1; coverage and
+mutants of the patched copy; the bench at 7 MACs.

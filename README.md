@@ -15,7 +15,8 @@ The picture is the routed GDS of release 1.1 (database `base_eco11` of run
 r17), M2 blue, M3 green and M4 orange, with the banks at the top and bottom
 edges, drawn by KLayout (`scripts/layout_routed_picture.py`).
 
-Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 is the 1.12 GHz
+Releases 1.0, 1.1 and 2.0 are signed off; releases 1.2 and 2.1 are in
+progress. Release 2.0 is the 1.12 GHz
 grade (892 ps): the same function, outline and pins as release 1.1, placed
 and routed anew (runs r19 and r22).
 
@@ -87,7 +88,32 @@ its arcs, are estimates, and their rows say so.
   892 ps had failed by 46.5 ps
   ([runs/r18_fast_picture.rst](runs/r18_fast_picture.rst)).
 
+- **1.2** and **2.1** (in progress) mend two RTL faults that releases 1.1
+  and 2.0 carry: the unit writer wrote the chroma above-row words that two
+  units share without a read, so window writes to the neighbour's lanes were
+  lost, and after a block without reference the next block's classification
+  counted in its figure (3,476 cycles at 6 MACs against 3,260 after a block
+  with reference). The RTL and bench changes are patches in `eco/1.2/`
+  (`make eco12-copy`), with the configurations `signoff/ccp_eco12.toml` and
+  `signoff/ccp_fast12.toml`. Their bench passes every run (run r23, commit
+  `7db409e`); the functional ECO on the two databases has not been run
+  ([doc/ccp.rst](doc/ccp.rst), Release 1.2).
+
 ## Open items
+
+- Releases 1.2 and 2.1 are not placed. The functional round
+  (`flow/functional_eco.tcl`, `make eco12-fast-check`) has run only on a
+  stand-in without detailed wires (the grade's global-route database), where
+  the copied cones of an earlier RTL mend missed setup by 1,220 ps before
+  repair (run r23). Release 1.1's database as a source needs a netlist
+  written from that database, since its round's cells are not in the
+  synthesized netlist. Neither configuration has ECO targets or frozen
+  exceptions yet.
+- After a block without reference smaller than 16 x 16, part of the next
+  block's classification still counts in its figure (up to 173 cycles). At
+  `STAT_MACS` 11 the figure after a 4 x 4 such block is 2,173 cycles against
+  the limit of 2,127 (run r23); the released 6 stays within its limit.
+- `make signoff` has not been run as one command from a clean checkout.
 
 `signoff/pending` holds one row:
 
@@ -100,7 +126,8 @@ CI runs the test command:
     make ci
 
 It runs `signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants`
-and the 1.12 GHz grade's `--only lock,design,bench` beside the flow through
+and `--only lock,design,bench` of the 1.12 GHz grade and of releases 1.2 and
+2.1 (`signoff/ccp_eco12.toml`, `signoff/ccp_fast12.toml`) beside the flow through
 placement in a variant of its own, then `signoff run --early` on the placed
 design beside the checks of it (constraints, macros and supplies, the
 floorplan targets, the floorplan held to release 1.1's banks, straps and
@@ -127,6 +154,9 @@ before any other sign-off run starts (scripts/keep_rtl.sh).
 | `make eco` | release 1.0's repair round on the routed block |
 | `make eco11-copy`, `eco11-synth`, `eco11` | release 1.1's patched copy, its synthesis and its ECO round |
 | `make fast-design`, `stage-fix VARIANT=fast`, `fast-checks` | the 1.12 GHz grade's design file and constraints, its second ECO round, and the project's checks at 892 ps |
+| `make eco12-copy`, `eco12-synth`, `fast12-synth` | release 1.2's patched copy and its synthesis at 943 and 892 ps |
+| `make eco12-interlock`, `eco12-interlock-fails` | the proof of the window's claim against the unit writer's merge, and the same on copies without either half |
+| `make eco12-fast-check` | the functional round of release 2.1 up to the database before routing |
 | `make checks` | the project's own checks ([doc/verification.rst](doc/verification.rst)) |
 | `make eco-netlist VARIANT=X_eco` | an ECO's netlist against its source |
 | `make digests`, `compare-digests` | a digest of each stage's database, held to a recorded run's |
