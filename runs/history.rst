@@ -21,4 +21,5 @@ without the two changes    15                                   915 s
 with the two changes       15                                   843 s
 commit ``c129275``         beside a release 1.1 round           720 s
 commit ``d739492``         beside the grade's views, 3 threads  768 s
+commit ``5204ed8``         beside the router, 12 threads        1,318 s
 =========================  ===================================  ======

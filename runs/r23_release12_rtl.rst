@@ -112,8 +112,39 @@ closed over the removed flops (chain 1 at 936, chain 5 at 887) and cut again
 to 1,022 and 1,023, 160 scan pins rewired, 7,271 nets to route. On placement
 estimates setup was -2,043 ps before the new nets were repaired and -1,220 ps
 after. ``repair_timing`` on the new cells alone reached -650 ps in the 15
-minutes it was given. The route and the repair round were not run, and the
-round has not run on the mend taken.
+minutes it was given.
+
+With the mend taken (``make eco12-fast-check
+ECO12_FAST_SOURCE=`` a copy of the grade's ``5_1_grt.odb``, four threads, 823
+s) the round added 1,922 cells and removed 2,009, rewired 133 scan inputs and
+left 3,149 nets to route. The new flops' clock arrivals lay within 4 ps of
+their leaves' means at all three corners. On placement estimates:
+
+::
+
+    FUNCTIONAL ECO: timing of .../5_1_grt.odb before the change, on placement estimates
+    worst slack max -7.28
+    worst slack min 4.39
+    ...
+    worst slack max -474.55
+    worst slack min -0.23
+
+The worst endpoints, read on the round's database at the slow corner with
+ideal clocks (a session of its own, not committed):
+
+::
+
+    u_apply.flat_left[8]$_DFFE_PP_/D                       806.9 1278.2 -471.2 (VIOLATED)
+    u_xbar.g_bank[18].u_xbar_bank.bank_addr[5]$_DFF_P_/D    824.7 1191.2 -366.5 (VIOLATED)
+    u_unit_writer.above_row[1]$_SDFFE_PP0P_/D              838.7 1204.3 -365.6 (VIOLATED)
+
+The first is the lanes' new pair counter of a block without reference: 13
+copied gates, x1 and x2 in RVT, on nets of 12 to 18 fF, as the patched
+synthesis mapped them, placed where their pins pull them and buffered but
+not sized. The next are the merge read's address term in a chroma bank and
+the packer's stall. The round's repair (``FUNCTIONAL_ECO_REPAIR_TIMING=1``)
+and the route were not run on this plan, and flow/eco.tcl's repair round
+only swaps flavours, sizes and adds hold buffers.
 
 Rebuild on a new machine
 ------------------------

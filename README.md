@@ -104,8 +104,8 @@ its arcs, are estimates, and their rows say so.
 - Releases 1.2 and 2.1 are not placed. The functional round
   (`flow/functional_eco.tcl`, `make eco12-fast-check`) has run only on a
   stand-in without detailed wires (the grade's global-route database), where
-  the copied cones of an earlier RTL mend missed setup by 1,220 ps before
-  repair (run r23). Release 1.1's database as a source needs a netlist
+  the copied cones of the mend missed setup by 474.6 ps on placement
+  estimates after their nets were buffered, before any sizing (run r23). Release 1.1's database as a source needs a netlist
   written from that database, since its round's cells are not in the
   synthesized netlist. Neither configuration has ECO targets or frozen
   exceptions yet.
