@@ -569,8 +569,8 @@ written in time. A smaller such block covers only part of it. In the bench's
 ``predecessors`` case, with every return beat offered at once, the figure was
 173 cycles longer after a 4 x 4 block and 124 after an 8 x 8 block than after
 a block with reference (run r23). After a 4 x 4 block it stays within the
-limit at 6 and 9 MACs (3,433 and 2,593 cycles) and misses it at 11 (2,173
-against 2,127). 7 MACs was not measured.
+limit at 6, 7 and 9 MACs (3,433, 3,013 and 2,593 cycles) and misses it at 11
+(2,173 against 2,127).
 
 Size
 ----

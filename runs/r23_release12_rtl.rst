@@ -50,6 +50,11 @@ Throughput table total                 3,306   2,466   2,046
 limit, 2,600 x 9 / N                   3,900   2,600   2,127
 =====================================  ======  ======  ======
 
+At 7 MACs (a scratch copy, ``test=predecessors`` alone) the block took
+2,840 cycles after a block with reference, 2,883 in the stated case and
+3,013 after a 4 x 4 block without reference, against a total of 2,886 and a
+limit of 3,342.
+
 After a block without reference smaller than 16 x 16 the next
 classification is covered only by that block's apply and return. At 11 MACs
 the 4 x 4 case misses the limit by 46 cycles. The bench holds the stated case
@@ -67,7 +72,11 @@ signoff/ccp_eco12.toml --only lock,design,bench -j 3`` gave::
     PASS  bench        15 of 15 items passed, 68 s
     figures: bench_block_cycles=3264 bench_stat_macs=6
 
-The workload's largest figure stays 3,264 cycles. The window sweep over the
+``--only coverage,mutants -j 3`` on the same copy passed: 100% of lines and
+99.6% of branches, 29 of 30 mutants caught and 18 of 20 in control, the
+survivors being the release's three (classifier reset constant, return
+writer's ``gnt`` and ``block_push`` stuck at 1). The workload's largest figure
+stays 3,264 cycles. The window sweep over the
 unit writer's merge loses no write. ``make eco12-interlock`` proved the claim
 (k-induction, depth 12), and ``make eco12-interlock-fails`` failed at step 111
 of 125 on each copy without a half of it.
@@ -169,5 +178,5 @@ and the machine has 47.
 What was not run
 ----------------
 
-No placement, route, timing or sign-off of release 1.2 or 2.1; coverage and
-mutants of the patched copy; the bench at 7 MACs.
+No placement, route, timing or sign-off of release 1.2 or 2.1; the whole
+bench at 7, 9 and 11 MACs.
