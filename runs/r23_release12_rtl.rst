@@ -151,9 +151,26 @@ The first is the lanes' new pair counter of a block without reference: 13
 copied gates, x1 and x2 in RVT, on nets of 12 to 18 fF, as the patched
 synthesis mapped them, placed where their pins pull them and buffered but
 not sized. The next are the merge read's address term in a chroma bank and
-the packer's stall. The round's repair (``FUNCTIONAL_ECO_REPAIR_TIMING=1``)
-and the route were not run on this plan, and flow/eco.tcl's repair round
-only swaps flavours, sizes and adds hold buffers.
+the packer's stall.
+
+The same round with ``FUNCTIONAL_ECO_REPAIR_TIMING=1`` (``repair_timing``
+sizing and buffering the new cells, every release cell held; 2,587 s):
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -463.206 |   -36483.7 |   -55518.2 |    336 | u_apply.flat_left\[8\]$_DFFE_PP_/
+    1500* |       0 |     103 |      165 |      0 |     0 |    +0.1% | -365.611 |   -27648.6 |   -32736.8 |    336 | u_xbar.g_bank\[18\].u_xbar_bank.b
+    final |       0 |     472 |      165 |      0 |    12 |    +0.1% | -271.867 |   -17158.9 |   -25097.8 |    211 | u_xbar.g_bank\[18\].u_xbar_bank.b
+    worst slack max -276.20
+
+After legalization the round stood at -276.2 ps with 211 endpoints failing,
+led by the merge read's address into bank 18: the address leaves the unit
+writer's hold register at the west end and reaches the chroma banks' request
+registers at the east end through the new OR term in the same cycle. Sizing
+the copied cones with the release held does not close the round at 892 ps.
+A register on the merge request near the chroma banks, one cycle more a
+merge, is the next change to judge, with the pair counter's cone. The route
+and flow/eco.tcl's repair round were not run.
 
 Rebuild on a new machine
 ------------------------

@@ -105,7 +105,9 @@ its arcs, are estimates, and their rows say so.
   (`flow/functional_eco.tcl`, `make eco12-fast-check`) has run only on a
   stand-in without detailed wires (the grade's global-route database), where
   the copied cones of the mend missed setup by 474.6 ps on placement
-  estimates after their nets were buffered, before any sizing (run r23). Release 1.1's database as a source needs a netlist
+  estimates after their nets were buffered, and by 276.2 ps after sizing and
+  buffering them with the release held, led by the merge read's address from
+  the unit writer to the chroma banks in one cycle (run r23). Release 1.1's database as a source needs a netlist
   written from that database, since its round's cells are not in the
   synthesized netlist. Neither configuration has ECO targets or frozen
   exceptions yet.
