@@ -186,8 +186,13 @@ synth  483 s     479 s
 place  922 s     869 s
 cts    2,278 s   1,442 s
 grt    2,351 s   1,225 s
-route  running             30,123 markers after the first pass, as in run r19
+route  16,735 s            41.3 GB; markers 30,123, 3,752, 2,633, 42, 5, 5, 0
+final  568 s
 =====  ========  ========  =====================================================
+
+The router's markers after each pass equal run r19's. The first ECO round
+(stage ``eco``) started after it; the grade's database ``fast_fix`` needs it
+and stage ``fix``.
 
 Release 1.0's route waits for the grade's, since the router needs over 40 GB
 and the machine has 47.
