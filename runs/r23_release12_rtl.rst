@@ -172,6 +172,25 @@ A register on the merge request near the chroma banks, one cycle more a
 merge, is the next change to judge, with the pair counter's cone. The route
 and flow/eco.tcl's repair round were not run.
 
+That change was then tried in a scratch copy of the patches, not committed:
+the merge request held in a crossbar register until its grant (sent a cycle
+early where the hold register already names the word, so the stated case
+took 3,304 cycles against 3,306), a flop holding the pair counter's zero a
+pair ahead, and the packer's stall and the read's return taken from flops.
+Every bench run passed and the proof held. Against the release netlist it
+copied 1,444 gates and moved 344 endpoints, with 48 new flops. The same
+stand-in round with repair ended at -249.2 ps after sizing and -268.4 ps
+after legalization, with 289 endpoints failing. The counter and the stall
+met timing, and the worst path now runs from the front end's request
+register through the unit writer's grant to ``stage_free``, through two
+release gates (``_100899_``, NAND2x1 with 22 loads, and ``_101317_``, INVx1
+with 28) that now drive mostly copied cells and that the round holds at
+their size (slews of 233 to 320 ps). The round also places a new flop from
+the registers of its cone, so the crossbar's request register went to the
+unit writer's end of the die. Neither RTL alone closes the round: the
+release gates whose loads change must be sized by the round, and new flops
+placed by their loads. The change was not adopted.
+
 Rebuild on a new machine
 ------------------------
 
