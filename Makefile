@@ -4,8 +4,22 @@ NUM_CORES := 8
 VARIANT ?= base
 
 # The 1.12 GHz grade's variants (fast, and its ECO fast_eco) read their own
-# settings on top of the release's (flow/fast.mk, scripts/fast.mk).
-ifneq ($(filter fast%,$(VARIANT)),)
+# settings on top of the release's (flow/fast.mk, scripts/fast.mk). Releases
+# 1.2 (base12) and 2.1 (fast12) run the same flow anew on release 1.2's
+# patched copy (flow/base12.mk, flow/fast12.mk, scripts/release12.mk).
+ifneq ($(filter fast12%,$(VARIANT)),)
+FLOW_CONFIG = flow/fast12.mk
+FLOW_CONFIG_FILES = flow/config.mk flow/fast12.mk
+SYNTH_SOURCES = $(FAST12_COPY)/design.json $(ECO12_FILES)
+FLOW_SDC = $(FAST12_COPY)/ccp_flow.sdc
+FUNC_SDC = $(FAST12_COPY)/ccp_func.sdc
+else ifneq ($(filter base12%,$(VARIANT)),)
+FLOW_CONFIG = flow/base12.mk
+FLOW_CONFIG_FILES = flow/config.mk flow/base12.mk
+SYNTH_SOURCES = $(ECO12_COPY)/design.json $(ECO12_FILES)
+FLOW_SDC = constraints/ccp_flow.sdc
+FUNC_SDC = constraints/ccp_func.sdc
+else ifneq ($(filter fast%,$(VARIANT)),)
 FLOW_CONFIG = flow/fast.mk
 FLOW_CONFIG_FILES = flow/config.mk flow/fast.mk
 SYNTH_SOURCES = $(FAST_DESIGN) $(FAST_RTL_FILES)
@@ -310,7 +324,7 @@ ci:
 		&& $(MAKE) --no-print-directory fast-design \
 		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci \
 		&& $(MAKE) --no-print-directory fast12-design \
-		&& signoff run signoff/ccp_eco12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_eco12_ci \
+		&& signoff run signoff/ccp12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp12_ci \
 		&& signoff run signoff/ccp_fast12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast12_ci; } \
 		> $(CI_LOGS)/signoff.log 2>&1 & signoff=$$!; \
 	checks=1; early=1; \
@@ -343,3 +357,4 @@ include scripts/eco11_flow.mk
 include scripts/eco11_netlist.mk
 include scripts/digests.mk
 include scripts/floorplan_release.mk
+include scripts/release12.mk

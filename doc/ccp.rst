@@ -757,11 +757,13 @@ which the claim is raised holds the window out from the next cycle on. Every
 window access, to any bank, waits for a merge in flight, and a window access
 takes at least one cycle more than in release 1.1.
 
-The change is to be placed as a functional ECO on each signed-off database,
-with the configurations ``signoff/ccp_eco12.toml`` (release 1.1's database)
-and ``signoff/ccp_fast12.toml`` (release 2.0's). The comparison of the
-resynthesized netlist at 892 ps with the release's (run r23) gives the size of
-such a round:
+Both releases are placed and routed anew by the release flow on the patched
+copy (``make release12-base`` and ``make release12-fast``: variants
+``base12`` at 943 ps and ``fast12`` at 892 ps), inside release 1.1's outline,
+pins, floorplan, power grid and clock structure, each followed by the
+release's repair rounds. A functional ECO was tried first. The comparison of
+the resynthesized netlist at 892 ps with the release's (run r23) gives its
+size:
 
 ===================================================  ============  ===============
 patched copy, synthesized at 892 ps                  gates copied  endpoints moved
@@ -771,6 +773,10 @@ the classification fault alone (a run of its own)    470           138
 ===================================================  ============  ===============
 
 It adds 31 flops and removes 244, of which 240 are the unit writer's copy of
-the previous unit's last samples. The round has not been run, so neither
-configuration has ECO targets yet, and their frozen tables list no added or
-removed cell.
+the previous unit's last samples. Copied into the grade's database with every
+release cell held, sized and buffered, the new cones missed 892 ps by 276 ps
+on placement estimates, led by the merge read's address from the unit writer
+to the chroma banks, and by 268 ps with that request registered in the
+crossbar (run r23). The configurations ``signoff/ccp12.toml`` and
+``signoff/ccp_fast12.toml`` hold the ports, pin shapes, pin order and outline
+to release 1.0's floorplan, which releases 1.1 and 2.0 kept.

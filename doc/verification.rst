@@ -107,7 +107,7 @@ words wrong and 967 prediction beats wrong, and ``test=throttle`` fails with
 3,476 cycles after each block without reference against 3,260 after the block
 with reference, and 3,476 for the stated case against a total of 3,306. With
 both RTL patches every one of the twelve runs passes, with 3,303 cycles for
-the stated case, and ``signoff run signoff/ccp_eco12.toml --only
+the stated case, and ``signoff run signoff/ccp12.toml --only
 coverage,mutants`` covered 100% of lines and 99.6% of branches and caught 29
 of 30 mutants and 18 of 20 in control, the three survivors being those listed
 below. A copy without the window's claim loses 6 window writes in

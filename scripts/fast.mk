@@ -59,8 +59,10 @@ fast-design: eco11-copy
 FAST_FIX_VARIANT = fast_fix
 FAST_FIX_SOURCE = build/ccp/results/asap7/ccp/fast_eco/6_final.odb
 FAST_FIX_RESULTS = build/ccp/results/asap7/ccp/$(FAST_FIX_VARIANT)
+FAST_FIX_NETLIST = build/ccp/results/asap7/ccp/fast/1_2_yosys.v
 FAST_FIX_THREADS = 8
-ORFS_FIX = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fast.mk \
+FAST_FIX_CONFIG = flow/fast.mk
+ORFS_FIX = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FAST_FIX_CONFIG) \
 	WORK_HOME=build/ccp FLOW_VARIANT=$(FAST_FIX_VARIANT) NUM_CORES=$(FAST_FIX_THREADS)
 
 .PHONY: fast-fix-steps
@@ -68,7 +70,7 @@ ORFS_FIX = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 fast-fix-steps: $(FAST_FIX_SOURCE)
 	FIX_SOURCE=$(FAST_FIX_SOURCE) $(ORFS_FIX) run RUN_SCRIPT=flow/fast_fix.tcl RUN_LOG_NAME_STEM=6_0_fix
 	$(ORFS_FIX) do-6_report do-gds
-	cp build/ccp/results/asap7/ccp/fast/1_2_yosys.v $(FAST_FIX_RESULTS)/1_2_yosys.v
+	cp $(FAST_FIX_NETLIST) $(FAST_FIX_RESULTS)/1_2_yosys.v
 
 # The round's own check (FIX_MODE=check of flow/fast_fix.tcl) must fail on
 # the round's source, the first round's database, on both of its misses. It

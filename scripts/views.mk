@@ -8,21 +8,35 @@ VIEW_RELEASE ?= 1.1
 VIEW_VARIANT_1.0 = base_eco
 VIEW_VARIANT_1.1 = base_eco11
 VIEW_VARIANT_2.0 = fast_fix
+VIEW_VARIANT_1.2 = base12_eco
+VIEW_VARIANT_2.1 = fast12_fix
 VIEW_VARIANT = $(VIEW_VARIANT_$(VIEW_RELEASE))
 ifeq ($(VIEW_VARIANT),)
-$(error VIEW_RELEASE=$(VIEW_RELEASE) is not a release with views, use 1.0, 1.1 or 2.0)
+$(error VIEW_RELEASE=$(VIEW_RELEASE) is not a release with views, use 1.0, 1.1, 1.2, 2.0 or 2.1)
 endif
 
-# The 1.12 GHz grade (release 2.0) reads its own functional constraints and
-# those of its views, which make fast-design writes with the grade's period;
+# The 1.12 GHz grade (releases 2.0 and 2.1) reads its own functional
+# constraints and those of its views, which make fast-design and make
+# fast12-design write with the grade's period;
 # the other files are the releases'. The sessions read them through
-# VIEW_SDC_MAP (scripts/view_session.tcl). make fast-design comes first.
+# VIEW_SDC_MAP (scripts/view_session.tcl). Either comes first.
 ifeq ($(VIEW_RELEASE),2.0)
 VIEW_CONFIG = flow/fast.mk
 VIEW_FUNC_SDC = $(FAST_FUNC_SDC)
 VIEW_VIEWS_SDC = $(FAST_VIEWS_SDC)
 VIEW_FLOW_SDC = $(FAST_FLOW_SDC)
 export VIEW_SDC_MAP = constraints/ccp_func.sdc $(FAST_FUNC_SDC) constraints/ccp_views.sdc $(FAST_VIEWS_SDC)
+else ifeq ($(VIEW_RELEASE),2.1)
+VIEW_CONFIG = flow/fast12.mk
+VIEW_FUNC_SDC = $(FAST12_COPY)/ccp_func.sdc
+VIEW_VIEWS_SDC = $(FAST12_COPY)/ccp_views.sdc
+VIEW_FLOW_SDC = $(FAST12_COPY)/ccp_flow.sdc
+export VIEW_SDC_MAP = constraints/ccp_func.sdc $(VIEW_FUNC_SDC) constraints/ccp_views.sdc $(VIEW_VIEWS_SDC)
+else ifeq ($(VIEW_RELEASE),1.2)
+VIEW_CONFIG = flow/base12.mk
+VIEW_FUNC_SDC = constraints/ccp_func.sdc
+VIEW_VIEWS_SDC = constraints/ccp_views.sdc
+VIEW_FLOW_SDC = constraints/ccp_flow.sdc
 else
 VIEW_CONFIG = flow/config.mk
 VIEW_FUNC_SDC = constraints/ccp_func.sdc

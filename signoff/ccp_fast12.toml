@@ -7,10 +7,10 @@ design = "build/fast12/design.json"
 patience = 4
 
 [vars]
-variant = "fast_eco12"
+variant = "fast12_fix"
 
 # The patched RTL's synthesis at the grade's clock and the database of the
-# functional ECO on release 2.0's.
+# grade's second repair round on its new run (make release12-fast).
 [files]
 synth = "build/ccp/results/asap7/ccp/$variant/1_2_yosys.v"
 odb = "build/ccp/results/asap7/ccp/$variant/6_final.odb"
@@ -79,11 +79,12 @@ modes = ["func"]
 input_ns = [0.0, 0.510]
 output_ns = [0.0, 0.510]
 
-# FROZEN RELEASE DATABASE
-# Release 2.1 is a functional ECO on release 2.0's database. Its round has
-# not been run yet, so the cells that it adds and removes are not listed
-# under except, and placement and clock_tree fail until they are.
+# FROZEN INTERFACE
+# Release 2.1 is a new run of the release flow, so its cells and clock tree
+# are its own. It keeps the ports, pin shapes, pin order and outline of
+# release 2.0, which the floorplan stage places and no later stage moves. The
+# start is release 1.0's floorplan database (make stage-floorplan), whose pins and outline release 2.0 kept.
 [frozen]
-start = "build/ccp/results/asap7/ccp/fast_fix/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/ccp/results/asap7/ccp/base/2_floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.1 replaces release 2.0 in the same slot of both decoder pipes"

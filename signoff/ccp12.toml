@@ -7,9 +7,10 @@ design = "build/eco12/design.json"
 patience = 4
 
 [vars]
-variant = "base_eco12"
+variant = "base12_eco"
 
-# The resynthesized netlist of the patched RTL and the ECO's database.
+# The patched RTL's synthesis and the database of the release's repair
+# round on its new run (make release12-base).
 [files]
 synth = "build/ccp/results/asap7/ccp/$variant/1_2_yosys.v"
 odb = "build/ccp/results/asap7/ccp/$variant/6_final.odb"
@@ -78,11 +79,12 @@ modes = ["func"]
 input_ns = [0.0, 0.510]
 output_ns = [0.0, 0.510]
 
-# FROZEN RELEASE DATABASE
-# Release 1.2 is a functional ECO on release 1.1's database. Its round has
-# not been run yet, so the cells that it adds and removes are not listed
-# under except, and placement and clock_tree fail until they are.
+# FROZEN INTERFACE
+# Release 1.2 is a new run of the release flow, so its cells and clock tree
+# are its own. It keeps the ports, pin shapes, pin order and outline of
+# release 1.1, which the floorplan stage places and no later stage moves. The
+# start is release 1.0's floorplan database (make stage-floorplan), whose pins and outline releases 1.0 and 1.1 kept.
 [frozen]
-start = "build/ccp/results/asap7/ccp/base_eco11/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/ccp/results/asap7/ccp/base/2_floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 replaces release 1.1 in the same slot of both decoder pipes"

@@ -94,23 +94,22 @@ its arcs, are estimates, and their rows say so.
   lost, and after a block without reference the next block's classification
   counted in its figure (3,476 cycles at 6 MACs against 3,260 after a block
   with reference). The RTL and bench changes are patches in `eco/1.2/`
-  (`make eco12-copy`), with the configurations `signoff/ccp_eco12.toml` and
-  `signoff/ccp_fast12.toml`. Their bench passes every run (run r23, commit
-  `7db409e`); the functional ECO on the two databases has not been run
-  ([doc/ccp.rst](doc/ccp.rst), Release 1.2).
+  (`make eco12-copy`), and their bench passes every run (run r23, commit
+  `7db409e`). Copied into release 2.0's database as a functional ECO, the
+  change missed 892 ps by 268 ps or more on placement estimates (run r23),
+  so both releases are placed and routed anew by the release flow on the
+  patched copy inside release 1.1's outline, pins and floorplan
+  (`make release12-base` and `release12-fast`, variants `base12` and
+  `fast12`, configurations `signoff/ccp12.toml` and
+  `signoff/ccp_fast12.toml`, run r24). The functional ECO's scripts
+  (`flow/functional_eco*`, `scripts/eco12_flow.mk`) run at commit `bef3cde`
+  and are not part of the build or CI.
 
 ## Open items
 
-- Releases 1.2 and 2.1 are not placed. The functional round
-  (`flow/functional_eco.tcl`, `make eco12-fast-check`) has run only on a
-  stand-in without detailed wires (the grade's global-route database), where
-  the copied cones of the mend missed setup by 474.6 ps on placement
-  estimates after their nets were buffered, and by 276.2 ps after sizing and
-  buffering them with the release held, led by the merge read's address from
-  the unit writer to the chroma banks in one cycle (run r23). Release 1.1's database as a source needs a netlist
-  written from that database, since its round's cells are not in the
-  synthesized netlist. Neither configuration has ECO targets or frozen
-  exceptions yet.
+- Releases 1.2 and 2.1 are not routed or signed off. Run r24 rebuilds
+  both from synthesis; their figures are in
+  [runs/r24_release12_run.rst](runs/r24_release12_run.rst).
 - After a block without reference smaller than 16 x 16, part of the next
   block's classification still counts in its figure (up to 173 cycles). At
   `STAT_MACS` 11 the figure after a 4 x 4 such block is 2,173 cycles against
@@ -129,7 +128,7 @@ CI runs the test command:
 
 It runs `signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants`
 and `--only lock,design,bench` of the 1.12 GHz grade and of releases 1.2 and
-2.1 (`signoff/ccp_eco12.toml`, `signoff/ccp_fast12.toml`) beside the flow through
+2.1 (`signoff/ccp12.toml`, `signoff/ccp_fast12.toml`) beside the flow through
 placement in a variant of its own, then `signoff run --early` on the placed
 design beside the checks of it (constraints, macros and supplies, the
 floorplan targets, the floorplan held to release 1.1's banks, straps and
@@ -158,11 +157,13 @@ before any other sign-off run starts (scripts/keep_rtl.sh).
 | `make fast-design`, `stage-fix VARIANT=fast`, `fast-checks` | the 1.12 GHz grade's design file and constraints, its second ECO round, and the project's checks at 892 ps |
 | `make eco12-copy`, `eco12-synth`, `fast12-synth` | release 1.2's patched copy and its synthesis at 943 and 892 ps |
 | `make eco12-interlock`, `eco12-interlock-fails` | the proof of the window's claim against the unit writer's merge, and the same on copies without either half |
-| `make eco12-fast-check` | the functional round of release 2.1 up to the database before routing |
+| `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds |
+| `make release12-base-checks`, `release12-fast-checks` | the project's checks on releases 1.2 and 2.1 |
+| `make signoff12` | releases 1.2 and 2.1 from a clean checkout, their checks and a `signoff run` of each |
 | `make checks` | the project's own checks ([doc/verification.rst](doc/verification.rst)) |
 | `make eco-netlist VARIANT=X_eco` | an ECO's netlist against its source |
 | `make digests`, `compare-digests` | a digest of each stage's database, held to a recorded run's |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release `VIEW_RELEASE` (1.0, 1.1 or 2.0; 1.1 by default) under `build/views/VIEW_RELEASE/` |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release `VIEW_RELEASE` (1.0, 1.1, 1.2, 2.0 or 2.1; 1.1 by default) under `build/views/VIEW_RELEASE/` |
 | `python3 model/gen_cases.py` | the bench vectors in `tests/cases/` |
 
 ## Tools
