@@ -31,12 +31,43 @@ database (``signoff run signoff/ccp12.toml --early``) passed lock,
 placement, exceptions, constrained and sdc, with 68,062 timed endpoints
 (release 1.1: 68,914).
 
+Clock tree and global route
+---------------------------
+
+Both variants met their clock at the clock tree and at global routing, on
+wires estimated from placement and then from the global route, after the
+flow's own repair (setup margin 10 ps, hold margin 5 ps), and global
+routing left no overflow:
+
+===============================  ============  ============  ============================
+figure                           base12        fast12        releases 1.0 (r15), 2.0 (r19)
+===============================  ============  ============  ============================
+clock, ps                        943           892           943, 892
+setup after the tree's repair    +10.06 ps     +10.05 ps
+setup after global route repair  +10.13 ps     +10.07 ps
+hold after global route repair   +5.02 ps      +5.04 ps
+hold buffers, tree / route       1,005 / 92    795 / 75
+overflow                         0             0             0, 0
+M2 / M7 usage                    53.4% / 5.6%  53.6% / 5.2%  54.5% / 4.5%, 54.0% / 3.8%
+wirelength, global route         1,059,995 um  1,060,235 um
+===============================  ============  ============  ============================
+
+The worst endpoint after the global route's repair was ``u_solver``'s
+``digit_two[12]`` in ``base12`` and lane 0's ``partial_sum[21]`` in
+``fast12``.
+
+Stage times:
+
 ==========  ==========  ==========  ==========
 stage       base12      fast12      threads
 ==========  ==========  ==========  ==========
 synth       438 s       441 s       8
 floorplan   118 s       119 s       8
 place       733 s       827 s       8
+cts         609 s       1,195 s     8
+grt         1,014 s     1,921 s     8
 ==========  ==========  ==========  ==========
 
-The two variants ran side by side on the 15 cores.
+The two variants ran side by side on the 15 cores until ``base12``'s route
+started, whose twelve threads then shared the machine with ``fast12``'s
+global route.
