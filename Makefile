@@ -13,6 +13,12 @@ FLOW_CONFIG_FILES = flow/config.mk flow/fast12.mk
 SYNTH_SOURCES = $(FAST12_COPY)/design.json $(ECO12_FILES)
 FLOW_SDC = $(FAST12_COPY)/ccp_flow.sdc
 FUNC_SDC = $(FAST12_COPY)/ccp_func.sdc
+else ifeq ($(VARIANT),ci12)
+FLOW_CONFIG = flow/ci12.mk
+FLOW_CONFIG_FILES = flow/config.mk flow/base12.mk flow/ci12.mk
+SYNTH_SOURCES = $(ECO12_COPY)/design.json $(ECO12_FILES)
+FLOW_SDC = constraints/ccp_flow.sdc
+FUNC_SDC = constraints/ccp_func.sdc
 else ifneq ($(filter base12%,$(VARIANT)),)
 FLOW_CONFIG = flow/base12.mk
 FLOW_CONFIG_FILES = flow/config.mk flow/base12.mk
@@ -297,42 +303,41 @@ early: place
 	signoff run signoff/ccp.toml --early $(RESULTS)/3_place.odb
 
 # CI
-# CI places the full design in its own variant (see flow/config.mk). The
-# signoff run and the flow share no files, so they run side by side, 7 and 8
-# threads on the 15 cores. The flow is the longer half (12 minutes against
-# 7 in a clean clone at three threads each), but over a third of it is
-# synthesis on one thread and detailed placement gains nothing from more, so
-# moving threads from the signoff run would not shorten CI. The signoff half
-# also runs the 1.12 GHz grade's design and bench items on its own design
-# file (under a minute). Once the design is placed, its checks, among them
-# the floorplan held to release 1.1's and its failing case, run beside the
-# early run, because none of them writes what another reads. Each writes its
-# own log, printed once all have ended, and CI fails when any fails. The early run is called here rather
-# than through its target, so that it keeps to the flow's threads.
-# CI's placement legalizes without the wirelength improvement pass
-# (ENABLE_DPO=0), which took 43 s of the detailed placement's 65 in a clean
-# clone at three threads. It is given here, not in flow/config.mk, whose
-# content every stage's stamp holds.
+# CI places release 1.2, the block as it is now, in a variant of its own
+# (ci12: the settings of flow/config.mk's CI variant on flow/base12.mk). The
+# patched copies are made first, since both halves read them. The signoff
+# run and the flow share no other files, so they run side by side, 7 and 8
+# threads on the 15 cores. The signoff half runs coverage and mutants on
+# release 1.2 and the design and bench items of the 1.12 GHz grade's release
+# 2.1 and of the frozen releases 1.0 and 2.0. Once the design is placed, its
+# checks, among them the floorplan held to release 1.1's and its failing
+# case, run beside the early run, because none of them writes what another
+# reads. Each writes its own log, printed once all have ended, and CI fails
+# when any fails. The early run is called here rather than through its
+# target, so that it keeps to the flow's threads. CI's placement legalizes
+# without the wirelength improvement pass (ENABLE_DPO=0), which took 43 s of
+# the detailed placement's 65 in a clean clone at three threads. It is given
+# here, not in a flow configuration, whose content every stage's stamp holds.
 CI_SIGNOFF_JOBS = 7
 CI_LOGS = build/ci
+CI_VARIANT = ci12
 CI_CHECKS = check-flow check-floorplan check-floorplan-fails check-floorplan-release check-floorplan-release-fails
 
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	{ signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
-		&& $(MAKE) --no-print-directory fast-design \
-		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci \
-		&& $(MAKE) --no-print-directory fast12-design \
-		&& signoff run signoff/ccp12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp12_ci \
-		&& signoff run signoff/ccp_fast12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast12_ci; } \
+	$(MAKE) --no-print-directory fast-design fast12-design > $(CI_LOGS)/copies.log 2>&1 || { cat $(CI_LOGS)/copies.log; exit 1; }
+	{ signoff run signoff/ccp12.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp12_ci \
+		&& signoff run signoff/ccp_fast12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast12_ci \
+		&& signoff run signoff/ccp.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_ci \
+		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci; } \
 		> $(CI_LOGS)/signoff.log 2>&1 & signoff=$$!; \
 	checks=1; early=1; \
-	if $(MAKE) VARIANT=ci place ENABLE_DPO=0 > $(CI_LOGS)/flow.log 2>&1; then \
+	if $(MAKE) VARIANT=$(CI_VARIANT) place ENABLE_DPO=0 > $(CI_LOGS)/flow.log 2>&1; then \
 		flow=0; \
-		$(MAKE) -j 3 --output-sync=target VARIANT=ci $(CI_CHECKS) > $(CI_LOGS)/checks.log 2>&1 & checks=$$!; \
-		signoff run signoff/ccp.toml --early build/ccp/results/asap7/ccp/ci/3_place.odb -j $(NUM_CORES) \
-			> $(CI_LOGS)/early.log 2>&1; early=$$?; \
+		$(MAKE) -j 3 --output-sync=target VARIANT=$(CI_VARIANT) $(CI_CHECKS) > $(CI_LOGS)/checks.log 2>&1 & checks=$$!; \
+		signoff run signoff/ccp12.toml --early build/ccp/results/asap7/ccp/$(CI_VARIANT)/3_place.odb -j $(NUM_CORES) \
+			--out build/signoff/ccp12_early > $(CI_LOGS)/early.log 2>&1; early=$$?; \
 		wait $$checks; checks=$$?; \
 	else \
 		flow=$$?; \
