@@ -71,3 +71,29 @@ grt         1,014 s     1,921 s     8
 The two variants ran side by side on the 15 cores until ``base12``'s route
 started, whose twelve threads then shared the machine with ``fast12``'s
 global route.
+
+Port registers on the placed databases
+--------------------------------------
+
+``scripts/check_floorplan.tcl`` on the placed databases of both variants
+passes every rule but one::
+
+    FAIL port_registered: 12 ports with deeper logic: desc_data[28], desc_data[30], desc_data[32], desc_data[33], desc_data[34], desc_data[35], desc_data[37], desc_data[40], desc_data[58], desc_data[59], desc_data[60], desc_data[61]
+
+The 44 reserved descriptor bits reach ``boundary_reserved`` through more
+than three levels of OR gates. Release 1.1's RTL reduces them ahead of the
+register, synthesis builds the reduction deeper (five levels in release 1.1's
+resynthesized netlist), and release 1.1's ECO round rebuilt it in three. The
+grade's run of release 2.0 took synthesis's tree, and its placed database
+(``fast``) fails the rule in the same way: CI places release 1.0's frozen
+RTL, so the rule had not been run on a netlist synthesized from release 1.1's
+RTL. The miss stands in ``signoff/pending`` for releases 2.0, 1.2 and 2.1.
+Sign-off's port budgets are a separate check and are not affected by it.
+Mending it needs the reduction rebuilt in the flow or registered in the RTL,
+and a new run from the floorplan on.
+
+CI was tried with release 1.2's placement (variant ``ci12``, commit
+``95bde0d``, a clean clone with an empty ``HOME`` at three threads beside
+the router, 1,475 s): everything passed except this rule. CI therefore
+keeps placing release 1.0's RTL, and the signoff half runs coverage and
+mutants on release 1.2.

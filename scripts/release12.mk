@@ -30,14 +30,19 @@ release12-fast: fast12-design
 # The project's checks on each release's last database: the four-state run
 # on the patched copy, the scan flush, the bank latency on the slow corner's
 # routed delays, the return slack, the SLVT share, the clock report and the
-# floorplan held to release 1.1's. The grade's read its own constraints and
-# latency bench, as release 2.0's do.
+# floorplan held to release 1.1's, then the floorplan targets on the placed
+# database. The grade's read its own constraints and latency bench, as
+# release 2.0's do.
+RELEASE12_FLOORPLAN = CHECK_ODB=$(RELEASE12_RESULTS)/$(1)/3_place.odb CHECK_START_ODB=$(RELEASE12_RESULTS)/$(1)/1_synth.odb \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
 release12-base-checks: eco12-copy
 	$(MAKE) --no-print-directory eco11-xstate $(ECO12_COPY_VARIABLES) ECO11_XSTATE=build/checks12/xstate
 	$(MAKE) --no-print-directory scan-flush bank-latency return-slack slvt-share clock-report \
 		VARIANT=$(BASE12_VARIANT)_eco CHECKS=build/checks12
 	$(MAKE) --no-print-directory check-floorplan-release \
 		FLOORPLAN_ODB=$(RELEASE12_RESULTS)/$(BASE12_VARIANT)_eco/6_final.odb
+	$(call RELEASE12_FLOORPLAN,$(BASE12_VARIANT))
 
 release12-fast-checks: fast12-design
 	$(MAKE) --no-print-directory scan-flush bank-latency return-slack slvt-share clock-report VARIANT=fast12_fix \
@@ -46,18 +51,22 @@ release12-fast-checks: fast12-design
 	$(MAKE) --no-print-directory eco11-xstate $(ECO12_COPY_VARIABLES) ECO11_XSTATE=build/checks_fast12/xstate
 	$(MAKE) --no-print-directory check-floorplan-release \
 		FLOORPLAN_ODB=$(RELEASE12_RESULTS)/fast12_fix/6_final.odb
+	$(call RELEASE12_FLOORPLAN,$(FAST12_FLOW_VARIANT))
 
 # SIGN-OFF
 # Both releases from a clean checkout, one after the other. The frozen
 # comparison of pins and outline starts from release 1.0's floorplan
-# database, so its first two stages run too.
+# database, so its first two stages run too. A failing check or sign-off run
+# lets the rest go on, and the target fails at the end.
 signoff12:
 	for stage in synth floorplan; do $(MAKE) --no-print-directory stage-$$stage VARIANT=base || exit 1; done
 	$(MAKE) --no-print-directory release12-base
-	$(MAKE) --no-print-directory release12-base-checks
-	signoff run signoff/ccp12.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccp12; \
-		status=$$?; scripts/keep_rtl.sh build/signoff/ccp12 && exit $$status
-	$(MAKE) --no-print-directory release12-fast
-	$(MAKE) --no-print-directory release12-fast-checks
-	signoff run signoff/ccp_fast12.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccp_fast12; \
-		status=$$?; scripts/keep_rtl.sh build/signoff/ccp_fast12 && exit $$status
+	status=0; \
+	$(MAKE) --no-print-directory release12-base-checks || status=1; \
+	signoff run signoff/ccp12.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccp12 || status=1; \
+	scripts/keep_rtl.sh build/signoff/ccp12; \
+	$(MAKE) --no-print-directory release12-fast || exit 1; \
+	$(MAKE) --no-print-directory release12-fast-checks || status=1; \
+	signoff run signoff/ccp_fast12.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccp_fast12 || status=1; \
+	scripts/keep_rtl.sh build/signoff/ccp_fast12; \
+	exit $$status

@@ -110,15 +110,21 @@ its arcs, are estimates, and their rows say so.
 - Releases 1.2 and 2.1 are not routed or signed off. Run r24 rebuilds
   both from synthesis; their figures are in
   [runs/r24_release12_run.rst](runs/r24_release12_run.rst).
+- Releases 2.0, 1.2 and 2.1 fail the project's `port_registered` rule
+  (`scripts/check_floorplan.tcl`): 12 reserved descriptor pins reach their
+  register through more than three levels of OR gates, since synthesis of
+  release 1.1's RTL builds the reduction deeper and only release 1.1's ECO
+  round rebuilt it (run r24). CI places release 1.0's RTL, which passes.
 - After a block without reference smaller than 16 x 16, part of the next
   block's classification still counts in its figure (up to 173 cycles). At
   `STAT_MACS` 11 the figure after a 4 x 4 such block is 2,173 cycles against
   the limit of 2,127 (run r23); the released 6 stays within its limit.
 - `make signoff` has not been run as one command from a clean checkout.
 
-`signoff/pending` holds one row:
+`signoff/pending` holds two rows:
 
     ccp_rtl_outcome       release 1.0: the rtl check failed in 2 of 6 full runs on the released netlist (3,188 and 3,189 registers), both with other jobs beside them; eight --only rtl runs (four on a placed stand-in, four on r15's signed-off database, at light load, side by side and beside a second signoff run) and r15's full run passed with equal points, so the cause is not found; sign-off runs alone on the machine
+    check_floorplan_port_registered  releases 2.0, 1.2 and 2.1: scripts/check_floorplan.tcl finds 12 desc_data pins (28 to 61) more than three levels of logic from their register; synthesis reduces the 44 reserved bits of release 1.1's RTL in more levels of OR gates (five in release 1.1's resynthesized netlist), which release 1.1's ECO round rebuilt in three, and the grade's run and both new runs keep synthesis's tree; found on their placed databases (r24)
 
 ## Building and testing
 
@@ -126,13 +132,14 @@ CI runs the test command:
 
     make ci
 
-It runs `signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants`
-and `--only lock,design,bench` of the 1.12 GHz grade and of releases 1.2 and
-2.1 (`signoff/ccp12.toml`, `signoff/ccp_fast12.toml`) beside the flow through
-placement in a variant of its own, then `signoff run --early` on the placed
-design beside the checks of it (constraints, macros and supplies, the
-floorplan targets, the floorplan held to release 1.1's banks, straps and
-supply pins, and each floorplan check on damaged copies, which must fail).
+It makes the patched copies, then runs `signoff run signoff/ccp12.toml
+--only lock,design,bench,coverage,mutants` (release 1.2) and `--only
+lock,design,bench` of releases 2.1, 1.0 and 2.0 beside the flow through
+placement of release 1.0's frozen RTL in a variant of its own, then
+`signoff run --early` on the placed design beside the checks of it (constraints, macros
+and supplies, the floorplan targets, the floorplan held to release 1.1's
+banks, straps and supply pins, and each floorplan check on damaged copies,
+which must fail).
 On a busy machine use `make ci NUM_CORES=4 CI_SIGNOFF_JOBS=3`.
 
 `make signoff` rebuilds every release from a clean checkout, stage by stage
