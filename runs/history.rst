@@ -22,4 +22,10 @@ with the two changes       15                                   843 s
 commit ``c129275``         beside a release 1.1 round           720 s
 commit ``d739492``         beside the grade's views, 3 threads  768 s
 commit ``5204ed8``         beside the router, 12 threads        1,318 s
+commit ``95bde0d``         beside the router, 12 threads        1,475 s
+commit ``07e47bd``         beside the router, 12 threads        1,257 s
 =========================  ===================================  ======
+
+Commit ``95bde0d`` placed release 1.2 (variant ``ci12``) and failed on
+``port_registered``; ``07e47bd`` places release 1.0's RTL again and runs
+coverage and mutants on release 1.2 (runs/r24_release12_run.rst).
