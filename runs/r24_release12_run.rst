@@ -72,6 +72,19 @@ The two variants ran side by side on the 15 cores until ``base12``'s route
 started, whose twelve threads then shared the machine with ``fast12``'s
 global route.
 
+Detailed route of base12
+------------------------
+
+``base12``'s route (twelve threads, alone on the machine but for CI runs
+and a ``--only rtl`` sign-off run on its placed netlist, which passed) left
+these markers after each pass, against run r19's::
+
+    base12  31,837   4,149   2,954   107   12
+    r19     30,123   3,752   2,633    42    5    5    0
+
+``fast12`` waits at global route for the router, which needs about 40 GB
+and runs one at a time on this machine.
+
 Port registers on the placed databases
 --------------------------------------
 
