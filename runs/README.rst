@@ -34,7 +34,7 @@ r20    66f45ed   placement, ABC delay    -137.6      -23,276      ideal   n/a   
 r21    0bf50df   global route            +5.6        0            +5.0    0         n/a       20,698      :doc:`r21_fast_gates`
 r22    45ec343   ECO 2.0, SIGNOFF PASS   +10.0       0            +1.1    0         0         20,698      :doc:`r22_fast_fix`
 r23    7db409e   1.2 RTL and bench       n/a         n/a          n/a     n/a       n/a       n/a         :doc:`r23_release12_rtl`
-r24a   b44aca3   1.2 new run, grt        +10.1       0            +5.0    0         n/a       20,588      :doc:`r24_release12_run`
+r24a   b44aca3   1.2 new run, route      +10.1       0            +5.0    0         0         20,588      :doc:`r24_release12_run`
 r24b   b44aca3   2.1 new run, grt        +10.1       0            +5.0    0         n/a       20,588      :doc:`r24_release12_run`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
@@ -111,8 +111,9 @@ of its result (``--record`` and ``--release``); its figures are sign-off's.
 r23 is release 1.2's RTL and bench with the netlist comparison and a first
 functional round on a stand-in; nothing of it is placed.
 r24a and r24b are releases 1.2 (``base12``, 943 ps) and 2.1 (``fast12``,
-892 ps) placed and routed anew on release 1.2's patched copy; the figures are
-the flow's at global routing after its repair.
+892 ps) placed and routed anew on release 1.2's patched copy; the slack
+figures are the flow's at global routing after its repair, and r24a's DRC
+figure is the router's marker count after its last pass.
 
 Figures that belong to no single run, such as CI times, are in
 :doc:`history`.

@@ -76,10 +76,11 @@ Detailed route of base12
 ------------------------
 
 ``base12``'s route (twelve threads, alone on the machine but for CI runs
-and a ``--only rtl`` sign-off run on its placed netlist, which passed) left
-these markers after each pass, against run r19's::
+and a ``--only rtl`` sign-off run on its placed netlist, which passed) ended
+with no marker after eight passes, in 18,899 s with a peak of 42.2 GB. The
+markers after each pass, against run r19's::
 
-    base12  31,837   4,149   2,954   107   12
+    base12  31,837   4,149   2,954   107   12    1    1    0
     r19     30,123   3,752   2,633    42    5    5    0
 
 ``fast12`` waits at global route for the router, which needs about 40 GB
