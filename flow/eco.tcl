@@ -98,13 +98,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A bank or any other cell without a flavour has no faster master.
 proc flavour_of {master} {
-  regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    return ""
+  }
   return $flavour
 }
 
 proc faster_master {master} {
   set flavour [flavour_of $master]
+  if {$flavour eq ""} {
+    return ""
+  }
   set next [dict get {R SL L SL SL {}} $flavour]
   if {$next eq ""} {
     return ""
@@ -209,6 +215,8 @@ for {set round 0} {$round < 3} {incr round} {
   foreach pin [slew_violators] {
     set driver [pin_driver $pin]
     if {$driver eq ""} continue
+    # A bank's output is left to the patch round below, which splits its net.
+    if {[[$driver getMaster] isBlock]} continue
     set cells [list $driver]
     if {[faster_master [[$driver getMaster] getName]] eq ""} {
       set cells {}

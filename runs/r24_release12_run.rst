@@ -83,6 +83,27 @@ markers after each pass, against run r19's::
     base12  31,837   4,149   2,954   107   12    1    1    0
     r19     30,123   3,752   2,633    42    5    5    0
 
+Repair round
+------------
+
+The release's repair round (stage ``eco``, ``flow/eco.tcl``) read
+``base12``'s final database on its own extraction at::
+
+    ECO: 82 slew and 0 capacitance violations
+    worst slack max -41.15
+    worst slack min -6.08
+    tns max -412.13
+
+(release 1.0's route, run r14: -32.8 ps before its round). Its flavour pass
+then stopped with ``can't read "flavour"``: a pin over its slew limit had a
+driver, or a driver's driver, whose master carries no flavour suffix, such as
+a bank, and ``flavour_of`` assumed one. The script now gives such masters no
+faster flavour and leaves a bank's output net to the round's patch pass,
+which splits the net's far loads behind a buffer. Where the old script did
+not stop, it does exactly what it did, but the change is in every eco
+stage's stamp, so the next ``make signoff`` runs the rounds of releases 1.0,
+1.1 and 2.0 again. The round was started again on ``base12``.
+
 ``fast12`` waits at global route for the router, which needs about 40 GB
 and runs one at a time on this machine.
 
