@@ -102,7 +102,31 @@ faster flavour and leaves a bank's output net to the round's patch pass,
 which splits the net's far loads behind a buffer. Where the old script did
 not stop, it does exactly what it did, but the change is in every eco
 stage's stamp, so the next ``make signoff`` runs the rounds of releases 1.0,
-1.1 and 2.0 again. The round was started again on ``base12``.
+1.1 and 2.0 again.
+
+Run again, the round repaired the database on its extraction and stopped
+at its route::
+
+    ECO: timing after the flavour round
+    ECO: 21 slew and 0 capacitance violations
+    worst slack max 11.51
+    ECO: 7 hold buffers
+    ECO: timing after the patch round, new nets without parasitics
+    ECO: 3 slew and 0 capacitance violations
+    worst slack min 0.50
+    ECO: 111 cells changed, listed in 6_0_eco_changes.txt
+    ECO: 256 nets lost their wires to flavour swaps and get them back
+    ECO ROUTE: FAIL clknet_0_u_xbar.g_bank\[19\].u_xbar_bank.return_clk has a path on a non-default rule
+
+Three of the 63 slew swaps were clock buffers (``BUFx12`` on the leaves of
+a statistics entry clock and of bank 19's return clock), whose output nets
+carry the clock tree's non-default rule. ``flow/eco_route.py`` copies the
+wires of the nets that a swap unrouted back from the source, and refuses a
+path with a non-default rule, as written for release 1.0's round, where no
+clock buffer was swapped. So ``base12_eco`` does not exist yet. The copy has
+to carry the rule with the path, or the slew pass has to leave clock
+buffers to another repair; neither is done.
+
 
 ``fast12`` waits at global route for the router, which needs about 40 GB
 and runs one at a time on this machine.
