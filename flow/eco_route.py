@@ -141,20 +141,46 @@ def copy_wire(source, target, dst_db):
     def layer():
         return ref_tech.findLayer(decoder.getLayer().getName())
 
-    # A changed net is a signal net on the default rule; a path with a
-    # non-default rule (the clock nets' RULE op) is refused, not copied.
+    # A path on a non-default rule (the clock tree's nets) is written with
+    # the rule of the same name in the patched database. The rule follows its
+    # path in the stream, so each path is held until the next op is read.
+    pending = None
+
+    def target_rule(rule):
+        name = rule.getNonDefaultRule().getName()
+        found = ref_block.findNonDefaultRule(name)
+        if found is None:
+            fail(f"rule {name} of {source.getName()} is not in the patched database")
+        layer_rule = found.getLayerRule(ref_tech.findLayer(rule.getLayer().getName()))
+        if layer_rule is None:
+            fail(f"rule {name} has no {rule.getLayer().getName()} rule in the patched database")
+        return layer_rule
+
+    def start(rule=None):
+        nonlocal pending
+        if pending is not None:
+            method, args = pending
+            pending = None
+            method(*args, *([rule] if rule is not None else []))
+
     while True:
         op = decoder.next()
+        if op == D.RULE:
+            if pending is None:
+                fail(f"a rule of {source.getName()} follows no path")
+            start(target_rule(decoder.getRule()))
+            continue
+        start()
         if op == D.END_DECODE:
             break
         if op == D.PATH:
-            encoder.newPath(layer(), decoder.getWireType())
+            pending = (encoder.newPath, (layer(), decoder.getWireType()))
         elif op == D.JUNCTION:
-            encoder.newPath(decoder.getJunctionValue(), decoder.getWireType())
+            pending = (encoder.newPath, (decoder.getJunctionValue(), decoder.getWireType()))
         elif op == D.SHORT:
-            encoder.newPathShort(decoder.getJunctionValue(), layer(), decoder.getWireType())
+            pending = (encoder.newPathShort, (decoder.getJunctionValue(), layer(), decoder.getWireType()))
         elif op == D.VWIRE:
-            encoder.newPathVirtualWire(decoder.getJunctionValue(), layer(), decoder.getWireType())
+            pending = (encoder.newPathVirtualWire, (decoder.getJunctionValue(), layer(), decoder.getWireType()))
         elif op == D.POINT:
             x, y = decoder.getPoint()
             encoder.addPoint(x, y)
@@ -183,8 +209,6 @@ def copy_wire(source, target, dst_db):
             encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
         elif op == D.BTERM:
             encoder.addBTerm(ref_block.findBTerm(decoder.getBTerm().getName()))
-        elif op == D.RULE:
-            fail(f"{source.getName()} has a path on a non-default rule")
         else:
             fail(f"unknown wire op {op} on {source.getName()}")
     encoder.end()

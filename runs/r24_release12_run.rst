@@ -123,9 +123,14 @@ a statistics entry clock and of bank 19's return clock), whose output nets
 carry the clock tree's non-default rule. ``flow/eco_route.py`` copies the
 wires of the nets that a swap unrouted back from the source, and refuses a
 path with a non-default rule, as written for release 1.0's round, where no
-clock buffer was swapped. So ``base12_eco`` does not exist yet. The copy has
-to carry the rule with the path, or the slew pass has to leave clock
-buffers to another repair; neither is done.
+clock buffer was swapped. The copy now writes such a path with the rule of
+the same name in the patched database, and still checks each copy op by op
+against its source. Run a third time, the round restored the 256 wires::
+
+    ECO ROUTE: 256 wires restored from build/ccp/results/asap7/ccp/base12/6_final.odb, each equal to its source op by op
+    ECO ROUTE: 37 nets to route, 97812 held, 83603 of them near the changed nets with 1917168 shapes copied as special wires
+
+and went on to route the 37 changed nets.
 
 
 ``fast12`` waits at global route for the router, which needs about 40 GB
