@@ -109,9 +109,9 @@ its arcs, are estimates, and their rows say so.
 
 - Releases 1.2 and 2.1 are not signed off. Run r24 rebuilds both from
   synthesis: release 1.2 (`base12`) is routed without a marker, and its
-  repair round met setup and hold before its route but stopped there, since
-  three of its swaps were clock buffers whose nets `flow/eco_route.py`
-  cannot copy back; release 2.1 (`fast12`) stands at global route. Figures are in
+  repair round met setup (+11.51 ps) and hold (+0.50 ps) on its extraction
+  before its own route, which was running at the stop; its checks and
+  sign-off run follow. Release 2.1 (`fast12`) stands at global route. Figures are in
   [runs/r24_release12_run.rst](runs/r24_release12_run.rst).
 - Releases 2.0, 1.2 and 2.1 fail the project's `port_registered` rule
   (`scripts/check_floorplan.tcl`): 12 reserved descriptor pins reach their
