@@ -130,7 +130,15 @@ against its source. Run a third time, the round restored the 256 wires::
     ECO ROUTE: 256 wires restored from build/ccp/results/asap7/ccp/base12/6_final.odb, each equal to its source op by op
     ECO ROUTE: 37 nets to route, 97812 held, 83603 of them near the changed nets with 1917168 shapes copied as special wires
 
-and went on to route the 37 changed nets.
+and routed the changed nets. The first route left one M2 short against a
+held net, which the round released and routed with them; the second ended
+with::
+
+    ECO ROUTE: 0 router violations, 0 changed nets without a wire
+    ECO ROUTE: 38 routed wires copied, each equal to its route op by op
+
+The round's own rule check of the patched database, its report and GDS were
+running at the stop, so ``base12_eco`` is not judged yet.
 
 
 ``fast12`` waits at global route for the router, which needs about 40 GB
