@@ -128,12 +128,13 @@ STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/pre_route.tcl 
 STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_report.tcl
 STAGE_INPUTS_eco = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v flow/eco.tcl \
-	flow/eco_extract.tcl flow/eco_route.py flow/eco_route_check.tcl flow/route_access.tcl flow/hold_buffers.tcl \
+	flow/port_or_trees.tcl flow/eco_extract.tcl flow/eco_route.py flow/eco_route_check.tcl flow/route_access.tcl flow/hold_buffers.tcl \
 	flow/final_report.tcl
 STAGE_INPUTS_checks = $(ECO_RESULTS)/6_final.odb $(RTL_FILES) scripts/checks.mk $(wildcard scripts/*.tcl scripts/*.py \
 	tests/sim/*) constraints/ccp_func.sdc
 
-STAGE_INPUTS_fix = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v flow/fast_fix.tcl \
+STAGE_INPUTS_fix = $(FAST_FIX_SOURCE) $(patsubst %/6_final.odb,%/6_1_fill.sdc,$(FAST_FIX_SOURCE)) $(RESULTS)/1_2_yosys.v \
+	flow/fast_fix.tcl \
 	flow/eco_extract.tcl flow/eco_route.py flow/eco_route_check.tcl flow/route_access.tcl
 
 STAGE_INPUTS_eco11synth = $(ECO11_COPY)/sources.sha256
@@ -242,12 +243,17 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 ECO_RESULTS = build/ccp/results/asap7/ccp/$(ECO_VARIANT)
 
+# Releases 1.2 and 2.1 rebuild the reserved descriptor pins' OR tree, which
+# their synthesis makes deeper than the ports' three levels, in three
+# (flow/port_or_trees.tcl). Releases 1.0, 1.1 and 2.0 are built as released.
+ECO_PORT_OR_TREES = $(if $(filter base12 fast12,$(VARIANT)),1,0)
+
 # The synthesized netlist goes along, since sign-off compares the final
 # netlist with it.
 eco: $(ECO_SOURCE) eco-steps
 
 eco-steps:
-	ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_SOURCE=$(ECO_SOURCE) ECO_PORT_OR_TREES=$(ECO_PORT_OR_TREES) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 
@@ -306,20 +312,20 @@ early: place
 # CI places the full design in its own variant (see flow/config.mk), from
 # release 1.0's frozen RTL. Release 1.2's placement (variant ci12: the same
 # settings on flow/base12.mk) fails check-floorplan's port_registered rule,
-# a listed miss (signoff/pending), and stays out of CI until it is mended.
-# The patched copies are made first, since the signoff half reads them. The
-# signoff run and the flow share no other files, so they run side by side,
-# 7 and 8 threads on the 15 cores. The signoff half runs coverage and
-# mutants on release 1.2 and the design and bench items of releases 2.1, 1.0
-# and 2.0. Once the design is placed, its checks, among them the floorplan
-# held to release 1.1's and its failing case, run beside the early run,
-# because none of them writes what another reads. Each writes its own log,
-# printed once all have ended, and CI fails when any fails. The early run is
-# called here rather than through its target, so that it keeps to the
-# flow's threads. CI's placement legalizes without the wirelength
-# improvement pass (ENABLE_DPO=0), which took 43 s of the detailed
-# placement's 65 in a clean clone at three threads. It is given here, not in
-# a flow configuration, whose content every stage's stamp holds.
+# since only the repair round after the route rebuilds the reserved pins' OR
+# tree (flow/port_or_trees.tcl), so it stays out of CI. The patched copies are made first, since the signoff half reads them. The
+# signoff run and the flow share no other files, so they run side by side, 7
+# and 8 threads on the 15 cores. The signoff half runs coverage and mutants on
+# release 1.2 and the design and bench items of releases 2.1, 1.0 and 2.0,
+# then release 1.2's throughput cases at 11 MACs. Once the design is placed,
+# its checks, among them the floorplan held to release 1.1's and its failing
+# case, run beside the early run, because none of them writes what another
+# reads. Each writes its own log, printed once all have ended, and CI fails
+# when any fails. The early run is called here rather than through its target,
+# so that it keeps to the flow's threads. CI's placement legalizes without the
+# wirelength improvement pass (ENABLE_DPO=0), which took 43 s of the detailed
+# placement's 65 in a clean clone at three threads. It is given here, not in a
+# flow configuration, whose content every stage's stamp holds.
 CI_SIGNOFF_JOBS = 7
 CI_LOGS = build/ci
 CI_VARIANT = ci
@@ -328,11 +334,12 @@ CI_CHECKS = check-flow check-floorplan check-floorplan-fails check-floorplan-rel
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory fast-design fast12-design > $(CI_LOGS)/copies.log 2>&1 || { cat $(CI_LOGS)/copies.log; exit 1; }
+	$(MAKE) --no-print-directory fast-design fast12-flat-design > $(CI_LOGS)/copies.log 2>&1 || { cat $(CI_LOGS)/copies.log; exit 1; }
 	{ signoff run signoff/ccp12.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp12_ci \
 		&& signoff run signoff/ccp_fast12.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast12_ci \
 		&& signoff run signoff/ccp.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_ci \
-		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci; } \
+		&& signoff run signoff/ccp_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ccp_fast_ci \
+		&& $(MAKE) --no-print-directory eco12-bench-macs; } \
 		> $(CI_LOGS)/signoff.log 2>&1 & signoff=$$!; \
 	checks=1; early=1; \
 	if $(MAKE) VARIANT=$(CI_VARIANT) place ENABLE_DPO=0 > $(CI_LOGS)/flow.log 2>&1; then \

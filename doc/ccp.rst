@@ -207,8 +207,7 @@ sums of a pass are complete four cycles after its last product cycle.
 scales as 2,600 x 9 / N, is missed (2,466 cycles against 2,340 and 2,046
 against 1,950, by the Throughput table). At 8 a sample takes five cycles, as
 at 7, so the figure is 7's 2,886 cycles, within the limit of 2,925. It adds a
-MAC without a gain in cycles and is not offered. At 11 the limit is missed
-after a block without reference of 4 x 4 samples (Throughput).
+MAC without a gain in cycles and is not offered.
 
 Solver
 ------
@@ -383,12 +382,10 @@ above-right reference waits for them. :doc:`interface` gives the beat layout.
 
 From release 1.2 on, the packer stops at each shared word of the chroma above
 rows until its read returns, and a row's first shared word also waits until
-the previous merged word is written. In the bench's ``predecessors`` case, with
-a beat a cycle and no other traffic on the chroma banks, the above margins of
-a unit took 48, 109 or 40 cycles more than in release 1.1 for ``u mod 3`` of
-0, 1 and 2 (run r23). A merge read waits behind every other requester of its
-bank, so return traffic can lengthen this. The luma rows still take a beat a
-cycle.
+the previous merged word is written. A merge read waits behind every other
+requester of its bank, so the above margins take longer than a beat a cycle,
+and return traffic can lengthen them further. The luma rows still take a beat
+a cycle.
 
 Crossbar and access latency
 ---------------------------
@@ -560,17 +557,14 @@ limit, 2,600 x 9 / N                     3,900   3,342   2,600   2,127
 =======================================  ======  ======  ======  ======
 
 The classification pass of a block runs during the previous block's solver
-phase and is not in the figure. From release 1.2 on, after a block without
-reference or an invalid block, the pass runs while that block waits for its
-predecessor's return and sends its predictions. Behind such a block of at
-least 16 x 16 samples this hides it, provided the next block's unit, and for
-an above-right reference in the next unit that unit's above margins, are
-written in time. A smaller such block covers only part of it. In the bench's
-``predecessors`` case, with every return beat offered at once, the figure was
-173 cycles longer after a 4 x 4 block and 124 after an 8 x 8 block than after
-a block with reference (run r23). After a 4 x 4 block it stays within the
-limit at 6, 7 and 9 MACs (3,433, 3,013 and 2,593 cycles) and misses it at 11
-(2,173 against 2,127).
+phase and is not in the figure. A block without reference and an invalid
+block have no solver phase. From release 1.2 on, the next block's pass then
+runs while such a block waits for its predecessor's return, and the block is
+applied only once the pass has ended, so its own return starts the next
+figure with the pass already done, whatever its size. This holds when the
+next block's unit, and for an above-right reference in the next unit that
+unit's above margins, are written before the pass is due. A block whose unit
+arrives later is classified after its predecessor has been applied.
 
 Size
 ----
@@ -729,18 +723,19 @@ Release 1.2
 Release 1.2 mends two faults of the RTL that releases 1.1 and 2.0 carry, and
 the 1.12 GHz grade takes the same change as release 2.1:
 
-* The unit writer wrote the chroma above-row words that a unit shares with a
-  neighbour whole, without a read (Memory maps, Chroma store). A window write
-  to the neighbour's lanes was lost, and a block could then predict from
-  samples that had been overwritten.
-* After a block without reference or an invalid block, the next block's
-  classification ran only after that block's apply pass, which held the front
-  end, so all of it counted in the figure (Throughput).
+* The unit writer merges each chroma above-row word that a unit shares with a
+  neighbour by a read-modify-write (Memory maps, Chroma store), so a window
+  write to the neighbour's lanes is kept, and blocks predict from the samples
+  that the window wrote.
+* A block without reference or an invalid block is applied by the lanes
+  alone, after the next block's classification, so that pass stays out of the
+  next block's figure (Throughput).
 
-The RTL and bench changes are patches in ``eco/1.2/``, which ``make
-eco12-copy`` applies after those of ``eco/`` to a copy of the design in
-``build/eco12/``, as release 1.1's copy is made. ``make eco12-synth`` and
-``make fast12-synth`` synthesize it at 943 and 892 ps.
+The RTL and bench changes are patches. ``make eco12-copy`` applies those of
+``eco/`` and ``eco/1.2/`` to a copy of the design in ``build/eco12/``, as
+release 1.1's copy is made, and ``make eco12-flat-copy`` adds those of
+``eco/1.2/flat_apply/`` (the sequencer's wait for the classification) in
+``build/eco12_flat/``, which holds release 1.2's RTL and bench.
 
 The merge reads go through a requester of their own, below the window on the
 six chroma banks, and the packer merges a shared word before its group reaches
@@ -757,26 +752,15 @@ which the claim is raised holds the window out from the next cycle on. Every
 window access, to any bank, waits for a merge in flight, and a window access
 takes at least one cycle more than in release 1.1.
 
-Both releases are placed and routed anew by the release flow on the patched
-copy (``make release12-base`` and ``make release12-fast``: variants
-``base12`` at 943 ps and ``fast12`` at 892 ps), inside release 1.1's outline,
-pins, floorplan, power grid and clock structure, each followed by the
-release's repair rounds. A functional ECO was tried first. The comparison of
-the resynthesized netlist at 892 ps with the release's (run r23) gives its
-size:
-
-===================================================  ============  ===============
-patched copy, synthesized at 892 ps                  gates copied  endpoints moved
-===================================================  ============  ===============
-both faults                                          1,303         325
-the classification fault alone (a run of its own)    470           138
-===================================================  ============  ===============
-
-It adds 31 flops and removes 244, of which 240 are the unit writer's copy of
-the previous unit's last samples. Copied into the grade's database with every
-release cell held, sized and buffered, the new cones missed 892 ps by 276 ps
-on placement estimates, led by the merge read's address from the unit writer
-to the chroma banks, and by 268 ps with that request registered in the
-crossbar (run r23). The configurations ``signoff/ccp12.toml`` and
-``signoff/ccp_fast12.toml`` hold the ports, pin shapes, pin order and outline
-to release 1.0's floorplan, which releases 1.1 and 2.0 kept.
+Both releases are placed and routed anew by the release flow on
+``build/eco12/`` (``make release12-base`` and ``make release12-fast``:
+variants ``base12`` at 943 ps and ``fast12`` at 892 ps), inside release 1.1's
+outline, pins, floorplan, power grid and clock structure. The release's repair
+round follows, and also rebuilds the reserved descriptor pins' OR tree in
+three levels (``flow/port_or_trees.tcl``). The flat-apply patch then goes
+into each repaired database as a functional round with its own repair, as
+release 1.1's change went into release 1.0's (``scripts/release12.mk``), and
+for the grade its second round comes last. The configurations
+``signoff/ccp12.toml`` and ``signoff/ccp_fast12.toml`` hold the ports, pin
+shapes, pin order and outline to release 1.0's floorplan, which releases 1.1
+and 2.0 kept.

@@ -271,10 +271,12 @@ F1    After reset, BANK_SELECT 17 and 0x02253D67 written to  serious   Release 1
       a row's start from a register copy.
 F2    Units 0 to 2 at a beat a cycle, a 32 x 32 block        moderate  Release 1.2: such blocks are applied by the lanes without  test=predecessors (in throttle):
       without reference, then a 16 x 16 two-group block of             a front-end pass, and the next block is classified while   3,303 against the table's 3,306 for
-      unit 1: 3,476 cycles at 6 MACs against 3,260 after a             they wait and send. Behind a block under 16 x 16 part of   the stated case, fails on 1.1 (r23)
-      block with reference, and 2,636 against 2,600 at 9,              the pass still counts (open: 2,173 against 2,127 at 11
-      since the next block is classified only after the                MACs after 4 x 4).
-      flat block's apply pass.
+      unit 1: 3,476 cycles at 6 MACs against 3,260 after a             they wait. They are applied only once that pass has        the stated case, fails on 1.1 (r23);
+      block with reference, and 2,636 against 2,600 at 9,              ended, so behind a small such block none of it counts      test=flat_small at 11 MACs (make
+      since the next block is classified only after the                (eco/1.2/flat_apply).                                      eco12-bench-macs): 2,012 against
+      flat block's apply pass. After a 4 x 4 block without                                                                        2,127 after each small predecessor,
+      reference or a 4 x 4 invalid one, 2,173 and 2,177                                                                           fails without the wait with six
+      cycles at 11 MACs against the limit of 2,127.                                                                               figures over the limit (r25)
 V1    Read literally, the window's claim and a merge read    serious   No fault in the RTL: the claim keeps the window out of     make eco12-interlock (k-induction),
       can start in one cycle, each having seen the other's             its request state in the cycle it is raised, and the       make eco12-interlock-fails (r23)
       flop down, and a window write then lands inside the              merge raises its busy flop at that edge. The
@@ -288,9 +290,11 @@ V3    An invalid 16 x 16 block at (0,0) followed by a block  moderate  The Throu
       next unit: its classification waits for that unit's              classification wait only for luma margins is not done.
       above margins, which the merges lengthen, and about
       180 cycles count at 9 MACs.
-V4    The stated figures after small blocks without          moderate  They are 173 more than after a block with reference        test=predecessors prints them (r23)
-      reference (3,433, 2,593, 2,173) are the table's total            (3,260); the text now says against what, and that 11 MACs
-      plus 127, not plus 173.                                          misses there.
+V4    The stated figures after small blocks without          moderate  They were 173 more than after a block with reference       test=flat_small prints them (r25)
+      reference (3,433, 2,593, 2,173) are the table's total            (3,260). The specification no longer states figures of
+      plus 127, not plus 173.                                          runs, and with the flat-apply wait the figure after a
+                                                                       small such block is 3 to 12 cycles over that after a
+                                                                       block with reference at 6, 7, 9 and 11 MACs.
 V5    Step 3 and Throughput named different returns as the   moderate  Both now say the predecessor's return.                     none (text)
       window for the next classification.
 V6    The merge row gave no acceptance boundary, no row      minor     Rows rewritten and added in the interface's ordering       test=shared_words sweep (one word,

@@ -194,9 +194,6 @@ proc note_change {name before after reason} {
   dict set changes $name [list $before $after $reason]
 }
 
-# The resizer marks the nets of a changed cell for the global router, which
-# has to be set up for it (a segmentation fault in addDirtyNet otherwise).
-global_route -start_incremental
 set before_pins [net_pins]
 set wired {}
 foreach net [$block getNets] {
@@ -204,6 +201,21 @@ foreach net [$block getNets] {
     dict set wired [$net getName] 1
   }
 }
+
+# PATCH ROUND: OR TREES AT THE PORTS
+# Where ECO_PORT_OR_TREES is 1 (releases 1.2 and 2.1), an OR tree from
+# input ports deeper than its leaves need is rebuilt balanced
+# (flow/port_or_trees.tcl), before the global router is set up, since it
+# removes nets. Its new nets are timed without parasitics until the block is
+# extracted again.
+if {[info exists ::env(ECO_PORT_OR_TREES)] && $::env(ECO_PORT_OR_TREES)} {
+  source flow/port_or_trees.tcl
+  port_or_trees
+}
+
+# The resizer marks the nets of a changed cell for the global router, which
+# has to be set up for it (a segmentation fault in addDirtyNet otherwise).
+global_route -start_incremental
 
 # FLAVOUR ROUND: SLEW
 # The driver of each pin over its limit takes the fastest flavour of its
@@ -303,7 +315,13 @@ foreach bterm [$block getBTerms] {
 # from the global routes). The new nets are timed on nothing until the
 # block is extracted again, so the round does not judge them.
 set split 0
+# An input port's own net ends at its port buffer, which stands at the pin,
+# so a slew read on it from the old wire's parasitics goes with the route.
 foreach pin [slew_violators] {
+  if {[string first / $pin] < 0 && [$block findBTerm $pin] ne "NULL"} {
+    puts "ECO: slew at port $pin: its net ends at its port buffer once routed"
+    continue
+  }
   set iterm [pin_iterm $pin]
   if {$iterm eq ""} {
     utl::error FLW 3 "slew pin $pin not found in the database"
@@ -312,6 +330,11 @@ foreach pin [slew_violators] {
   if {[string match eco_slew_* [$net getName]] || [info exists split_nets([$net getName])]} continue
   set split_nets([$net getName]) 1
   set driver [net_driver $net]
+  if {$driver eq "" && [llength [$net getBTerms]]} {
+    puts "ECO: slew pin $pin is on the net of port [[lindex [$net getBTerms] 0] getName], which ends at\
+      its port buffer once routed"
+    continue
+  }
   if {$driver eq ""} {
     utl::error FLW 4 "slew pin $pin has no cell driving it"
   }
@@ -394,6 +417,8 @@ if {[llength $patched]} {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $masters $name]} continue
+    # The OR trees' new gates are older than the masters list.
+    if {[dict exists $changes $name] && [lindex [dict get $changes $name] 0] eq {}} continue
     if {[regsub {_(R|L|SL)$} [dict get $masters $name] {}] ne [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -23,7 +23,8 @@ ECO11_NETLIST ?= $(ECO11_RESULTS)/1_2_yosys.v
 ECO11_FUNCTIONAL = $(ECO11_VARIANT)_functional
 ECO11_FUNCTIONAL_RESULTS = build/ccp/results/asap7/ccp/$(ECO11_FUNCTIONAL)
 ECO11_SYNTH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO11_COPY)/design.json'))['files']))")
-ORFS_ECO11 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ECO11_CONFIG ?= flow/config.mk
+ORFS_ECO11 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO11_CONFIG) \
 	WORK_HOME=build/ccp NUM_CORES=$(ECO11_THREADS)
 
 .PHONY: eco11-synth eco11 eco11-functional eco11-check eco11-repair

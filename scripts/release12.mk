@@ -1,57 +1,91 @@
 # RELEASES 1.2 AND 2.1
-# Release 1.2's change is laid out anew rather than patched into the
+# Release 1.2's first change is laid out anew rather than patched into the
 # signed-off databases: copied into the grade's database as a functional
 # ECO, its new cones missed 892 ps by 268 ps on placement estimates with
 # every release cell held (run r23). Both releases run the release flow's
-# stages by content on release 1.2's patched copy, base12 at 943 ps and the
-# grade fast12 at 892 ps, followed by the release's repair round (flow/eco.tcl)
-# and, for the grade, the grade's second round (flow/fast_fix.tcl). Floorplan,
-# pins, power grid, clock structure and thread counts are those of releases
-# 1.0 and 2.0.
+# stages by content on the patched copy of make eco12-copy, base12 at 943 ps
+# and the grade fast12 at 892 ps, followed by the release's repair round
+# (flow/eco.tcl). Floorplan, pins, power grid, clock structure and thread
+# counts are those of releases 1.0 and 2.0.
+#
+# The flat-apply mend of eco/1.2/flat_apply (a block without reference is
+# applied once the next block's classification has ended) changes a few
+# gates of the sequencer. It goes into each new run's repaired database as a
+# functional round, as release 1.1's change went into release 1.0's
+# (scripts/eco11_flow.mk), from the copy build/eco12_flat that holds every
+# patch of release 1.2. The grade's second round (flow/fast_fix.tcl) comes
+# last.
 RELEASE12_STAGES = $(FLOW_STAGES) eco
 BASE12_VARIANT = base12
 FAST12_FLOW_VARIANT = fast12
 RELEASE12_RESULTS = build/ccp/results/asap7/ccp
 FAST12_FIX = FAST_FIX_VARIANT=fast12_fix FAST_FIX_CONFIG=flow/fast12.mk \
-	FAST_FIX_SOURCE=$(RELEASE12_RESULTS)/fast12_eco/6_final.odb \
-	FAST_FIX_NETLIST=$(RELEASE12_RESULTS)/fast12/1_2_yosys.v
+	FAST_FIX_SOURCE=$(RELEASE12_RESULTS)/fast12_flat/6_final.odb \
+	FAST_FIX_NETLIST=$(RELEASE12_RESULTS)/fast12_flat/1_2_yosys.v
 
-.PHONY: release12-base release12-fast release12-base-checks release12-fast-checks signoff12
+# FLAT-APPLY ROUND
+ECO12_FLAT_COPY = build/eco12_flat
+ECO12_FLAT_PATCHES = $(ECO12_PATCHES) $(sort $(wildcard eco/1.2/flat_apply/*.patch))
+ECO12_FLAT_COPY_VARIABLES = ECO11_COPY=$(ECO12_FLAT_COPY) ECO11_PATCHES="$(ECO12_FLAT_PATCHES)"
+BASE12_RELEASE_VARIANT = $(BASE12_VARIANT)_flat
+BASE12_FLAT = $(ECO12_FLAT_COPY_VARIABLES) VARIANT=$(BASE12_VARIANT) ECO11_VARIANT=$(BASE12_RELEASE_VARIANT) \
+	ECO11_SOURCE_VARIANT=$(BASE12_VARIANT)_eco ECO11_RELEASE_NETLIST=$(RELEASE12_RESULTS)/$(BASE12_VARIANT)/1_2_yosys.v
 
-release12-base: eco12-copy
+FAST12_FLAT_COPY = build/fast12_flat
+FAST12_FLAT = $(ECO12_FLAT_COPY_VARIABLES) VARIANT=$(FAST12_FLOW_VARIANT) ECO11_VARIANT=fast12_flat \
+	ECO11_SOURCE_VARIANT=$(FAST12_FLOW_VARIANT)_eco ECO11_RELEASE_NETLIST=$(RELEASE12_RESULTS)/$(FAST12_FLOW_VARIANT)/1_2_yosys.v \
+	ECO11_CONFIG=flow/fast12.mk
+
+.PHONY: release12-base release12-fast release12-base-checks release12-fast-checks signoff12 eco12-flat-copy \
+	fast12-flat-design
+
+eco12-flat-copy:
+	$(MAKE) --no-print-directory eco11-copy $(ECO12_FLAT_COPY_VARIABLES)
+
+fast12-flat-design: eco12-flat-copy
+	$(MAKE) --no-print-directory fast-design $(ECO12_FLAT_COPY_VARIABLES) FAST_COPY=$(FAST12_FLAT_COPY)
+
+release12-base: eco12-copy eco12-flat-copy
 	for stage in $(RELEASE12_STAGES); do $(MAKE) --no-print-directory stage-$$stage VARIANT=$(BASE12_VARIANT) || exit 1; done
+	for stage in eco11synth eco11; do $(MAKE) --no-print-directory stage-$$stage $(BASE12_FLAT) || exit 1; done
 
-release12-fast: fast12-design
-	for stage in $(RELEASE12_STAGES) fix; do \
+release12-fast: fast12-design fast12-flat-design
+	for stage in $(RELEASE12_STAGES); do \
 		$(MAKE) --no-print-directory stage-$$stage VARIANT=$(FAST12_FLOW_VARIANT) $(FAST12_FIX) || exit 1; \
 	done
+	for stage in eco11synth eco11; do $(MAKE) --no-print-directory stage-$$stage $(FAST12_FLAT) || exit 1; done
+	$(MAKE) --no-print-directory stage-fix VARIANT=$(FAST12_FLOW_VARIANT) $(FAST12_FIX)
 
 # CHECKS
 # The project's checks on each release's last database: the four-state run
 # on the patched copy, the scan flush, the bank latency on the slow corner's
 # routed delays, the return slack, the SLVT share, the clock report and the
-# floorplan held to release 1.1's, then the floorplan targets on the placed
-# database. The grade's read its own constraints and latency bench, as
-# release 2.0's do.
-RELEASE12_FLOORPLAN = CHECK_ODB=$(RELEASE12_RESULTS)/$(1)/3_place.odb CHECK_START_ODB=$(RELEASE12_RESULTS)/$(1)/1_synth.odb \
+# floorplan held to release 1.1's, then the floorplan targets on the
+# released database: its repair round rebuilds the reserved pins' OR tree
+# (flow/port_or_trees.tcl), which the placed database still has five levels
+# deep. The grade's read its own constraints and latency bench, as release
+# 2.0's do.
+RELEASE12_FLOORPLAN = CHECK_ODB=$(RELEASE12_RESULTS)/$(1)/6_final.odb CHECK_START_ODB=$(RELEASE12_RESULTS)/$(2)/1_synth.odb \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-release12-base-checks: eco12-copy
-	$(MAKE) --no-print-directory eco11-xstate $(ECO12_COPY_VARIABLES) ECO11_XSTATE=build/checks12/xstate
+release12-base-checks: eco12-flat-copy
+	$(MAKE) --no-print-directory eco11-xstate $(ECO12_FLAT_COPY_VARIABLES) ECO11_XSTATE=build/checks12/xstate
 	$(MAKE) --no-print-directory scan-flush bank-latency return-slack slvt-share clock-report \
-		VARIANT=$(BASE12_VARIANT)_eco CHECKS=build/checks12
+		VARIANT=$(BASE12_RELEASE_VARIANT) CHECKS=build/checks12
+	$(MAKE) --no-print-directory eco11-netlist $(BASE12_FLAT) ECO11_CHECKS=build/checks12/eco_netlist
 	$(MAKE) --no-print-directory check-floorplan-release \
-		FLOORPLAN_ODB=$(RELEASE12_RESULTS)/$(BASE12_VARIANT)_eco/6_final.odb
-	$(call RELEASE12_FLOORPLAN,$(BASE12_VARIANT))
+		FLOORPLAN_ODB=$(RELEASE12_RESULTS)/$(BASE12_RELEASE_VARIANT)/6_final.odb
+	$(call RELEASE12_FLOORPLAN,$(BASE12_RELEASE_VARIANT),$(BASE12_VARIANT))
 
-release12-fast-checks: fast12-design
+release12-fast-checks: fast12-flat-design
 	$(MAKE) --no-print-directory scan-flush bank-latency return-slack slvt-share clock-report VARIANT=fast12_fix \
-		CHECKS=build/checks_fast12 CHECK_SDC=$(FAST12_COPY)/ccp_func.sdc LATENCY_BENCH=$(FAST12_COPY)/ccp_latency_tb.sv \
-		LATENCY_STROBE=$(FAST_LATENCY_STROBE)
-	$(MAKE) --no-print-directory eco11-xstate $(ECO12_COPY_VARIABLES) ECO11_XSTATE=build/checks_fast12/xstate
+		CHECKS=build/checks_fast12 CHECK_SDC=$(FAST12_FLAT_COPY)/ccp_func.sdc \
+		LATENCY_BENCH=$(FAST12_FLAT_COPY)/ccp_latency_tb.sv LATENCY_STROBE=$(FAST_LATENCY_STROBE)
+	$(MAKE) --no-print-directory eco11-xstate $(ECO12_FLAT_COPY_VARIABLES) ECO11_XSTATE=build/checks_fast12/xstate
+	$(MAKE) --no-print-directory eco11-netlist $(FAST12_FLAT) ECO11_CHECKS=build/checks_fast12/eco_netlist
 	$(MAKE) --no-print-directory check-floorplan-release \
 		FLOORPLAN_ODB=$(RELEASE12_RESULTS)/fast12_fix/6_final.odb
-	$(call RELEASE12_FLOORPLAN,$(FAST12_FLOW_VARIANT))
+	$(call RELEASE12_FLOORPLAN,fast12_fix,$(FAST12_FLOW_VARIANT))
 
 # SIGN-OFF
 # Both releases from a clean checkout, one after the other. The frozen
@@ -70,3 +104,20 @@ signoff12:
 	signoff run signoff/ccp_fast12.toml -j $(SIGNOFF_JOBS) --out build/signoff/ccp_fast12 || status=1; \
 	scripts/keep_rtl.sh build/signoff/ccp_fast12; \
 	exit $$status
+
+# THE BENCH AT 11 MACS
+# Sign-off runs the bench at release 1.2's STAT_MACS of 6. The throughput
+# limit scales as 2,600 x 9 / N and is tightest at 11, the largest count that
+# the specification offers, so the cases of blocks after blocks without
+# reference run there too, on a copy of release 1.2's RTL
+# (scripts/bench_macs.sh).
+ECO12_BENCH_MACS = 11
+ECO12_BENCH_TESTS = predecessors
+ECO12_BENCH_RUNS = build/bench_macs
+
+.PHONY: eco12-bench-macs
+
+eco12-bench-macs: eco12-flat-copy
+	for macs in $(ECO12_BENCH_MACS); do \
+		scripts/bench_macs.sh $(ECO12_FLAT_COPY) $$macs $(ECO12_BENCH_RUNS)/$$macs $(ECO12_BENCH_TESTS) || exit 1; \
+	done

@@ -8,7 +8,7 @@ VIEW_RELEASE ?= 1.1
 VIEW_VARIANT_1.0 = base_eco
 VIEW_VARIANT_1.1 = base_eco11
 VIEW_VARIANT_2.0 = fast_fix
-VIEW_VARIANT_1.2 = base12_eco
+VIEW_VARIANT_1.2 = base12_flat
 VIEW_VARIANT_2.1 = fast12_fix
 VIEW_VARIANT = $(VIEW_VARIANT_$(VIEW_RELEASE))
 ifeq ($(VIEW_VARIANT),)
@@ -28,9 +28,9 @@ VIEW_FLOW_SDC = $(FAST_FLOW_SDC)
 export VIEW_SDC_MAP = constraints/ccp_func.sdc $(FAST_FUNC_SDC) constraints/ccp_views.sdc $(FAST_VIEWS_SDC)
 else ifeq ($(VIEW_RELEASE),2.1)
 VIEW_CONFIG = flow/fast12.mk
-VIEW_FUNC_SDC = $(FAST12_COPY)/ccp_func.sdc
-VIEW_VIEWS_SDC = $(FAST12_COPY)/ccp_views.sdc
-VIEW_FLOW_SDC = $(FAST12_COPY)/ccp_flow.sdc
+VIEW_FUNC_SDC = $(FAST12_FLAT_COPY)/ccp_func.sdc
+VIEW_VIEWS_SDC = $(FAST12_FLAT_COPY)/ccp_views.sdc
+VIEW_FLOW_SDC = $(FAST12_FLAT_COPY)/ccp_flow.sdc
 export VIEW_SDC_MAP = constraints/ccp_func.sdc $(VIEW_FUNC_SDC) constraints/ccp_views.sdc $(VIEW_VIEWS_SDC)
 else ifeq ($(VIEW_RELEASE),1.2)
 VIEW_CONFIG = flow/base12.mk

@@ -1,16 +1,16 @@
 include = ["signoff/ccp.limits.toml", "signoff/ccp_retimed.toml"]
 
-# The patched copy that make eco12-copy writes: RTL and bench of release 1.2.
-design = "build/eco12/design.json"
+# The patched copy that make eco12-flat-copy writes: RTL and bench of release 1.2.
+design = "build/eco12_flat/design.json"
 
 # About 90,000 cells and 22 banks, flat: every tool gets four times its usual time.
 patience = 4
 
 [vars]
-variant = "base12_eco"
+variant = "base12_flat"
 
-# The patched RTL's synthesis and the database of the release's repair
-# round on its new run (make release12-base).
+# The patched RTL's synthesis and the database of the flat-apply round and
+# its repair on the new run's repaired database (make release12-base).
 [files]
 synth = "build/ccp/results/asap7/ccp/$variant/1_2_yosys.v"
 odb = "build/ccp/results/asap7/ccp/$variant/6_final.odb"

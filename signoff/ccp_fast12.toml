@@ -1,7 +1,7 @@
 include = ["signoff/ccp_fast.limits.toml", "signoff/ccp_retimed.toml"]
 
-# Release 1.2's RTL and bench, with the grade's clock (make fast12-design).
-design = "build/fast12/design.json"
+# Release 1.2's RTL and bench, with the grade's clock (make fast12-flat-design).
+design = "build/fast12_flat/design.json"
 
 # About 90,000 cells and 22 banks, flat: every tool gets four times its usual time.
 patience = 4
@@ -10,7 +10,8 @@ patience = 4
 variant = "fast12_fix"
 
 # The patched RTL's synthesis at the grade's clock and the database of the
-# grade's second repair round on its new run (make release12-fast).
+# grade's second repair round, after the flat-apply round, on its new run
+# (make release12-fast).
 [files]
 synth = "build/ccp/results/asap7/ccp/$variant/1_2_yosys.v"
 odb = "build/ccp/results/asap7/ccp/$variant/6_final.odb"
@@ -19,7 +20,7 @@ gds = "build/ccp/results/asap7/ccp/$variant/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["build/fast12/ccp_func.sdc"]
+sdc = ["build/fast12_flat/ccp_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -93,41 +93,46 @@ its arcs, are estimates, and their rows say so.
   units share without a read, so window writes to the neighbour's lanes were
   lost, and after a block without reference the next block's classification
   counted in its figure (3,476 cycles at 6 MACs against 3,260 after a block
-  with reference). The RTL and bench changes are patches in `eco/1.2/`
-  (`make eco12-copy`), and their bench passes every run (run r23, commit
-  `7db409e`). Copied into release 2.0's database as a functional ECO, the
-  change missed 892 ps by 268 ps or more on placement estimates (run r23),
-  so both releases are placed and routed anew by the release flow on the
-  patched copy inside release 1.1's outline, pins and floorplan
-  (`make release12-base` and `release12-fast`, variants `base12` and
-  `fast12`, configurations `signoff/ccp12.toml` and
-  `signoff/ccp_fast12.toml`, run r24). The functional ECO's scripts
+  with reference, and 2,177 against the limit of 2,127 at 11 MACs after a
+  4 x 4 invalid block). The RTL and bench changes are patches in `eco/1.2/`
+  (`make eco12-copy`, run r23) and `eco/1.2/flat_apply/` (`make
+  eco12-flat-copy`: a block without reference is applied once the next
+  block's classification has ended, run r25). Copied into release 2.0's
+  database as a functional ECO, the first patches missed 892 ps by 268 ps
+  or more on placement estimates (run r23), so both releases are placed and
+  routed anew by the release flow on `build/eco12` inside release 1.1's
+  outline, pins and floorplan (`make release12-base` and `release12-fast`,
+  variants `base12` and `fast12`, run r24). The repair round rebuilds the
+  reserved pins' OR tree, and the flat-apply patch goes into the repaired
+  database as a functional round with its own repair (variants
+  `base12_flat` and `fast12_flat`, configurations `signoff/ccp12.toml` and
+  `signoff/ccp_fast12.toml`, run r25). The first functional ECO's scripts
   (`flow/functional_eco*`, `scripts/eco12_flow.mk`) run at commit `bef3cde`
   and are not part of the build or CI.
 
 ## Open items
 
-- Releases 1.2 and 2.1 are not signed off. Run r24 rebuilds both from
-  synthesis: release 1.2 (`base12`) is routed without a marker, and its
-  repair round met setup (+11.51 ps) and hold (+0.50 ps) on its extraction
-  before its own route, which was running at the stop; its checks and
-  sign-off run follow. Release 2.1 (`fast12`) stands at global route. Figures are in
-  [runs/r24_release12_run.rst](runs/r24_release12_run.rst).
-- Releases 2.0, 1.2 and 2.1 fail the project's `port_registered` rule
+- Releases 1.2 and 2.1 are not signed off. Release 1.2's run (`base12`)
+  is routed and its repair round (`base12_eco`, with the OR tree rebuilt)
+  met setup and hold before its own route; its flat-apply round
+  (`base12_flat`), checks and sign-off run were not finished at the stop.
+  Release 2.1's detailed route (`fast12`) was ended by the out-of-memory
+  killer beside release 1.2's repair round and must be run again, alone
+  (runs [r24](runs/r24_release12_run.rst) and
+  [r25](runs/r25_release12_flat.rst)).
+- Release 2.0 fails the project's `port_registered` rule
   (`scripts/check_floorplan.tcl`): 12 reserved descriptor pins reach their
   register through more than three levels of OR gates, since synthesis of
-  release 1.1's RTL builds the reduction deeper and only release 1.1's ECO
-  round rebuilt it (run r24). CI places release 1.0's RTL, which passes.
-- After a block without reference smaller than 16 x 16, part of the next
-  block's classification still counts in its figure (up to 173 cycles). At
-  `STAT_MACS` 11 the figure after a 4 x 4 such block is 2,173 cycles against
-  the limit of 2,127 (run r23); the released 6 stays within its limit.
+  release 1.1's RTL builds the reduction deeper and release 2.0's rounds
+  keep it (run r24). Releases 1.2 and 2.1 rebuild it in their repair round
+  (`flow/port_or_trees.tcl`, run r25). CI places release 1.0's RTL, which
+  passes.
 - `make signoff` has not been run as one command from a clean checkout.
 
 `signoff/pending` holds two rows:
 
     ccp_rtl_outcome       release 1.0: the rtl check failed in 2 of 6 full runs on the released netlist (3,188 and 3,189 registers), both with other jobs beside them; eight --only rtl runs (four on a placed stand-in, four on r15's signed-off database, at light load, side by side and beside a second signoff run) and r15's full run passed with equal points, so the cause is not found; sign-off runs alone on the machine
-    check_floorplan_port_registered  releases 2.0, 1.2 and 2.1: scripts/check_floorplan.tcl finds 12 desc_data pins (28 to 61) more than three levels of logic from their register; synthesis reduces the 44 reserved bits of release 1.1's RTL in more levels of OR gates (five in release 1.1's resynthesized netlist), which release 1.1's ECO round rebuilt in three, and the grade's run and both new runs keep synthesis's tree; found on their placed databases (r24)
+    check_floorplan_port_registered  release 2.0: scripts/check_floorplan.tcl finds 12 desc_data pins (28 to 61) more than three levels of logic from their register; synthesis reduces the 44 reserved bits of release 1.1's RTL in more levels of OR gates (five in release 1.1's resynthesized netlist), which release 1.1's ECO round rebuilt in three, and the grade's run and rounds keep synthesis's tree (r24); releases 1.2 and 2.1 rebuild it in their repair round (flow/port_or_trees.tcl, r25)
 
 ## Building and testing
 
@@ -137,7 +142,8 @@ CI runs the test command:
 
 It makes the patched copies, then runs `signoff run signoff/ccp12.toml
 --only lock,design,bench,coverage,mutants` (release 1.2) and `--only
-lock,design,bench` of releases 2.1, 1.0 and 2.0 beside the flow through
+lock,design,bench` of releases 2.1, 1.0 and 2.0, and release 1.2's
+throughput cases at 11 MACs (`make eco12-bench-macs`), beside the flow through
 placement of release 1.0's frozen RTL in a variant of its own, then
 `signoff run --early` on the placed design beside the checks of it (constraints, macros
 and supplies, the floorplan targets, the floorplan held to release 1.1's
@@ -165,9 +171,11 @@ before any other sign-off run starts (scripts/keep_rtl.sh).
 | `make eco` | release 1.0's repair round on the routed block |
 | `make eco11-copy`, `eco11-synth`, `eco11` | release 1.1's patched copy, its synthesis and its ECO round |
 | `make fast-design`, `stage-fix VARIANT=fast`, `fast-checks` | the 1.12 GHz grade's design file and constraints, its second ECO round, and the project's checks at 892 ps |
-| `make eco12-copy`, `eco12-synth`, `fast12-synth` | release 1.2's patched copy and its synthesis at 943 and 892 ps |
+| `make eco12-copy`, `eco12-synth`, `fast12-synth` | the new runs' patched copy and its synthesis at 943 and 892 ps |
+| `make eco12-flat-copy`, `fast12-flat-design` | release 1.2's RTL and bench with the flat-apply patches, and its design file at 892 ps |
+| `make eco12-bench-macs` | release 1.2's throughput cases with `STAT_MACS` at 11 |
 | `make eco12-interlock`, `eco12-interlock-fails` | the proof of the window's claim against the unit writer's merge, and the same on copies without either half |
-| `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds |
+| `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds and the flat-apply round |
 | `make release12-base-checks`, `release12-fast-checks` | the project's checks on releases 1.2 and 2.1 |
 | `make signoff12` | releases 1.2 and 2.1 from a clean checkout, their checks and a `signoff run` of each |
 | `make checks` | the project's own checks ([doc/verification.rst](doc/verification.rst)) |
