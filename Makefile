@@ -293,14 +293,14 @@ check-floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_START_ODB=$(RESULTS)/1_synth.odb \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-# The damaged copy must fail on each of the three faults that it carries.
+# The damaged copy must fail on each of the four faults that it carries.
 check-floorplan-fails: place
 	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=build/ccp/floorplan_bad.odb \
 		$(OPENROAD) tests/cases/floorplan_bad.tcl > build/ccp/floorplan_bad.log
 	! CHECK_ODB=build/ccp/floorplan_bad.odb CHECK_START_ODB=$(RESULTS)/1_synth.odb \
 		$(OPENROAD) scripts/check_floorplan.tcl > build/ccp/floorplan_bad.check
 	grep '^FAIL' build/ccp/floorplan_bad.check
-	for check in bank_rows pin_sides scan_chains; do \
+	for check in bank_rows pin_sides scan_chains routing_layers; do \
 		grep -q "^FAIL $$check:" build/ccp/floorplan_bad.check || { echo "check_floorplan missed $$check"; exit 1; }; \
 	done
 	echo "check_floorplan failed on the damaged copy, as it must"

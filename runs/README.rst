@@ -36,6 +36,8 @@ r22    45ec343   ECO 2.0, SIGNOFF PASS   +10.0       0            +1.1    0     
 r23    7db409e   1.2 RTL and bench       n/a         n/a          n/a     n/a       n/a       n/a         :doc:`r23_release12_rtl`
 r24a   b44aca3   1.2 new run, route      +10.1       0            +5.0    0         0         20,588      :doc:`r24_release12_run`
 r24b   b44aca3   2.1 new run, grt        +10.1       0            +5.0    0         n/a       20,588      :doc:`r24_release12_run`
+r25a   56f0b1d   1.2 flat-apply bench    n/a         n/a          n/a     n/a       n/a       n/a         :doc:`r25_release12_flat`
+r25b   56f0b1d   1.2 repair round        +11.4       0            +0.8    n/a       0         20,588      :doc:`r25_release12_flat`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the

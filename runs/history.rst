@@ -24,8 +24,13 @@ commit ``d739492``         beside the grade's views, 3 threads  768 s
 commit ``5204ed8``         beside the router, 12 threads        1,318 s
 commit ``95bde0d``         beside the router, 12 threads        1,475 s
 commit ``07e47bd``         beside the router, 12 threads        1,257 s
+commit ``56f0b1d``         beside a repair round, 8 threads     1,179 s
 =========================  ===================================  ======
 
 Commit ``95bde0d`` placed release 1.2 (variant ``ci12``) and failed on
 ``port_registered``; ``07e47bd`` places release 1.0's RTL again and runs
 coverage and mutants on release 1.2 (runs/r24_release12_run.rst).
+
+Commit ``56f0b1d`` adds release 1.2's throughput cases at 11 MACs
+(``make eco12-bench-macs``, a Verilator build of its own) to the sign-off
+half, and still passed in a clean clone with an empty ``HOME``.

@@ -120,8 +120,27 @@ after the flavour round, setup              +11.51 ps
 after the patch round, hold                 +0.50 ps (new nets without parasitics)
 port buffers, slew splits, hold buffers     7, 3, 17
 cells changed                               134
-nets routed with every other wire held      100
+nets routed with every other wire held      100, then 103
+routes of the changed nets                  4 (rule-check markers: 9, 1, 0)
+after the round, setup / hold               +11.40 / +0.80 ps
+stage time, peak memory                     11,355 s, 29.7 GB
 ==========================================  ====================
+
+The figures after the round are those that the flat-apply round read at its
+start, on its own extraction of ``base12_eco`` (platform rules, not
+sign-off's). The first route ended with three M2 shorts between hold buffers
+and held nets, whose nets were released and routed again. The rule check of
+the second and third routes found M3 corner spacing at nine and one changed
+nets (port buffers of ``scan_in`` among them), which became blockages, and
+the fourth route was clean.
+
+``scripts/check_floorplan.tcl`` on ``base12_eco``'s final database passed 13
+of 13 rules, ``port_registered`` among them. It had never read a routed
+database: its ``routing_layers`` rule called a wire method that this
+OpenROAD lacks and stopped with an error. It now reads each wire's layers op
+by op, and the damaged copy of ``make check-floorplan-fails`` carries a
+signal wire on M8, which it must report (``FAIL routing_layers:
+unit_data[1] is routed on M8``).
 
 The first two routes of the changed nets ran beside the grade's detailed
 route (``fast12``, 12 threads, 31 GB) with up to 17 GB in swap, and took

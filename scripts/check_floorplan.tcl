@@ -413,13 +413,18 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# A routed wire's layers, read op by op: a path, junction or short starts on
+# a layer, and a via leaves the wire on the layer above or below it.
+set layer_ops [lmap op {PATH JUNCTION SHORT VWIRE VIA TECH_VIA} { set ::odb::dbWireDecoder_$op }]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-      lappend layer_faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in $layer_ops && [[$decoder getLayer] getRoutingLevel] > 7} {
+      lappend layer_faults "[$net getName] is routed on [[$decoder getLayer] getName]"
       break
     }
   }

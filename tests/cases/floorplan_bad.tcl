@@ -1,6 +1,6 @@
-# Damages a copy of the placed design in three ways that check_floorplan.tcl
+# Damages a copy of the placed design in four ways that check_floorplan.tcl
 # must report: a bank turned the wrong way, a west pin moved to the north
-# edge and a scan chain cut.
+# edge, a scan chain cut and a signal wire on M8.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
@@ -23,5 +23,14 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set net [$block findNet {unit_data[1]}]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[[$block getDataBase] getTech] findLayer M8] ROUTED
+$encoder addPoint [expr {[$die xMin] + [$die dx] / 4}] [expr {[$die yMin] + [$die dy] / 2}]
+$encoder addPoint [expr {[$die xMin] + [$die dx] / 2}] [expr {[$die yMin] + [$die dy] / 2}]
+$encoder end
 
 write_db $::env(BAD_ODB)
