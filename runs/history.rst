@@ -25,6 +25,7 @@ commit ``5204ed8``         beside the router, 12 threads        1,318 s
 commit ``95bde0d``         beside the router, 12 threads        1,475 s
 commit ``07e47bd``         beside the router, 12 threads        1,257 s
 commit ``56f0b1d``         beside a repair round, 8 threads     1,179 s
+commit ``a3f14b6``         beside a functional round, 4 threads 1,193 s
 =========================  ===================================  ======
 
 Commit ``95bde0d`` placed release 1.2 (variant ``ci12``) and failed on
