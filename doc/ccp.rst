@@ -23,8 +23,8 @@ A block passes through these steps:
 #. Its descriptor is accepted on ``desc_`` and queued. The queue holds two
    descriptors.
 #. The block waits until the luma of its unit is resident, and, when its
-   above-right reference lies in the next unit, until the next unit's above
-   margins are written.
+   above-right reference lies in the next unit, until the next unit's luma
+   above rows are written.
 #. Classification pass. The front end scans the reference area and the
    classifier forms the sum and the count of the centre luma term. This pass
    reads luma only, so it may overlap the previous block's solver phase.
@@ -36,7 +36,9 @@ A block passes through these steps:
    dependence on the previous block, and it is not hidden.
 #. Statistics pass. The front end produces the terms of every reference
    sample, the classifier assigns its group, and the statistics array reads
-   its Cb and Cr and accumulates into the group.
+   its Cb and Cr and accumulates into the group. A block whose above-right
+   reference lies in the next unit starts this pass only once that unit's
+   chroma above rows are written too.
 #. The solver factors each group's matrix and solves for the Cb and Cr
    coefficients of each group.
 #. Apply. The front end produces the terms of two block samples per cycle, the
@@ -378,7 +380,9 @@ A unit arrives as 656 beats of eight samples: 12 luma rows above the unit
 (rows -12 .. -1, 96 beats), six Cb rows above (24 beats), six Cr rows above
 (24 beats) and the 64 luma rows of the unit (512 beats). The above margins come
 first because the line memory has them ready, and because the previous unit's
-above-right reference waits for them. :doc:`interface` gives the beat layout.
+above-right reference waits for them: its classification for the luma rows,
+its statistics pass for the chroma rows. :doc:`interface` gives the beat
+layout.
 
 From release 1.2 on, the packer stops at each shared word of the chroma above
 rows until its read returns, and a row's first shared word also waits until
@@ -561,10 +565,23 @@ phase and is not in the figure. A block without reference and an invalid
 block have no solver phase. From release 1.2 on, the next block's pass then
 runs while such a block waits for its predecessor's return, and the block is
 applied only once the pass has ended, so its own return starts the next
-figure with the pass already done, whatever its size. This holds when the
-next block's unit, and for an above-right reference in the next unit that
-unit's above margins, are written before the pass is due. A block whose unit
-arrives later is classified after its predecessor has been applied.
+figure with the pass already done, whatever its size.
+
+A block whose above-right reference lies in the next unit is classified once
+that unit's luma above rows are written, and its statistics pass waits for
+the unit's chroma above rows. The next unit can start only when the unit
+before the block's own is released, which is when the first block of its own
+unit starts. At full rate its luma above rows then take about 100 cycles,
+well inside the blocks to the left, but its chroma above rows meet those
+blocks' returns in the crossbar, so the statistics pass can start after the
+predecessor's return. The longest such wait that run r26 found, after a
+single 8 x 32 block to the left in the word phase ``u mod 3 = 0``, put the
+block at 2,112 cycles at 11 MACs against the limit of 2,127.
+
+The figure holds with every source at full rate: each ``unit_`` beat offered
+as soon as ``unit_ready`` allows, each ``ret_`` beat as soon as ``ret_ready``
+allows, and ``pred_ready`` high. A block whose unit, or whose next unit's
+above rows, arrive later waits for them, and the wait counts in its figure.
 
 Size
 ----
@@ -720,8 +737,8 @@ measure of them.
 Release 1.2
 -----------
 
-Release 1.2 mends two faults of the RTL that releases 1.1 and 2.0 carry, and
-the 1.12 GHz grade takes the same change as release 2.1:
+Release 1.2 mends three faults of the RTL that releases 1.1 and 2.0 carry,
+and the 1.12 GHz grade takes the same change as release 2.1:
 
 * The unit writer merges each chroma above-row word that a unit shares with a
   neighbour by a read-modify-write (Memory maps, Chroma store), so a window
@@ -730,12 +747,18 @@ the 1.12 GHz grade takes the same change as release 2.1:
 * A block without reference or an invalid block is applied by the lanes
   alone, after the next block's classification, so that pass stays out of the
   next block's figure (Throughput).
+* A block whose above-right reference lies in the next unit is classified
+  once that unit's luma above rows are written, and only its statistics pass
+  waits for the chroma above rows, which the merges and the return traffic
+  lengthen (Block processing, Throughput).
 
 The RTL and bench changes are patches. ``make eco12-copy`` applies those of
 ``eco/`` and ``eco/1.2/`` to a copy of the design in ``build/eco12/``, as
 release 1.1's copy is made, and ``make eco12-flat-copy`` adds those of
-``eco/1.2/flat_apply/`` (the sequencer's wait for the classification) in
-``build/eco12_flat/``, which holds release 1.2's RTL and bench.
+``eco/1.2/flat_apply/`` (the sequencer's wait for the classification) and
+``eco/1.2/next_unit/`` (the unit writer's flag for the luma above rows and
+the sequencer's waits on both flags) in ``build/eco12_flat/``, which holds
+release 1.2's RTL and bench.
 
 The merge reads go through a requester of their own, below the window on the
 six chroma banks, and the packer merges a shared word before its group reaches
@@ -757,8 +780,8 @@ Both releases are placed and routed anew by the release flow on
 variants ``base12`` at 943 ps and ``fast12`` at 892 ps), inside release 1.1's
 outline, pins, floorplan, power grid and clock structure. The release's repair
 round follows, and also rebuilds the reserved descriptor pins' OR tree in
-three levels (``flow/port_or_trees.tcl``). The flat-apply patch then goes
-into each repaired database as a functional round with its own repair, as
+three levels (``flow/port_or_trees.tcl``). The later patches then go into
+each repaired database as a functional round with its own repair, as
 release 1.1's change went into release 1.0's (``scripts/release12.mk``), and
 for the grade its second round comes last. The configurations
 ``signoff/ccp12.toml`` and ``signoff/ccp_fast12.toml`` hold the ports, pin

@@ -285,11 +285,14 @@ V2    With the prediction port stalled after block A's       serious   No fault 
       first beat and A's return sent in full, a following              previous block has finished (its last prediction beat      test=predecessors; not aimed at this
       block without reference could start its lanes while              accepted). The specification now states it.                case
       A's pairs are still in them.
-V3    An invalid 16 x 16 block at (0,0) followed by a block  moderate  The Throughput text now states the condition (the next     not tested; open
-      at (16,0) whose above-right reference lies in the                unit's margins written in time). Letting the
-      next unit: its classification waits for that unit's              classification wait only for luma margins is not done.
-      above margins, which the merges lengthen, and about
-      180 cycles count at 9 MACs.
+V3    An invalid 16 x 16 block at (0,0) followed by a block  moderate  Release 1.2: the classification, which reads luma only,    test=next_unit (in throttle and
+      at (16,0) whose above-right reference lies in the                waits for the next unit's luma above rows, and the         predecessors, at 9 and 11 MACs in
+      next unit: its classification waits for that unit's              statistics pass for its chroma above rows                  make eco12-bench-macs): 2,532 and
+      above margins, which the merges lengthen, and about              (eco/1.2/next_unit). The Throughput text states the        2,112 cycles, fails before the mend
+      180 cycles count at 9 MACs. With an 8 x 32 block                 figure for sources at full rate.                           (r26); test=edges +above=slow fails
+      without reference or invalid to the left of a block                                                                         with either wait taken out (r26)
+      at (8,0) and u mod 3 = 0, 2,759 cycles at 9 MACs and
+      2,339 at 11.
 V4    The stated figures after small blocks without          moderate  They were 173 more than after a block with reference       test=flat_small prints them (r25)
       reference (3,433, 2,593, 2,173) are the table's total            (3,260). The specification no longer states figures of
       plus 127, not plus 173.                                          runs, and with the flat-apply wait the figure after a

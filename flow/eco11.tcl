@@ -358,7 +358,8 @@ puts "ECO11: no input reaches an output through logic alone; the [llength $newly
 # CLOCK LEAVES
 # A new register is clocked from the leaf of its own kind, not the nearest:
 # one with a bus index from the leaf of its bus's other bits, the others
-# from the leaf of the boundary registers of the ports that its cone reads.
+# from the leaf of the boundary registers of the ports that its cone reads,
+# or where it reads no port, of the registers that its cone reads.
 proc bus_siblings {flop} {
   global block new_flops
   if {![regexp {^(.*)\\\[\d+\\\](.*)$} [$flop getName] -> stem tail]} { return {} }
@@ -419,6 +420,34 @@ proc boundary_registers {stem} {
   return [lsort -unique $found]
 }
 
+# Registers of the release whose outputs the data input reads through logic.
+proc cone_registers {flop} {
+  global new_flops
+  set found {}
+  set seen {}
+  set frontier [list [[$flop findITerm D] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        if {$inst ni $new_flops} { lappend found $inst }
+        continue
+      }
+      if {[regexp {^ICG} $master]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend frontier [$input getNet] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Each new register goes into a chain of the shortest length, a different
 # one for each, between two flops of its leaf. Where the leaf of most of its
 # kind has no such hop left, the next leaf of its kind is taken.
@@ -447,6 +476,10 @@ foreach flop $new_flops {
     set stems [lsort -unique [lmap port [cone_ports $flop] { regsub {\[\d+\]$} $port {} }]]
     foreach stem $stems { lappend siblings {*}[boundary_registers $stem] }
     set reason "the boundary registers of [join $stems {, }]"
+  }
+  if {![llength $siblings]} {
+    set siblings [cone_registers $flop]
+    set reason "the registers that its data input reads"
   }
   if {![llength $siblings]} {
     utl::error FLW 1110 "no register of the kind of [$flop getName] to take its clock leaf from"

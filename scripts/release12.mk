@@ -25,7 +25,7 @@ FAST12_FIX = FAST_FIX_VARIANT=fast12_fix FAST_FIX_CONFIG=flow/fast12.mk \
 
 # FLAT-APPLY ROUND
 ECO12_FLAT_COPY = build/eco12_flat
-ECO12_FLAT_PATCHES = $(ECO12_PATCHES) $(sort $(wildcard eco/1.2/flat_apply/*.patch))
+ECO12_FLAT_PATCHES = $(ECO12_PATCHES) $(sort $(wildcard eco/1.2/flat_apply/*.patch)) $(sort $(wildcard eco/1.2/next_unit/*.patch))
 ECO12_FLAT_COPY_VARIABLES = ECO11_COPY=$(ECO12_FLAT_COPY) ECO11_PATCHES="$(ECO12_FLAT_PATCHES)"
 BASE12_RELEASE_VARIANT = $(BASE12_VARIANT)_flat
 BASE12_FLAT = $(ECO12_FLAT_COPY_VARIABLES) VARIANT=$(BASE12_VARIANT) ECO11_VARIANT=$(BASE12_RELEASE_VARIANT) \
@@ -105,19 +105,21 @@ signoff12:
 	scripts/keep_rtl.sh build/signoff/ccp_fast12; \
 	exit $$status
 
-# THE BENCH AT 11 MACS
+# THE BENCH AT 9 AND 11 MACS
 # Sign-off runs the bench at release 1.2's STAT_MACS of 6. The throughput
 # limit scales as 2,600 x 9 / N and is tightest at 11, the largest count that
 # the specification offers, so the cases of blocks after blocks without
-# reference run there too, on a copy of release 1.2's RTL
-# (scripts/bench_macs.sh).
-ECO12_BENCH_MACS = 11
+# reference and of blocks that wait for the next unit's above rows run at 9
+# and 11 too, on copies of release 1.2's RTL (scripts/bench_macs.sh). The two
+# builds run side by side.
+ECO12_BENCH_MACS = 9 11
 ECO12_BENCH_TESTS = predecessors
 ECO12_BENCH_RUNS = build/bench_macs
 
 .PHONY: eco12-bench-macs
 
 eco12-bench-macs: eco12-flat-copy
-	for macs in $(ECO12_BENCH_MACS); do \
-		scripts/bench_macs.sh $(ECO12_FLAT_COPY) $$macs $(ECO12_BENCH_RUNS)/$$macs $(ECO12_BENCH_TESTS) || exit 1; \
-	done
+	pids=""; for macs in $(ECO12_BENCH_MACS); do \
+		scripts/bench_macs.sh $(ECO12_FLAT_COPY) $$macs $(ECO12_BENCH_RUNS)/$$macs $(ECO12_BENCH_TESTS) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status

@@ -1,0 +1,141 @@
+r26: release 1.2, the waits for the next unit's above rows
+==========================================================
+
+A third change to release 1.2 after r25. A block whose above-right
+reference lies in the next unit waited for that unit's chroma above rows
+before its classification, although the pass reads luma only. The change
+goes into ``base12``'s repaired database in the same functional round as
+the flat-apply wait.
+
+Cause
+-----
+
+The sequencer let such a block be classified only once the unit writer had
+written the last Cr above row of the next unit (``next_above_complete``).
+The next unit can start only when the unit before the block's own is
+released, which is when the first block of its own unit starts, so its
+above rows are written while the blocks to the left of the measured block
+are applied and returned. Its luma above rows take a beat a cycle (96
+beats). Its chroma above rows stop at every shared word for the merge read,
+which waits behind every other requester of its bank, and the return writer
+writes the left blocks' returns to the same banks. The case of design
+review row V3 as the bench now runs it, at 9 MACs: a 32 x 32 block with
+reference ends unit 2, unit 3 holds an 8 x 32 block without reference at
+(0,0) and the measured 16 x 16 two-group block at (8,0) with every
+reference. Unit 4's Cr above rows were written about 100 cycles after the
+8 x 32 block's last return, and the whole classification (about 216 cycles)
+came after that, inside the figure. Only the word phase ``u mod 3 = 0``
+misses. Its next unit has ``u mod 3 = 1``, whose rows hold 24 shared words
+instead of 12, and in the other two phases the figure is the one after a
+small flat block (r25).
+
+Mend
+----
+
+``eco/1.2/next_unit/next_unit_rtl.patch``: the unit writer raises a second
+flag, ``next_luma_above_complete``, once the last word of the next unit's
+luma above rows is granted, registered as the chroma flag is. The sequencer
+classifies such a block on the luma flag. Its statistics pass, which reads
+the chroma above-right samples, is issued only while the next unit is
+complete or its chroma flag is up (``stats_ready``). The change adds seven
+registers: four in the unit writer, and three bits of the current block's
+unit number, which the statistics wait reads and which synthesis had
+dropped as unread.
+
+Test
+----
+
+The bench's case ``next_unit`` (``eco/1.2/next_unit/bench.patch``, with its
+generator in ``model/gen_cases.py``) runs the case in units 3 to 13, in each
+word phase, after an 8 x 32 block without reference and after an 8 x 32
+invalid descriptor, and holds each figure to 2,600 x 9 / N. It runs last in
+``test=predecessors`` and so in sign-off's ``test=throttle``, and ``make
+eco12-bench-macs`` now builds the bench at 9 and at 11 MACs. Figures in
+cycles, equal to ``BLOCK_CYCLES`` throughout (the same after the invalid
+descriptor):
+
+=====================  ======  ======  ======  ======  ======  ======
+word phase of unit u   before                  after
+---------------------  ----------------------  ----------------------
+                       N = 6   N = 9   N = 11  N = 6   N = 9   N = 11
+=====================  ======  ======  ======  ======  ======  ======
+u mod 3 = 0            3,599   2,759   2,339   3,372   2,532   2,112
+u mod 3 = 1            3,272   2,432   2,012   3,272   2,432   2,012
+u mod 3 = 2            3,263   2,423   2,003   3,263   2,423   2,003
+limit                  3,900   2,600   2,127   3,900   2,600   2,127
+=====================  ======  ======  ======  ======  ======  ======
+
+Before the mend the runs at 9 and 11 fail::
+
+    BENCH FAIL next_unit at cycle 46440: next_unit: block 4 unit 3 (u mod 3 = 0) takes 2759 cycles
+    after an 8x32 block without reference, over the limit of 2600 at 9 MACs; block 19 unit 9
+    (u mod 3 = 0) takes 2759 cycles after an 8x32 invalid descriptor, over the limit of 2600 at 9 MACs
+
+With it ``make eco12-bench-macs`` passes at 9 and 11 (7.5 minutes, both
+builds side by side), every older case with its r25 figures, and ``signoff
+run signoff/ccp12.toml --only lock,design,bench,coverage,mutants`` passed
+all five (the bench's twelve runs included; the mutants' survivors are the
+three that the verification plan lists).
+
+Release 1.1's RTL under the same bench (``test=next_unit`` on a copy with
+release 1.1's ``rtl/``) gives 2,603 and 2,605 cycles at 9 MACs in the phase
+``u mod 3 = 0``, 2,575 in phase 2, and 2,183, 2,185 and 2,155 at 11, so the
+wait was a fault of release 1.1 too, which release 1.2's merges lengthened.
+
+The phase-0 block still waits for the chroma rows after its predecessor's
+return: 112 cycles over the other phases, 15 cycles inside the limit at 11
+MACs. That margin is the smallest of every case run here.
+
+Each wait has a run that fails without it. In copies of the RTL with the
+statistics wait taken out (``stats_ready`` ignored) or with the
+classification ignoring the luma flag, ``test=edges +above=slow``, one of
+sign-off's twelve runs, fails on a prediction (``block 5 beat 0: expected
+4779ec, got 4731db`` and ``got 4771eb``), while ``test=edges`` and ``test=edges
++luma=late`` pass. The above rows there come eight beats at a time, 1,200
+cycles apart, so a pass that starts before its rows are written reads stale
+samples.
+
+Other left neighbours (probe)
+-----------------------------
+
+The bench holds the stated split only. A probe outside the repository ran
+the measured block after other left neighbours, at 9 and 11 MACs, in each
+word phase, before and after the mend, with the bench's ``flat_first`` slot
+loaded with scratch vectors of the same generator. Worst phase shown (u mod
+3 = 0 in every row), figures at 11 MACs:
+
+=====================================================  ======  ======
+left of the measured block                             before  after
+=====================================================  ======  ======
+8 x 32 without reference, block at (8,0)               2,339   2,112
+8 x 32 with reference (above only)                     2,157   2,007
+two 8 x 16 without reference                           2,245   2,007
+8 x 16 without reference, then 8 x 16 invalid          2,245   2,007
+four 8 x 8 without reference                           2,224   2,007
+8 x 16, 8 x 8 and four 4 x 4 without reference         2,028   2,028
+two 4 x 32 without reference                           2,028   2,028
+4 x 32 without reference, block at (4,0)               2,321   2,094
+16 x 32 without reference, block at (16,0)             2,049   2,004
+8 x 32 and 4 x 32 without reference, block at (12,0)   2,012   2,012
+=====================================================  ======  ======
+
+After the mend every probe passed at 9 (at most 2,532) and 11 (at most
+2,112). Before it, six of these missed 2,127 at 11, one after a block with
+reference. A 16 x 16 block at (4,0) comes from no legal split of a 32 x 32
+unit, and it was run only as a probe of a short left neighbour.
+
+Functional round
+----------------
+
+The round (``make release12-base``, stage ``eco11`` of variant
+``base12_flat`` on ``base12_eco``) compared the netlists by function:
+
+::
+
+    ECO11 CONES: 12927 registers in the release netlist's top, 12934 in the patched one; new:
+      u_sequencer.current_block\[23\]..\[25\] u_unit_writer.hold_last_luma_above
+      u_unit_writer.luma_above_written u_unit_writer.next_luma_above_complete
+      u_unit_writer.stage_last_luma_above; dropped: none
+    ECO11 CONES: 362 gates to copy, 108 endpoints to move
+    ECO11: 559 cells added: 7 registers, 552 gates, buffers and ties
+    ECO11: 307 cells removed

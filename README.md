@@ -88,27 +88,32 @@ its arcs, are estimates, and their rows say so.
   892 ps had failed by 46.5 ps
   ([runs/r18_fast_picture.rst](runs/r18_fast_picture.rst)).
 
-- **1.2** and **2.1** (in progress) mend two RTL faults that releases 1.1
+- **1.2** and **2.1** (in progress) mend three RTL faults that releases 1.1
   and 2.0 carry: the unit writer wrote the chroma above-row words that two
   units share without a read, so window writes to the neighbour's lanes were
-  lost, and after a block without reference the next block's classification
+  lost; after a block without reference the next block's classification
   counted in its figure (3,476 cycles at 6 MACs against 3,260 after a block
-  with reference, and 2,177 against the limit of 2,127 at 11 MACs after a
-  4 x 4 invalid block). The RTL and bench changes are patches in `eco/1.2/`
-  (`make eco12-copy`, run r23) and `eco/1.2/flat_apply/` (`make
-  eco12-flat-copy`: a block without reference is applied once the next
-  block's classification has ended, run r25). Copied into release 2.0's
-  database as a functional ECO, the first patches missed 892 ps by 268 ps
-  or more on placement estimates (run r23), so both releases are placed and
-  routed anew by the release flow on `build/eco12` inside release 1.1's
-  outline, pins and floorplan (`make release12-base` and `release12-fast`,
-  variants `base12` and `fast12`, run r24). The repair round rebuilds the
-  reserved pins' OR tree, and the flat-apply patch goes into the repaired
-  database as a functional round with its own repair (variants
+  with reference); and a block whose above-right reference lies in the next
+  unit was classified only once that unit's chroma above rows were written,
+  which release 1.2's merges lengthen (2,759 cycles against the limit of
+  2,600 at 9 MACs after an 8 x 32 block to its left, with release 1.2's
+  first patches, run r26). The RTL and bench changes are patches in
+  `eco/1.2/` (`make eco12-copy`, run r23), `eco/1.2/flat_apply/` (a block
+  without reference is applied once the next block's classification has
+  ended, run r25) and `eco/1.2/next_unit/` (the classification waits for the
+  next unit's luma above rows and the statistics pass for its chroma above
+  rows, run r26); `make eco12-flat-copy` applies them all. Copied into
+  release 2.0's database as a functional ECO, the first patches missed 892
+  ps by 268 ps or more on placement estimates (run r23), so both releases
+  are placed and routed anew by the release flow on `build/eco12` inside
+  release 1.1's outline, pins and floorplan (`make release12-base` and
+  `release12-fast`, variants `base12` and `fast12`, run r24). The repair
+  round rebuilds the reserved pins' OR tree, and the later patches go into
+  the repaired database as a functional round with its own repair (variants
   `base12_flat` and `fast12_flat`, configurations `signoff/ccp12.toml` and
-  `signoff/ccp_fast12.toml`, run r25). The first functional ECO's scripts
-  (`flow/functional_eco*`, `scripts/eco12_flow.mk`) run at commit `bef3cde`
-  and are not part of the build or CI.
+  `signoff/ccp_fast12.toml`, runs r25 and r26). The first functional ECO's
+  scripts (`flow/functional_eco*`, `scripts/eco12_flow.mk`) run at commit
+  `bef3cde` and are not part of the build or CI.
 
 ## Open items
 
