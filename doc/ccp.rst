@@ -569,11 +569,11 @@ figure with the pass already done, whatever its size.
 
 A block whose above-right reference lies in the next unit is classified once
 that unit's luma above rows are written, and its statistics pass waits for
-the unit's chroma above rows. The next unit can start only when the unit
-before the block's own is released, which is when the first block of its own
-unit starts. At full rate its luma above rows then take about 100 cycles,
-well inside the blocks to the left, but its chroma above rows meet those
-blocks' returns in the crossbar, so the statistics pass can start after the
+the unit's chroma above rows. The next unit can start only once every block
+of the unit before the block's own has finished (:doc:`interface`, Unit
+transfer). At full rate its luma above rows then take about 100 cycles, well
+inside the blocks to the left, but its chroma above rows meet those blocks'
+returns in the crossbar, so the statistics pass can start after the
 predecessor's return. The longest such wait that run r26 found, after a
 single 8 x 32 block to the left in the word phase ``u mod 3 = 0``, put the
 block at 2,112 cycles at 11 MACs against the limit of 2,127.

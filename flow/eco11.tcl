@@ -605,6 +605,9 @@ for {set round 0} {$round < 8} {incr round} {
 # site and is legalized again, with every other cell locked, until each new
 # pin has one, and no M2 of a new cell (pins and obstructions) meets a held
 # M2 shape of another net. The blockages go before the fillers come back.
+# Release 1.2's round needs more than five legalizations: its seven new
+# scan flops land among the sequencer's and the unit writer's dense M2
+# (run r26), and each blockage moves a flop only a site or two.
 set margin [expr {20 * [$block getDbUnitsPerMicron]}]
 set xs {}
 set ys {}
@@ -812,7 +815,7 @@ for {set round 1} {1} {incr round} {
     puts "ECO11: pin access: every signal pin of the [llength $new_cells] new cells has a free VIA12 place, and no cell's own M2 meets a held M2 shape, after legalization $round"
     break
   }
-  if {$round == 5} {
+  if {$round == 40} {
     utl::error FLW 1123 "[llength $unreachable] new cells without pin access after $round legalizations"
   }
   foreach cell $unreachable {

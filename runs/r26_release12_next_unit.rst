@@ -12,10 +12,9 @@ Cause
 
 The sequencer let such a block be classified only once the unit writer had
 written the last Cr above row of the next unit (``next_above_complete``).
-The next unit can start only when the unit before the block's own is
-released, which is when the first block of its own unit starts, so its
-above rows are written while the blocks to the left of the measured block
-are applied and returned. Its luma above rows take a beat a cycle (96
+The next unit can start only once every block of the unit before the
+block's own has finished, so its above rows are written while the blocks to
+the left of the measured block are applied and returned. Its luma above rows take a beat a cycle (96
 beats). Its chroma above rows stop at every shared word for the merge read,
 which waits behind every other requester of its bank, and the return writer
 writes the left blocks' returns to the same banks. The case of design

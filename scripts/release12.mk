@@ -8,13 +8,14 @@
 # (flow/eco.tcl). Floorplan, pins, power grid, clock structure and thread
 # counts are those of releases 1.0 and 2.0.
 #
-# The flat-apply mend of eco/1.2/flat_apply (a block without reference is
-# applied once the next block's classification has ended) changes a few
-# gates of the sequencer. It goes into each new run's repaired database as a
-# functional round, as release 1.1's change went into release 1.0's
-# (scripts/eco11_flow.mk), from the copy build/eco12_flat that holds every
-# patch of release 1.2. The grade's second round (flow/fast_fix.tcl) comes
-# last.
+# The later mends of eco/1.2/flat_apply (a block without reference is
+# applied once the next block's classification has ended) and
+# eco/1.2/next_unit (the waits for the next unit's luma and chroma above
+# rows) change a few gates and add seven registers. They go into each new
+# run's repaired database as a functional round, as release 1.1's change
+# went into release 1.0's (scripts/eco11_flow.mk), from the copy
+# build/eco12_flat that holds every patch of release 1.2. The grade's second
+# round (flow/fast_fix.tcl) comes last.
 RELEASE12_STAGES = $(FLOW_STAGES) eco
 BASE12_VARIANT = base12
 FAST12_FLOW_VARIANT = fast12
@@ -23,7 +24,7 @@ FAST12_FIX = FAST_FIX_VARIANT=fast12_fix FAST_FIX_CONFIG=flow/fast12.mk \
 	FAST_FIX_SOURCE=$(RELEASE12_RESULTS)/fast12_flat/6_final.odb \
 	FAST_FIX_NETLIST=$(RELEASE12_RESULTS)/fast12_flat/1_2_yosys.v
 
-# FLAT-APPLY ROUND
+# FUNCTIONAL ROUND
 ECO12_FLAT_COPY = build/eco12_flat
 ECO12_FLAT_PATCHES = $(ECO12_PATCHES) $(sort $(wildcard eco/1.2/flat_apply/*.patch)) $(sort $(wildcard eco/1.2/next_unit/*.patch))
 ECO12_FLAT_COPY_VARIABLES = ECO11_COPY=$(ECO12_FLAT_COPY) ECO11_PATCHES="$(ECO12_FLAT_PATCHES)"

@@ -148,7 +148,7 @@ CI runs the test command:
 It makes the patched copies, then runs `signoff run signoff/ccp12.toml
 --only lock,design,bench,coverage,mutants` (release 1.2) and `--only
 lock,design,bench` of releases 2.1, 1.0 and 2.0, and release 1.2's
-throughput cases at 11 MACs (`make eco12-bench-macs`), beside the flow through
+throughput cases at 9 and 11 MACs (`make eco12-bench-macs`), beside the flow through
 placement of release 1.0's frozen RTL in a variant of its own, then
 `signoff run --early` on the placed design beside the checks of it (constraints, macros
 and supplies, the floorplan targets, the floorplan held to release 1.1's
@@ -177,10 +177,10 @@ before any other sign-off run starts (scripts/keep_rtl.sh).
 | `make eco11-copy`, `eco11-synth`, `eco11` | release 1.1's patched copy, its synthesis and its ECO round |
 | `make fast-design`, `stage-fix VARIANT=fast`, `fast-checks` | the 1.12 GHz grade's design file and constraints, its second ECO round, and the project's checks at 892 ps |
 | `make eco12-copy`, `eco12-synth`, `fast12-synth` | the new runs' patched copy and its synthesis at 943 and 892 ps |
-| `make eco12-flat-copy`, `fast12-flat-design` | release 1.2's RTL and bench with the flat-apply patches, and its design file at 892 ps |
-| `make eco12-bench-macs` | release 1.2's throughput cases with `STAT_MACS` at 11 |
+| `make eco12-flat-copy`, `fast12-flat-design` | release 1.2's RTL and bench with every patch of `eco/1.2/` and its folders, and its design file at 892 ps |
+| `make eco12-bench-macs` | release 1.2's throughput cases with `STAT_MACS` at 9 and 11 |
 | `make eco12-interlock`, `eco12-interlock-fails` | the proof of the window's claim against the unit writer's merge, and the same on copies without either half |
-| `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds and the flat-apply round |
+| `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds and the functional round of the later patches |
 | `make release12-base-checks`, `release12-fast-checks` | the project's checks on releases 1.2 and 2.1 |
 | `make signoff12` | releases 1.2 and 2.1 from a clean checkout, their checks and a `signoff run` of each |
 | `make checks` | the project's own checks ([doc/verification.rst](doc/verification.rst)) |
