@@ -99,7 +99,7 @@ STAGE_THREADS_final = 8
 STAGE_THREADS_eco = $(ECO_THREADS)
 STAGE_THREADS_checks = 4
 STAGE_THREADS_eco11synth = $(ECO11_THREADS)
-STAGE_THREADS_eco11 = $(ECO11_THREADS)
+STAGE_THREADS_eco11 = $(ECO11_ROUND_THREADS)
 STAGE_THREADS_eco11checks = 4
 STAGE_THREADS_fix = $(FAST_FIX_THREADS)
 
@@ -140,7 +140,7 @@ STAGE_INPUTS_fix = $(FAST_FIX_SOURCE) $(patsubst %/6_final.odb,%/6_1_fill.sdc,$(
 STAGE_INPUTS_eco11synth = $(ECO11_COPY)/sources.sha256
 STAGE_INPUTS_eco11 = $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
 	$(wildcard flow/eco*.tcl flow/eco*.py) flow/route_access.tcl flow/hold_buffers.tcl flow/final_report.tcl \
-	scripts/eco11_flow.mk
+	scripts/eco11_flow.mk scripts/release12.mk
 STAGE_INPUTS_eco11checks = $(ECO11_RESULTS)/6_final.odb $(ECO11_COPY)/sources.sha256 scripts/checks.mk scripts/eco11.mk \
 	$(wildcard scripts/*.tcl scripts/*.py tests/sim/* tests/flow/*) constraints/ccp_func.sdc
 

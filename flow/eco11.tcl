@@ -1040,7 +1040,7 @@ set ::env(ECO_RESTORE_NETS) $results/6_0_eco11_restore_nets.txt
 set ::env(ECO_PATCH_OUT) $results/6_0_eco11.odb
 set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
 file delete $results/6_0_eco11.odb
-exec openroad -python -exit flow/eco_route.py >@ stdout 2>@ stderr
+exec openroad -python -exit flow/eco11_route.py >@ stdout 2>@ stderr
 if {![file exists $results/6_0_eco11.odb]} {
   utl::error FLW 1117 "flow/eco_route.py wrote no database"
 }

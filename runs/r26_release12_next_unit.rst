@@ -138,3 +138,29 @@ The round (``make release12-base``, stage ``eco11`` of variant
     ECO11 CONES: 362 gates to copy, 108 endpoints to move
     ECO11: 559 cells added: 7 registers, 552 gates, buffers and ties
     ECO11: 307 cells removed
+
+The first two tries stopped before routing. ``flow/eco11.tcl`` found no
+register of the kind of ``hold_last_luma_above`` to take a clock leaf from
+(FLW-1110): it looked only at a bus's other bits and at the boundary
+registers of the ports in a new register's cone, which served release 1.1's
+two flops. A new register that has neither now takes the leaf of the
+registers that its cone reads. Then three of the seven scan flops still met
+held M2 after five legalizations (FLW-1123); the limit is now 40, and the
+third try found pin access for all 559 new cells after 25.
+
+That try routed the 891 changed nets at four threads, with the router's
+own limit of 64 passes. The first two passes took 20 minutes each (863 and
+88 markers), and from the fourth pass to the eleventh 9 markers stayed, at
+up to nine minutes a pass, so it was stopped after an hour. The functional
+round of release 1.2 now runs at eight threads, and each of its routes stops
+after eight passes (``flow/eco11_route.py``, ``ECO11_ROUTE_PASSES``), so that
+the markers left go to the next route as blockages or released nets. The
+repair round's routes keep the router's limit.
+
+Restarting with an edit of ``flow/eco_route.py``, which was then taken back,
+started ``base12``'s stage ``eco`` again: its stamp and its extraction file
+``6_0_eco.spef`` were removed before it was stopped, a minute in. The
+databases of ``base12_eco`` kept their dates (01:02 to 04:00 of r25's run).
+The stamp was written again by hand from the stage's present inputs, the
+committed files that r25's run used, so the three-hour repair round of
+``base12`` was not run again. A clean checkout runs it in full.

@@ -18,6 +18,7 @@ ECO11_SOURCE ?= build/ccp/results/asap7/ccp/$(ECO11_SOURCE_VARIANT)/6_final.odb
 ECO11_RELEASE_NETLIST ?= build/ccp/results/asap7/ccp/base/1_2_yosys.v
 ECO11_VARIANT ?= base_eco11
 ECO11_THREADS = 4
+ECO11_ROUND_THREADS ?= $(ECO11_THREADS)
 ECO11_RESULTS = build/ccp/results/asap7/ccp/$(ECO11_VARIANT)
 ECO11_NETLIST ?= $(ECO11_RESULTS)/1_2_yosys.v
 ECO11_FUNCTIONAL = $(ECO11_VARIANT)_functional
@@ -26,6 +27,8 @@ ECO11_SYNTH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(op
 ECO11_CONFIG ?= flow/config.mk
 ORFS_ECO11 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO11_CONFIG) \
 	WORK_HOME=build/ccp NUM_CORES=$(ECO11_THREADS)
+ORFS_ECO11_ROUND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO11_CONFIG) \
+	WORK_HOME=build/ccp NUM_CORES=$(ECO11_ROUND_THREADS)
 
 .PHONY: eco11-synth eco11 eco11-functional eco11-check eco11-repair
 
@@ -49,13 +52,24 @@ ECO11_HOP_OUTSIDE_LEAF ?= 1
 # (flow/eco_route.py, CHECK AND ROUTE AGAIN); with a handful of nets a route,
 # eight routes are allowed. Release 1.0's round routes every changed net each
 # time, five routes at most, as it was signed off.
+#
 ECO11_ROUTE = ECO_ROUTE_HOLD_CLEAN=1 ECO_ROUTE_ATTEMPTS=8
+
+# ECO11_ROUTE_PASSES caps each route of the functional round
+# (flow/eco11_route.py). Release 1.2's round routes 891 nets with the whole
+# block held: a pass over all of them took 20 minutes at four threads, and
+# its first route kept 9 markers from the fourth pass to the eleventh, at up
+# to nine minutes a pass (run r26). The next route, with those markers'
+# blockages or released nets, settles them sooner than the router's own 64
+# passes. Empty leaves the router's limit, as release 1.1 ran.
+ECO11_ROUTE_PASSES ?=
 
 eco11-functional:
 	@test -f $(ECO11_NETLIST) || { echo "eco11: no resynthesized netlist $(ECO11_NETLIST), run make eco11-synth"; exit 1; }
 	@test -f $(ECO11_SOURCE) -a -f $(ECO11_RELEASE_NETLIST) || { echo "eco11: no release database or netlist"; exit 1; }
 	ECO_SOURCE=$(ECO11_SOURCE) ECO11_NETLIST=$(ECO11_NETLIST) ECO11_RELEASE_NETLIST=$(ECO11_RELEASE_NETLIST) \
-		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_FUNCTIONAL) run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11
+		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) ECO_ROUTE_PASSES=$(ECO11_ROUTE_PASSES) \
+		$(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_FUNCTIONAL) run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11
 
 # The same round up to its lists and the database before routing
 # (6_0_eco11_patch.odb), without the route.
@@ -65,9 +79,9 @@ eco11-check:
 		run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11_check
 
 eco11-repair:
-	ECO_SOURCE=$(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11.odb $(ECO11_ROUTE) $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_VARIANT) \
+	ECO_SOURCE=$(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11.odb $(ECO11_ROUTE) $(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_VARIANT) \
 		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO11) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
+	$(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
 	cp $(addprefix $(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11_,added.txt removed.txt scan.txt chains.txt) $(ECO11_RESULTS)/
 
 eco11: eco11-functional
