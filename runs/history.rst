@@ -26,6 +26,8 @@ commit ``95bde0d``         beside the router, 12 threads        1,475 s
 commit ``07e47bd``         beside the router, 12 threads        1,257 s
 commit ``56f0b1d``         beside a repair round, 8 threads     1,179 s
 commit ``a3f14b6``         beside a functional round, 4 threads 1,193 s
+commit ``dc19906``         beside a functional round, 4 threads 1,564 s
+commit ``2d79a83``         beside a functional round, 8 threads 1,355 s
 =========================  ===================================  ======
 
 Commit ``95bde0d`` placed release 1.2 (variant ``ci12``) and failed on
@@ -35,3 +37,7 @@ coverage and mutants on release 1.2 (runs/r24_release12_run.rst).
 Commit ``56f0b1d`` adds release 1.2's throughput cases at 11 MACs
 (``make eco12-bench-macs``, a Verilator build of its own) to the sign-off
 half, and still passed in a clean clone with an empty ``HOME``.
+
+Commit ``dc19906`` builds the bench at 9 and at 11 MACs, side by side, for
+release 1.2's throughput cases. In its clean clone the sign-off half's
+``mutants`` run of release 1.2 took 897 s at three jobs.
