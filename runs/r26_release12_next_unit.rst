@@ -155,7 +155,10 @@ up to nine minutes a pass, so it was stopped after an hour. The functional
 round of release 1.2 now runs at eight threads, and each of its routes stops
 after eight passes (``flow/eco11_route.py``, ``ECO11_ROUTE_PASSES``), so that
 the markers left go to the next route as blockages or released nets. The
-repair round's routes keep the router's limit.
+repair round's routes keep the router's limit. The first try of the cap
+reached the router's own process only on the first level: the route runs in
+a process that ``flow/eco_route.py`` starts by name, and that process ran
+64 passes. The wrapper now starts that process through itself.
 
 Restarting with an edit of ``flow/eco_route.py``, which was then taken back,
 started ``base12``'s stage ``eco`` again: its stamp and its extraction file
