@@ -12,18 +12,20 @@ Cause
 
 The sequencer let such a block be classified only once the unit writer had
 written the last Cr above row of the next unit (``next_above_complete``).
-The next unit can start only once every block of the unit before the
-block's own has finished, so its above rows are written while the blocks to
-the left of the measured block are applied and returned. Its luma above rows take a beat a cycle (96
-beats). Its chroma above rows stop at every shared word for the merge read,
-which waits behind every other requester of its bank, and the return writer
-writes the left blocks' returns to the same banks. The case of design
-review row V3 as the bench now runs it, at 9 MACs: a 32 x 32 block with
+The next unit can start only once every block of the unit before the block's
+own has finished, so its above rows are written while the blocks to the left
+of the measured block are applied and returned. Its luma above rows take a
+beat a cycle (96 beats). Its chroma above rows stop at every shared word for
+the merge read, which waits behind every other requester of its bank, and
+the return writer writes the left blocks' returns to the same banks. The
+case of design review row V3 as the bench now runs it: a 32 x 32 block with
 reference ends unit 2, unit 3 holds an 8 x 32 block without reference at
 (0,0) and the measured 16 x 16 two-group block at (8,0) with every
-reference. Unit 4's Cr above rows were written about 100 cycles after the
-8 x 32 block's last return, and the whole classification (about 216 cycles)
-came after that, inside the figure. Only the word phase ``u mod 3 = 0``
+reference. At 9 MACs it took 2,759 cycles, 336 over the same block in the
+other two word phases. With the mend 109 of them remain, the statistics
+pass's wait for the Cr above rows, so those rows were written about 110
+cycles after the 8 x 32 block's last return, and the whole classification
+came after them, inside the figure. Only the word phase ``u mod 3 = 0``
 misses. Its next unit has ``u mod 3 = 1``, whose rows hold 24 shared words
 instead of 12, and in the other two phases the figure is the one after a
 small flat block (r25).
@@ -99,8 +101,9 @@ Other left neighbours (probe)
 
 The bench holds the stated split only. A probe outside the repository ran
 the measured block after other left neighbours, at 9 and 11 MACs, in each
-word phase, before and after the mend, with the bench's ``flat_first`` slot
-loaded with scratch vectors of the same generator. Worst phase shown (u mod
+word phase, before and after the mend, on a copy of the bench whose
+``flat_first`` case only prints each measured block's figure, loaded with
+scratch vectors from the same generator. Worst phase shown (u mod
 3 = 0 in every row), figures at 11 MACs:
 
 =====================================================  ======  ======
