@@ -151,6 +151,14 @@ registers that its cone reads. Then three of the seven scan flops still met
 held M2 after five legalizations (FLW-1123); the limit is now 40, and the
 third try found pin access for all 559 new cells after 25.
 
+The new leaf rule follows a cone through all of its logic. For
+``luma_above_written``, whose cone reads the crossbar's grants, the registers
+it reaches are mostly the statistics array's, so the flop hangs on a leaf of
+the statistics MACs and joins chain 15 between two of their flops, 111 um
+from the nearer. Its clock arrives 16.7 ps before the mean of all registers
+at the fast corner (limit 47.2 ps). The repair round judges the hop's hold
+and the clock's skew; the leaf is not the nearest one.
+
 That try routed the 891 changed nets at four threads, with the router's
 own limit of 64 passes. The first two passes took 20 minutes each (863 and
 88 markers), and from the fourth pass to the eleventh 9 markers stayed, at

@@ -117,14 +117,21 @@ its arcs, are estimates, and their rows say so.
 
 ## Open items
 
-- Releases 1.2 and 2.1 are not signed off. Release 1.2's run (`base12`)
-  is routed and its repair round (`base12_eco`, with the OR tree rebuilt)
-  met setup and hold before its own route; its flat-apply round
-  (`base12_flat`), checks and sign-off run were not finished at the stop.
-  Release 2.1's detailed route (`fast12`) was ended by the out-of-memory
-  killer beside release 1.2's repair round and must be run again, alone
-  (runs [r24](runs/r24_release12_run.rst) and
-  [r25](runs/r25_release12_flat.rst)).
+- Releases 1.2 and 2.1 are not signed off. Release 1.2's run (`base12`) is
+  routed and repaired (`base12_eco`, with the OR tree rebuilt); its
+  functional round with the flat-apply and next-unit patches (`base12_flat`)
+  was routing at the stop, and its checks and sign-off run are still to
+  come. Release 2.1's detailed route (`fast12`) was ended by the
+  out-of-memory killer beside release 1.2's repair round and must be run
+  again, alone (runs [r24](runs/r24_release12_run.rst),
+  [r25](runs/r25_release12_flat.rst) and
+  [r26](runs/r26_release12_next_unit.rst)).
+- After the next-unit mend, a 16 x 16 block at (8,0) whose above-right
+  reference lies in the next unit, after an 8 x 32 block to its left in the
+  word phase `u mod 3 = 0`, takes 2,112 cycles at 11 MACs against the limit
+  of 2,127 (run r26): its statistics pass still waits for the next unit's
+  chroma above rows after its predecessor's return. It is the smallest
+  margin of any case run.
 - Release 2.0 fails the project's `port_registered` rule
   (`scripts/check_floorplan.tcl`): 12 reserved descriptor pins reach their
   register through more than three levels of OR gates, since synthesis of
