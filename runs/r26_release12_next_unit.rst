@@ -171,6 +171,21 @@ reached the router's own process only on the first level: the route runs in
 a process that ``flow/eco_route.py`` starts by name, and that process ran
 64 passes. The wrapper now starts that process through itself.
 
+With the cap the first route took the same 863, 88 and 43 markers in its
+first passes and ended with 9 M2 shorts, of which seven went by releasing
+the held signal nets. Two buffers of the round (``eco11_qn_buffer_183`` and
+``_188``) stayed in shorts against the front end's slot clocks
+(``clknet_3_5__leaf_u_frontend.g_slot[5].slot_clk`` and others) through
+seven routes, and then against the blockages that each route had added, so
+the round was stopped before its eighth. The clock tree's nets are on a
+non-default rule with twice the M2 spacing, which the pin-access check did
+not count. With ``ECO11_NDR_SPACING=1`` (release 1.2's rounds) their shapes
+count one spacing wider. In the held shapes around the new cells, 4,561
+of 1,146,113 shapes belong to 483 such nets. The check read the file's net
+names through a Tcl list, which takes off their escapes, so the lookup
+splits the line; the list is still what the check of changed nets reads, as
+release 1.1 ran it.
+
 Restarting with an edit of ``flow/eco_route.py``, which was then taken back,
 started ``base12``'s stage ``eco`` again: its stamp and its extraction file
 ``6_0_eco.spef`` were removed before it was stopped, a minute in. The
