@@ -641,40 +641,20 @@ set m2_tracks [[$block findTrackGrid $m2_layer] getGridY]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 # Shapes by row of the cell grid, so that a pin looks at its own row and
-# the rows beside it. With ECO11_NDR_SPACING=1 a net on a non-default rule
-# (the clock tree's) keeps twice the spacing, so its shapes count one
-# spacing wider: release 1.2's functional round put two buffers under the
-# front end's slot clocks, whose pins passed this check with the plain
-# spacing and were left with M2 shorts against those clocks after eight
-# routes (run r26). The file's names keep their escapes, which a Tcl list
-# takes off, so the lookup splits the line.
-set ndr_spacing [expr {[info exists ::env(ECO11_NDR_SPACING)] && $::env(ECO11_NDR_SPACING)}]
+# the rows beside it.
 set m2_held {}
-set ndr_nets {}
 set f [open $::env(ECO_M2_OUT)]
 set m2_count 0
 while {[gets $f line] >= 0} {
   lassign $line net x1 y1 x2 y2
   if {[dict exists $touched $net]} continue
-  set name [lindex [split $line] 0]
-  if {$ndr_spacing && ![dict exists $ndr_nets $name]} {
-    set held_net [$block findNet $name]
-    dict set ndr_nets $name [expr {$held_net ne "NULL" && [$held_net getNonDefaultRule] ne "NULL"}]
-  }
-  if {$ndr_spacing && [dict get $ndr_nets $name]} {
-    set x1 [expr {$x1 - $m2_spacing}]
-    set y1 [expr {$y1 - $m2_spacing}]
-    set x2 [expr {$x2 + $m2_spacing}]
-    set y2 [expr {$y2 + $m2_spacing}]
-  }
   for {set r [expr {$y1 / $row_height}]} {$r <= $y2 / $row_height} {incr r} {
     dict lappend m2_held $r [list $net $x1 $y1 $x2 $y2]
   }
   incr m2_count
 }
 close $f
-set ndr_count [llength [lmap {net ndr} $ndr_nets { expr {$ndr ? $net : [continue]} }]]
-puts "ECO11: $m2_count held M2 shapes around the new cells (nets whose pins change left out), of $ndr_count nets on a non-default rule"
+puts "ECO11: $m2_count held M2 shapes around the new cells (nets whose pins change left out)"
 
 # A place for the VIA12 on the pin: its M1 box inside one of the pin's M1
 # shapes, centred on an M2 track, with its M2 plate, widened by the M2

@@ -177,14 +177,22 @@ the held signal nets. Two buffers of the round (``eco11_qn_buffer_183`` and
 ``_188``) stayed in shorts against the front end's slot clocks
 (``clknet_3_5__leaf_u_frontend.g_slot[5].slot_clk`` and others) through
 seven routes, and then against the blockages that each route had added, so
-the round was stopped before its eighth. The clock tree's nets are on a
-non-default rule with twice the M2 spacing, which the pin-access check did
-not count. With ``ECO11_NDR_SPACING=1`` (release 1.2's rounds) their shapes
-count one spacing wider. In the held shapes around the new cells, 4,561
-of 1,146,113 shapes belong to 483 such nets. The check read the file's net
-names through a Tcl list, which takes off their escapes, so the lookup
-splits the line; the list is still what the check of changed nets reads, as
-release 1.1 ran it.
+the round was stopped before its eighth.
+
+A first guess, that those clock wires are on a non-default rule of twice the
+spacing which the pin-access check did not count, was wrong: a read of the
+database shows no rule on them. The check was run once with such nets'
+shapes widened (483 nets in the window), the two buffers kept their sites,
+and the change was taken back. The shapes around ``eco11_qn_buffer_188``
+(19.872 to 20.142 um, 116.910 to 117.180 um) show the cause. Two slot clocks
+run on M2 across the whole cell at y = 116.946 and 117.126 um, and every M3
+track over the cell is held from below to above the free M2 tracks (eight
+nets between x = 19.764 and 20.430 um). The check finds a free VIA12 place
+on a free M2 track, but from there the net can leave only along that track
+to an M3 track that is free at that height, and the router found none
+without a short. The check needs that second step: a V2 place on a free M3
+track, reached along a free stretch of the M2 track. It was not written in
+this session.
 
 Restarting with an edit of ``flow/eco_route.py``, which was then taken back,
 started ``base12``'s stage ``eco`` again: its stamp and its extraction file
