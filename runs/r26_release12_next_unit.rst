@@ -183,16 +183,14 @@ A first guess, that those clock wires are on a non-default rule of twice the
 spacing which the pin-access check did not count, was wrong: a read of the
 database shows no rule on them. The check was run once with such nets'
 shapes widened (483 nets in the window), the two buffers kept their sites,
-and the change was taken back. The shapes around ``eco11_qn_buffer_188``
-(19.872 to 20.142 um, 116.910 to 117.180 um) show the cause. Two slot clocks
-run on M2 across the whole cell at y = 116.946 and 117.126 um, and every M3
-track over the cell is held from below to above the free M2 tracks (eight
-nets between x = 19.764 and 20.430 um). The check finds a free VIA12 place
-on a free M2 track, but from there the net can leave only along that track
-to an M3 track that is free at that height, and the router found none
-without a short. The check needs that second step: a V2 place on a free M3
-track, reached along a free stretch of the M2 track. It was not written in
-this session.
+and the change was taken back. Around ``eco11_qn_buffer_188`` (19.872 to
+20.142 um, 116.910 to 117.180 um) two slot clocks run on M2 across the whole
+cell at y = 116.946 and 117.126 um, and held M3 wires cover four of the
+eight M3 tracks over the cell at the heights of the free M2 tracks between
+them. The check's VIA12 place exists, and so do free M3 tracks over the
+cell, so the cause of the router's shorts was not found. The router's own
+access points for the two pins and a picture of the spot are the next
+things to read.
 
 Restarting with an edit of ``flow/eco_route.py``, which was then taken back,
 started ``base12``'s stage ``eco`` again: its stamp and its extraction file
