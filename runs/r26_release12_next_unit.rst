@@ -190,7 +190,7 @@ eight M3 tracks over the cell at the heights of the free M2 tracks between
 them. The check's VIA12 place exists, and so do free M3 tracks over the
 cell. Counted on the round's database before legalization, each pin of the
 two buffers has four M2 tracks with a free VIA12 place, while of the 559
-new cells 243 have a pin with one or none, so the number of places does not
+new cells 88 have a pin with one or none, so the number of places does not
 single them out either. The cause of the router's shorts was not found. The router's own
 access points for the two pins and a picture of the spot are the next
 things to read.
