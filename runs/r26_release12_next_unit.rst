@@ -188,8 +188,9 @@ and the change was taken back. Around ``eco11_qn_buffer_188`` (19.872 to
 cell at y = 116.946 and 117.126 um, and held M3 wires cover four of the
 eight M3 tracks over the cell at the heights of the free M2 tracks between
 them. The check's VIA12 place exists, and so do free M3 tracks over the
-cell. Counted on the round's database before legalization, each pin of the
-two buffers has four M2 tracks with a free VIA12 place, while of the 559
+cell. Counted on the round's patched database, with the changed nets' own
+shapes also counted as held (a little stricter than the check), each pin of
+the two buffers has four M2 tracks with a free VIA12 place, while of the 559
 new cells 88 have a pin with one or none, so the number of places does not
 single them out either. The cause of the router's shorts was not found. The router's own
 access points for the two pins and a picture of the spot are the next
