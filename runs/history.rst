@@ -29,7 +29,7 @@ commit ``a3f14b6``         beside a functional round, 4 threads 1,193 s
 commit ``dc19906``         beside a functional round, 4 threads 1,564 s
 commit ``2d79a83``         beside a functional round, 8 threads 1,355 s
 commit ``3da39fa``         beside a functional round, 8 threads 1,118 s
-commit ``f5d8328``         about 1 (nothing else running)      1,116 s
+commit ``f5d8328``         beside a database read, 1 thread    1,116 s
 =========================  ===================================  ======
 
 Commit ``95bde0d`` placed release 1.2 (variant ``ci12``) and failed on
