@@ -770,11 +770,82 @@ proc m2_faults {cell} {
   return [lsort -unique $faults]
 }
 
+# The router reaches a pin only at the access points that its own pin
+# access picks, in the master's coordinates, and not at any free place: in
+# release 1.2's round the Y pins of two buffers had four free places, but
+# the router's point lay on a held slot clock's M2 track, and their routes
+# kept a short there (run r26). With ECO11_ACCESS_POINTS=1 the round runs
+# the router's pin access after each legalization, and a new pin whose
+# preferred point has its VIA12 M2 plate, widened by the spacing, on a held
+# M2 shape of a net that the route may not release (flow/eco_route.py: a
+# clock or supply net, or one on a non-default rule) is unreachable too. A
+# held signal net there is released by the route, as 239 of the 241 such
+# points of that round were.
+set access_points [expr {[info exists ::env(ECO11_ACCESS_POINTS)] && $::env(ECO11_ACCESS_POINTS)}]
+set fixed_nets {}
+if {$access_points} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+      dict set fixed_nets [string map {\\ {}} [$net getName]] 1
+    }
+  }
+}
+
+proc access_point_faults {cell} {
+  global m2_held via_box m2_spacing row_height fixed_nets
+  set master [$cell getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$cell getLocation] x0 y0
+  set orient [$cell getOrient]
+  lassign [dict get $via_box M2] m2x1 m2y1 m2x2 m2y2
+  set faults {}
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set net [[$iterm getNet] getName]
+    foreach point [$iterm getPrefAccessPoints] {
+      lassign [$point getPoint] px py
+      switch $orient {
+        R0 { }
+        MX { set py [expr {$height - $py}] }
+        MY { set px [expr {$width - $px}] }
+        R180 {
+          set px [expr {$width - $px}]
+          set py [expr {$height - $py}]
+        }
+        default { utl::error FLW 1125 "[$cell getName] has orientation $orient" }
+      }
+      set x [expr {$x0 + $px}]
+      set y [expr {$y0 + $py}]
+      set bx1 [expr {$x + $m2x1 - $m2_spacing}]
+      set bx2 [expr {$x + $m2x2 + $m2_spacing}]
+      set by1 [expr {$y + $m2y1 - $m2_spacing}]
+      set by2 [expr {$y + $m2y2 + $m2_spacing}]
+      set row [expr {$y / $row_height}]
+      foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $m2_held $r]} continue
+        foreach shape [dict get $m2_held $r] {
+          lassign $shape other sx1 sy1 sx2 sy2
+          if {[dict exists $fixed_nets $other] && $sx1 < $bx2 && $sx2 > $bx1 && $sy1 < $by2 && $sy2 > $by1} {
+            lappend faults "[[$iterm getMTerm] getName] access point against $other"
+            break
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $faults]
+}
+
 proc unreachable_pins {cell} {
+  global access_points
   set pins {}
   foreach iterm [$cell getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
     if {[pin_access $iterm] eq ""} { lappend pins [[$iterm getMTerm] getName] }
+  }
+  if {$access_points} {
+    lappend pins {*}[access_point_faults $cell]
   }
   return [concat $pins [m2_faults $cell]]
 }
@@ -800,7 +871,13 @@ set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(
 set_placement_padding -global -left $pad -right $pad
 detailed_placement
 set access_blockages {}
+if {$access_points} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 for {set round 1} {1} {incr round} {
+  if {$access_points} {
+    pin_access
+  }
   set unreachable {}
   foreach cell $new_cells {
     set pins [unreachable_pins $cell]

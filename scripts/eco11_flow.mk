@@ -64,18 +64,24 @@ ECO11_ROUTE = ECO_ROUTE_HOLD_CLEAN=1 ECO_ROUTE_ATTEMPTS=8
 # passes. Empty leaves the router's limit, as release 1.1 ran.
 ECO11_ROUTE_PASSES ?=
 
+# ECO11_ACCESS_POINTS=1 also holds each new pin's preferred access point, as
+# the router's pin access picks it, clear of the M2 of held nets that the
+# route may not release, such as the clock tree's (flow/eco11.tcl, PIN
+# ACCESS). Release 1.1 ran with 0.
+ECO11_ACCESS_POINTS ?= 0
+
 eco11-functional:
 	@test -f $(ECO11_NETLIST) || { echo "eco11: no resynthesized netlist $(ECO11_NETLIST), run make eco11-synth"; exit 1; }
 	@test -f $(ECO11_SOURCE) -a -f $(ECO11_RELEASE_NETLIST) || { echo "eco11: no release database or netlist"; exit 1; }
 	ECO_SOURCE=$(ECO11_SOURCE) ECO11_NETLIST=$(ECO11_NETLIST) ECO11_RELEASE_NETLIST=$(ECO11_RELEASE_NETLIST) \
-		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) ECO_ROUTE_PASSES=$(ECO11_ROUTE_PASSES) \
+		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) ECO_ROUTE_PASSES=$(ECO11_ROUTE_PASSES) ECO11_ACCESS_POINTS=$(ECO11_ACCESS_POINTS) \
 		$(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_FUNCTIONAL) run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11
 
 # The same round up to its lists and the database before routing
 # (6_0_eco11_patch.odb), without the route.
 eco11-check:
 	ECO_SOURCE=$(ECO11_SOURCE) ECO11_NETLIST=$(ECO11_NETLIST) ECO11_RELEASE_NETLIST=$(ECO11_RELEASE_NETLIST) \
-		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) ECO_REPORT_ONLY=1 $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_FUNCTIONAL) \
+		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) ECO11_ACCESS_POINTS=$(ECO11_ACCESS_POINTS) ECO_REPORT_ONLY=1 $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_FUNCTIONAL) \
 		run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11_check
 
 eco11-repair:

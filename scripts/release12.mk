@@ -30,8 +30,10 @@ ECO12_FLAT_PATCHES = $(ECO12_PATCHES) $(sort $(wildcard eco/1.2/flat_apply/*.pat
 ECO12_FLAT_COPY_VARIABLES = ECO11_COPY=$(ECO12_FLAT_COPY) ECO11_PATCHES="$(ECO12_FLAT_PATCHES)"
 
 # The functional round routes 891 nets with the whole block held (run r26),
-# at eight threads and eight router passes a route (scripts/eco11_flow.mk).
-ECO12_ROUND = ECO11_ROUND_THREADS=8 ECO11_ROUTE_PASSES=8
+# at eight threads and eight router passes a route, and holds the router's
+# access points of the new pins clear of the clock tree's M2
+# (scripts/eco11_flow.mk).
+ECO12_ROUND = ECO11_ROUND_THREADS=8 ECO11_ROUTE_PASSES=8 ECO11_ACCESS_POINTS=1
 BASE12_RELEASE_VARIANT = $(BASE12_VARIANT)_flat
 BASE12_FLAT = $(ECO12_FLAT_COPY_VARIABLES) $(ECO12_ROUND) VARIANT=$(BASE12_VARIANT) ECO11_VARIANT=$(BASE12_RELEASE_VARIANT) \
 	ECO11_SOURCE_VARIANT=$(BASE12_VARIANT)_eco ECO11_RELEASE_NETLIST=$(RELEASE12_RESULTS)/$(BASE12_VARIANT)/1_2_yosys.v
