@@ -192,14 +192,22 @@ cell. Counted on the round's patched database, with the changed nets' own
 shapes also counted as held (a little stricter than the check), each pin of
 the two buffers has four M2 tracks with a free VIA12 place, while of the 559
 new cells 88 have a pin with one or none, so the number of places does not
-single them out either. The cause of the router's shorts was not found.
-What the shapes suggest: the marker of ``_188`` (20.083 to 20.120 um on the
-clock's track at 116.946 to 116.964 um) lies at the lower end of the vertical
-M1 bar of the buffer's Y pin (20.106 to 20.124 um), the only part of the pin
-that VIA12's M1 box (18 x 22 nm) fits, and the check's free places lie on
-the four tracks between the two clocks. The router appears to take an
-access point of its own at the bar's end, on the clock's track, and not one
-of those places; reading the router's access points was not done. The router's own
+single them out either.
+
+The router's own pin access (``pin_access`` on that database, then each
+pin's preferred access point) gives the cause. The Y pin of both buffers has
+one point, at (153, 45) in the master's coordinates: at (20.025, 116.955) um
+for ``_188``, on the track of the slot clock ``g_slot[15]``, and at
+(23.589, 121.185) um for ``_183`` (MX), on the track of ``g_slot[9]``, where
+its first marker lay. The router enters the pin only there, whatever free
+places the pin has. A check of every new pin's preferred point against the
+held M2 flags 241 of the 559 new cells, but the route released the held
+signal nets at all of them but these two. Counted only against nets that
+the route may not release (clock and supply nets, and nets on a non-default
+rule), it flags 25 cells, both buffers among them. The functional round of
+release 1.2 now runs this check after each legalization
+(``ECO11_ACCESS_POINTS=1``), so a flagged cell is moved like one without a
+free place. The router's own
 access points for the two pins and a picture of the spot are the next
 things to read.
 
