@@ -120,12 +120,12 @@ its arcs, are estimates, and their rows say so.
 - Releases 1.2 and 2.1 are not signed off. Release 1.2's run (`base12`) is
   routed and repaired (`base12_eco`, with the OR tree rebuilt). Its
   functional round with the flat-apply and next-unit patches (`base12_flat`)
-  needed four fixes of the round's scripts and then left two new buffers
-  under the front end's slot clocks in M2 shorts through seven routes, whose
-  cause is not found; the round, its checks and the sign-off run are still
-  to come. Release 2.1's detailed route (`fast12`) was ended by the
-  out-of-memory killer beside release 1.2's repair round and must be run
-  again, alone (runs [r24](runs/r24_release12_run.rst),
+  needed five fixes of the round's scripts; the last, which holds the
+  router's access points of the new pins clear of the clock tree's M2, was
+  in its first run at the stop, and the round's repair, its checks and the
+  sign-off run are still to come. Release 2.1's detailed route (`fast12`)
+  was ended by the out-of-memory killer beside release 1.2's repair round
+  and must be run again, alone (runs [r24](runs/r24_release12_run.rst),
   [r25](runs/r25_release12_flat.rst) and
   [r26](runs/r26_release12_next_unit.rst)).
 - After the next-unit mend, a 16 x 16 block at (8,0) whose above-right
