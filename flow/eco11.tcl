@@ -656,9 +656,10 @@ while {[gets $f line] >= 0} {
 close $f
 puts "ECO11: $m2_count held M2 shapes around the new cells (nets whose pins change left out)"
 
-# A place for the VIA12 on the pin (not named pin_access, which is the
-# router's command): its M1 box inside one of the pin's M1 shapes, centred on an M2 track, with its M2 plate, widened by the M2
+# A place for the VIA12 on the pin: its M1 box inside one of the pin's M1
+# shapes, centred on an M2 track, with its M2 plate, widened by the M2
 # spacing, clear of every held M2 shape of another net. Returns {x y} or "".
+# The name pin_access is the router's command.
 proc via12_place {iterm} {
   global m2_held m2_tracks via_box m2_spacing row_height
   set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
