@@ -207,7 +207,10 @@ the route may not release (clock and supply nets, and nets on a non-default
 rule), it flags 25 cells, both buffers among them. The functional round of
 release 1.2 now runs this check after each legalization
 (``ECO11_ACCESS_POINTS=1``), so a flagged cell is moved like one without a
-free place. The router's own
+free place. Its first run took 25 legalizations again, 49 of the 115 moves
+for an access point; the two buffers moved one row up, to (23.44, 121.23)
+and (19.87, 117.18) um, and the route of the 891 nets started at 13:35. Its
+outcome is not in this record. The router's own
 access points for the two pins and a picture of the spot are the next
 things to read.
 
