@@ -210,7 +210,8 @@ release 1.2 now runs this check after each legalization
 free place. Its first run took 25 legalizations again, 49 of the 115 moves
 for an access point; the two buffers moved one row up, to (23.44, 121.23)
 and (19.87, 117.18) um, and the route of the 891 nets started at 13:35. Its
-outcome is not in this record. The router's own
+first six passes left 887, 93, 44, 13, 8 and 8 markers (14:04); the rest of
+the round is not in this record. The router's own
 access points for the two pins and a picture of the spot are the next
 things to read.
 
