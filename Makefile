@@ -371,4 +371,5 @@ include scripts/eco11_flow.mk
 include scripts/eco11_netlist.mk
 include scripts/digests.mk
 include scripts/floorplan_release.mk
+include scripts/latency12.mk
 include scripts/release12.mk

@@ -442,7 +442,11 @@ The round is ``flow/eco.tcl`` and ``flow/eco_route.py``:
   fastest flavour of its own cell, or, where it has it already, the cells
   that drive it do; then the resizer's ``vt_swap`` repairs setup to the
   flow's 10 ps margin. A flavour keeps the footprint and the pin shapes, so
-  no cell moves and no wire changes.
+  no cell moves and no wire changes. The ``vt_swap`` sequence can also size
+  a cell up: in release 1.2's functional round two new gates went from x1 to
+  x2 (run r27). Such a cell is placed again with the new cells, its nets are
+  routed again, and the netlist comparison takes cells up to flavour and
+  drive strength.
 - Patch round. An input port that drives logic with no buffer or delay
   cell between gets a BUFx2 at its pin (``port_buffer_*``); a pin still over
   its slew limit has the far half of its net's loads moved behind a new

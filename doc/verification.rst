@@ -249,8 +249,11 @@ target             check                                                       s
 ``slvt-share``     SLVT cells as a share of standard cells, at most 35%        a netlist with 4 of 7 SLVT cells
 ``clock-report``   utilization, insertion delay and skew by our definitions    a database without a tree
 ``eco-netlist``    an ECO variant's netlist is its source's up to flavour      a copy with two input nets of
-                   swaps and added buffers (not in ``make checks``; run        one cell exchanged
-                   with ``VARIANT=X_eco``)
+                   and drive strength and added buffers (not in ``make         one cell exchanged; an AND2
+                   checks``; run with ``VARIANT=X_eco``)                       made an OR2 (functional rounds)
+``eco11_wires``    every net with two or more pins of a functional round's     the repaired database of run
+                   databases has a wire (``flow/eco11_wires.py``, run by the   r27, 872 nets without a wire
+                   round itself)
 =================  ==========================================================  ===============================
 
 ``make checks`` on the final database of run r09 (its GDS has the
@@ -492,6 +495,37 @@ output ports           506 to 659
 
 The failing case with a late bank 7 was not run again on the routed
 database.
+
+From release 1.2 on the unit writer reads the chroma above rows (banks 17,
+18, 20 and 21) for the words that a unit shares with its neighbours. The
+bench above takes those reads for the return writer's and fails on release
+1.2's netlists with two map errors (run r27). Release 1.2's checks use a
+copy of the bench with a fifth requester (``eco/1.2/latency/latency_bench.patch``,
+made in ``build/latency12/`` by ``scripts/latency12.mk``, with the probes of
+``LATENCY_UNIT_MERGE=1``):
+
+================  ==============  ===================================  ==================================
+requester         banks           a read is the requester's when       operand register, value compared
+================  ==============  ===================================  ==================================
+unit writer       17, 18, 20, 21  its bank and address are those of    word 0 of the hold register, in
+                                  word 0 of the unit writer's hold     the lanes that the merge keeps, at
+                                  register while ``merge_req_valid``   the edge at which ``merge_held``
+                                  is up                                or ``merge_staged`` rises
+================  ==============  ===================================  ==================================
+
+The lanes kept are lane 2, and lane 1 after a single carried sample, where
+a flush ends a row, and the one or two carried lanes where a row starts,
+from the ``flush`` and ``carry_count`` registers at the request. The hold
+register loads at every edge while it is empty, so a read is timed at its
+capture edge, not at the first edge at which the lanes show the word, and
+the requester has no column of equal values: a merge read whose word equals
+the one that the bank's previous read of that address returned is timed even
+when the bank is late. On release 1.2's first routed database (run r27) the
+check passed with 3 cycles for all 52 pairs of requester and bank. With
+bank 18's SRAM a cycle late (``make release12-base-latency-fails``) it
+failed, with 198 of the statistics' 210 reads of bank 18 and 3 of the unit
+writer's 10 lost; the unit writer's other 7 were timed at 3 cycles for the
+reason above.
 
 Return slack
 ~~~~~~~~~~~~

@@ -360,6 +360,52 @@ puts "ECO11: no input reaches an output through logic alone; the [llength $newly
 # one with a bus index from the leaf of its bus's other bits, the others
 # from the leaf of the boundary registers of the ports that its cone reads,
 # or where it reads no port, of the registers that its cone reads.
+#
+# Only registers on the clock port's own tree count: a leaf behind a clock
+# gate passes edges only while the gate is enabled. In run r27 the
+# statistics queue's gated clock (u_stats.g_entry[1].entry_clock) led the
+# count for u_unit_writer.stage_last_luma_above, which sign-off's
+# equivalence check then found to hold its value where the synthesized
+# netlist loads it. Every new register must be clocked by the clock port in
+# the resynthesized netlist; the round handles no other.
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc on_port_clock {insts} {
+  set kept {}
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [llength [[clock_root $net] getBTerms]]} {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+
+set netlist_file [open $::env(ECO11_NETLIST)]
+set netlist_text [read $netlist_file]
+close $netlist_file
+foreach flop $new_flops {
+  set written "\\[string map {\\\[ \[ \\\] \]} [$flop getName]] "
+  set at [string first $written $netlist_text]
+  if {$at < 0 || ![regexp {^[^;]*?\.CLK\(([^)]*)\)} [string range $netlist_text $at [expr {$at + 400}]] -> clock]} {
+    utl::error FLW 1125 "no clock pin of [$flop getName] in $::env(ECO11_NETLIST)"
+  }
+  if {[string trim $clock] ne "clk"} {
+    utl::error FLW 1126 "[$flop getName] is clocked by [string trim $clock] in the resynthesized netlist, not by the clock port"
+  }
+}
+unset netlist_text
 proc bus_siblings {flop} {
   global block new_flops
   if {![regexp {^(.*)\\\[\d+\\\](.*)$} [$flop getName] -> stem tail]} { return {} }
@@ -470,16 +516,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 set leaves {}
 foreach flop $new_flops {
-  set siblings [bus_siblings $flop]
+  set siblings [on_port_clock [bus_siblings $flop]]
   set reason "the other bits of its bus"
   if {![llength $siblings]} {
     set stems [lsort -unique [lmap port [cone_ports $flop] { regsub {\[\d+\]$} $port {} }]]
-    foreach stem $stems { lappend siblings {*}[boundary_registers $stem] }
+    foreach stem $stems { lappend siblings {*}[on_port_clock [boundary_registers $stem]] }
     set reason "the boundary registers of [join $stems {, }]"
   }
   if {![llength $siblings]} {
-    set siblings [cone_registers $flop]
-    set reason "the registers that its data input reads"
+    set siblings [on_port_clock [cone_registers $flop]]
+    set reason "the registers on the clock port's tree that its data input reads"
   }
   if {![llength $siblings]} {
     utl::error FLW 1110 "no register of the kind of [$flop getName] to take its clock leaf from"

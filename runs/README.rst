@@ -38,6 +38,8 @@ r24a   b44aca3   1.2 new run, route      +10.1       0            +5.0    0     
 r24b   b44aca3   2.1 new run, grt        +10.1       0            +5.0    0         n/a       20,588      :doc:`r24_release12_run`
 r25a   56f0b1d   1.2 flat-apply bench    n/a         n/a          n/a     n/a       n/a       n/a         :doc:`r25_release12_flat`
 r25b   56f0b1d   1.2 repair round        +11.4       0            +0.8    n/a       0         20,588      :doc:`r25_release12_flat`
+r26    dc19906   1.2 next-unit bench     n/a         n/a          n/a     n/a       n/a       n/a         :doc:`r26_release12_next_unit`
+r27    1316d78   1.2 sign-off FAIL       -181.2      -6,523       met     n/a       1         n/a         :doc:`r27_release12_signoff`
 =====  ========  ======================  ==========  ===========  ======  ========  ========  ==========  =====================================
 
 Hold is not judged before the clock tree. The r05 to r07 figures are the
@@ -112,6 +114,9 @@ r22 is the grade's second ECO round on r19's ECO database and the sign-off
 of its result (``--record`` and ``--release``); its figures are sign-off's.
 r23 is release 1.2's RTL and bench with the netlist comparison and a first
 functional round on a stand-in; nothing of it is placed.
+r27 is release 1.2's functional round and its first sign-off run, which
+failed; its slack and DRC figures are sign-off's on a database in which 872
+nets had no wire.
 r24a and r24b are releases 1.2 (``base12``, 943 ps) and 2.1 (``fast12``,
 892 ps) placed and routed anew on release 1.2's patched copy; the slack
 figures are the flow's at global routing after its repair, and r24a's DRC

@@ -95,6 +95,8 @@ LATENCY_SIMULATED ?= $(if $(LATENCY_SDF),$(basename $(LATENCY_SDF)).v,$(LATENCY_
 LATENCY_STROBE ?= 800
 LATENCY_SDF_ESTIMATE ?= 0
 LATENCY_CYCLES ?= 20000
+# 1 for release 1.2's netlists and bench: the unit writer's merge reads.
+LATENCY_UNIT_MERGE ?=
 
 ifneq ($(LATENCY_SDF),)
 $(LATENCY_SDF): $(CHECK_ODB)
@@ -106,7 +108,7 @@ endif
 bank-latency: $(LATENCY_SDF)
 	@test -n "$(LATENCY_SIMULATED)" -a -f "$(LATENCY_SIMULATED)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
 	mkdir -p $(LATENCY_DIR)
-	python3 scripts/latency_probes.py $(LATENCY_SIMULATED) $(LATENCY_DIR) $(LATENCY_SDF)
+	LATENCY_UNIT_MERGE=$(LATENCY_UNIT_MERGE) python3 scripts/latency_probes.py $(LATENCY_SIMULATED) $(LATENCY_DIR) $(LATENCY_SDF)
 	iverilog -g2012 -I $(LATENCY_DIR) -o $(LATENCY_DIR)/latency.vvp \
 		-s ccp_latency_tb $(LATENCY_BENCH) $(LATENCY_DIR)/simulated.v $(LATENCY_MODELS) $(CELL_MODELS) \
 		> $(LATENCY_DIR)/compile.log 2>&1 \
@@ -121,18 +123,21 @@ else
 endif
 	tail -n 2 $(LATENCY_DIR)/latency.log | grep -q '^PASS bank latency'
 
-# Bank 7's SRAM delivers its read data a cycle late.
+# Bank 7's SRAM delivers its read data a cycle late (LATENCY_LATE_BANK), and
+# the reads of the requesters that LATENCY_LATE_REQUESTERS names must be lost.
+LATENCY_LATE_BANK ?= 7
+LATENCY_LATE_REQUESTERS ?= front end|register window
 bank-latency-fails: $(LATENCY_SDF)
 	@test -n "$(LATENCY_SIMULATED)" -a -f "$(LATENCY_SIMULATED)" || { echo "FAIL bank latency: no netlist in $(CHECK_RESULTS)"; exit 1; }
 	mkdir -p $(CHECKS)/latency_damaged
-	sed 's/^\( *\)fakeram7_256x32 \(\\g_bank\[7\]\.\)/\1fakeram7_256x32_late \2/' $(LATENCY_SIMULATED) > $(CHECKS)/latency_damaged/netlist.v
+	sed 's/^\( *\)fakeram7_256x32 \(\\g_bank\[$(LATENCY_LATE_BANK)\]\.\)/\1fakeram7_256x32_late \2/' $(LATENCY_SIMULATED) > $(CHECKS)/latency_damaged/netlist.v
 	grep -q '^ *fakeram7_256x32_late ' $(CHECKS)/latency_damaged/netlist.v
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-latency LATENCY_DIR=$(CHECKS)/latency_damaged \
 		LATENCY_SIMULATED=$(CHECKS)/latency_damaged/netlist.v LATENCY_SDF=$(LATENCY_SDF) \
 		LATENCY_MODELS="tests/sim/fakeram7_256x32.v tests/cases/late_bank/fakeram7_256x32_late.v"
 	grep -q '^FAIL bank latency' $(CHECKS)/latency_damaged/latency.log
-	grep -E '^(front end|register window) +7 .*never reached' $(CHECKS)/latency_damaged/latency.log
-	@echo "bank-latency failed on the netlist with a late bank 7, as it must"
+	grep -E '^($(LATENCY_LATE_REQUESTERS)) +$(LATENCY_LATE_BANK) .*never reached' $(CHECKS)/latency_damaged/latency.log
+	@echo "bank-latency failed on the netlist with a late bank $(LATENCY_LATE_BANK), as it must"
 
 # RETURN SLACK
 # Setup at the slow corner from each bank's rd_out pins to its RT registers,

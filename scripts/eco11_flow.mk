@@ -70,12 +70,15 @@ ECO11_ROUTE_PASSES ?=
 # ACCESS). Release 1.1 ran with 0.
 ECO11_ACCESS_POINTS ?= 0
 
+# Each database that the round writes must have a wire on every net with
+# two or more pins (flow/eco11_wires.py).
 eco11-functional:
 	@test -f $(ECO11_NETLIST) || { echo "eco11: no resynthesized netlist $(ECO11_NETLIST), run make eco11-synth"; exit 1; }
 	@test -f $(ECO11_SOURCE) -a -f $(ECO11_RELEASE_NETLIST) || { echo "eco11: no release database or netlist"; exit 1; }
 	ECO_SOURCE=$(ECO11_SOURCE) ECO11_NETLIST=$(ECO11_NETLIST) ECO11_RELEASE_NETLIST=$(ECO11_RELEASE_NETLIST) \
 		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) ECO_ROUTE_PASSES=$(ECO11_ROUTE_PASSES) ECO11_ACCESS_POINTS=$(ECO11_ACCESS_POINTS) \
 		$(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_FUNCTIONAL) run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11
+	openroad -python -exit flow/eco11_wires.py $(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11.odb
 
 # The same round up to its lists and the database before routing
 # (6_0_eco11_patch.odb), without the route.
@@ -87,6 +90,7 @@ eco11-check:
 eco11-repair:
 	ECO_SOURCE=$(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11.odb $(ECO11_ROUTE) $(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_VARIANT) \
 		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	openroad -python -exit flow/eco11_wires.py $(ECO11_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
 	cp $(addprefix $(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11_,added.txt removed.txt scan.txt chains.txt) $(ECO11_RESULTS)/
 

@@ -5,7 +5,8 @@
 #
 # Passes only if the ECO database's netlist is the source's up to what the
 # round may do without changing the function: a cell may change flavour
-# (the same cell name without its _R, _L or _SL), and a buffer may be added
+# (the same cell name without its _R, _L or _SL) or drive strength (the same
+# name without its size, x1, x2, xp5 and the like, and f), and a buffer may be added
 # between a net and some of its loads. Every buffer that the ECO database
 # has and the source lacks is taken out (its output net joined to its input
 # net); then both databases must have the same cells, each of the same cell
@@ -16,8 +17,8 @@
 #
 # A functional round names what it changed in three lists (cell and master,
 # or cell, pin, net before and net after, a tab between fields, # for a
-# comment). A listed added cell must be new, of its listed cell, and is not
-# compared; a listed removed cell must be the source's alone. A pin of a
+# comment). A listed added cell must be new, of its listed cell up to
+# flavour and drive strength, and is not compared; a listed removed cell must be the source's alone. A pin of a
 # compared cell may then move to a net that an added cell drives, and every
 # such pin is printed. A listed scan pin must be on its listed nets, before
 # in the source and after in the ECO database; any other scan input that
@@ -30,6 +31,12 @@ import odb
 
 def base(master):
     return re.sub(r"_(R|L|SL)$", "", master)
+
+
+def function(master):
+    """The cell's name without flavour and drive strength: AO21x1_ASAP7_75t_R
+    and AO21x2_ASAP7_75t_SL are one function, AO21 of the kit."""
+    return re.sub(r"x(p\d+|\d+)f?_ASAP7_75t$", "", base(master))
 
 
 def load(path):
@@ -77,7 +84,7 @@ for name, master in listed_added.items():
     inst = eco.findInst(name)
     if name in source_cells or inst is None:
         faults.append(f"listed added cell {name} is {'in the source' if name in source_cells else 'not in the ECO database'}")
-    elif base(inst.getMaster().getName()) != base(master):
+    elif function(inst.getMaster().getName()) != function(master):
         faults.append(f"listed added cell {name} is a {inst.getMaster().getName()}, listed as {master}")
 for name, master in listed_removed.items():
     inst = source.findInst(name)
@@ -139,7 +146,7 @@ def netlist(block, collapse):
             name = None if net is None else net.getName()
             pins[iterm.getMTerm().getName()] = root(name) if collapse and name else name
         if pins:
-            cells[inst.getName()] = (base(inst.getMaster().getName()), pins)
+            cells[inst.getName()] = (function(inst.getMaster().getName()), pins)
     ports = {}
     for bterm in block.getBTerms():
         net = bterm.getNet()
@@ -186,6 +193,8 @@ for name in sorted(set(my_ports) | set(their_ports)):
         faults.append(f"port {name}: {my_ports.get(name)} against {their_ports.get(name)}")
 swapped = sum(1 for name in theirs if name in mine and
               eco.findInst(name).getMaster().getName() != source.findInst(name).getMaster().getName())
+resized = sorted(name for name in theirs if name in mine and
+                 base(eco.findInst(name).getMaster().getName()) != base(source.findInst(name).getMaster().getName()))
 if faults:
     print(f"FAIL eco netlist: {len(faults)} differences")
     for fault in faults[:10]:
@@ -197,4 +206,5 @@ if listed_added or listed_removed or rewired:
           f"the added cells' nets: {', '.join(moved) or 'none'}")
 print(f"PASS eco netlist: {len(theirs)} cells with signal pins and {len(their_ports)} ports equal "
       f"to the source's, after {len(added)} added buffers taken out ({', '.join(added)}) and "
-      f"{swapped} cells compared without their flavour")
+      f"{swapped} cells compared without their flavour and drive strength, {len(resized)} of them resized "
+      f"({', '.join(f'{name} {source.findInst(name).getMaster().getName()} to {eco.findInst(name).getMaster().getName()}' for name in resized) or 'none'})")

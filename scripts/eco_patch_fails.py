@@ -1,8 +1,10 @@
 # Release 1.1's netlist comparisons (make eco11-netlist: the ECO database
 # against the functional round's, then against the release with the round's
-# lists), seen to pass on the ECO database and to fail on two damaged
-# copies: one gate of the patch with two input nets exchanged, and one
-# AO221x1 of the release with its A1 and A2 nets exchanged.
+# lists), seen to pass on the ECO database and to fail on three damaged
+# copies: one gate of the patch with two input nets exchanged, one AO221x1
+# of the release with its A1 and A2 nets exchanged, and one AND2 of the
+# release made an OR2 of the same drive strength and flavour (the
+# comparisons let a cell change flavour and drive strength only).
 #
 #   openroad -python -exit scripts/eco_patch_fails.py WORK FUNCTIONAL.odb SOURCE.odb ECO.odb
 #       --added FILE [--removed FILE] [--scan FILE]
@@ -66,6 +68,25 @@ def exchanged_copy(name, choose, first_pin, second_pin):
     sys.exit(1)
 
 
+def function_copy(name, old, new):
+    db = odb.read_db(odb.dbDatabase.create(), eco_path)
+    block = db.getChip().getBlock()
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if inst.getName() in added or not master.startswith(old):
+            continue
+        other = db.findMaster(new + master[len(old):])
+        if other is None:
+            continue
+        inst.swapMaster(other)
+        path = f"{work}/{name}.odb"
+        odb.write_db(db, path)
+        print(f"{name}: {inst.getName()} made an {other.getName()} from an {master}")
+        return path
+    print(f"FAIL: no cell to damage for case {name}")
+    sys.exit(1)
+
+
 added = [line.split("\t")[0] for line in open(lists["--added"]).read().splitlines()
          if line.strip() and not line.startswith("#")]
 patch_gates = [name for name in added if name.startswith("eco11_cell_")]
@@ -79,8 +100,10 @@ results.append(("patch_gate", case("patch_gate", inside), False))
 outside = exchanged_copy("release_gate", lambda inst: inst.getName() not in added
                          and inst.getMaster().getName().startswith("AO221x1"), "A1", "A2")
 results.append(("release_gate", case("release_gate", outside), False))
+function = function_copy("release_function", "AND2x2", "OR2x2")
+results.append(("release_function", case("release_function", function), False))
 
-for path in (inside, outside):
+for path in (inside, outside, function):
     os.remove(path)
 wrong = [name for name, passed, wanted in results if passed != wanted]
 if wrong:

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -54,6 +55,21 @@ for entry in range(3):
 probes += [("merge_data", f"u_return_writer.merge_data[{bit}]", bit) for bit in range(30)]
 probes += [("merge_mask", f"u_return_writer.merge_mask[{bit}]", bit) for bit in range(3)]
 probes += [("window_data", f"u_regs.reg_rdata[{bit}]", bit) for bit in range(32)]
+
+# UNIT WRITER (release 1.2, LATENCY_UNIT_MERGE=1)
+# The merge read's request flop, the bank, address and samples of word 0 of
+# the hold register, the flush flag and carried-sample count that decide
+# which lanes the merge keeps, and the two flops of which one rises at the
+# edge that captures the merged word. Release 1.2's bench declares these vectors.
+if os.environ.get("LATENCY_UNIT_MERGE", "") == "1":
+    probes.append(("unit_request", "u_unit_writer.merge_req_valid", 0))
+    probes += [("unit_bank", f"u_unit_writer.hold_bank[{bit}]", bit) for bit in range(5)]
+    probes += [("unit_addr", f"u_unit_writer.hold_addr[{bit}]", bit) for bit in range(8)]
+    probes += [("unit_word", f"u_unit_writer.hold_data[{bit}]", bit) for bit in range(30)]
+    probes.append(("unit_flush", "u_unit_writer.flush", 0))
+    probes += [("unit_carry", f"u_unit_writer.carry_count[{bit}]", bit) for bit in range(2)]
+    probes.append(("unit_capture", "u_unit_writer.merge_held", 0))
+    probes.append(("unit_capture", "u_unit_writer.merge_staged", 1))
 
 missing = [register for vector, register, index in probes if register not in registers]
 missing += [f"SRAM of bank {bank}" for bank in range(22) if bank not in memories]

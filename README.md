@@ -111,23 +111,35 @@ its arcs, are estimates, and their rows say so.
   round rebuilds the reserved pins' OR tree, and the later patches go into
   the repaired database as a functional round with its own repair (variants
   `base12_flat` and `fast12_flat`, configurations `signoff/ccp12.toml` and
-  `signoff/ccp_fast12.toml`, runs r25 and r26). The first functional ECO's
+  `signoff/ccp_fast12.toml`, runs r25 to r27). The first functional ECO's
   scripts (`flow/functional_eco*`, `scripts/eco12_flow.mk`) run at commit
   `bef3cde` and are not part of the build or CI.
 
 ## Open items
 
-- Releases 1.2 and 2.1 are not signed off. Release 1.2's run (`base12`) is
-  routed and repaired (`base12_eco`, with the OR tree rebuilt). Its
-  functional round with the flat-apply and next-unit patches (`base12_flat`)
-  needed five fixes of the round's scripts; the last, which holds the
-  router's access points of the new pins clear of the clock tree's M2, was
-  in its first run at the stop, and the round's repair, its checks and the
-  sign-off run are still to come. Release 2.1's detailed route (`fast12`)
-  was ended by the out-of-memory killer beside release 1.2's repair round
-  and must be run again, alone (runs [r24](runs/r24_release12_run.rst),
-  [r25](runs/r25_release12_flat.rst) and
-  [r26](runs/r26_release12_next_unit.rst)).
+- Releases 1.2 and 2.1 are not signed off. Release 1.2's functional round
+  (`base12_flat`) ran to its end, and its first `signoff run` failed
+  (run [r27](runs/r27_release12_signoff.rst)): 872 changed nets had no wire,
+  a new register was clocked from a gated leaf (equivalence and two
+  gate-level runs failed), the new logic's fanout missed setup by 181.2 ps
+  with 202 pins over the slew limit, and one M3 corner-spacing marker. The
+  first two are faults of the round's scripts, mended in
+  `flow/eco11_route.py`, `flow/eco11.tcl` and a check of every net's wire
+  (`flow/eco11_wires.py`); the round was started again with them, and
+  whether its repair round buffers the new logic's fanout enough is open.
+  Release 2.1's detailed route (`fast12`) must be run again, alone (runs
+  [r24](runs/r24_release12_run.rst), [r25](runs/r25_release12_flat.rst),
+  [r26](runs/r26_release12_next_unit.rst) and
+  [r27](runs/r27_release12_signoff.rst)).
+- `make release12-fast-checks` still names the grade's copy of release
+  1.0's bank-latency bench, which has no unit writer, so its bank-latency
+  check fails on release 2.1's netlist until that line takes the grade's
+  copy of release 1.2's bench (`scripts/latency12.mk`). The line is in
+  `scripts/release12.mk`, which the functional round's stamp holds.
+- Release 1.2's bank-latency bench times a merge read of the unit writer at
+  its capture edge and cannot tell a late bank's word from an equal word that
+  the bank's previous read left: with bank 18 late, 7 of the unit writer's
+  10 reads of it were still timed (run r27).
 - After the next-unit mend, a 16 x 16 block at (8,0) whose above-right
   reference lies in the next unit, after an 8 x 32 block to its left in the
   word phase `u mod 3 = 0`, takes 2,112 cycles at 11 MACs against the limit
@@ -143,10 +155,17 @@ its arcs, are estimates, and their rows say so.
   passes.
 - `make signoff` has not been run as one command from a clean checkout.
 
-`signoff/pending` holds two rows:
+`signoff/pending` holds these rows (release 1.2's from its first sign-off run, r27):
 
     ccp_rtl_outcome       release 1.0: the rtl check failed in 2 of 6 full runs on the released netlist (3,188 and 3,189 registers), both with other jobs beside them; eight --only rtl runs (four on a placed stand-in, four on r15's signed-off database, at light load, side by side and beside a second signoff run) and r15's full run passed with equal points, so the cause is not found; sign-off runs alone on the machine
     check_floorplan_port_registered  release 2.0: scripts/check_floorplan.tcl finds 12 desc_data pins (28 to 61) more than three levels of logic from their register; synthesis reduces the 44 reserved bits of release 1.1's RTL in more levels of OR gates (five in release 1.1's resynthesized netlist), which release 1.1's ECO round rebuilt in three, and the grade's run and rounds keep synthesis's tree (r24); releases 1.2 and 2.1 rebuild it in their repair round (flow/port_or_trees.tcl, r25)
+    ccp12:parasitics      release 1.2, run r27: 872 of 98,119 loaded nets have no parasitics at SS, TT and FF; the functional round's route held the clean nets of its first route without their wires (mended in flow/eco11_route.py, flow/eco11_wires.py; the round runs again)
+    ccp12:lvs             release 1.2, run r27: 872 of 98,121 nets open, the same nets without wires
+    ccp12:electrical      release 1.2, run r27: 202 pins over the 320 ps slew limit at SS (worst eco11_cell_105/A2, 723.7 ps) and eco11_cell_16/Y at 114.3 fF against 92.16; the new logic's fanout is unbuffered, and the repair round timed it without wires
+    ccp12:slack           release 1.2, run r27: setup at func/SS -181.2 ps (u_unit_writer.next_luma_above_complete to u_sequencer.fe_cmd_base[4]), 72 endpoints, -6.523 ns in all, through the same unbuffered nets
+    ccp12:equiv           release 1.2, run r27: u_unit_writer.stage_last_luma_above differs from the synthesized netlist; the round clocked it from a gated leaf of the statistics queue (mended in flow/eco11.tcl; the round runs again)
+    ccp12:gatesim         release 1.2, run r27: test=throttle (next_unit, 4,111 cycles at 6 MACs against 3,900) and test=edges +luma=late (watchdog) fail on the final netlist, through the same gated register
+    ccp12:drc             release 1.2, run r27: 1 marker of M3.S.6 at (142.44, 188.52) um, inside the repair round's route of eco11_net_16; every changed net is routed again in the next run
 
 ## Building and testing
 
@@ -191,6 +210,7 @@ before any other sign-off run starts (scripts/keep_rtl.sh).
 | `make eco12-interlock`, `eco12-interlock-fails` | the proof of the window's claim against the unit writer's merge, and the same on copies without either half |
 | `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds and the functional round of the later patches |
 | `make release12-base-checks`, `release12-fast-checks` | the project's checks on releases 1.2 and 2.1 |
+| `make release12-base-latency-fails` | release 1.2's bank-latency check with bank 18 a cycle late, which must fail |
 | `make signoff12` | releases 1.2 and 2.1 from a clean checkout, their checks and a `signoff run` of each |
 | `make checks` | the project's own checks ([doc/verification.rst](doc/verification.rst)) |
 | `make eco-netlist VARIANT=X_eco` | an ECO's netlist against its source |
