@@ -140,7 +140,7 @@ STAGE_INPUTS_fix = $(FAST_FIX_SOURCE) $(patsubst %/6_final.odb,%/6_1_fill.sdc,$(
 STAGE_INPUTS_eco11synth = $(ECO11_COPY)/sources.sha256
 STAGE_INPUTS_eco11 = $(ECO_RESULTS)/6_final.odb $(ECO11_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
 	$(wildcard flow/eco*.tcl flow/eco*.py) flow/route_access.tcl flow/hold_buffers.tcl flow/final_report.tcl \
-	scripts/eco11_flow.mk scripts/release12.mk
+	scripts/eco11_flow.mk scripts/eco12_round.mk
 STAGE_INPUTS_eco11checks = $(ECO11_RESULTS)/6_final.odb $(ECO11_COPY)/sources.sha256 scripts/checks.mk scripts/eco11.mk \
 	$(wildcard scripts/*.tcl scripts/*.py tests/sim/* tests/flow/*) constraints/ccp_func.sdc
 
@@ -372,4 +372,5 @@ include scripts/eco11_netlist.mk
 include scripts/digests.mk
 include scripts/floorplan_release.mk
 include scripts/latency12.mk
+include scripts/eco12_round.mk
 include scripts/release12.mk

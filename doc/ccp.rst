@@ -782,8 +782,10 @@ outline, pins, floorplan, power grid and clock structure. The release's repair
 round follows, and also rebuilds the reserved descriptor pins' OR tree in
 three levels (``flow/port_or_trees.tcl``). The later patches then go into
 each repaired database as a functional round with its own repair, as
-release 1.1's change went into release 1.0's (``scripts/release12.mk``), and
-for the grade its second round comes last. The configurations
+release 1.1's change went into release 1.0's (``scripts/release12.mk``,
+``scripts/eco12_round.mk``), and release 2.0's second round
+(``flow/fast_fix.tcl``: capacitance and clock slew at the typical corner)
+comes last in both. The configurations
 ``signoff/ccp12.toml`` and ``signoff/ccp_fast12.toml`` hold the ports, pin
 shapes, pin order and outline to release 1.0's floorplan, which releases 1.1
 and 2.0 kept.

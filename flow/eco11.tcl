@@ -639,6 +639,67 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
+# FANOUT
+# The new gates are synthesis's, and synthesis leaves fanout to the flow's
+# repair. In run r27 three new nets had 40, 86 and 73 loads across up to
+# 172 um, with 360 to 655 ps of slew, and the repair round after the route
+# left setup 181 ps short. With ECO11_MAX_FANOUT=N (release 1.2: 16; 0, as
+# release 1.1 ran, leaves nets alone) each signal net that a new cell drives
+# with more than N loads has its loads split in halves across the longer
+# side of their box until each group has at most N, and each group hangs on
+# a buffer of its own at the group's centre, driven by the net.
+set max_fanout [expr {[info exists ::env(ECO11_MAX_FANOUT)] ? $::env(ECO11_MAX_FANOUT) : 0}]
+proc load_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc fanout_groups {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set xs [lmap iterm $loads { lindex [load_point $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [load_point $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $loads { list [lindex [load_point $iterm] $axis] [[$iterm getInst] getName] [[$iterm getMTerm] getName] $iterm }]
+  set sorted [lmap entry [lsort -index 0 -integer [lsort -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [fanout_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [fanout_groups [lrange $sorted $half end] $limit]]
+}
+set fanout_buffers 0
+if {$max_fanout > 0} {
+  set driven {}
+  foreach cell $new_cells {
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+      if {[llength $loads] > $max_fanout} {
+        lappend driven [list [$net getName] $loads]
+      }
+    }
+  }
+  foreach entry [lsort -index 0 $driven] {
+    lassign $entry name loads
+    set net [$block findNet $name]
+    set groups [fanout_groups $loads $max_fanout]
+    foreach group $groups {
+      set buffer [new_cell BUFx4f_ASAP7_75t_R "eco11_fanout_$fanout_buffers"]
+      set out [new_net "eco11_fanout_${fanout_buffers}_net"]
+      incr fanout_buffers
+      connect [$buffer findITerm A] $net
+      connect [$buffer findITerm Y] $out
+      foreach load $group { connect $load $out }
+      set points [lmap load $group { load_point $load }]
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / double([llength $points]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / double([llength $points]))}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "ECO11: fanout: $name drove [llength $loads] loads, now [llength $groups] buffers of at most $max_fanout loads each"
+  }
+  puts "ECO11: fanout: $fanout_buffers buffers on [llength $driven] nets of more than $max_fanout loads"
+}
+
 # PIN ACCESS
 # The new cells' nets are routed with every other wire held. A pin is an M1
 # shape, reached by a VIA12 whose M2 plate sits on an M2 track; where held

@@ -177,9 +177,40 @@ an AND2x2 of the release made an OR2x2, which must fail. Run again::
     case release_function, release: FAIL eco netlist: 1 differences
     PASS: the comparisons pass on the ECO database and fail on each damaged copy
 
+Other misses of the run
+-----------------------
+
+The run ended with 10 of its checks failed. Besides those above:
+
+- ``rtl``: 2,573 of 16,972 registers' next states differ from the RTL,
+  ``u_unit_writer.stage_last_luma_above`` first, then ``u_frontend``
+  registers. The run shared the machine with the functional round's second
+  start and the bank-latency runs; release 1.0's rtl check failed the same
+  way beside other jobs (the project's row ``ccp_rtl_outcome``). The first
+  register is the gated one above.
+- ``clocks``: 14 of 16,366 clock pins over 60 ps at TT, worst
+  ``u_frontend.window_centre[97]$_DFF_P_/CLK`` at 68.7 ps, in both modes.
+  Release 2.0 met the same limit only after its second round
+  (``flow/fast_fix.tcl``, run r22), which splits such a leaf.
+- ``routing``: the same 872 open nets, and the M3 corner spacing between
+  ``net17420`` and ``u_stats.g_mac[3].u_mac/high_read[14]``.
+
 The second run
 --------------
 
-``make release12-base`` with the three mends started at 19:00; stage
-``eco11`` runs again from its start, since its scripts changed. Its result,
-the checks and the sign-off run are for the next record.
+For it, besides the three mends:
+
+- The round puts the loads of a new net with more than 16 of them behind
+  buffers (``ECO11_MAX_FANOUT=16``, ``flow/eco11.tcl``, FANOUT): the loads
+  are split in halves across the longer side of their box until each group
+  has at most 16, and each group hangs on a BUFx4f at its centre.
+- Release 1.2 ends with release 2.0's second round, ``flow/fast_fix.tcl``,
+  as stage ``fix`` of ``VARIANT=base12`` (variant ``base12_fix``, which
+  ``signoff/ccp12.toml`` now names), for the clock pins over 60 ps at TT.
+- The round's settings moved from ``scripts/release12.mk`` into
+  ``scripts/eco12_round.mk``, which stage ``eco11``'s stamp now holds in
+  place of the former, so that a change of the release's rules does not run
+  the round again.
+
+``make release12-base`` with these started at 18:06. Its result, the
+checks and the sign-off run are for the next record.

@@ -70,13 +70,18 @@ ECO11_ROUTE_PASSES ?=
 # ACCESS). Release 1.1 ran with 0.
 ECO11_ACCESS_POINTS ?= 0
 
+# ECO11_MAX_FANOUT=N puts the loads of a new net with more than N of them
+# behind buffers, N or fewer each (flow/eco11.tcl, FANOUT). Release 1.1 ran
+# with 0, which leaves the nets as synthesis wrote them.
+ECO11_MAX_FANOUT ?= 0
+
 # Each database that the round writes must have a wire on every net with
 # two or more pins (flow/eco11_wires.py).
 eco11-functional:
 	@test -f $(ECO11_NETLIST) || { echo "eco11: no resynthesized netlist $(ECO11_NETLIST), run make eco11-synth"; exit 1; }
 	@test -f $(ECO11_SOURCE) -a -f $(ECO11_RELEASE_NETLIST) || { echo "eco11: no release database or netlist"; exit 1; }
 	ECO_SOURCE=$(ECO11_SOURCE) ECO11_NETLIST=$(ECO11_NETLIST) ECO11_RELEASE_NETLIST=$(ECO11_RELEASE_NETLIST) \
-		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) ECO_ROUTE_PASSES=$(ECO11_ROUTE_PASSES) ECO11_ACCESS_POINTS=$(ECO11_ACCESS_POINTS) \
+		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) $(ECO11_ROUTE) ECO_ROUTE_PASSES=$(ECO11_ROUTE_PASSES) ECO11_ACCESS_POINTS=$(ECO11_ACCESS_POINTS) ECO11_MAX_FANOUT=$(ECO11_MAX_FANOUT) \
 		$(ORFS_ECO11_ROUND) FLOW_VARIANT=$(ECO11_FUNCTIONAL) run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11
 	openroad -python -exit flow/eco11_wires.py $(ECO11_FUNCTIONAL_RESULTS)/6_0_eco11.odb
 
@@ -84,7 +89,7 @@ eco11-functional:
 # (6_0_eco11_patch.odb), without the route.
 eco11-check:
 	ECO_SOURCE=$(ECO11_SOURCE) ECO11_NETLIST=$(ECO11_NETLIST) ECO11_RELEASE_NETLIST=$(ECO11_RELEASE_NETLIST) \
-		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) ECO11_ACCESS_POINTS=$(ECO11_ACCESS_POINTS) ECO_REPORT_ONLY=1 $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_FUNCTIONAL) \
+		ECO11_HOP_OUTSIDE_LEAF=$(ECO11_HOP_OUTSIDE_LEAF) ECO11_ACCESS_POINTS=$(ECO11_ACCESS_POINTS) ECO11_MAX_FANOUT=$(ECO11_MAX_FANOUT) ECO_REPORT_ONLY=1 $(ORFS_ECO11) FLOW_VARIANT=$(ECO11_FUNCTIONAL) \
 		run RUN_SCRIPT=flow/eco11.tcl RUN_LOG_NAME_STEM=6_0_eco11_check
 
 eco11-repair:

@@ -2,17 +2,14 @@
 # The bank-latency bench with release 1.2's fifth requester, the unit
 # writer's merge reads of the chroma above rows (eco/1.2/latency/latency_bench.patch),
 # and the probes of its hold register (LATENCY_UNIT_MERGE=1). The bench is
-# made outside the release's copy, and these rules stay out of
-# scripts/release12.mk, because the functional round's stamp holds the
-# content of both. release12-base-checks (scripts/release12.mk) takes the
-# bench through the variables below, which make exports to the checks that
-# it runs. With a late bank 18, the statistics' and the unit writer's reads
+# made outside the release's copy, whose content the functional round's
+# stamp holds. release12-base-checks (scripts/release12.mk) takes the bench
+# through the variables below, which make exports to the checks that it
+# runs. With a late bank 18, the statistics' and the unit writer's reads
 # of it must be lost (release12-base-latency-fails).
 #
-# release12-fast-checks still names the grade's copy of the release 1.0
-# bench on its command line, which overrides these variables; that bench
-# has no unit writer, and the check fails on release 1.2's netlist. The
-# grade's bench (LATENCY12_FAST_BENCH) is to take its place there.
+# release12-fast-checks names the grade's copy (LATENCY12_FAST_BENCH), at
+# the grade's period, on its command line.
 LATENCY12_BENCH = build/latency12/ccp_latency_tb.sv
 LATENCY12_FAST_BENCH = build/latency12/ccp_latency_fast_tb.sv
 

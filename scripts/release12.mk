@@ -14,34 +14,27 @@
 # rows) change a few gates and add seven registers. They go into each new
 # run's repaired database as a functional round, as release 1.1's change
 # went into release 1.0's (scripts/eco11_flow.mk), from the copy
-# build/eco12_flat that holds every patch of release 1.2. The grade's second
-# round (flow/fast_fix.tcl) comes last.
+# build/eco12_flat that holds every patch of release 1.2. The second round
+# of release 2.0 (flow/fast_fix.tcl: capacitance and clock slew at the
+# typical corner) comes last in both: release 1.2's first sign-off run had
+# 14 clock pins over 60 ps at TT (run r27).
 RELEASE12_STAGES = $(FLOW_STAGES) eco
 BASE12_VARIANT = base12
 FAST12_FLOW_VARIANT = fast12
 RELEASE12_RESULTS = build/ccp/results/asap7/ccp
+BASE12_FIX_VARIANT = base12_fix
+BASE12_FIX = FAST_FIX_VARIANT=$(BASE12_FIX_VARIANT) FAST_FIX_CONFIG=flow/base12.mk \
+	FAST_FIX_SOURCE=$(RELEASE12_RESULTS)/base12_flat/6_final.odb \
+	FAST_FIX_NETLIST=$(RELEASE12_RESULTS)/base12_flat/1_2_yosys.v
 FAST12_FIX = FAST_FIX_VARIANT=fast12_fix FAST_FIX_CONFIG=flow/fast12.mk \
 	FAST_FIX_SOURCE=$(RELEASE12_RESULTS)/fast12_flat/6_final.odb \
 	FAST_FIX_NETLIST=$(RELEASE12_RESULTS)/fast12_flat/1_2_yosys.v
 
 # FUNCTIONAL ROUND
-ECO12_FLAT_COPY = build/eco12_flat
-ECO12_FLAT_PATCHES = $(ECO12_PATCHES) $(sort $(wildcard eco/1.2/flat_apply/*.patch)) $(sort $(wildcard eco/1.2/next_unit/*.patch))
-ECO12_FLAT_COPY_VARIABLES = ECO11_COPY=$(ECO12_FLAT_COPY) ECO11_PATCHES="$(ECO12_FLAT_PATCHES)"
-
-# The functional round routes 891 nets with the whole block held (run r26),
-# at eight threads and eight router passes a route, and holds the router's
-# access points of the new pins clear of the clock tree's M2
-# (scripts/eco11_flow.mk).
-ECO12_ROUND = ECO11_ROUND_THREADS=8 ECO11_ROUTE_PASSES=8 ECO11_ACCESS_POINTS=1
-BASE12_RELEASE_VARIANT = $(BASE12_VARIANT)_flat
-BASE12_FLAT = $(ECO12_FLAT_COPY_VARIABLES) $(ECO12_ROUND) VARIANT=$(BASE12_VARIANT) ECO11_VARIANT=$(BASE12_RELEASE_VARIANT) \
-	ECO11_SOURCE_VARIANT=$(BASE12_VARIANT)_eco ECO11_RELEASE_NETLIST=$(RELEASE12_RESULTS)/$(BASE12_VARIANT)/1_2_yosys.v
-
-FAST12_FLAT_COPY = build/fast12_flat
-FAST12_FLAT = $(ECO12_FLAT_COPY_VARIABLES) $(ECO12_ROUND) VARIANT=$(FAST12_FLOW_VARIANT) ECO11_VARIANT=fast12_flat \
-	ECO11_SOURCE_VARIANT=$(FAST12_FLOW_VARIANT)_eco ECO11_RELEASE_NETLIST=$(RELEASE12_RESULTS)/$(FAST12_FLOW_VARIANT)/1_2_yosys.v \
-	ECO11_CONFIG=flow/fast12.mk
+# The copy, patches and settings of the functional round are in
+# scripts/eco12_round.mk, whose content the round's stamp holds; this file's
+# content is not, so that its rules can change without running the round
+# again.
 
 .PHONY: release12-base release12-fast release12-base-checks release12-fast-checks signoff12 eco12-flat-copy \
 	fast12-flat-design
@@ -55,6 +48,7 @@ fast12-flat-design: eco12-flat-copy
 release12-base: eco12-copy eco12-flat-copy
 	for stage in $(RELEASE12_STAGES); do $(MAKE) --no-print-directory stage-$$stage VARIANT=$(BASE12_VARIANT) || exit 1; done
 	for stage in eco11synth eco11; do $(MAKE) --no-print-directory stage-$$stage $(BASE12_FLAT) || exit 1; done
+	$(MAKE) --no-print-directory stage-fix VARIANT=$(BASE12_VARIANT) $(BASE12_FIX)
 
 release12-fast: fast12-design fast12-flat-design
 	for stage in $(RELEASE12_STAGES); do \
@@ -78,16 +72,16 @@ RELEASE12_FLOORPLAN = CHECK_ODB=$(RELEASE12_RESULTS)/$(1)/6_final.odb CHECK_STAR
 release12-base-checks: eco12-flat-copy
 	$(MAKE) --no-print-directory eco11-xstate $(ECO12_FLAT_COPY_VARIABLES) ECO11_XSTATE=build/checks12/xstate
 	$(MAKE) --no-print-directory scan-flush bank-latency return-slack slvt-share clock-report \
-		VARIANT=$(BASE12_RELEASE_VARIANT) CHECKS=build/checks12
+		VARIANT=$(BASE12_FIX_VARIANT) CHECKS=build/checks12
 	$(MAKE) --no-print-directory eco11-netlist $(BASE12_FLAT) ECO11_CHECKS=build/checks12/eco_netlist
 	$(MAKE) --no-print-directory check-floorplan-release \
-		FLOORPLAN_ODB=$(RELEASE12_RESULTS)/$(BASE12_RELEASE_VARIANT)/6_final.odb
-	$(call RELEASE12_FLOORPLAN,$(BASE12_RELEASE_VARIANT),$(BASE12_VARIANT))
+		FLOORPLAN_ODB=$(RELEASE12_RESULTS)/$(BASE12_FIX_VARIANT)/6_final.odb
+	$(call RELEASE12_FLOORPLAN,$(BASE12_FIX_VARIANT),$(BASE12_VARIANT))
 
-release12-fast-checks: fast12-flat-design
+release12-fast-checks: fast12-flat-design $(LATENCY12_FAST_BENCH)
 	$(MAKE) --no-print-directory scan-flush bank-latency return-slack slvt-share clock-report VARIANT=fast12_fix \
 		CHECKS=build/checks_fast12 CHECK_SDC=$(FAST12_FLAT_COPY)/ccp_func.sdc \
-		LATENCY_BENCH=$(FAST12_FLAT_COPY)/ccp_latency_tb.sv LATENCY_STROBE=$(FAST_LATENCY_STROBE)
+		LATENCY_BENCH=$(LATENCY12_FAST_BENCH) LATENCY_UNIT_MERGE=1 LATENCY_STROBE=$(FAST_LATENCY_STROBE)
 	$(MAKE) --no-print-directory eco11-xstate $(ECO12_FLAT_COPY_VARIABLES) ECO11_XSTATE=build/checks_fast12/xstate
 	$(MAKE) --no-print-directory eco11-netlist $(FAST12_FLAT) ECO11_CHECKS=build/checks_fast12/eco_netlist
 	$(MAKE) --no-print-directory check-floorplan-release \

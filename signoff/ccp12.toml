@@ -7,10 +7,12 @@ design = "build/eco12_flat/design.json"
 patience = 4
 
 [vars]
-variant = "base12_flat"
+variant = "base12_fix"
 
-# The patched RTL's synthesis and the database of the flat-apply round and
-# its repair on the new run's repaired database (make release12-base).
+# The patched RTL's synthesis and the database of the functional round and
+# its repair on the new run's repaired database, after the second round of
+# flow/fast_fix.tcl (make release12-base; the fix variant keeps the
+# functional round's netlist as its synth file).
 [files]
 synth = "build/ccp/results/asap7/ccp/$variant/1_2_yosys.v"
 odb = "build/ccp/results/asap7/ccp/$variant/6_final.odb"

@@ -125,17 +125,15 @@ its arcs, are estimates, and their rows say so.
   with 202 pins over the slew limit, and one M3 corner-spacing marker. The
   first two are faults of the round's scripts, mended in
   `flow/eco11_route.py`, `flow/eco11.tcl` and a check of every net's wire
-  (`flow/eco11_wires.py`); the round was started again with them, and
-  whether its repair round buffers the new logic's fanout enough is open.
+  (`flow/eco11_wires.py`). The round now also puts the loads of a new net
+  with more than 16 of them behind buffers (`ECO11_MAX_FANOUT`), and release
+  1.2 ends with release 2.0's second round (`flow/fast_fix.tcl`, variant
+  `base12_fix`) for 14 clock pins over 60 ps at TT. The round was started
+  again with these; its result is open.
   Release 2.1's detailed route (`fast12`) must be run again, alone (runs
   [r24](runs/r24_release12_run.rst), [r25](runs/r25_release12_flat.rst),
   [r26](runs/r26_release12_next_unit.rst) and
   [r27](runs/r27_release12_signoff.rst)).
-- `make release12-fast-checks` still names the grade's copy of release
-  1.0's bank-latency bench, which has no unit writer, so its bank-latency
-  check fails on release 2.1's netlist until that line takes the grade's
-  copy of release 1.2's bench (`scripts/latency12.mk`). The line is in
-  `scripts/release12.mk`, which the functional round's stamp holds.
 - Release 1.2's bank-latency bench times a merge read of the unit writer at
   its capture edge and cannot tell a late bank's word from an equal word that
   the bank's previous read left: with bank 18 late, 7 of the unit writer's
@@ -166,6 +164,9 @@ its arcs, are estimates, and their rows say so.
     ccp12:equiv           release 1.2, run r27: u_unit_writer.stage_last_luma_above differs from the synthesized netlist; the round clocked it from a gated leaf of the statistics queue (mended in flow/eco11.tcl; the round runs again)
     ccp12:gatesim         release 1.2, run r27: test=throttle (next_unit, 4,111 cycles at 6 MACs against 3,900) and test=edges +luma=late (watchdog) fail on the final netlist, through the same gated register
     ccp12:drc             release 1.2, run r27: 1 marker of M3.S.6 at (142.44, 188.52) um, inside the repair round's route of eco11_net_16; every changed net is routed again in the next run
+    ccp12:rtl             release 1.2, run r27: 2,573 of 16,972 registers' next states differ from the RTL, u_unit_writer.stage_last_luma_above (the gated register) first; the run shared the machine with other jobs, as release 1.0's failing rtl runs did (row ccp_rtl_outcome)
+    ccp12:clocks          release 1.2, run r27: 14 of 16,366 clock pins over 60 ps at TT, worst u_frontend.window_centre[97]$_DFF_P_/CLK at 68.7 ps; release 1.2 now ends with release 2.0's second round (flow/fast_fix.tcl, variant base12_fix), which splits such leaves
+    ccp12:routing         release 1.2, run r27: the 872 open nets, and one M3 corner spacing between net17420 and u_stats.g_mac[3].u_mac/high_read[14] at (142.443, 188.520) um
 
 ## Building and testing
 
@@ -208,7 +209,7 @@ before any other sign-off run starts (scripts/keep_rtl.sh).
 | `make eco12-flat-copy`, `fast12-flat-design` | release 1.2's RTL and bench with every patch of `eco/1.2/` and its folders, and its design file at 892 ps |
 | `make eco12-bench-macs` | release 1.2's throughput cases with `STAT_MACS` at 9 and 11 |
 | `make eco12-interlock`, `eco12-interlock-fails` | the proof of the window's claim against the unit writer's merge, and the same on copies without either half |
-| `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds and the functional round of the later patches |
+| `make release12-base`, `release12-fast` | releases 1.2 and 2.1 placed and routed anew, with their repair rounds, the functional round of the later patches and release 2.0's second round |
 | `make release12-base-checks`, `release12-fast-checks` | the project's checks on releases 1.2 and 2.1 |
 | `make release12-base-latency-fails` | release 1.2's bank-latency check with bank 18 a cycle late, which must fail |
 | `make signoff12` | releases 1.2 and 2.1 from a clean checkout, their checks and a `signoff run` of each |
