@@ -1,4 +1,5 @@
 import os
+import re
 import runpy
 import sys
 
@@ -23,9 +24,56 @@ def evaluate_capped(self, command):
     return evaluate(self, command)
 
 
+# The rule check after a route runs the router's checker in a box around
+# each routed net, about ten seconds a box on this block: after a first
+# route of 916 nets (run r27) that would take two and a half hours. A check
+# of more than TILE_AFTER boxes runs instead on the part of each 40 um tile
+# that the boxes cover, and its markers go to the first box's report, the
+# other boxes' reports empty; the parent reads all of them alike.
+TILE_AFTER = 50
+TILE = 40000
+
+
+def tiled_check(command):
+    match = re.search(r"ECO_CHECK_BOXES='([^']*)'", command)
+    report = re.search(r"ECO_CHECK_REPORT=(\S+)", command)
+    if not match or not report:
+        return None
+    entries = re.findall(r"(\S+) \{(-?\d+) (-?\d+) (-?\d+) (-?\d+)\}", match.group(1))
+    if len(entries) <= TILE_AFTER or not all(name == f"n{i}" for i, (name, *_) in enumerate(entries)):
+        return None
+    tiles = {}
+    for _, *box in entries:
+        x1, y1, x2, y2 = (int(v) for v in box)
+        for tx in range(x1 // TILE, x2 // TILE + 1):
+            for ty in range(y1 // TILE, y2 // TILE + 1):
+                cx1, cy1 = max(x1, tx * TILE), max(y1, ty * TILE)
+                cx2, cy2 = min(x2, (tx + 1) * TILE), min(y2, (ty + 1) * TILE)
+                old = tiles.get((tx, ty))
+                tiles[(tx, ty)] = (cx1, cy1, cx2, cy2) if old is None else \
+                    (min(old[0], cx1), min(old[1], cy1), max(old[2], cx2), max(old[3], cy2))
+    names = " ".join(f"t{i} {{{b[0]} {b[1]} {b[2]} {b[3]}}}" for i, (_, b) in enumerate(sorted(tiles.items())))
+    print(f"ECO11 ROUTE: the rule check of {len(entries)} boxes runs on {len(tiles)} tiles of "
+          f"{TILE // 1000} um", flush=True)
+    status = system(command.replace(match.group(0), f"ECO_CHECK_BOXES='{names}'"))
+    if status != 0:
+        return status
+    stem = report.group(1)
+    with open(f"{stem}_n0.rpt", "w") as out:
+        for i in range(len(tiles)):
+            out.write(open(f"{stem}_t{i}.rpt").read())
+    for i in range(1, len(entries)):
+        open(f"{stem}_n{i}.rpt", "w").close()
+    return 0
+
+
 def system_through_here(command):
     if command.endswith(" flow/eco_route.py"):
         command = command[:-len("eco_route.py")] + "eco11_route.py"
+    if command.endswith(" flow/eco_route_check.tcl"):
+        status = tiled_check(command)
+        if status is not None:
+            return status
     return system(command)
 
 

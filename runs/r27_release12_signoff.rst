@@ -212,5 +212,18 @@ For it, besides the three mends:
   place of the former, so that a change of the release's rules does not run
   the round again.
 
-``make release12-base`` with these started at 18:06. Its result, the
-checks and the sign-off run are for the next record.
+``make release12-base`` with these started at 18:06. The round put 26
+BUFx4f on five nets (``eco11_net_156``, 73 loads, and ``eco11_net_16``, 86,
+on eight each; ``eco11_net_17``, 40, and ``eco11_net_3``, 38, on four;
+``eco11_net_2``, 27, on two) and found pin access for all 585 new cells after
+25 legalizations. Its first route of 916 nets ended after eight passes with
+six of the router's violations; with the first mend, all 916 wires were
+copied into the patched database, as they must be. The rule check that
+follows then checks a box around each routed net, about ten seconds a box
+(114 boxes in the first 22 minutes), so 916 boxes would have taken two and a
+half hours, and the run was stopped. ``flow/eco11_route.py`` now runs a check
+of more than 50 boxes on the part of each 40 um tile that the boxes cover,
+and hands its markers to the parent as the first box's report.
+
+``make release12-base`` started again at 19:31. Its result, the fix stage,
+the checks and the sign-off run are for the next record.
