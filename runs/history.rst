@@ -33,6 +33,7 @@ commit ``f5d8328``         beside a database read, 1 thread    1,116 s
 commit ``2ca1af6``         beside a functional round, 8 threads 1,163 s
 commit ``14bcc23``         beside a functional round, 8 threads 1,184 s
 commit ``6a0eee8``         beside a functional round, 8 threads 1,063 s
+commit ``0033bf6``         beside a functional round, 8 threads 1,534 s
 =========================  ===================================  ======
 
 Commit ``95bde0d`` placed release 1.2 (variant ``ci12``) and failed on
