@@ -225,5 +225,17 @@ half hours, and the run was stopped. ``flow/eco11_route.py`` now runs a check
 of more than 50 boxes on the part of each 40 um tile that the boxes cover,
 and hands its markers to the parent as the first box's report.
 
-``make release12-base`` started again at 19:31. Its result, the fix stage,
-the checks and the sign-off run are for the next record.
+``make release12-base`` started again at 19:31. Its first route of the 916
+nets ended at 20:49 with the router's six violations, and all 916 wires were
+copied. The tiled rule check of the patched database (19 tiles, 20:50 to
+21:01) found 112 markers on changed nets and 798 between held wires alone;
+the check of each marker in a box of its own (21:01 to 21:17, about 8.5 s a
+marker) found 95 of them again: 67 M3 corner spacings, 22 M2 corner
+spacings and 6 M2 shorts. The router in the scratch design, where the held
+wires are special wires, keeps no corner spacing to them
+(``flow/eco_route_check.tcl``), so these are seen only on the patched
+database; in the first run they had no wires to be seen. The second route
+takes 105 nets (the marked ones and 26 released held nets) with 69
+blockages, and holds the 837 changed nets whose route was clean. The rest
+of the run, the fix stage, the checks and the sign-off run are for the next
+record.
